@@ -1,0 +1,521 @@
+=============================
+Puckrel-WDEC specification
+=============================
+
+Design
+======
+
+Puckrel-WDEC decodes additive-codebook weights for one matrix-engine cluster.
+Code words arrive from the NoC on a 256-bit port. Each group of eight weights
+is rebuilt as the sum of four 128-bit codebook vectors, scaled by the BF16
+scale of its row, and sent to the abutting matrix engine as a 1,024-bit row of
+64 BF16 weights. The block is built in ASAP7 at 709 ps (1.41 GHz), the only
+clock, as four identical slice partitions (``wdec_slice``) placed around a
+spine that belongs to the top level (``wdec``).
+
+Every slice decodes two of the eight groups of a row, one in each of its two
+decode lanes (``LANES`` = 2, set in ``wdec_pkg``). A slice contains:
+
+* a code FIFO of 16 words and a book FIFO of 8 writes, with credits returned
+  to the spine,
+* an unpacker that writes each group's four indices into the lane's four
+  per-codebook index queues (depth 4),
+* eight 256 x 128 codebook banks (``wdec_bank_ram``), which hold both sets of
+  four codebooks, so the next layer's set can load while this one decodes,
+* a bank scheduler with a wavefront allocator, a return crossbar and a gather
+  buffer of 24 groups per lane,
+* for each lane, an adder tree of eight element sums and eight scale
+  multipliers,
+* two 64 x 256 tile SRAMs (``wdec_tile_ram``) that double-buffer the output
+  tile.
+
+The spine holds the code input register and scale store, the code
+distribution, the codebook broadcast, the set interlock, the register block,
+the drain controller, the output register at the north edge, the reset
+synchronizer and its distribution, and the clock trunk.
+
+Slices are numbered by the groups that they decode. Slice *s* receives groups
+2\ *s* (lane 0) and 2\ *s* + 1 (lane 1).
+
+=====  ==============  =============  ===========
+Slice  Instance        Orientation    Groups
+=====  ==============  =============  ===========
+0      ``u_slice_sw``  R0             0 and 1
+1      ``u_slice_nw``  R0             2 and 3
+2      ``u_slice_se``  MY             4 and 5
+3      ``u_slice_ne``  MY             6 and 7
+=====  ==============  =============  ===========
+
+Floorplan
+=========
+
+The die is about 498 um wide and 457 um high. From west to east it holds the
+west slices (210 um), the spine (78 um) and the east slices (210 um). From
+south to north it holds the south band (10 um), the south slices (210 um), a
+plain channel (12 um), the north slices (210 um) and the north band (15 um).
+Each slice starts at 210 x 210 um and is resized to 63% utilization once its
+cells are counted. The east slices are the west slices mirrored about the
+vertical axis (MY), so the same slice layout and pin plan serve all four
+places.
+
+The south band carries the clock trunk and the fan-in from the south pins,
+and the north band carries the fan-out to the north pins. M7 runs vertically,
+so a horizontal run outside the spine has only M2, M4 and M6. For this reason
+the 1,027 north pins (``weight_data``, ``weight_valid``, ``weight_last`` and
+``weight_ready``) stand in a window of at most 160 um centred on the spine, on
+M5 and M7. The south pins stand in a window of at most 160 um centred on the
+spine as well, except ``clk``, which is within 5 um of the west end of the
+south edge. No pin is placed on the east or west edge, where other clusters
+abut.
+
+Layers are shared out as follows. The slices route on M1 to M6, the top also
+uses M7 (over the slices too), and the power grid uses M8 and M9. The spine
+carries the vertical buses on M3, M5 and M7.
+
+Every slice pin is on the slice's spine edge (east in R0, west in MY). From
+south to north that edge holds scan and reset, codebook writes, codes, the
+clock at mid-edge, status and drain control, and the 256-bit row output.
+Because the mirror is about the vertical axis, this order is the same in both
+orientations.
+
+Inside a slice, the eight banks stand in two rows of four in the west half (in
+R0). Each row is two face-to-face pairs whose pin edges share a 14 um channel
+for address, write data, read data and hold buffers. The crossbar, lookup
+registers and gather buffers lie between and east of the bank rows, the adder
+trees and multipliers east of them, and the two tile SRAMs in the northeast
+with their pins facing west. The spine edge is kept free of macros for the pin
+plan.
+
+Clocking
+========
+
+``clk`` enters on the south edge at the southwest corner, where the cluster's
+clock spine ends. The trunk runs east along the south band to the spine (about
+210 um), north up the spine to the centre of the die (about 220 um), and
+splits there to the four slice clock pins at the middle of each slice's spine
+edge (about 150 um to each). The trunk uses M6 and M7 with a non-default
+rule. The top's own registers are delayed to match the slice registers.
+SRAM clock pins are taken off the macro tree and hung on the register tree.
+
+======================================  ===========
+Clock target                            Limit
+======================================  ===========
+Insertion delay, pin to any register    650 ps
+Skew inside a slice                     60 ps
+Skew across the block                   120 ps
+======================================  ===========
+
+The plan estimates 270 ps for the top trunk and 220 to 290 ps inside a slice,
+which gives 490 to 560 ps. With a 290 ps slice tree and a slow trunk the far
+northeast slice comes to 640 ps, so the estimate is thin. These figures are
+estimates, not measurements, until the first clock tree at both levels
+reports them.
+
+Data formats
+============
+
+Tiles on the code port
+----------------------
+
+A tile is a header, then exactly four scale words, then 1 to 64 code words.
+``code_last`` marks the last code word. The first word after reset, and the
+word after the last code word of a tile, is a header.
+
+==========  ==========================================  ==================================
+Word        Field                                       Bits of ``code_data``
+==========  ==========================================  ==================================
+Header      codebook set of the tile (0 or 1)           ``[16]``
+Header      reserved, zero                              every other bit
+Scale *w*   BF16 scale of row 16\ *w* + *i*             ``[16i+15:16i]``, *i* = 0 to 15
+Code *r*    index of codebook *k* for group *g*         ``[32g+8k+7:32g+8k]``
+==========  ==========================================  ==================================
+
+Here *w* is 0 to 3, *g* is 0 to 7 and *k* is 0 to 3. Code word *r* becomes
+output row *r*, and every weight of row *r* is multiplied by the scale of row
+*r*. Scales of rows beyond the tile's length are ignored.
+
+The framing errors below set a sticky bit in the error register. They do not
+change how the word is taken.
+
+* A reserved header bit at 1. The header is taken with its set bit.
+* ``code_last`` on a header or a scale word. The flag is ignored.
+* A 64th code word without ``code_last``. The tile ends with that word
+  anyway, and the next word is a header (overlong error).
+
+The spine keeps the 64 scales of the tile that it is receiving. For each code
+word it sends every slice that slice's 64-bit field ``code_data[64s+63:64s]``,
+the tile's set, the row's scale and the last flag.
+
+Codebook writes
+---------------
+
+A codebook write carries one vector of eight BF16 values on ``book_data``,
+element *j* at bits ``[16j+15:16j]``, and its address on ``book_addr``.
+
+=====================  =====================================================
+Bits of ``book_addr``  Meaning
+=====================  =====================================================
+``[10:8]``             codebook *b*. 0 to 3 form set 0 and 4 to 7 form set 1
+``[7:0]``              entry *e*
+=====================  =====================================================
+
+Entry *e* of codebook *b* is held in bank ``e[2:0]`` at row
+``{b[2:0], e[7:3]}``. Every write goes to all four slices. A write replaces the
+whole vector.
+
+Output rows
+-----------
+
+Group *g* of a row is ``weight_data[128g+127:128g]``, and weight *j* of the
+group is bits ``[16j+15:16j]`` of that field. ``weight_last`` marks the row of
+the tile's last code word. Rows leave in order, and tiles leave in the order
+in which their headers were accepted.
+
+Arithmetic
+==========
+
+The decoder defines its arithmetic exactly, and the reference model
+(``wdec_model_pkg``) implements the same definition. Weight *j* of group *g*
+in row *r* is ``mul(sum4(v0[j], v1[j], v2[j], v3[j]), scale_r)``. Here
+``vk`` is the vector of codebook 4 x *set* + *k* at the entry given by the
+index of codebook *k* for group *g* in code word *r*.
+
+BF16 values have a sign *s*, an 8-bit exponent *e* with bias 127 and a 7-bit
+fraction *f*. An exponent of 0 is a zero. A nonzero fraction with *e* = 0 is a
+subnormal, which is flushed to a zero of the same sign. *e* = 255 with *f* = 0
+is an infinity, and *e* = 255 with a nonzero *f* is a NaN. Every NaN result is
+the canonical NaN 0x7FC0.
+
+Sum of four
+-----------
+
+``sum4(a0, a1, a2, a3)`` is defined in these steps.
+
+1. If any operand is a NaN, or +Inf and -Inf are both present, the result is
+   0x7FC0.
+2. Otherwise, if an operand is an infinity, the result is that infinity.
+3. Otherwise, if every operand is a zero, the result is -0 (0x8000) when all
+   four are negative zeros and +0 otherwise.
+4. Over the nonzero operands, let ``M_i = {1, f_i}`` (8 bits),
+   ``emax = max(e_i)`` and ``d_i = emax - e_i``. Form
+   ``A_i = (M_i << 3) >> d_i`` (11 bits). The bit ``sticky_i`` is 1 when any
+   set bit of ``M_i << 3`` is shifted out, so *d_i* of 11 or more gives
+   ``A_i = 0`` and ``sticky_i = 1``. Let ``V_i = {A_i, sticky_i}`` (12 bits).
+   A zero operand gives ``V_i = 0``. Sum ``S`` is the signed sum of ``+V_i``
+   for positive operands and ``-V_i`` for negative ones, which fits 15 bits.
+5. If ``S`` is 0, the result is +0. Otherwise the sign is the sign of ``S``,
+   ``N = |S|``, and *p* is the position of the leading one of ``N``. The value
+   that is rounded is ``N * 2^(emax - 138)``.
+6. ``N`` is rounded to 8 significant bits to nearest, ties to even. Bits
+   ``[p:p-7]`` are kept, bit *p* - 8 is the round bit, and the OR of the bits
+   below it is the sticky bit. When *p* is 7 or less, ``N`` is shifted left
+   and nothing is rounded. A rounded significand of 2^8 is shifted right by one
+   and *p* is increased by one.
+7. The biased exponent is ``E = emax + p - 11``. If ``E`` is 255 or more the
+   result is an infinity of the sign, if ``E`` is 0 or less it is a zero of the
+   sign, and otherwise it is ``{sign, E[7:0], significand[6:0]}``.
+
+The integer sum is independent of operand order, so the result does not depend
+on the order in which the four lookups return.
+
+Note that the sum is not exactly rounded. Its error is bounded relative to the
+largest operand, not to the result, because everything below the window is
+reduced to one sticky bit per operand and that bit is added as a weight of
+``2^(emax - 138)``. When large operands cancel, the result can therefore be
+far from the exact sum. For example, +2^127, +2^-126, -2^127 and +0 give
+``S`` = 1 and a result of 2^116 (0x7980), whereas the exact sum is 2^-126.
+
+Scale multiply
+--------------
+
+``mul(x, scale)`` is defined in these steps.
+
+1. A NaN in either operand, or an infinity times a zero, gives 0x7FC0.
+2. An infinity times a nonzero value gives an infinity with sign
+   ``s_x ^ s_scale``.
+3. A zero, including a flushed subnormal, times a finite value gives a zero
+   with sign ``s_x ^ s_scale``.
+4. Otherwise ``P = {1, f_x} * {1, f_scale}`` (16 bits) and
+   ``E0 = e_x + e_scale - 127``. If ``P[15]`` is set, ``E0`` is increased by
+   one and the significand is ``P[15:8]`` with round bit ``P[7]`` and sticky
+   bits ``P[6:0]``. Otherwise the significand is ``P[14:7]`` with round bit
+   ``P[6]`` and sticky bits ``P[5:0]``. The significand is rounded to nearest,
+   ties to even. A carry out of the rounding gives a significand of 2^7 and
+   increases ``E0`` by one. If ``E0`` is 255 or more the result is an infinity,
+   if ``E0`` is 0 or less it is a zero, and otherwise it is
+   ``{s_x ^ s_scale, E0[7:0], significand[6:0]}``.
+
+Pipeline and latency
+====================
+
+The latency limit is 21 cycles from the edge that accepts a tile's last code
+word (edge 0) to the edge after which ``weight_valid`` is high with the tile's
+first row, without contention. Every FIFO on this path passes a word through
+in the cycle in which it arrives when it is empty. The plan below reaches the
+first row at edge 20.
+
+====  ===================================================================
+Edge  Stage
+====  ===================================================================
+0     code input register accepts the last code word
+1     spine distribution register at the top side of the slice boundary
+2     slice input register, code FIFO passing through
+3     unpacker writes the per-codebook index queues
+4     per-bank request queues
+5     pick registers (allocation in the cycle before)
+6     SRAM read, with the pick register driving the bank pins
+7     return crossbar into the lookup registers
+8     gather buffer slot
+9     adder tree, first stage
+10    adder tree, second stage
+11    adder tree, third stage
+12    scale multiplier, first stage
+13    scale multiplier, second stage
+14    tile SRAM write of the last row, and ``tile_full`` set on the same edge
+15    top-side register of ``tile_full``
+16    drain issue register
+17    tile SRAM read, driven from the drain issue register
+18    slice row output register
+19    top-side boundary register
+20    output register, ``weight_valid`` high
+====  ===================================================================
+
+Without contention means that the block is otherwise idle with empty queues,
+``weight_ready`` is held high, the tile buffer that the tile fills is free,
+and in each slice the eight lookups of every row of the tile fall in eight
+different banks. The bench's latency run measures this figure and prints
+``FIGURE tile_latency_cycles``.
+
+Tiles alternate between the two tile SRAMs of a slice. Tile *k* fills buffer
+*k* mod 2. A slice sets ``tile_full[b]`` on the edge that writes the tile's
+last row into buffer *b*, and clears it when the spine's drain of that buffer
+ends (``drain_release``). A slice takes the first code word of a tile only
+when the buffer that it will fill is not full, so the datapath never stalls
+behind the output. The spine starts draining buffer *b* when all four slices
+show ``tile_full[b]`` and *b* is the next buffer in order. Once a tile's first
+row is valid, its rows follow on consecutive cycles while ``weight_ready`` is
+high.
+
+Throughput and set load time
+============================
+
+A lane retires at most one group per cycle, so the block peaks at 64 weights
+per cycle (four slices, two lanes, eight weights). A 64-row tile occupies the
+code port for 69 cycles (header, four scale words and 64 code words), which
+limits a stream of such tiles to 64 x 64 / 69 = 59.4 weights per cycle at the
+port. Shorter tiles lower this figure, and a one-row tile takes six cycles.
+
+The bank scheduler sets the sustained rate on uniformly random codes. The
+queue model of one slice's scheduling (``python3 model/queue_model.py``,
+20,000 cycles, seed 1, first fifth excluded) gives the figures below. It does
+not model the code port's framing.
+
+=====================================  ====================  ==================
+Configuration                          Weights per cycle     Writes per cycle
+=====================================  ====================  ==================
+Wavefront, gather 24, no load          51.3                  0
+Wavefront, gather 24, other set loads  50.5                  0.349
+Wavefront, gather 16, other set loads  47.9                  0.363
+=====================================  ====================  ==================
+
+The target is at least 48 weights per cycle on uniformly random codes while
+the other set loads in the background. The bench's workload run measures it
+and prints ``FIGURE weights_per_cycle``.
+
+While a set loads during decoding, each slice performs about 0.35 writes per
+cycle, so a set of 1,024 entries loads in about 2,900 cycles. This load time is
+a queue-model estimate until the workload run measures it. A load at the full
+port rate would leave at most 7 of 8 bank slots for reads (about 47 weights
+per cycle at most), so writes are limited by the credits of the 8-entry book
+FIFO and by the bank rule below.
+
+Bank scheduling
+===============
+
+In each slice the eight lookup registers (one for each lane and codebook) are
+the destinations, and the eight banks are the sources.
+
+* The unpacker moves index queue heads into eight per-bank request queues of
+  16 entries. At most two entries are written into one bank's queue per cycle.
+* From the registered queues a request matrix of banks against destinations
+  is formed over the first 8 entries of each queue (lookahead 8). Entries
+  chosen in the previous cycle are masked.
+* A wavefront allocator with rotating priority finds a maximal matching of
+  banks to destinations in one cycle. The priority diagonal advances every
+  cycle.
+* Each matched bank takes the oldest entry among its first 8 that has the
+  matched destination. The entry's SRAM address, destination and tag are
+  registered in the bank's pick register, which drives the bank pins in the
+  next cycle. The entry leaves the queue on that edge.
+* The return crossbar routes each bank's read data to the lookup register of
+  its destination in the cycle of the read. By construction of the matching,
+  a lookup register receives at most one bank per cycle.
+* The gather buffer holds 24 groups per lane (tags 0 to 23, wrapping), each
+  group with four 128-bit slots. A row leaves for the adder trees in order
+  when both lanes have all four vectors of it.
+
+A codebook write waiting at the head of the book FIFO takes its bank when that
+bank's request queue is empty or when the write has waited 2 cycles. The bank
+does no read in that cycle. Writes leave the book FIFO in order, and the
+credit returns to the spine when the write is performed.
+
+The order in which lookups are served is free, and the results do not depend
+on it.
+
+Set interlock
+-------------
+
+The spine orders codebook writes against lookups of the same set.
+
+* A write to set *s* is sent to the slices only when no tile of set *s*
+  accepted before it is still in flight. A tile is in flight from the
+  acceptance of its header until all four slices have set ``tile_full`` for
+  it, which bounds its lookups.
+* A header of set *s* is not accepted (``code_ready`` is low at the header)
+  while a write to set *s* accepted before it is not yet performed in every
+  slice.
+* A header and a write of the same set accepted in the same cycle are ordered
+  header first.
+* Inside a tile the code port never waits on the codebook port.
+
+Reset
+=====
+
+The block has one clock and one reset. ``rst_n`` is sampled by a two-flop
+synchronizer (``wdec_sync``). Its inverted output, ``reset_request``, drives
+the handshake output registers directly and the logic reset through
+registered distribution stages. The block has no asynchronous reset path and
+needs no timing exception for reset. Every other flip-flop uses a synchronous
+reset.
+
+The logic reset of a slice passes two registers after the synchronizer, one
+in the spine beside the slice's pins and the slice's own input register. The
+spine delays its own logic reset by two registers as well, so every level
+enters reset at the same edge and leaves it at the same edge.
+
+Let edge *a* be the first edge at which ``rst_n`` is sampled low, and edge *b*
+the first edge at which it is sampled high again.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+*a* + 1     ``reset_request`` rises
+*a* + 2     ``code_ready``, ``book_ready``, ``reg_ack`` and ``weight_valid``
+            are low after this edge
+*a* + 4     first edge at which the logic reset acts, in the spine and in
+            every slice
+*b* + 1     ``reset_request`` falls
+*b* + 3     last edge at which the logic reset acts
+*b* + 4     ``code_ready`` and ``book_ready`` of an idle block rise at this
+            edge
+*b* + 5     first edge at which a transfer can complete
+==========  ==================================================================
+
+Each handshake output is the output of a flip-flop with no logic after it,
+and takes ``reset_request`` in its next-state logic. A transfer can still
+complete at edge *a* + 2 or earlier, and such a transfer may be lost. No
+transfer completes from edge *a* + 3 until edge *b* + 5. The handshake outputs
+stay low while the logic reset acts and for the cycle after it.
+
+The minimum low time of ``rst_n`` is 8 cycles of ``clk``. A low time of *L*
+cycles gives *L* cycles of ``reset_request``, or *L* - 1 when the first sample
+resolves late, and the distribution stages delay that pulse without shortening
+it. One cycle of logic reset clears every flip-flop, and the handshake outputs
+are already low two edges after the first low sample, so 8 cycles leave a wide
+margin. The bench applies resets of exactly this length.
+
+The logic reset clears every control flip-flop. This includes the code input
+register, FIFO and queue pointers, the credits, the set
+interlock, the pick registers, the gather buffer's slot flags, the pipeline
+valid bits, the ``tile_full`` flags, the drain controller, the output
+register's valid bit, and the register block with its error bits and
+counters. Every clock gate (``wdec_clock_gate``) forces its enable on while
+its local reset is asserted, so flip-flops behind a closed gate are cleared
+too.
+
+Reset does not clear the SRAMs. The tile SRAM contents are never read before
+they are written again. Codebook writes that were in flight at the reset may
+have been performed in some slices and not in others, so every codebook entry
+is undefined after a reset until it is written again. You must reload both
+sets after every reset.
+
+After reset the first word on the code port is a header, and a tile that was
+partly transferred before the reset is discarded.
+
+Scan and clock gating
+=====================
+
+Every flip-flop is on a scan chain. The block has 36 chains, 8 in each slice
+and 4 in the top, stitched by location after placement. Chains 8\ *s* to
+8\ *s* + 7 of ``scan_in`` and ``scan_out`` run through slice *s*, and chains
+32 to 35 through the top. In the ``shift`` mode the clock runs at 200 MHz
+(5 ns), and ``scan_en`` and ``test_mode`` are both 1. In the ``func`` mode
+both are 0.
+
+Every clock gate is an integrated clock gate (ICGx1_ASAP7_75t_R) behind the
+``wdec_clock_gate`` wrapper. Its test enable is ``test_mode``, so every gated
+branch is clocked while shifting, and its enable is forced on while its local
+reset is asserted.
+
+Budgets
+=======
+
+Ports
+-----
+
+The port budgets are external delays each way in the ``func`` mode, counted
+from the mean arrival of the clock at the port registers. They leave the
+internal share below for the path between the pin and the port register after
+21 ps of setup uncertainty.
+
+=======================================  ===============  ==============
+Ports                                    External delay   Internal share
+=======================================  ===============  ==============
+``code_*``, ``book_*``                   355 ps           333 ps
+``reg_*``                                320 ps           368 ps
+``weight_*``                             250 ps           438 ps
+=======================================  ===============  ==============
+
+Every top port except ``weight_ready`` is registered within a few microns of
+its pin. ``weight_ready`` reaches the output register's load enable
+unregistered, because a valid/ready output cannot decide on a registered
+ready, and its 438 ps must cover the fan-out to 1,026 flip-flops.
+
+Slice boundary
+--------------
+
+Every slice input except the three drain pins is registered inside the slice,
+and every slice output is a flip-flop output, so each boundary path runs from
+a register on one side to a register on the other. After 21 ps of
+uncertainty, about 33 ps of OCV (5% of up to 650 ps of unshared clock) and up
+to 120 ps of skew, about 535 ps of the 709 ps period are shared out.
+
+=============================  ==========  =========================================
+Path                           Budget      Includes
+=============================  ==========  =========================================
+Top side of a boundary path    320 ps      clock to output and the spine wire
+Slice side of a boundary path  215 ps      wire to the slice register and setup
+Drain read, top side           350 ps      drain issue register and wire to the pin
+Drain read, slice side         185 ps      wire to the tile SRAM pins and setup
+=============================  ==========  =========================================
+
+The drain issue register in the spine drives the tile SRAMs' read enable,
+buffer select and row address (``drain_read``, ``drain_buffer`` and
+``drain_row``) without a register in the slice. This keeps the two-cycle stop
+on ``weight_ready`` and saves a pipeline edge. The flat timing of all four
+placed slices with extracted parasitics must show every boundary path within
+its budget.
+
+Power and cells
+---------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top grid on M8 and M9 takes 2.2% and the slice grid on M1
+to M6 takes 0.8%. At the nominal 0.7 V these are 15.4 mV and 5.6 mV. The
+analysis counts each codebook bank at 5 mW and each tile SRAM at 3 mW, which
+puts 46 mW of macro power in each slice and 184 mW in the block. The top is
+fed at bump sites on a 50 um grid for each rail, which is taken as the chip's
+supply.
+
+Synthesis uses RVT, LVT and SLVT cells, and SLVT cells must be at most 32% of
+all cells.

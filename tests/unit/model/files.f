@@ -1,0 +1,2 @@
+../../../model/wdec_model_pkg.sv
+model_check.sv
