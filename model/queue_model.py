@@ -18,6 +18,7 @@ def simulate(policy, gather_depth, book_load, cycles, seed,
     book_wait = 0
     writes_done = 0
     window_start = cycles // 5
+    head_diagonal = None
     rows_at_start = 0
     writes_at_start = 0
 
@@ -52,10 +53,12 @@ def simulate(policy, gather_depth, book_load, cycles, seed,
                 oldest.setdefault((bank, entry[0]), position)
 
         picks = []
-        if policy == "wavefront":
+        if policy.startswith("wavefront"):
             bank_free = [bank != write_bank for bank in range(8)]
             dest_free = [True] * dests
             priority = cycle % 8
+            if policy == "wavefront_head" and head_diagonal is not None:
+                priority = head_diagonal
             for diagonal in range(8):
                 for bank in range(8):
                     dest = (priority + diagonal - bank) % 8
@@ -89,6 +92,14 @@ def simulate(policy, gather_depth, book_load, cycles, seed,
                     written[bank] += 1
                     index_queues[dest].pop(0)
 
+        # register the diagonal of the oldest row's first waiting lookup
+        head_diagonal = None
+        for dest in range(dests):
+            banks = [bank for bank in range(8) if (dest, retire_tag) in bank_queues[bank]]
+            if banks:
+                head_diagonal = (banks[0] + dest) % 8
+                break
+
         # unpacker: one code word when every index queue has room and a row slot is free
         room = all(len(queue) < index_depth for queue in index_queues)
         if room and next_tag - retire_tag < gather_depth:
@@ -109,11 +120,12 @@ def main():
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    print("policy     gather  book load  weights/cycle  writes/cycle")
-    for policy, gather_depth in (("greedy", 16), ("wavefront", 16), ("wavefront", 24)):
+    print("policy          gather  book load  weights/cycle  writes/cycle")
+    cases = (("greedy", 16), ("wavefront", 16), ("wavefront", 24), ("wavefront_head", 16))
+    for policy, gather_depth in cases:
         for book_load in (False, True):
             weights, writes = simulate(policy, gather_depth, book_load, args.cycles, args.seed)
-            print(f"{policy:<10} {gather_depth:>6}  {str(book_load):>9}  {weights:13.1f}  {writes:12.3f}")
+            print(f"{policy:<15} {gather_depth:>6}  {str(book_load):>9}  {weights:13.1f}  {writes:12.3f}")
 
 
 if __name__ == "__main__":
