@@ -10,6 +10,7 @@ module tb_wdec_slice_smoke;
   parameter int FIXED_LENGTH = 0;
 
   localparam int RESET_CYCLES = 8;
+  localparam int SERIAL_EDGES = (LANES == 1) ? 1 : 0;
 
   typedef struct {
     logic        last;
@@ -427,9 +428,10 @@ module tb_wdec_slice_smoke;
              full_cycle - last_word_cycle, first_row_cycle - last_word_cycle);
     $display("tb_wdec_slice_smoke: %0d code words taken in %0d cycles with words waiting (%0.1f block weights per cycle)",
              words_sent, offered_cycles, 64.0 * words_sent / offered_cycles);
-    if (full_cycle - last_word_cycle > 14 || first_row_cycle - last_word_cycle > 18) begin
+    // One lane takes the second group of the last word one cycle later
+    if (full_cycle - last_word_cycle > 14 + SERIAL_EDGES || first_row_cycle - last_word_cycle > 18 + SERIAL_EDGES) begin
       final_errors++;
-      $error("latency beyond the pipeline plan (tile_full at edge 14, row_valid at edge 18)");
+      $error("latency beyond the pipeline plan (tile_full at edge %0d, row_valid at edge %0d)", 14 + SERIAL_EDGES, 18 + SERIAL_EDGES);
     end
     if (errors + final_errors == 0) begin
       $display("tb_wdec_slice_smoke: PASS");
