@@ -1,0 +1,20 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIGNOFF_TOOL := signoff
+
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1; $(PNR_TOOL) --version 2>&1)
+
+# Run synthesis on a level
+# The script takes its settings from FLOW_* variables in the environment
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Run a layout stage
+PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/log flow/lib/stage.tcl
+
+# Tool-specific commands sourced by the stage driver
+PNR_HOOKS := tools/pnr_hooks.tcl
+
+# Run sign-off checks
+SIGNOFF_EARLY = $(SIGNOFF_TOOL) run $(1) --early $(2)
