@@ -1,0 +1,121 @@
+# Puckrel-WDEC build
+
+include tools/tools.mk
+
+THREADS ?= 8
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+LEVELS := wdec_slice $(if $(wildcard flow/wdec/setup.tcl),wdec)
+LAYOUT_STAGES := floorplan place clock
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+
+# Trial stubs stand in only for modules that rtl/ does not have yet
+TRIAL_STUBS ?=
+STUB_RTL := $(foreach file,$(wildcard $(TRIAL_STUBS)/*.sv),$(if $(wildcard rtl/$(notdir $(file))),,$(file)))
+
+# Slice
+RTL_wdec_slice := rtl/wdec_pkg.sv $(filter-out rtl/wdec_pkg.sv,$(wildcard rtl/*.sv)) $(STUB_RTL)
+SDC_wdec_slice := constraints/wdec_slice_func.sdc
+MODES_wdec_slice := constraints/wdec_slice_func.sdc constraints/wdec_slice_shift.sdc
+KEEP_wdec_slice := wdec_unpacker wdec_fifo wdec_bank_sched wdec_bank_queue wdec_wavefront_alloc wdec_return_xbar wdec_gather wdec_row_math wdec_adder_tree wdec_scale_mul wdec_tile_buffer
+ABSTRACT_FROM_wdec_slice := clock
+
+# Top (its sources and constraints are set in flow/wdec/level.mk)
+-include flow/wdec/level.mk
+
+export PLATFORM
+export FLOW_ROOT := $(CURDIR)
+export FLOW_THREADS := $(THREADS)
+
+.PHONY: all $(LEVELS) FORCE
+all: $(LEVELS)
+wdec_slice: wdec_slice.abstract
+FORCE:
+
+# Write a stage's content key, and touch it only when the content changed
+# $(1): input files, $(2): settings that count
+define write_key
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; echo '$(FORCE_STAGE)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) changed"; fi
+endef
+
+# Rules of one level
+# $(1): level
+define level_rules
+
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE
+	$$(call write_key,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/lib/kit.tcl,$(1) $(KEEP_$(1)) $(PLATFORM))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	@echo "synthesis of $(1)"
+	cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_OUTPUT=$(BUILD)/$(1)/synth FLOW_RTL="$(RTL_$(1))" \
+	  FLOW_SDC=$(SDC_$(1)) FLOW_KEEP="$(KEEP_$(1))" $(SYNTH_RUN) > $(BUILD)/$(1)/synth/log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth/log; exit 1; }
+	@grep -E "FLOW-040|Chip area|cells" $(BUILD)/$(1)/synth/log | tail -5
+
+$(1).synth: $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/floorplan/inputs.sha256: $(BUILD)/$(1)/synth/$(1).v FORCE
+	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(MODES_$(1)),$(1) floorplan $(PLATFORM))
+
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
+	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)
+
+$(BUILD)/$(1)/place/inputs.sha256: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/floorplan/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(MODES_$(1)),$(1) place $(PLATFORM))
+
+$(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha256
+	$$(call run_layout,$(1),place,$(BUILD)/$(1)/floorplan/floorplan.odb)
+
+$(BUILD)/$(1)/clock/inputs.sha256: $(BUILD)/$(1)/place/place.odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/place/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(MODES_$(1)),$(1) clock $(PLATFORM))
+
+$(BUILD)/$(1)/clock/clock.odb: $(BUILD)/$(1)/clock/inputs.sha256
+	$$(call run_layout,$(1),clock,$(BUILD)/$(1)/place/place.odb)
+
+$(1).floorplan: $(BUILD)/$(1)/floorplan/floorplan.odb
+$(1).place: $(BUILD)/$(1)/place/place.odb
+$(1).clock: $(BUILD)/$(1)/clock/clock.odb
+
+$(1).early: $(BUILD)/$(1)/place/place.odb
+	$(call SIGNOFF_EARLY,signoff/$(1).toml,$(BUILD)/$(1)/place/place.def)
+
+$(1): $(1).clock
+
+endef
+
+# Run one layout stage in its own folder
+# $(1): level, $(2): stage, $(3): input
+define run_layout
+	@echo "$(2) of $(1)"
+	@rm -f $(BUILD)/$(1)/$(2)/$(2).odb
+	@mkdir -p $(BUILD)/$(1)/$(2)/reports
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) FLOW_HOOKS=$(PNR_HOOKS) \
+	  $(call PNR_RUN,$(BUILD)/$(1)/$(2)) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/log; exit 1; }
+	@test -f $(BUILD)/$(1)/$(2)/$(2).odb
+	@grep -h "^stage:" $(BUILD)/$(1)/$(2)/log || true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Slice abstract for the top, one session for each corner
+$(BUILD)/wdec_slice/abstract/inputs.sha256: $(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/$(ABSTRACT_FROM_wdec_slice).odb FORCE
+	$(call write_key,$(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/inputs.sha256 $(FLOW_LIBRARY) flow/wdec_slice/setup.tcl flow/wdec_slice/abstract.tcl $(SDC_wdec_slice),abstract $(PLATFORM))
+
+$(BUILD)/wdec_slice/abstract/wdec_slice.lef: $(BUILD)/wdec_slice/abstract/inputs.sha256
+	@mkdir -p $(@D)/reports
+	@rm -f $@
+	for corner in ss ff; do \
+	  mkdir -p $(@D)/$$corner; \
+	  FLOW_LEVEL=wdec_slice FLOW_STAGE=abstract FLOW_CORNERS=$$corner \
+	  FLOW_INPUT=$(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/$(ABSTRACT_FROM_wdec_slice).odb FLOW_OUTPUT=$(@D) \
+	  FLOW_HOOKS=$(PNR_HOOKS) $(call PNR_RUN,$(@D)/$$corner) > /dev/null 2>&1 || { tail -30 $(@D)/$$corner/log; exit 1; }; \
+	done
+	@test -f $@
+
+wdec_slice.abstract: $(BUILD)/wdec_slice/abstract/wdec_slice.lef
+
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,79 @@
+# Slice constraints, functional mode
+
+set period 709.0
+set slice_share 215.0
+set drain_arrival 350.0
+
+# Clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Take 10% on the SRAMs, because their Liberty has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Test controls
+# Hold test mode low, so that every clock gate follows its enable
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan enable low. The layout flow sets flow_scan_free to leave it free, so that shift paths get hold repair
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Registered boundary
+# The slice gets 215 ps of each boundary path, setup or clock-to-output included, after the 21 ps of uncertainty
+set boundary [expr {$period - 21.0 - $slice_share}]
+
+# Spine control and test
+set_input_delay {*}$outside -max $boundary [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_in[*]}]
+set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Give scan enable and test mode the whole cycle, because they hold for many cycles around each shift and their trees reach every flop and clock gate
+set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# Codebook writes
+set_input_delay {*}$outside -max $boundary [get_ports {book_valid book_addr[*] book_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {book_valid book_addr[*] book_data[*]}]
+set_output_delay {*}$outside -max $boundary [get_ports book_credit]
+set_output_delay {*}$outside -min 0.0 [get_ports book_credit]
+
+# Codes
+set_input_delay {*}$outside -max $boundary [get_ports {code_valid code_last code_set code_scale[*] code_index[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {code_valid code_last code_set code_scale[*] code_index[*]}]
+set_output_delay {*}$outside -max $boundary [get_ports code_credit]
+set_output_delay {*}$outside -min 0.0 [get_ports code_credit]
+
+# Status and drain control
+set_input_delay {*}$outside -max $boundary [get_ports drain_release]
+set_input_delay {*}$outside -min 0.0 [get_ports drain_release]
+set_output_delay {*}$outside -max $boundary [get_ports {tile_full[*] stat_conflict}]
+set_output_delay {*}$outside -min 0.0 [get_ports {tile_full[*] stat_conflict}]
+
+# Drain read
+# These pins come straight from the spine's drain issue register to the tile SRAM pins, unregistered in the slice, and arrive 350 ps after the clock
+set_input_delay {*}$outside -max $drain_arrival [get_ports {drain_read drain_buffer drain_row[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {drain_read drain_buffer drain_row[*]}]
+
+# Row output
+set_output_delay {*}$outside -max $boundary [get_ports {row_valid row_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {row_valid row_data[*]}]

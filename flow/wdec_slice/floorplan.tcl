@@ -1,0 +1,142 @@
+# Slice floorplan
+
+set block [ord::get_db_block]
+
+# Size a near-square core for 63% utilization of cells after the scan swap and macros
+set utilization 0.63
+set design_area [area_after_scan_swap]
+set site_width 0.054
+set row_height 0.27
+set core_space 0.54
+set side [expr {sqrt($design_area / $utilization)}]
+set core_width [expr {ceil($side / ($site_width * 8)) * $site_width * 8}]
+set core_height [expr {ceil($side / ($row_height * 8)) * $row_height * 8}]
+set die_width [expr {$core_width + 2 * $core_space}]
+set die_height [expr {$core_height + 2 * $core_space}]
+puts [format "floorplan: design %.0f um2 after scan swap, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $design_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_space $core_space [expr {$core_space + $core_width}] [expr {$core_space + $core_height}]]
+source $::kit_dir/openRoad/make_tracks.tcl
+set_slice_layers
+
+set core_left $core_space
+set core_bottom $core_space
+set core_right [expr {$core_space + $core_width}]
+set core_top [expr {$core_space + $core_height}]
+
+# Find the macros
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+set banks [macros_of fakeram_256x128]
+set tiles [macros_of fakeram7_64x256]
+
+# Place the banks in two rows of four in the west half, flush with the west, south and north edges
+# Each row holds two face-to-face pairs whose pin edges share a 14 um channel, and the pairs meet back to back
+# The south row is flipped, so that both rows have their read data at the middle, where the crossbar lies
+set bank_width 16.72
+set bank_height 84.0
+set pin_channel 14.0
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set bank_orientations {{R180 MX} {MY R0}}
+
+# Keep macro pins on the 48 nm M4 tracks: origins on the track pitch, or half a pitch off when flipped
+set pin_grid 0.048
+proc below_on_track {value orientation} {
+  set offset [expr {$orientation in {MX R180} ? 0.024 : 0.0}]
+  expr {floor(($value - $offset) / $::pin_grid) * $::pin_grid + $offset}
+}
+foreach bank $banks {
+  regexp {g_bank\\?\[(\d+)\\?\]} $bank -> index
+  set row [expr {$index / 4}]
+  set pair [expr {($index % 4) / 2}]
+  set side_of_pair [expr {$index % 2}]
+  set x [expr {$core_left + $pair * $pair_width + $side_of_pair * ($bank_width + $pin_channel)}]
+  set orientation [lindex $bank_orientations $row $side_of_pair]
+  set bottom [expr {$row == 0 ? $core_bottom + $pin_grid : $core_top - $bank_height}]
+  place_macro -macro_name $bank -location [list $x [below_on_track $bottom $orientation]] -orientation $orientation
+}
+
+# Place the tile SRAMs in the northeast, stacked, pins facing west, clear of the east edge
+# They are flipped, so that address and enable sit at the south end of each, near the drain pins
+set tile_width 33.25
+set tile_height 46.8
+set east_clearance 20.0
+set tile_x [expr {$core_right - $east_clearance - $tile_width}]
+foreach tile $tiles index {0 1} {
+  set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height}] MX]
+  place_macro -macro_name $tile -location [list $tile_x $y] -orientation MX
+}
+
+foreach name [concat $banks $tiles] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Cut rows around the macros and place taps
+set halo 1.08
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Place the pins on the east edge, south to north: scan and reset, codebook writes, codes, clock at mid-edge, status and drain, row output
+set middle [expr {$die_height / 2}]
+set clock_gap 2.0
+set south_groups [list \
+  [concat rst_n scan_en test_mode [ports_of scan_in*] [ports_of scan_out*]] \
+  [concat book_valid [ports_of book_addr*] [ports_of book_data*] book_credit] \
+  [concat code_valid code_last code_set [ports_of code_scale*] [ports_of code_index*] code_credit]]
+set north_groups [list \
+  [concat [ports_of tile_full*] stat_conflict drain_release drain_read drain_buffer [ports_of drain_row*]] \
+  [concat row_valid [ports_of row_data*]]]
+
+proc place_pin_groups {groups y_low y_high} {
+  set total [llength [concat {*}$groups]]
+  set y $y_low
+  foreach group $groups {
+    set span [expr {($y_high - $y_low) * [llength $group] / $total}]
+    place_east_pins $group $y [expr {$y + $span}] {M4}
+    set y [expr {$y + $span}]
+  }
+}
+place_pin_groups $south_groups [expr {$core_bottom + 1.0}] [expr {$middle - $clock_gap}]
+place_east_pins clk [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}] {M4}
+place_pin_groups $north_groups [expr {$middle + $clock_gap}] [expr {$core_top - 1.0}]
+
+# Build the power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6, macro grids over the SRAMs
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+pdngen
+
+# Swap the flops for scan flops
+swap_scan_flops scan_en
+global_connect
+
+set cell_area [expr {[rsz::design_area] * 1e12}]
+puts [format "stage: floorplan core %.3f x %.3f um, cells and macros %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]
+save_stage floorplan
