@@ -3,10 +3,11 @@
 include tools/tools.mk
 
 THREADS ?= 8
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 LEVELS := wdec_slice $(if $(wildcard flow/wdec/setup.tcl),wdec)
-LAYOUT_STAGES := floorplan place clock
+LAYOUT_STAGES := floorplan place clock route
 FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 
 # Trial stubs stand in only for modules that rtl/ does not have yet
@@ -18,7 +19,7 @@ RTL_wdec_slice := rtl/wdec_pkg.sv $(filter-out rtl/wdec_pkg.sv,$(wildcard rtl/*.
 SDC_wdec_slice := constraints/wdec_slice_func.sdc
 MODES_wdec_slice := constraints/wdec_slice_func.sdc constraints/wdec_slice_shift.sdc
 KEEP_wdec_slice := wdec_unpacker wdec_fifo wdec_bank_sched wdec_bank_queue wdec_wavefront_alloc wdec_return_xbar wdec_gather wdec_row_math wdec_adder_tree wdec_scale_mul wdec_tile_buffer
-ABSTRACT_FROM_wdec_slice := clock
+ABSTRACT_FROM_wdec_slice := route
 
 # Top (its sources and constraints are set in flow/wdec/level.mk)
 -include flow/wdec/level.mk
@@ -74,9 +75,24 @@ $(BUILD)/$(1)/clock/inputs.sha256: $(BUILD)/$(1)/place/place.odb FORCE
 $(BUILD)/$(1)/clock/clock.odb: $(BUILD)/$(1)/clock/inputs.sha256
 	$$(call run_layout,$(1),clock,$(BUILD)/$(1)/place/place.odb)
 
+$(BUILD)/$(1)/route/inputs.sha256: $(BUILD)/$(1)/clock/clock.odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/clock/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(MODES_$(1)),$(1) route $(PLATFORM))
+
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha256
+	$$(call run_layout,$(1),route,$(BUILD)/$(1)/clock/clock.odb)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route/route.odb flow/lib/stream_gds.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/lib/stream_gds.py --platform $(PLATFORM) --def $(BUILD)/$(1)/route/route.def --top $(1) \
+	  $(foreach file,$(GDS_EXTRA_$(1)),--gds $(file)) $(foreach file,$(LEF_EXTRA_$(1)),--lef $(file)) \
+	  --output $$@ > $$(@D)/stream.log 2>&1 || { tail -20 $$(@D)/stream.log; exit 1; }
+	@tail -1 $$(@D)/stream.log
+
 $(1).floorplan: $(BUILD)/$(1)/floorplan/floorplan.odb
 $(1).place: $(BUILD)/$(1)/place/place.odb
 $(1).clock: $(BUILD)/$(1)/clock/clock.odb
+$(1).route: $(BUILD)/$(1)/route/route.odb
+$(1).gds: $(BUILD)/$(1)/final/$(1).gds
 
 $(1).early: $(BUILD)/$(1)/place/place.odb
 	$(call SIGNOFF_EARLY,signoff/$(1).toml,$(BUILD)/$(1)/place/place.def)
@@ -107,7 +123,7 @@ $(BUILD)/wdec_slice/abstract/inputs.sha256: $(BUILD)/wdec_slice/$(ABSTRACT_FROM_
 $(BUILD)/wdec_slice/abstract/wdec_slice.lef: $(BUILD)/wdec_slice/abstract/inputs.sha256
 	@mkdir -p $(@D)/reports
 	@rm -f $@
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  mkdir -p $(@D)/$$corner; \
 	  FLOW_LEVEL=wdec_slice FLOW_STAGE=abstract FLOW_CORNERS=$$corner \
 	  FLOW_INPUT=$(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/$(ABSTRACT_FROM_wdec_slice).odb FLOW_OUTPUT=$(@D) \
@@ -116,6 +132,15 @@ $(BUILD)/wdec_slice/abstract/wdec_slice.lef: $(BUILD)/wdec_slice/abstract/inputs
 	@test -f $@
 
 wdec_slice.abstract: $(BUILD)/wdec_slice/abstract/wdec_slice.lef
+
+# Slice picture for the documents, drawn from the routed DEF
+OPENROAD ?= openroad
+.PHONY: wdec_slice.picture
+wdec_slice.picture: $(BUILD)/wdec_slice/route/route.odb flow/lib/picture.tcl
+	@mkdir -p doc/images $(BUILD)/wdec_slice/final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/wdec_slice/route/route.def PICTURE_OUTPUT=doc/images/wdec_slice.png \
+	  PICTURE_WIDTH=600 $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > $(BUILD)/wdec_slice/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/wdec_slice/final/picture.log; exit 1; }
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -3,8 +3,15 @@
 set corner [lindex $corners 0]
 set output $::env(FLOW_OUTPUT)
 
+# Take the routed wires from the route stage's extraction, or estimate them on a placement
+set parasitics [file rootname $::env(FLOW_INPUT)].spef
+if {[file exists $parasitics]} {
+  read_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
+
 # Write this session's one corner, so that its arcs carry no other corner's delays
-estimate_parasitics -placement
 write_timing_model -corner $corner -library_name wdec_slice_$corner $output/wdec_slice_$corner.lib
 
 # Write the LEF once, with every routing layer of the slice blocked over its area

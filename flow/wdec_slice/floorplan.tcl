@@ -68,12 +68,14 @@ foreach bank $banks {
 
 # Place the tile SRAMs in the northeast, stacked, pins facing west, clear of the east edge
 # They are flipped, so that address and enable sit at the south end of each, near the drain pins
+# A gap separates them, because the lowest pin of the north one lies 0.17 um from its edge, and the router found no legal way into it against the other's blockage
 set tile_width 33.25
 set tile_height 46.8
+set tile_gap 2.16
 set east_clearance 20.0
 set tile_x [expr {$core_right - $east_clearance - $tile_width}]
 foreach tile $tiles index {0 1} {
-  set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height}] MX]
+  set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height - $index * $tile_gap}] MX]
   place_macro -macro_name $tile -location [list $tile_x $y] -orientation MX
 }
 

@@ -1,0 +1,16 @@
+# Layout picture
+
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+
+# Read the layout
+foreach lef [kit_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw the cells, macros, pins and signal wires, without fillers and the supply grid
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE_OUTPUT)
