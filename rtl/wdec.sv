@@ -51,6 +51,7 @@ module wdec
   logic              output_pop;
   logic              read_valid;
   logic              read_last;
+  logic              read_skipped;
   logic              row_sent;
   logic              tile_sent;
   logic              stall;
@@ -156,7 +157,8 @@ module wdec
     .drain_row       (drain_row),
     .drain_release   (drain_release),
     .read_valid      (read_valid),
-    .read_last       (read_last)
+    .read_last       (read_last),
+    .read_skipped    (read_skipped)
   );
 
   // Weight output
@@ -175,6 +177,7 @@ module wdec
     .slice_row_data  (slice_row_data),
     .read_valid      (read_valid),
     .read_last       (read_last),
+    .read_skipped    (read_skipped),
     .ready_copy      (ready_copy),
     .output_pop      (output_pop),
     .row_sent        (row_sent),
@@ -320,7 +323,7 @@ module wdec
 
   // Check the two-cycle stop: ready low at two edges in a row allows no tile SRAM read at the next edge
   property ready_stops_reads;
-    @(posedge clk) (!$past(weight_ready) && !weight_ready) |=> (drain_read == 4'd0);
+    @(posedge clk) disable iff (spine_rst_n !== 1'b1) (!$past(weight_ready) && !weight_ready) |=> (drain_read == 4'd0);
   endproperty
   assert property (ready_stops_reads)
     else $error("wdec: tile SRAM read two cycles after weight_ready fell");

@@ -19,7 +19,8 @@ module wdec_drain #(
   output logic [3:0][5:0] drain_row,
   output logic [3:0]      drain_release,
   output logic            read_valid,
-  output logic            read_last
+  output logic            read_last,
+  output logic            read_skipped
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -142,6 +143,9 @@ module wdec_drain #(
 
   // Read only while the registered ready was high and the output FIFO has room, counting the room freed at the last edge
   assign issue = (active | start) & ready_copy & ((space != '0) | output_pop);
+
+  // Report a read slot lost while a tile waits to be read, for the output's first-row check
+  assign read_skipped = (active | start) & ~issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

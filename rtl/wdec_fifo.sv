@@ -111,13 +111,13 @@ module wdec_fifo #(
 
   // Check the handshake
   property no_push_when_full;
-    @(posedge clk) disable iff (!rst_n) full |-> !push;
+    @(posedge clk) disable iff (rst_n !== 1'b1) full |-> !push;
   endproperty
   assert property (no_push_when_full)
     else $error("wdec_fifo: push while full");
 
   property no_pop_when_empty;
-    @(posedge clk) disable iff (!rst_n) pop |-> pop_valid;
+    @(posedge clk) disable iff (rst_n !== 1'b1) pop |-> pop_valid;
   endproperty
   assert property (no_pop_when_empty)
     else $error("wdec_fifo: pop without a word");

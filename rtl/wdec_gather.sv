@@ -188,7 +188,7 @@ module wdec_gather
   end
 
   // Check that no vector slot is written twice before its row retires
-  written_once : assert property (@(posedge clk) disable iff (!rst_n) (slot_write & filled) == '0)
+  written_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slot_write & filled) == '0)
     else $error("gather slot written twice before retirement");
 
 endmodule

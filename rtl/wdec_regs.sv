@@ -133,7 +133,7 @@ module wdec_regs
     end
   end
 
-  // Count events, and load a counter with the written value
+  // Count events, and clear a counter on any write to it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       conflict_seen <= '0;
@@ -154,25 +154,25 @@ module wdec_regs
     end
     else begin
       if (write_access & (address_seen == ADDRESS_TILES)) begin
-        tile_counter <= wdata_seen;
+        tile_counter <= '0;
       end
       else begin
         tile_counter <= tile_counter + 32'(tile_sent);
       end
       if (write_access & (address_seen == ADDRESS_GROUPS)) begin
-        group_counter <= wdata_seen;
+        group_counter <= '0;
       end
       else begin
         group_counter <= group_counter + (row_sent ? 32'd8 : 32'd0);
       end
       if (write_access & (address_seen == ADDRESS_STALLS)) begin
-        stall_counter <= wdata_seen;
+        stall_counter <= '0;
       end
       else begin
         stall_counter <= stall_counter + 32'(stall);
       end
       if (write_access & (address_seen == ADDRESS_CONFLICTS)) begin
-        conflict_counter <= wdata_seen;
+        conflict_counter <= '0;
       end
       else begin
         conflict_counter <= conflict_counter + 32'(conflict_sum);

@@ -86,7 +86,7 @@ module wdec_return_xbar
 
   // Check that the allocator never sends two banks to one lookup register
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_check
-    one_return_per_lookup : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(dest_hit[dest]))
+    one_return_per_lookup : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(dest_hit[dest]))
       else $error("lookup register %0d receives more than one bank return in one cycle", dest);
   end
 

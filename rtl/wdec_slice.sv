@@ -293,13 +293,13 @@ module wdec_slice
 
   // Check that the spine keeps to its credits
   property code_credit_respected;
-    @(posedge clk) disable iff (!local_rst_n) code_fifo_full |-> !code_input_valid;
+    @(posedge clk) disable iff (local_rst_n !== 1'b1) code_fifo_full |-> !code_input_valid;
   endproperty
   assert property (code_credit_respected)
     else $error("wdec_slice: code word beyond the code FIFO credits");
 
   property book_credit_respected;
-    @(posedge clk) disable iff (!local_rst_n) book_fifo_full |-> !book_input_valid;
+    @(posedge clk) disable iff (local_rst_n !== 1'b1) book_fifo_full |-> !book_input_valid;
   endproperty
   assert property (book_credit_respected)
     else $error("wdec_slice: codebook write beyond the book FIFO credits");

@@ -147,13 +147,13 @@ module wdec_tile_buffer
 
   // Check that the writer never meets a full buffer and the drain reads only full ones
   property write_only_free_buffer;
-    @(posedge clk) disable iff (!rst_n) write_now |-> !tile_full[write_buffer];
+    @(posedge clk) disable iff (rst_n !== 1'b1) write_now |-> !tile_full[write_buffer];
   endproperty
   assert property (write_only_free_buffer)
     else $error("wdec_tile_buffer: row written into a full buffer");
 
   property read_only_full_buffer;
-    @(posedge clk) disable iff (!rst_n) drain_read |-> tile_full[drain_buffer];
+    @(posedge clk) disable iff (rst_n !== 1'b1) drain_read |-> tile_full[drain_buffer];
   endproperty
   assert property (read_only_full_buffer)
     else $error("wdec_tile_buffer: drain read of a buffer that is not full");

@@ -580,7 +580,7 @@ module tb_wdec;
 
     // Register port
     $display("tb: register port");
-    expect_register(8'h00, {16'h5744, 8'h01, 8'd2}, "identification");
+    expect_register(8'h00, {16'h5744, 8'h01, 8'(wdec_pkg::LANES)}, "identification");
     expect_register(8'h04, 32'd1, "status");
     expect_register(8'h20, 32'd0, "unmapped address");
     expect_register(8'h02, 32'd0, "unaligned address");
@@ -607,7 +607,7 @@ module tb_wdec;
     expect_register(8'h18, stall_cycles - stalls_before, "stall counter");
     expect_register(8'h1C, stub_conflicts() - conflicts_before, "conflict counter");
     register_write(8'h14, 32'h1234_5678);
-    expect_register(8'h14, 32'h1234_5678, "group counter after a write");
+    expect_register(8'h14, 32'd0, "group counter after a write");
 
     // Drain under every pattern of weight_ready
     $display("tb: drain and the two-cycle stop");
