@@ -18,3 +18,7 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Run sign-off checks
 SIGNOFF_EARLY = $(SIGNOFF_TOOL) run $(1) --early $(2)
+
+# Run a simulation in four states, compiled and run at once
+# $(1): file list, $(2): top module, $(3): seed
+SIM_RUN = poppy sim --timescale 1ns/1ps --threads 1 -F $(1) --top $(2) --seed $(3)

@@ -1,0 +1,100 @@
+#!/bin/bash
+# Equivalence of a level's last netlist with its RTL
+#   tools/equiv.sh LEVEL NETLIST FOLDER
+# Environment: FLOW_RTL, FLOW_SDC, FLOW_KEEP, PLATFORM; optional FLOW_BLACKBOX, EQUIV_RESET (active-low reset port),
+# EQUIV_RESET_CYCLES, EQUIV_THREADS, EQUIV_WALL_S
+set -u
+level=$1
+netlist=$2
+folder=$3
+root=$(pwd)
+threads=${EQUIV_THREADS:-4}
+wall=${EQUIV_WALL_S:-2400}
+boxes=${FLOW_BLACKBOX:-}
+
+# Work in the real folder, since the checker refuses paths through links, with every input one folder below
+mkdir -p "$folder"
+work=$(realpath "$folder")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in/lib" "$work/in/synth"
+echo "equiv $level: netlist $netlist, folder $work"
+
+# Copy the slow corner's cell views, unpacked, and the SRAM views
+libs=$(cd "$root" && PLATFORM=$PLATFORM tclsh <<'TCL'
+set ::env(PLATFORM) $::env(PLATFORM)
+source flow/lib/kit.tcl
+puts [concat [kit_cell_liberty SS] [kit_macro_liberty]]
+TCL
+)
+lib_list=""
+ref_libs=""
+for lib in $libs; do
+  name=$(basename "$lib" .gz)
+  case $lib in
+    *.gz) gunzip -c "$lib" > "$work/in/lib/$name" ;;
+    *) cp "$lib" "$work/in/lib/$name" ;;
+  esac
+  lib_list="$lib_list'in/lib/$name', "
+  ref_libs="$ref_libs --lib $work/in/lib/$name"
+done
+
+# Synthesize again with the inner stages written
+echo "equiv $level: synthesis with stages"
+FLOW_LEVEL=$level FLOW_OUTPUT=$work/in/synth FLOW_ROOT=$root FLOW_THREADS=$threads \
+  EQUIV_STAGES=$work/in/stages FLOW_BLACKBOX="$boxes" \
+  gatesyn tools/equiv_synth.tcl > "$work/synth.log" 2>&1 \
+  || { tail -20 "$work/synth.log"; echo "FAIL equiv_$level: synthesis with stages did not run"; exit 1; }
+
+# Write the reference without the scan outputs, which stitching adds
+echo "equiv $level: reference"
+box_flags=""
+for module in $boxes; do box_flags="$box_flags --blackbox $module"; done
+gatesyn ref --top "$level" $ref_libs $box_flags --remove-port scan_out --findings "$work/in/ref.findings" \
+  -o "$work/in/ref.v" $FLOW_RTL > "$work/ref.log" 2>&1 \
+  || { tail -20 "$work/ref.log"; echo "FAIL equiv_$level: reference not written"; exit 1; }
+test -f "$work/in/ref.v.boxes" || : > "$work/in/ref.v.boxes"
+
+# Copy the netlist without physical cells and with the scan outputs as wires
+python3 "$root/scripts/strip_netlist.py" "$netlist" "$work/in/net.v" --remove-output scan_out \
+  || { echo "FAIL equiv_$level: netlist copy"; exit 1; }
+
+# Write the job: scan enable held low, so shift paths are not compared
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: $wall
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+# Hold the reset for its minimum length, and let registers without a reset start as the reference's do
+if [ -n "${EQUIV_RESET:-}" ]; then
+  cat >> "$work/job.yaml" <<JOB
+reset: {${EQUIV_RESET}: 0}
+reset_cycles: ${EQUIV_RESET_CYCLES:-8}
+unset_registers: chosen_after_reset
+JOB
+fi
+
+# Run the check; only exit 0 is a proof
+echo "equiv $level: check, at most $wall s"
+(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
+status=$?
+tail -15 "$work/run.log"
+if [ $status -eq 0 ]; then
+  echo "PASS equiv_$level: $netlist equals the RTL with scan_en at 0 (eqcheck exit 0)"
+else
+  echo "FAIL equiv_$level: eqcheck exit $status ($work/run.log)"
+fi
+exit $status
