@@ -144,3 +144,8 @@ wdec_slice.picture: $(BUILD)/wdec_slice/route/route.odb flow/lib/picture.tcl
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

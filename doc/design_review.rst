@@ -6,10 +6,17 @@ Before any design work the architecture plan was reviewed by reviewers who had
 no part in it. Each finding below has a failing case worked through the plan,
 the fix that the specification now carries, and the test or run that covers
 it. Rows R1 to R11 come from the first review. Rows C1 to C5 come from a
-second review of the revised plan, and the last row from a rerun of the queue
-model after C5. The bench runs are named as in the testbench (workload,
-latency, backpressure, collisions, scales, ordering, reload, framing,
-registers, reset_mid, reset_edges and reset_random).
+second review of the revised plan, and Q1 from a rerun of the queue model
+after C5. Rows A1 to A4 are the changes to the architecture made after the
+plan, during the design. The bench runs are named as in the testbench
+(workload, latency, backpressure, collisions, scales, ordering, reload,
+framing, registers, reset_mid, reset_edges and reset_random).
+
+The results are those of the top-level bench on the RTL as it stands. All 12
+runs pass in two-state simulation (Verilator, with the RTL assertions) and in
+four-state simulation. The workload run prints 30.00 weights per cycle and a
+set load of 3,360 cycles, and the latency run measures 21 cycles. No bench
+run has been made on a netlist yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +38,7 @@ registers, reset_mid, reset_edges and reset_random).
        that cycle, now by the matching of C5. Bank queues hold 16 entries.
      - collisions, workload, RTL assertion of one return per lookup register
        per cycle
-     - not yet run
+     - pass: collisions, workload. The assertion held in all 12 runs
    * - R2
      - The header put scale *g* at bit 16\ *g* and the set at bit 128, but
        slice *s* receives only bits 64\ *s* + 63 to 64\ *s*. Slice 1 gets the
@@ -41,7 +48,7 @@ registers, reset_mid, reset_edges and reset_random).
        the row's scale beside each slice's field. C4 later replaced the
        header scales by scale words.
      - scales
-     - not yet run
+     - pass: scales
    * - R3
      - At one codebook write per cycle only 7 of 8 bank slots remain for
        reads, at most about 47 weights per cycle. With a 4-entry book FIFO a
@@ -49,10 +56,10 @@ registers, reset_mid, reset_edges and reset_random).
      - medium
      - Book FIFO of 8, a write takes its bank after at most 2 cycles of
        waiting, and loads are limited by credits (about 0.35 writes per
-       cycle, about 2,900 cycles a set). The specification states the load
-       time.
+       cycle, about 2,900 cycles a set at two lanes). The specification
+       states the load time.
      - workload, which loads the other set and prints the load time
-     - not yet run
+     - pass: workload. A set loads in 3,360 cycles while decoding and 2,032 alone
    * - R4
      - The latency table left out the plan's own boundary registers and came
        to 21 cycles, and a tile SRAM read could still happen two edges after
@@ -60,9 +67,10 @@ registers, reset_mid, reset_edges and reset_random).
      - high
      - The slice flags a full tile on the edge of its last write, the top
        registers the flags, and the drain issue register drives the tile SRAM
-       pins directly with its own budget. The plan is 20 edges since C5.
+       pins directly with its own budget. The plan was 20 edges after C5 and
+       is 21 with one lane (A1).
      - latency, RTL assertion of the two-cycle stop
-     - not yet run
+     - pass: latency, 21 cycles (limit 21). The stop assertion held in all 12 runs
    * - R5
      - A ``weight_ready`` registered at its pin breaks the output handshake.
        With ready 1 then 0 the next row overwrites one that was not taken,
@@ -71,7 +79,7 @@ registers, reset_mid, reset_edges and reset_random).
      - The output register takes ``weight_ready`` from the pin, within the
        250 ps budget. The drain uses a registered copy.
      - backpressure
-     - not yet run
+     - pass: backpressure
    * - R6
      - The kit's bank model ORs a write into the old row, so 1.0 (0x3F80)
        then 2.0 (0x4000) reads back 0x7F80 (+Inf), and the tile SRAM has no
@@ -80,7 +88,7 @@ registers, reset_mid, reset_edges and reset_random).
      - Both wrappers carry the project's own models, in which a write
        replaces the row and an unknown pin corrupts the array.
      - reload, gate-level runs
-     - not yet run
+     - pass on RTL: reload. No gate-level run yet
    * - R7
      - A port accepted a transfer at the edge of reset. ``code_ready`` from a
        synchronously reset register still read 1 one edge after the
@@ -90,7 +98,7 @@ registers, reset_mid, reset_edges and reset_random).
      - The spine leaves reset at the same edge as the slices. The gating of
        the ready outputs first chosen here was replaced by C2.
      - reset_mid, reset_edges
-     - not yet run
+     - pass: reset_mid, reset_edges
    * - R8
      - A flip-flop behind a closed clock gate sees no edge during a
        synchronous reset. A row counter gated by the drain keeps row 30
@@ -99,7 +107,7 @@ registers, reset_mid, reset_edges and reset_random).
      - ``wdec_clock_gate`` forces its enable on while its local reset is
        asserted.
      - reset_mid with every queue, counter and FIFO busy, reset_random
-     - not yet run
+     - pass: reset_mid, reset_random
    * - R9
      - A 10 um north band has about 364 horizontal tracks on M4 and M6, but
        north pins spread over the 498 um edge need about 432 wires past each
@@ -108,7 +116,7 @@ registers, reset_mid, reset_edges and reset_random).
      - The 1,027 north pins stand within 160 um of the spine centre on M5
        and M7, and the north band is 15 um.
      - floorplan check script, global route overflow of the top
-     - not yet run
+     - open. The floorplan check passes 26 of 26 on the trial top. The trial global route, with an earlier slice abstract, is routable, the worst gcell at 112%
    * - R10
      - A slice boundary split of 60% and 40% used the whole period. A path of
        420 ps in the top and 280 ps in the slice meets both budgets but misses
@@ -117,7 +125,7 @@ registers, reset_mid, reset_edges and reset_random).
      - After uncertainty, OCV and skew about 535 ps are shared out, 320 ps to
        the top and 215 ps to the slice.
      - flat timing script over the four placed slices
-     - not yet run
+     - not yet run. The flat timing script is not written
    * - R11
      - An exactly rounded sum of four BF16 values needs a window of about 260
        bits. +2^127, +2^-126, -2^127 and 0 sum to 2^-126, which a narrower
@@ -129,7 +137,7 @@ registers, reset_mid, reset_edges and reset_random).
        states the error bound.
      - model arithmetic check, arithmetic unit tests against the model,
        workload
-     - not yet run
+     - pass: the model check and the slice arithmetic unit test return 0x7980. Workload compared 1,792 rows, none differ
    * - C1
      - A matrix engine that raises ``weight_ready`` only after it sees
        ``weight_valid`` never gets a row, because the drain reads the tile
@@ -138,7 +146,7 @@ registers, reset_mid, reset_edges and reset_random).
      - A port rule. The matrix engine drives ``weight_ready`` from its own
        buffer space only. The two-cycle stop is unchanged.
      - backpressure
-     - not yet run
+     - pass: backpressure
    * - C2
      - R7's fix gated the ready and ack outputs with the synchronizer output
        after their registers. A reset asserted just before an edge then cuts
@@ -151,7 +159,7 @@ registers, reset_mid, reset_edges and reset_random).
        logic reset follows through equal registered stages, and the
        specification gives the reset timeline and a minimum of 8 cycles.
      - reset_edges, reset_mid, reset_random
-     - not yet run
+     - pass: reset_edges, reset_mid, reset_random
    * - C3
      - One tile-done flag per slice cannot serve two tile buffers. A slice
        that finishes the next tile while the top still drains the other
@@ -162,7 +170,7 @@ registers, reset_mid, reset_edges and reset_random).
        ``drain_release``, and takes the first word of a tile only when its
        buffer is free.
      - backpressure, ordering, workload
-     - not yet run
+     - pass: backpressure, ordering, workload
    * - C4
      - The header carried one scale per group position, but the scale is per
        output channel, which is the row. A 64-row tile could apply only eight
@@ -172,7 +180,7 @@ registers, reset_mid, reset_edges and reset_random).
        *r*/16. The peak port rate for 64-row tiles becomes 59.4 weights per
        cycle.
      - scales, framing
-     - not yet run
+     - pass: scales, framing
    * - C5
      - Each bank's choice depended on the choices of the banks before it in
        the same cycle, a chain of eight searches over eight entries before
@@ -182,14 +190,64 @@ registers, reset_mid, reset_edges and reset_random).
        one cycle and a pick register drives the bank pins. This adds one
        edge, so the latency plan is 20 against the limit of 21.
      - collisions, latency, workload
-     - not yet run
+     - pass: collisions, latency, workload
    * - Q1
      - The queue model rerun with the wavefront allocator and a gather window
        of 16 groups gave 49.8 weights per cycle, and 47.9 with the other set
        loading, which misses the target of 48.
      - high
-     - The gather window grows to 24 groups per lane. The queue model then
+     - The gather window first grew to 24 groups per lane. The queue model then
        gives 51.3 and 50.5 (``python3 model/queue_model.py``, 20,000 cycles,
-       seed 1).
+       seed 1). A2 later replaced this fix.
      - workload
-     - not yet run
+     - pass: workload, 30.00 weights per cycle at one lane
+   * - A1
+     - The first synthesis of the two-lane slice with a 24-group window gave
+       92,428 cells, 37% over the plan's 67,500. Four slices come to about
+       370,000 cells before the top, against 290,000 planned and about
+       110,000 that one level of sign-off can hold.
+     - high
+     - ``LANES`` = 1. The one-lane slice synthesizes to 49,650 cells, so four
+       slices come to about 199,000. The block peaks at 32 weights per cycle,
+       the required sustained rate becomes 24, and the latency grows to 21
+       edges (limit 21), because the lane takes a code word's second group
+       one cycle after the first. The sign-off limits still carry 48 weights
+       per cycle, which stands as a listed miss.
+     - slice synthesis, workload, latency, registers (identification
+       0x57440101)
+     - pass: 49,650 cells, workload 30.00 weights per cycle, latency 21
+       cycles, registers
+   * - A2
+     - The 24-group window of Q1 cost about 39,000 cells per slice (the
+       two-lane gather buffer alone was 38,500 cells), and a 16-group window
+       with a rotating priority misses the target (47.9 weights per cycle
+       with a set loading, two lanes).
+     - high
+     - Gather window of 16 groups with head-group priority. The priority
+       diagonal points at the first waiting lookup of the oldest group. The
+       queue model gives 51.2 and 50.2 at two lanes, and 30.7 and 30.5 at one
+       lane (seed 1).
+     - workload, head-priority assertions of the bank scheduler
+     - pass: workload 30.00 weights per cycle, the assertions held in all 12
+       runs
+   * - A3
+     - After ``weight_ready`` was low, the drain had lost read slots that no
+       later cycle makes up, yet the output offered a tile's first row as
+       soon as it arrived. The backpressure run found a gap inside a tile at
+       cycle 4529 with ``weight_ready`` high.
+     - high
+     - The output stage offers a tile's first row only at an edge at which
+       ``weight_ready`` is high and the output FIFO holds more rows than the
+       read slots lost in the last four cycles, or when the whole tile is
+       buffered. An RTL assertion checks that no gap follows.
+     - backpressure, assertion that rows follow while ``weight_ready`` is
+       high
+     - pass: backpressure, the assertion held in all 12 runs
+   * - A4
+     - A write to a counter loaded the written data, where the register map
+       says that any write clears it. The registers run read 2,488,834,002
+       back from a counter after a write (cycle 308).
+     - medium
+     - Any write to a counter clears it, whatever the data.
+     - registers
+     - pass: registers

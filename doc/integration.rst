@@ -2,10 +2,17 @@
 Puckrel-WDEC integration
 ===========================
 
-One ``wdec`` block sits beside each matrix-engine cluster. Its die is about
-498 um wide and 457 um high. The NoC and the register host reach it on the
-south edge, and the matrix engine abuts it on the north edge. Other clusters
-abut the east and west edges, which carry no pins.
+One ``wdec`` block sits beside each matrix-engine cluster. It is built with
+one decode lane per slice, which you can read in bits 7:0 of the
+identification register (0x57440101). The block delivers at most 32 weights
+per cycle, and the bench's workload run sustains 30.00 on uniformly random
+codes while the other codebook set loads.
+
+The die is derived from the slice outline. With the routed slice it comes to
+about 471 um wide and 432 um high, a figure that the top's floorplan has not
+yet been run with. The NoC and the register host reach the block on the south
+edge, and the matrix engine abuts it on the north edge. Other clusters abut
+the east and west edges, which carry no pins.
 
 Clock
 =====
@@ -14,7 +21,9 @@ Connect the end of the cluster clock spine to ``clk``, which is within 5 um of
 the west end of the south edge. ``clk`` runs at 709 ps in the functional mode
 and at 5 ns in scan shift. The insertion delay from the pin to any register is
 at most 650 ps, so that it balances with the matrix engine. Skew is at most
-60 ps inside a slice and 120 ps across the block.
+60 ps inside a slice and 120 ps across the block. The insertion delay of the
+whole block is not yet measured, so do not balance the matrix engine against
+a figure from this block until it is.
 
 Reset
 =====
@@ -58,7 +67,13 @@ Drive ``weight_ready`` from the matrix engine's buffer space only, never from
 ``weight_valid``. The block reads its tile buffers only while ``weight_ready``
 is high, so a matrix engine that waits for ``weight_valid`` first stalls the
 block for good. Rows of one tile follow on consecutive cycles while
-``weight_ready`` stays high.
+``weight_ready`` stays high. After ``weight_ready`` has been low, the block
+can wait a few cycles before it offers the next tile's first row, so that the
+rest of the tile can follow without a gap.
+
+The latency from a tile's last code word to its first row is at most 21
+cycles when the code words come no faster than the block takes them (one
+every two cycles) and nothing else is in flight.
 
 Scan
 ====

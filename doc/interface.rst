@@ -58,9 +58,17 @@ without a transfer.
 
 Once ``weight_valid`` is high, ``weight_data`` and ``weight_last`` stay
 unchanged and ``weight_valid`` stays high until the row is taken. Only a reset
-ends an offered row early. Every row is sent exactly once, in order. Once the
-first row of a tile is offered, the tile's rows follow on consecutive cycles
-while ``weight_ready`` stays high.
+ends an offered row early. Every row is sent exactly once, in order.
+
+Once the first row of a tile is offered, the tile's rows follow on consecutive
+cycles while ``weight_ready`` is high. Inside a tile, ``weight_valid`` is
+never low in a cycle in which ``weight_ready`` is high. To keep this rule, the
+block offers a tile's first row only at an edge at which
+``weight_ready`` is high and enough rows are buffered to cover the tile SRAM
+reads that a low ``weight_ready`` cost in the four cycles before, or else when
+the whole tile is buffered. A first row can therefore follow the previous
+tile's last row, or the rise of ``weight_ready``, a few cycles later than the
+data would allow.
 
 The matrix engine must drive ``weight_ready`` from its own buffer space only
 and never from ``weight_valid``. The drain of the tile SRAMs runs only while
@@ -99,7 +107,7 @@ reads 0, writes nothing and sets the address error bit.
 Address  Register          Access  Contents
 =======  ================  ======  ==============================================
 0x00     identification    RO      0x5744 in bits 31:16, version 0x01 in bits
-                                   15:8, ``LANES`` in bits 7:0 (0x57440102)
+                                   15:8, ``LANES`` in bits 7:0 (0x57440101)
 0x04     status            RO      bit 0 is 1 once the logic has left reset
 0x08     in flight         RO      see below
 0x0C     error             RW1C    sticky error bits, see below
@@ -114,8 +122,8 @@ Address  Register          Access  Contents
                                    read
 =======  ================  ======  ==============================================
 
-The four counters are cleared by reset and by any write to them, and wrap at
-2\ :sup:`32`. They count events seen at the port's registered copies, so a
+The four counters are cleared by reset and by any write to them, whatever
+the data written, and wrap at 2\ :sup:`32`. They count events seen at the port's registered copies, so a
 counter can trail its port by two cycles.
 
 =====  ==============================================================

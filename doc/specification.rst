@@ -13,29 +13,29 @@ scale of its row, and sent to the abutting matrix engine as a 1,024-bit row of
 clock, as four identical slice partitions (``wdec_slice``) placed around a
 spine that belongs to the top level (``wdec``).
 
-Every slice decodes two of the eight groups of a row, one in each of its two
-decode lanes (``LANES`` = 2, set in ``wdec_pkg``). A slice contains:
+Every slice decodes two of the eight groups of a row in one decode lane
+(``LANES`` = 1, set in ``wdec_pkg``). The lane takes the first group of a code
+word in one cycle and the second in the next. A slice contains:
 
 * a code FIFO of 16 words and a book FIFO of 8 writes, with credits returned
   to the spine,
-* an unpacker that writes each group's four indices into the lane's four
-  per-codebook index queues (depth 4),
+* an unpacker that writes each group's four indices into four per-codebook
+  index queues (depth 4),
 * eight 256 x 128 codebook banks (``wdec_bank_ram``), which hold both sets of
   four codebooks, so the next layer's set can load while this one decodes,
 * a bank scheduler with a wavefront allocator, a return crossbar and a gather
-  buffer of 24 groups per lane,
-* for each lane, an adder tree of eight element sums and eight scale
-  multipliers,
+  buffer of 16 groups,
+* an adder tree of eight element sums and eight scale multipliers,
 * two 64 x 256 tile SRAMs (``wdec_tile_ram``) that double-buffer the output
   tile.
 
 The spine holds the code input register and scale store, the code
 distribution, the codebook broadcast, the set interlock, the register block,
-the drain controller, the output register at the north edge, the reset
+the drain controller, the output stage at the north edge, the reset
 synchronizer and its distribution, and the clock trunk.
 
 Slices are numbered by the groups that they decode. Slice *s* receives groups
-2\ *s* (lane 0) and 2\ *s* + 1 (lane 1).
+2\ *s* and 2\ *s* + 1, in that order.
 
 =====  ==============  =============  ===========
 Slice  Instance        Orientation    Groups
@@ -46,15 +46,35 @@ Slice  Instance        Orientation    Groups
 3      ``u_slice_ne``  MY             6 and 7
 =====  ==============  =============  ===========
 
+Lane count
+----------
+
+The architecture accepts one or two lanes per slice. The first synthesis of
+the full slice gave 92,428 cells with two lanes and a 24-group gather window,
+and 49,650 cells with one lane and a 16-group window. Four two-lane slices
+come to about 370,000 cells before the top, against the planned 290,000 and
+against about 110,000 cells that one level of sign-off can hold. Four
+one-lane slices come to about 199,000 cells, which is nearest the plan, so
+``LANES`` is 1. The gather window follows the lane count
+(``GATHER_DEPTH`` is 24 for two lanes and 16 for one).
+
+One lane halves the rates. The block peaks at 32 weights per cycle, and the
+sustained rate that this specification requires becomes 24 weights per cycle,
+half of the 48 required of two lanes. The latency grows by one edge, because
+the lane takes the second group of the last code word one cycle after the
+first.
+
 Floorplan
 =========
 
-The die is about 498 um wide and 457 um high. From west to east it holds the
-west slices (210 um), the spine (78 um) and the east slices (210 um). From
-south to north it holds the south band (10 um), the south slices (210 um), a
-plain channel (12 um), the north slices (210 um) and the north band (15 um).
-Each slice starts at 210 x 210 um and is resized to 63% utilization once its
-cells are counted. The east slices are the west slices mirrored about the
+The top die is derived from the slice outline. From west to east it holds a
+west slice, the spine (78 um) and an east slice. From south to north it holds
+the south band (10 um), a south slice, a plain channel (11.88 um), a north
+slice and the north band (15.12 um). With the slice outline of the routed
+slice (196.344 x 197.64 um) this gives about 471 x 432 um (1.09 to 1). The
+top has not yet been placed with this outline. The top trials so far used the
+outline of an earlier two-lane slice (222.696 x 223.56 um) and a die of
+523.422 x 484.920 um. The east slices are the west slices mirrored about the
 vertical axis (MY), so the same slice layout and pin plan serve all four
 places.
 
@@ -72,30 +92,47 @@ Layers are shared out as follows. The slices route on M1 to M6, the top also
 uses M7 (over the slices too), and the power grid uses M8 and M9. The spine
 carries the vertical buses on M3, M5 and M7.
 
-Every slice pin is on the slice's spine edge (east in R0, west in MY). From
-south to north that edge holds scan and reset, codebook writes, codes, the
-clock at mid-edge, status and drain control, and the 256-bit row output.
+Slice
+-----
+
+The slice core is sized for 63% utilization of its cells after the scan swap
+and its macros. The routed slice has a core of 195.3 x 196.6 um (38,381 um2)
+and an outline of 196.344 x 197.64 um, and its cells and macros fill 65.0% of
+the core.
+
+Every slice pin is on the slice's spine edge (east in R0, west in MY), on M4.
+From south to north that edge holds scan and reset, codebook writes, codes,
+the clock at mid-edge, status and drain control, and the 256-bit row output.
 Because the mirror is about the vertical axis, this order is the same in both
 orientations.
 
-Inside a slice, the eight banks stand in two rows of four in the west half (in
-R0). Each row is two face-to-face pairs whose pin edges share a 14 um channel
-for address, write data, read data and hold buffers. The crossbar, lookup
-registers and gather buffers lie between and east of the bank rows, the adder
-trees and multipliers east of them, and the two tile SRAMs in the northeast
-with their pins facing west. The spine edge is kept free of macros for the pin
-plan.
+The eight banks stand in two rows of four in the west half (in R0), flush
+with the west, south and north edges. Each row is two face-to-face pairs whose
+pin edges share a 14 um channel for address, write data, read data and hold
+buffers. The south row is flipped (R180 and MX), so both rows have their read
+data at the middle, where the crossbar lies. The lookup registers and the
+gather buffer lie between and east of the bank rows, and the adder tree and
+multipliers east of them. The two tile SRAMs are stacked in the northeast,
+2.16 um apart, with their pins facing west. They are flipped (MX), so their
+address and enable pins sit at their south ends, near the drain pins. The
+spine edge is kept free of macros for the pin plan.
+
+The slice grid has rails on M1 and M2, straps on M5 and M6 and supply pins on
+M6, and each SRAM carries its own grid on M4 to M6.
 
 Clocking
 ========
 
 ``clk`` enters on the south edge at the southwest corner, where the cluster's
-clock spine ends. The trunk runs east along the south band to the spine (about
-210 um), north up the spine to the centre of the die (about 220 um), and
-splits there to the four slice clock pins at the middle of each slice's spine
-edge (about 150 um to each). The trunk uses M6 and M7 with a non-default
-rule. The top's own registers are delayed to match the slice registers.
-SRAM clock pins are taken off the macro tree and hung on the register tree.
+clock spine ends. The trunk runs east along the south band to the spine, north
+up the spine to the centre of the die, and splits there to the four slice
+clock pins at the middle of each slice's spine edge. The top's own registers
+are balanced to the slice registers.
+
+Inside a slice the tree starts at the mid-edge pin, and the SRAM clock pins
+are sinks of the tree among the registers. An SRAM clock pin that arrives
+more than 10 ps before the first register after the tree is built gets one
+delay buffer ahead of it.
 
 ======================================  ===========
 Clock target                            Limit
@@ -106,10 +143,10 @@ Skew across the block                   120 ps
 ======================================  ===========
 
 The plan estimates 270 ps for the top trunk and 220 to 290 ps inside a slice,
-which gives 490 to 560 ps. With a 290 ps slice tree and a slow trunk the far
-northeast slice comes to 640 ps, so the estimate is thin. These figures are
-estimates, not measurements, until the first clock tree at both levels
-reports them.
+which gives 490 to 560 ps. The routed slice measures 193.6 to 236.6 ps at SS,
+with a spread of 43.0 ps (slice route 8). The top's trunk has been measured
+only on a trial with an earlier slice abstract, which put the slice clock pins
+at 305 to 311 ps at SS, so the insertion of the block is not yet measured.
 
 Data formats
 ============
@@ -218,12 +255,25 @@ Sum of four
 The integer sum is independent of operand order, so the result does not depend
 on the order in which the four lookups return.
 
-Note that the sum is not exactly rounded. Its error is bounded relative to the
-largest operand, not to the result, because everything below the window is
-reduced to one sticky bit per operand and that bit is added as a weight of
-``2^(emax - 138)``. When large operands cancel, the result can therefore be
-far from the exact sum. For example, +2^127, +2^-126, -2^127 and +0 give
-``S`` = 1 and a result of 2^116 (0x7980), whereas the exact sum is 2^-126.
+Note that the sum is not exactly rounded. Everything of an operand below the
+window is reduced to one sticky bit, which is added with the weight
+``2^(emax - 138)``, so each operand is represented within less than that
+weight, and an operand with the largest exponent exactly. The sum therefore
+meets this property.
+
+* Before rounding, ``N * 2^(emax - 138)`` differs from the exact sum of the
+  four operands by less than ``3 * 2^(emax - 138)``.
+* The result is that value rounded to 8 significant bits, so outside overflow
+  to infinity and flush to zero it differs from the exact sum by less than
+  ``3 * 2^(emax - 138)`` plus half a unit in the last place of the result.
+  Here ``emax`` is the largest exponent among the nonzero operands.
+
+The bound is relative to the largest operand, not to the result. When large
+operands cancel, the result can be far from the exact sum. For example,
++2^127, +2^-126, -2^127 and +0 (0x7F00, 0x0080, 0xFF00 and 0x0000) give
+``emax`` = 254, ``S`` = 1, ``p`` = 0 and ``E`` = 243, so the result is 2^116
+(0x7980), whereas the exact sum is 2^-126. The error of about 2^116 is within
+the bound of 3 x 2^116.
 
 Scale multiply
 --------------
@@ -251,8 +301,9 @@ Pipeline and latency
 The latency limit is 21 cycles from the edge that accepts a tile's last code
 word (edge 0) to the edge after which ``weight_valid`` is high with the tile's
 first row, without contention. Every FIFO on this path passes a word through
-in the cycle in which it arrives when it is empty. The plan below reaches the
-first row at edge 20.
+in the cycle in which it arrives when it is empty. The lane takes the first
+group of the last code word at edge 3 and the second at edge 4, and the table
+follows the second group from there. The first row is valid after edge 21.
 
 ====  ===================================================================
 Edge  Stage
@@ -260,31 +311,40 @@ Edge  Stage
 0     code input register accepts the last code word
 1     spine distribution register at the top side of the slice boundary
 2     slice input register, code FIFO passing through
-3     unpacker writes the per-codebook index queues
-4     per-bank request queues
-5     pick registers (allocation in the cycle before)
-6     SRAM read, with the pick register driving the bank pins
-7     return crossbar into the lookup registers
-8     gather buffer slot
-9     adder tree, first stage
-10    adder tree, second stage
-11    adder tree, third stage
-12    scale multiplier, first stage
-13    scale multiplier, second stage
-14    tile SRAM write of the last row, and ``tile_full`` set on the same edge
-15    top-side register of ``tile_full``
-16    drain issue register
-17    tile SRAM read, driven from the drain issue register
-18    slice row output register
-19    top-side boundary register
-20    output register, ``weight_valid`` high
+3     unpacker writes the first group's indices into the index queues
+4     unpacker writes the second group's indices
+5     per-bank request queues
+6     pick registers (allocation in the cycle before)
+7     SRAM read, with the pick register driving the bank pins
+8     return crossbar into the lookup registers
+9     gather buffer slot
+10    adder tree, first stage
+11    adder tree, second stage
+12    adder tree, third stage
+13    scale multiplier, first stage
+14    scale multiplier, second stage
+15    tile SRAM write of the last row, and ``tile_full`` set on the same edge
+16    top-side register of ``tile_full``
+17    drain issue register
+18    tile SRAM read, driven from the drain issue register
+19    slice row output register
+20    top-side boundary register
+21    output register, ``weight_valid`` high
 ====  ===================================================================
 
-Without contention means that the block is otherwise idle with empty queues,
-``weight_ready`` is held high, the tile buffer that the tile fills is free,
-and in each slice the eight lookups of every row of the tile fall in eight
-different banks. The bench's latency run measures this figure and prints
-``FIGURE tile_latency_cycles``.
+The latency is measured without contention, which means that:
+
+* code words are offered no faster than the slices take them, one every two
+  cycles with one lane, so every queue holds no more than the word in flight,
+* the block is otherwise idle and its queues are empty,
+* ``weight_ready`` is held high and the tile buffer that the tile fills is
+  free,
+* in each slice the eight lookups of every code word fall in eight different
+  banks.
+
+The bench's latency run sends a 64-row tile under these conditions, measures
+21 cycles and prints ``FIGURE tile_latency_cycles``. A tile whose code words
+come at the full port rate waits in the queues, and is not held to the limit.
 
 Tiles alternate between the two tile SRAMs of a slice. Tile *k* fills buffer
 *k* mod 2. A slice sets ``tile_full[b]`` on the edge that writes the tile's
@@ -292,57 +352,81 @@ last row into buffer *b*, and clears it when the spine's drain of that buffer
 ends (``drain_release``). A slice takes the first code word of a tile only
 when the buffer that it will fill is not full, so the datapath never stalls
 behind the output. The spine starts draining buffer *b* when all four slices
-show ``tile_full[b]`` and *b* is the next buffer in order. Once a tile's first
-row is valid, its rows follow on consecutive cycles while ``weight_ready`` is
-high.
+show ``tile_full[b]`` and *b* is the next buffer in order.
+
+Output stage
+------------
+
+The drain issues one tile SRAM read per cycle while the registered copy of
+``weight_ready`` is high and the output FIFO (5 rows) has room. A read lands
+in the output FIFO four cycles after it is issued. A low ``weight_ready``
+therefore costs read slots that no later cycle can make up, and if a tile's
+first row were offered at once, the rows behind it would arrive with gaps.
+
+To avoid that, the output stage offers a tile's first row only when one of
+these holds:
+
+* ``weight_ready`` is high at that edge, and the FIFO holds (or receives at
+  that edge) more rows than the read slots lost in the last four cycles,
+* the whole tile, down to its last row, is in the FIFO, in which case the row
+  is offered whatever the level of ``weight_ready``.
+
+At most four slots are counted, and the FIFO holds five rows, so the
+condition is always met in time. Once a tile's first row is offered, its rows
+follow on consecutive cycles while ``weight_ready`` is high. Rows after the
+first are offered as soon as they are at the head of the FIFO.
 
 Throughput and set load time
 ============================
 
-A lane retires at most one group per cycle, so the block peaks at 64 weights
-per cycle (four slices, two lanes, eight weights). A 64-row tile occupies the
+A lane retires at most one group per cycle, so the block peaks at 32 weights
+per cycle (four slices, one lane, eight weights). A 64-row tile occupies the
 code port for 69 cycles (header, four scale words and 64 code words), which
-limits a stream of such tiles to 64 x 64 / 69 = 59.4 weights per cycle at the
-port. Shorter tiles lower this figure, and a one-row tile takes six cycles.
+would allow 64 x 64 / 69 = 59.4 weights per cycle at the port, so the port
+does not limit the block.
 
-The bank scheduler sets the sustained rate on uniformly random codes. The
-queue model of one slice's scheduling (``python3 model/queue_model.py``,
-20,000 cycles, seed 1, first fifth excluded) gives the figures below. It does
-not model the code port's framing.
+The target is at least 24 weights per cycle on uniformly random codes while
+the other set loads in the background. The bench's workload run sends 64-row
+tiles of uniformly random codes on one set while it loads the other at the
+full port rate, and prints ``FIGURE weights_per_cycle`` and
+``FIGURE set_load_cycles``.
 
-=====================================  ====================  ==================
-Configuration                          Weights per cycle     Writes per cycle
-=====================================  ====================  ==================
-Wavefront, gather 24, no load          51.3                  0
-Wavefront, gather 24, other set loads  50.5                  0.349
-Wavefront, gather 16, other set loads  47.9                  0.363
-=====================================  ====================  ==================
+=====================================  =====================  ===============
+Figure                                 Workload run           Queue model
+=====================================  =====================  ===============
+Weights per cycle, other set loading   30.00                  30.5
+Weights per cycle, no load             not measured           30.7
+Set load while decoding                3,360 cycles           about 2,550
+Set load alone                         2,032 cycles           not modelled
+=====================================  =====================  ===============
 
-The target is at least 48 weights per cycle on uniformly random codes while
-the other set loads in the background. The bench's workload run measures it
-and prints ``FIGURE weights_per_cycle``.
+The queue model figures come from ``model/queue_model.py`` with one lane
+(``simulate`` with ``lanes=1``), 20,000 cycles, seed 1, the first fifth
+excluded. Seed 2 gives 30.5 and 30.6. The model does not model the code
+port's framing or the pipeline behind the return crossbar, so it is an
+estimate. Its load time is 1,024 writes at its 0.402 writes per cycle.
 
-While a set loads during decoding, each slice performs about 0.35 writes per
-cycle, so a set of 1,024 entries loads in about 2,900 cycles. This load time is
-a queue-model estimate until the workload run measures it. A load at the full
-port rate would leave at most 7 of 8 bank slots for reads (about 47 weights
-per cycle at most), so writes are limited by the credits of the 8-entry book
-FIFO and by the bank rule below.
+Note that the sign-off limits still carry 48 weights per cycle, the two-lane
+figure. One lane cannot reach it, and the miss is listed among the pending
+sign-off items.
+
+A load at the full port rate would leave at most 7 of 8 bank slots for reads,
+so writes are limited by the credits of the 8-entry book FIFO and by the bank
+rule below.
 
 Bank scheduling
 ===============
 
-In each slice the eight lookup registers (one for each lane and codebook) are
-the destinations, and the eight banks are the sources.
+In each slice the four lookup registers (one for each codebook) are the
+destinations, and the eight banks are the sources.
 
 * The unpacker moves index queue heads into eight per-bank request queues of
   16 entries. At most two entries are written into one bank's queue per cycle.
 * From the registered queues a request matrix of banks against destinations
   is formed over the first 8 entries of each queue (lookahead 8). Entries
   chosen in the previous cycle are masked.
-* A wavefront allocator with rotating priority finds a maximal matching of
-  banks to destinations in one cycle. The priority diagonal advances every
-  cycle.
+* A wavefront allocator finds a maximal matching of banks to destinations in
+  one cycle, starting from a priority diagonal.
 * Each matched bank takes the oldest entry among its first 8 that has the
   matched destination. The entry's SRAM address, destination and tag are
   registered in the bank's pick register, which drives the bank pins in the
@@ -350,9 +434,29 @@ the destinations, and the eight banks are the sources.
 * The return crossbar routes each bank's read data to the lookup register of
   its destination in the cycle of the read. By construction of the matching,
   a lookup register receives at most one bank per cycle.
-* The gather buffer holds 24 groups per lane (tags 0 to 23, wrapping), each
-  group with four 128-bit slots. A row leaves for the adder trees in order
-  when both lanes have all four vectors of it.
+* The gather buffer holds 16 groups (tags 0 to 15, wrapping), each with four
+  128-bit slots. A group leaves for the adder tree in order when all four of
+  its vectors are present.
+
+The priority diagonal gives precedence to the head group, the oldest group
+not yet retired. Each cycle the scheduler searches for the lowest lookup
+register *d* whose lookup of the head group waits in the window of a bank
+*b*, and registers the result. Two edges after a search that found one, the
+priority diagonal is (*b* + *d*) mod 8. When none waits, the diagonal
+advances by one. The queue model (``model/queue_model.py``, two lanes, seed
+1) gives these figures for the choices that were weighed.
+
+=========================================  ==========  =============
+Allocation                                 No load     Other set loads
+=========================================  ==========  =============
+Wavefront, rotating, gather 16             49.8        47.9
+Wavefront, rotating, gather 24             51.3        50.5
+Wavefront, head-group priority, gather 16  51.2        50.2
+=========================================  ==========  =============
+
+Head-group priority keeps the 16-group window above the two-lane target, so
+the window of 24 groups, which cost about 39,000 cells per slice, was not
+kept.
 
 A codebook write waiting at the head of the book FIFO takes its bank when that
 bank's request queue is empty or when the write has waited 2 cycles. The bank
@@ -384,9 +488,11 @@ Reset
 The block has one clock and one reset. ``rst_n`` is sampled by a two-flop
 synchronizer (``wdec_sync``). Its inverted output, ``reset_request``, drives
 the handshake output registers directly and the logic reset through
-registered distribution stages. The block has no asynchronous reset path and
-needs no timing exception for reset. Every other flip-flop uses a synchronous
-reset.
+registered distribution stages. The block has no asynchronous reset path,
+and every other flip-flop uses a synchronous reset. Because ``rst_n`` is
+asynchronous and enters only the synchronizer, its path from the pin is
+bounded to one period and has no hold requirement. No other timing exception
+concerns reset.
 
 The logic reset of a slice passes two registers after the synchronizer, one
 in the spine beside the slice's pins and the slice's own input register. The

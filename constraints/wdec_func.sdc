@@ -1,0 +1,78 @@
+# Puckrel-WDEC functional mode
+
+# Clock
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan and the clock gates' test enable off in functional mode.
+# The layout flow sets flow_scan_free, so that shift paths also get hold repair there.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10% wherever their typical-only views are loaded, because no slow or fast view of them exists.
+# Only flat timing loads them; the slice abstract carries its own views at every corner.
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+  set sram_cells [get_lib_cells -quiet */$macro]
+  if {[llength $sram_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+  }
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Code port
+set code_inputs [get_ports {code_valid code_last code_data[*]}]
+set_input_delay {*}$outside -max 355 $code_inputs
+set_input_delay {*}$outside -min 0 $code_inputs
+set_output_delay {*}$outside -max 355 [get_ports code_ready]
+set_output_delay {*}$outside -min 0 [get_ports code_ready]
+
+# Codebook port
+set book_inputs [get_ports {book_valid book_addr[*] book_data[*]}]
+set_input_delay {*}$outside -max 355 $book_inputs
+set_input_delay {*}$outside -min 0 $book_inputs
+set_output_delay {*}$outside -max 355 [get_ports book_ready]
+set_output_delay {*}$outside -min 0 [get_ports book_ready]
+
+# Register port
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$outside -max 320 $reg_inputs
+set_input_delay {*}$outside -min 0 $reg_inputs
+set_output_delay {*}$outside -max 320 $reg_outputs
+set_output_delay {*}$outside -min 0 $reg_outputs
+
+# Matrix engine port
+set weight_outputs [get_ports {weight_valid weight_last weight_data[*]}]
+set_input_delay {*}$outside -max 250 [get_ports weight_ready]
+set_input_delay {*}$outside -min 0 [get_ports weight_ready]
+set_output_delay {*}$outside -max 250 $weight_outputs
+set_output_delay {*}$outside -min 0 $weight_outputs
+
+# Scan data
+set_input_delay {*}$outside -max 250 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asynchronous and enters only the two-flop synchronizer, so it is bounded to one period instead of timed against clk.
+set_max_delay -ignore_clock_latency 709 -from [get_ports rst_n]
+# The synchronizer resolves a release at any phase of clk, so rst_n has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]

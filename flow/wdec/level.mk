@@ -1,0 +1,9 @@
+# Top level: sources, constraints and units
+
+RTL_wdec := $(RTL_wdec_slice)
+SDC_wdec := constraints/wdec_func.sdc
+MODES_wdec := constraints/wdec_func.sdc constraints/wdec_shift.sdc
+KEEP_wdec := wdec_reset wdec_code_in wdec_book_in wdec_drain wdec_out wdec_regs
+BLACKBOX_wdec := wdec_slice
+GDS_EXTRA_wdec := $(BUILD)/wdec_slice/final/wdec_slice.gds
+LEF_EXTRA_wdec = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(BUILD)/wdec_slice/abstract)/wdec_slice.lef

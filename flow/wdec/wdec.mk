@@ -1,0 +1,52 @@
+# Top-only targets
+
+SLICE_VIEWS ?= $(BUILD)/wdec_slice/abstract
+SLICE_ABSTRACT_LEF := $(SLICE_VIEWS)/wdec_slice.lef
+SLICE_OUTLINE_LEF := $(BUILD)/wdec/slice_outline/wdec_slice.lef
+TOP_SLICE_LEF = $(if $(wildcard $(SLICE_ABSTRACT_LEF)),$(SLICE_ABSTRACT_LEF),$(SLICE_OUTLINE_LEF))
+
+# Slice outline from the slice's floorplan, which the top uses until the abstract exists
+$(SLICE_OUTLINE_LEF): $(BUILD)/wdec_slice/floorplan/floorplan.odb flow/wdec/slice_outline.tcl flow/wdec/setup.tcl
+	@echo "slice outline for the top"
+	@mkdir -p $(@D)/reports
+	FLOW_LEVEL=wdec FLOW_STAGE=slice_outline FLOW_INPUT=$< FLOW_OUTPUT=$(@D) FLOW_HOOKS=$(PNR_HOOKS) \
+	  $(call PNR_RUN,$(@D)) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@test -f $@
+
+wdec.slice_outline: $(SLICE_OUTLINE_LEF)
+
+# Floorplan the top only once the slice has an outline or an abstract
+$(BUILD)/wdec/floorplan/floorplan.odb: | $(TOP_SLICE_LEF)
+
+# Check the placed top against the floorplan and scan targets
+CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/wdec/place/place.def SLICE_LEF=$(TOP_SLICE_LEF) FLOORPLAN_EDIT=$(1) \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: wdec.slice_outline wdec.check-floorplan wdec.check-floorplan-bad wdec.bumps ci
+
+wdec.check-floorplan: $(BUILD)/wdec/place/place.odb
+	@$(call CHECK_FLOORPLAN,) > $(BUILD)/wdec/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD)/wdec/check_floorplan.log; exit $$status
+
+# Show that the check fails on a bad floorplan: an output pin on the east edge and an east slice not mirrored
+wdec.check-floorplan-bad: $(BUILD)/wdec/place/place.odb
+	@echo "check_floorplan on the bad case tests/cases/floorplan_east_pin.tcl, which must fail"
+	@$(call CHECK_FLOORPLAN,tests/cases/floorplan_east_pin.tcl) > $(BUILD)/wdec/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|check_floorplan:)" $(BUILD)/wdec/check_floorplan_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL pin_sides" $(BUILD)/wdec/check_floorplan_bad.log \
+	    && grep -q "^FAIL orientation_u_slice_se" $(BUILD)/wdec/check_floorplan_bad.log; then \
+	    echo "check_floorplan failed the bad case as it must"; \
+	  else \
+	    echo "check_floorplan did not fail the bad case"; exit 1; \
+	  fi
+
+# Write the bump sites of the top's mesh for signoff/wdec.toml
+wdec.bumps: $(BUILD)/wdec/floorplan/floorplan.odb
+	FLOORPLAN_DEF=$(BUILD)/wdec/floorplan/floorplan.def SLICE_LEF=$(TOP_SLICE_LEF) \
+	  BUMP_OUTPUT=$(BUILD)/wdec/floorplan/reports/bump_sources.toml \
+	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl
+	@echo "bump sites in $(BUILD)/wdec/floorplan/reports/bump_sources.toml"
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,227 @@
+====
+Runs
+====
+
+This table lists the runs of the flow that decided something, failed ones
+too, with the record that explains each. Timing is at SS with 5% OCV and
+21 ps of setup uncertainty unless a record says otherwise. Hold is the worst
+hold slack over the corners that the run repaired. Area is the cell and macro
+area of the level. A blank cell means that the run does not report the
+figure. Figures of the top rest on an abstract of an earlier slice and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 13 9 11 8 9 6 10 16
+
+   * - Run
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - slice synthesis 1, two lanes
+     - synthesis
+     - -172 (estimate)
+     -
+     -
+     -
+     -
+     - 30,884
+     - `Slice synthesis and lane count <slice_synthesis.rst>`_
+   * - slice synthesis 2, one lane
+     - synthesis
+     - -31 (estimate)
+     -
+     -
+     -
+     -
+     - 22,471
+     - `Slice synthesis and lane count <slice_synthesis.rst>`_
+   * - slice place 1
+     - place
+     - -285.3
+     - -4,704,131
+     - +1.7
+     -
+     -
+     - 35,124
+     - `Slice placement 1 and 2 <slice_place.rst>`_
+   * - slice place 2
+     - place
+     - -8.4
+     - -20.4
+     - +1.8
+     -
+     -
+     - 35,734
+     - `Slice placement 1 and 2 <slice_place.rst>`_
+   * - slice clock trial, SRAMs hung on leaves
+     - clock
+     - -36.5
+     - -7,052
+     - -43.6
+     -
+     -
+     -
+     - `Slice clock tree trial <slice_clock_trial.rst>`_
+   * - slice clock trial, SRAMs on the tree
+     - clock
+     - -6.9
+     - -12.9
+     - +5.7
+     -
+     -
+     -
+     - `Slice clock tree trial <slice_clock_trial.rst>`_
+   * - slice macros R0 and MY, tiles R0
+     - global route (trial)
+     - -41.8
+     - -1,469
+     -
+     -
+     -
+     - 24,178
+     - `Slice macro orientation <slice_macro_orientation.rst>`_
+   * - slice south row flipped, tiles MX
+     - global route (trial)
+     - -33.1
+     - -210
+     -
+     -
+     -
+     - 24,152
+     - `Slice macro orientation <slice_macro_orientation.rst>`_
+   * - slice route 1
+     - fill (error)
+     - +4.9
+     - 0
+     - +6.4
+     - 0
+     - 3
+     - 24,870
+     - `Slice route 1 and 2 <slice_route_1.rst>`_
+   * - slice route 2
+     - route
+     - -8.5
+     - -16.8
+     - +8.4
+     - 0
+     - 0
+     - 24,838
+     - `Slice route 1 and 2 <slice_route_1.rst>`_
+   * - sign-off layout on slice route 2
+     - sign-off timing and electrical
+     - +7.2
+     - 0
+     - +4.3
+     -
+     - routing pass
+     -
+     - `Slice routes 3 and 4 <slice_route_3.rst>`_
+   * - slice route 3
+     - route
+     - -6.4
+     - -12.5
+     - +8.4
+     - 0
+     - 0
+     - 24,839
+     - `Slice routes 3 and 4 <slice_route_3.rst>`_
+   * - slice route 4
+     - route
+     - +4.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 24,845
+     - `Slice routes 3 and 4 <slice_route_3.rst>`_
+   * - slice route 5
+     - route
+     - +6.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,856
+     - `Slice route 5 <slice_route_5.rst>`_
+   * - sign-off layout on slice route 5
+     - sign-off timing and electrical
+     - +0.2
+     - 0
+     - +8.6
+     -
+     - routing pass
+     -
+     - `Slice route 5 <slice_route_5.rst>`_
+   * - slice route 6
+     - route
+     - +6.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,856
+     - `Slice routes 6 to 8 <slice_route_6.rst>`_
+   * - slice route 7
+     - route
+     - +11.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,856
+     - `Slice routes 6 to 8 <slice_route_6.rst>`_
+   * - sign-off layout on slice route 7
+     - sign-off timing and electrical
+     - +2.5
+     - 0
+     - +8.6
+     -
+     - routing pass
+     -
+     - `Slice routes 6 to 8 <slice_route_6.rst>`_
+   * - slice route 8 (current)
+     - route
+     - +13.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 24,855
+     - `Slice routes 6 to 8 <slice_route_6.rst>`_
+   * - top clock trial 1
+     - clock
+     - -128.5
+     - about -96,000
+     - +0.8
+     -
+     -
+     -
+     - `Top clock tree trial <top_clock_trial.rst>`_
+   * - top global route trial 1
+     - global route (trial)
+     -
+     -
+     -
+     - routable, worst gcell 112%
+     -
+     -
+     - `Top clock tree trial <top_clock_trial.rst>`_
+   * - top trial 2
+     - route
+     - -67.8
+     - -8,104.7
+     - +2.2
+     - not reported
+     - 0
+     - 206,018
+     - `Top clock tree trial <top_clock_trial.rst>`_
+
+The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
+of a larger netlist than the current one, so it is not comparable with the
+one-lane runs. The top's area counts the four slices as macros.

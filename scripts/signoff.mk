@@ -1,0 +1,159 @@
+# Project checks beside the sign-off command
+
+SIGNOFF_CHECKS := $(BUILD)/signoff_checks
+SLICE_FINAL := $(BUILD)/wdec_slice/route
+# The top's last stage: routed if it has parasitics, else the clock stage
+TOP_STAGE ?= $(if $(wildcard $(BUILD)/wdec/route/route.spef),route,clock)
+TOP_FINAL := $(BUILD)/wdec/$(TOP_STAGE)
+TOP_SPEF := $(if $(filter route,$(TOP_STAGE)),$(TOP_FINAL)/route.spef)
+CHECK_THREADS ?= 4
+FLAT_CORNERS := ss ff
+FLAT_MODES := func shift
+STA ?= sta
+RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
+
+.PHONY: signoff-checks signoff-checks-bad signoff-equiv signoff-equiv-bad signoff-vt signoff-vt-bad \
+  signoff-scan signoff-scan-slice signoff-scan-top signoff-scan-bad signoff-clock signoff-clock-slice \
+  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-inputs
+
+signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary
+signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad
+
+# Copy the final netlists without physical-only cells, and their parasitics
+signoff-inputs:
+	@mkdir -p $(SIGNOFF_CHECKS)/inputs
+	$(PYTHON) scripts/strip_netlist.py $(SLICE_FINAL)/route.v $(SIGNOFF_CHECKS)/inputs/wdec_slice.v
+	$(PYTHON) scripts/strip_netlist.py $(TOP_FINAL)/$(TOP_STAGE).v $(SIGNOFF_CHECKS)/inputs/wdec.v
+	cp $(SLICE_FINAL)/route.spef $(SIGNOFF_CHECKS)/inputs/wdec_slice.spef
+	$(if $(TOP_SPEF),cp $(TOP_SPEF) $(SIGNOFF_CHECKS)/inputs/wdec.spef,rm -f $(SIGNOFF_CHECKS)/inputs/wdec.spef)
+	@echo "$(call RUN_NAME,$(TOP_FINAL)/$(TOP_STAGE).v), $(call RUN_NAME,$(SLICE_FINAL)/route.v)" > $(SIGNOFF_CHECKS)/inputs/run.txt
+	@cat $(SIGNOFF_CHECKS)/inputs/run.txt
+
+# Equivalence of each level's last netlist with the RTL
+EQUIV_ENV_wdec_slice = FLOW_RTL="$(RTL_wdec_slice)" FLOW_SDC=$(SDC_wdec_slice) FLOW_KEEP="$(KEEP_wdec_slice)"
+EQUIV_ENV_wdec = FLOW_RTL="$(RTL_wdec)" FLOW_SDC=$(SDC_wdec) FLOW_KEEP="$(KEEP_wdec)" FLOW_BLACKBOX="$(BLACKBOX_wdec)" \
+  EQUIV_RESET=rst_n EQUIV_RESET_CYCLES=8
+
+signoff-equiv:
+	@status=0; \
+	$(EQUIV_ENV_wdec_slice) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec_slice $(SLICE_FINAL)/route.v \
+	  $(SIGNOFF_CHECKS)/equiv/wdec_slice || status=1; \
+	$(EQUIV_ENV_wdec) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec $(TOP_FINAL)/$(TOP_STAGE).v \
+	  $(SIGNOFF_CHECKS)/equiv/wdec || status=1; \
+	exit $$status
+
+# The slice netlist with one gate changed must fail
+signoff-equiv-bad:
+	@mkdir -p $(SIGNOFF_CHECKS)/equiv_bad
+	sed -f tests/cases/equiv_gate_swap.sed $(SLICE_FINAL)/route.v > $(SIGNOFF_CHECKS)/equiv_bad/route.v
+	@$(EQUIV_ENV_wdec_slice) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec_slice $(SIGNOFF_CHECKS)/equiv_bad/route.v \
+	  $(SIGNOFF_CHECKS)/equiv_bad/check | tee $(SIGNOFF_CHECKS)/equiv_bad/check.log; \
+	if grep -q "^FAIL equiv_wdec_slice: eqcheck exit 1 " $(SIGNOFF_CHECKS)/equiv_bad/check.log; then \
+	  echo "PASS equiv_bad: the changed netlist was found not equivalent, as it must"; \
+	else echo "FAIL equiv_bad: the changed netlist was not found not equivalent"; exit 1; fi
+
+# SLVT share over the top and four slices
+signoff-vt:
+	$(PYTHON) scripts/check_vt_share.py --top $(TOP_FINAL)/$(TOP_STAGE).v --slice $(SLICE_FINAL)/route.v \
+	  --run ", $(call RUN_NAME,$(TOP_FINAL)/$(TOP_STAGE).v), $(call RUN_NAME,$(SLICE_FINAL)/route.v)"
+
+signoff-vt-bad:
+	@mkdir -p $(SIGNOFF_CHECKS)/vt_bad
+	sed -f tests/cases/vt_all_slvt.sed $(SLICE_FINAL)/route.v > $(SIGNOFF_CHECKS)/vt_bad/route.v
+	@if $(PYTHON) scripts/check_vt_share.py --top $(TOP_FINAL)/$(TOP_STAGE).v --slice $(SIGNOFF_CHECKS)/vt_bad/route.v \
+	  --run ", bad case tests/cases/vt_all_slvt.sed"; then \
+	  echo "FAIL vt_bad: the all-SLVT slice passed"; exit 1; \
+	else echo "PASS vt_bad: the all-SLVT slice failed as it must"; fi
+
+# Scan shift through every chain, in two-state simulation with cell models from the kit's Liberty
+SCAN_CELLS := $(SIGNOFF_CHECKS)/cells/cells.v
+SCAN_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv
+SCAN_RUN = $(PYTHON) scripts/check_scan_chains.py --cells $(SCAN_CELLS) --models $(SCAN_MODELS) --threads $(CHECK_THREADS)
+
+$(SCAN_CELLS): flow/lib/kit.tcl
+	@mkdir -p $(@D)
+	cd $(@D) && for lib in $$(cd $(CURDIR) && echo 'source flow/lib/kit.tcl; puts [kit_cell_liberty SS]' | PLATFORM=$(PLATFORM) tclsh); do \
+	  case $$lib in *.gz) gunzip -c $$lib > $$(basename $$lib .gz) ;; *) cp $$lib . ;; esac; done
+	cd $(@D) && yosys -q -p "read_liberty -ignore_miss_func $$(ls *.lib | tr '\n' ' '); write_verilog -noattr cells.v"
+
+signoff-scan: signoff-scan-slice signoff-scan-top
+
+signoff-scan-slice: $(SCAN_CELLS)
+	$(SCAN_RUN) --netlist $(SLICE_FINAL)/route.v --top wdec_slice --chains 8 --folder $(SIGNOFF_CHECKS)/scan_slice \
+	  --run ", $(call RUN_NAME,$(SLICE_FINAL)/route.v)"
+
+signoff-scan-top: $(SCAN_CELLS)
+	$(SCAN_RUN) --netlist $(TOP_FINAL)/$(TOP_STAGE).v --top wdec --box-netlist $(SLICE_FINAL)/route.v --chains 36 \
+	  --folder $(SIGNOFF_CHECKS)/scan_top \
+	  --run ", $(call RUN_NAME,$(TOP_FINAL)/$(TOP_STAGE).v) with four of $(call RUN_NAME,$(SLICE_FINAL)/route.v)"
+
+signoff-scan-bad: $(SCAN_CELLS)
+	@mkdir -p $(SIGNOFF_CHECKS)/scan_bad
+	@$(SCAN_RUN) --netlist $(SLICE_FINAL)/route.v --top wdec_slice --chains 8 --folder $(SIGNOFF_CHECKS)/scan_bad \
+	  --bad-case tests/cases/scan_se_tied.txt --run ", bad case tests/cases/scan_se_tied.txt" \
+	  | tee $(SIGNOFF_CHECKS)/scan_bad/check.log; \
+	if grep -q "^FAIL scan_chain wdec_slice scan_in\[3\]" $(SIGNOFF_CHECKS)/scan_bad/check.log \
+	  && [ $$(grep -c "^PASS scan_chain " $(SIGNOFF_CHECKS)/scan_bad/check.log) -eq 7 ]; then \
+	  echo "PASS scan_bad: chain 3 failed alone, as it must"; \
+	else echo "FAIL scan_bad: the bad case did not fail chain 3 alone"; exit 1; fi
+
+# Flat timing sessions, one for each mode and corner
+# $(1): script, $(2): level, $(3): mode, $(4): corner, $(5): log, $(6): bad case
+FLAT_RUN_ENV = PLATFORM=$(PLATFORM) FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNERS=$(4) FLAT_BAD_CASE=$(6) \
+  FLAT_RUN="$$(cat $(SIGNOFF_CHECKS)/inputs/run.txt)" \
+  FLAT_SLICE_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec_slice.v FLAT_SLICE_SPEF=$(SIGNOFF_CHECKS)/inputs/wdec_slice.spef \
+  FLAT_TOP_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec.v \
+  FLAT_TOP_SPEF=$(if $(TOP_SPEF),$(SIGNOFF_CHECKS)/inputs/wdec.spef) \
+  BOUNDARY_REPORT=$(basename $(5)).txt
+FLAT_SESSION = $(FLAT_RUN_ENV) $(STA) -no_init -no_splash -threads 2 -exit $(1) > $(5) 2>&1
+
+# Two sessions at a time, two threads each
+define flat_sessions
+	@mkdir -p $(SIGNOFF_CHECKS)/flat
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    ( $(call FLAT_SESSION,$(1),$(2),$$mode,$$corner,$(SIGNOFF_CHECKS)/flat/$(3)_$(2)_$${mode}_$$corner.log,$(4)) ) & \
+	  done; \
+	  wait; \
+	done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(SIGNOFF_CHECKS)/flat/$(3)_$(2)_$${mode}_$$corner.log; \
+	  grep -E "^(PASS|FAIL|INFO|flat:|clock:|boundary:)" $$log; \
+	  grep -q "^Error" $$log && { grep "^Error" $$log; echo "FAIL $(3) $(2) $$mode $$corner: the session stopped"; status=1; }; \
+	done; done; \
+	exit $$status
+endef
+
+signoff-clock: signoff-inputs
+	$(call flat_sessions,scripts/check_clock_tree.tcl,wdec,clock_flat,)
+	@! grep -l "^FAIL" $(SIGNOFF_CHECKS)/flat/clock_flat_*.log
+
+signoff-clock-slice: signoff-inputs
+	$(call flat_sessions,scripts/check_clock_tree.tcl,wdec_slice,clock_alone,)
+	@! grep -l "^FAIL" $(SIGNOFF_CHECKS)/flat/clock_alone_*.log
+
+signoff-clock-bad: signoff-inputs
+	@mkdir -p $(SIGNOFF_CHECKS)/flat
+	@$(call FLAT_SESSION,scripts/check_clock_tree.tcl,wdec_slice,func,ss,$(SIGNOFF_CHECKS)/flat/clock_bad.log,$(CURDIR)/tests/cases/clock_late_sink.tcl); \
+	grep -E "^(PASS|FAIL|bad case|Error)" $(SIGNOFF_CHECKS)/flat/clock_bad.log; \
+	if grep -q "^FAIL clock_skew_slice" $(SIGNOFF_CHECKS)/flat/clock_bad.log && ! grep -q "^Error" $(SIGNOFF_CHECKS)/flat/clock_bad.log; then \
+	  echo "PASS clock_bad: the late sink failed the slice skew, as it must"; \
+	else echo "FAIL clock_bad: the bad case did not fail the slice skew"; exit 1; fi
+
+signoff-boundary: signoff-inputs
+	$(call flat_sessions,scripts/check_boundary.tcl,wdec,boundary_session,)
+	$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/boundary_table.txt \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/boundary_session_wdec_$(mode)_$(corner).txt))
+
+signoff-boundary-bad: signoff-inputs
+	@mkdir -p $(SIGNOFF_CHECKS)/flat/bad
+	$(call FLAT_SESSION,scripts/check_boundary.tcl,wdec,func,ss,$(SIGNOFF_CHECKS)/flat/bad/boundary_session.log,$(CURDIR)/tests/cases/boundary_slow_net.tcl) \
+	  || { tail -5 $(SIGNOFF_CHECKS)/flat/bad/boundary_session.log; exit 1; }
+	@grep -E "^bad case" $(SIGNOFF_CHECKS)/flat/bad/boundary_session.log
+	@$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/bad/table.txt $(SIGNOFF_CHECKS)/flat/bad/boundary_session.txt \
+	  > $(SIGNOFF_CHECKS)/flat/bad/check.log; \
+	grep -E "^FAIL boundary func SS u_slice_ne/code_valid" $(SIGNOFF_CHECKS)/flat/bad/check.log; \
+	if grep -q "^FAIL boundary func SS u_slice_ne/code_valid " $(SIGNOFF_CHECKS)/flat/bad/check.log; then \
+	  echo "PASS boundary_bad: the slowed code_valid of u_slice_ne failed, as it must"; \
+	else echo "FAIL boundary_bad: the slowed pin did not fail"; exit 1; fi

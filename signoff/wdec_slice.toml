@@ -1,0 +1,67 @@
+# Puckrel-WDEC slice partition
+include = "signoff/wdec_slice.limits.toml"
+design = "designs/wdec_slice.json"
+patience = 3
+
+[files]
+synth = "build/wdec_slice/synth/wdec_slice.v"
+def = "build/wdec_slice/route/route.def"
+gds = "build/wdec_slice/final/wdec_slice.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, and the RTL ties the scan outputs low"
+
+# Boundary budgets that the top gives the slice: of each registered boundary path the slice takes 215 ps after the
+# 21 ps of uncertainty, so 473 ps lie outside it; the unregistered drain read pins arrive 350 ps after the clock
+[[timing.port]]
+name = "drain_read"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "drain_buffer"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "drain_row*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.473]
+output_ns = [0.0, 0.473]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wdec_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdec_slice_shift.sdc"]
