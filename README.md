@@ -67,9 +67,12 @@ Every miss stands in `signoff/pending` with its figure.
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the bench and mutants through
-sign-off, the flow of both levels as far as it goes, the early sign-off
-checks and the floorplan check. `make wdec_slice.route`,
+`make ci` is what `.ci/run` calls. It runs the lock, design and bench checks
+of both levels through sign-off and the slice flow at full size through
+detailed routing. Mutants, the top's flow, the early sign-off checks and the
+floorplan check are not yet in CI, because they were not seen to pass there;
+they are run by hand (`make wdec`, `make wdec.check-floorplan`,
+`signoff run ... --early`). `make wdec_slice.route`,
 `make wdec_slice.abstract`, `make wdec_slice.gds` and
 `make wdec_slice.picture` build the slice's layout, views, GDS and picture.
 
@@ -99,4 +102,4 @@ checks and the floorplan check. `make wdec_slice.route`,
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and run records |
 
-Figures are from commit `COMMIT`.
+Figures are from the runs named in the tables, on the commits that carry them in `runs/`.
