@@ -27,6 +27,8 @@ def parse(path):
                 header["run"] = line[4:].strip()
             elif words[:1] == ["mode"]:
                 header["mode"], header["corner"] = words[1], words[3]
+            elif words[:1] == ["parasitics"]:
+                header["unannotated"], header["drivers"] = int(words[1]), int(words[2])
             elif words[:1] == ["slice_pin"]:
                 pins[words[1]] = words[2]
             elif words[:1] in (["paths"], ["hold"]):
@@ -59,6 +61,10 @@ def main():
             mode, corner = header["mode"], header["corner"].upper()
             tag = f"{mode} {corner}"
             print(f"boundary: {tag}: run {header['run']}")
+            unannotated, drivers = header.get("unannotated", -1), header.get("drivers", 0)
+            if unannotated < 0 or unannotated > 0.01 * drivers:
+                print(f"FAIL boundary_parasitics {tag}: {unannotated} of about {drivers} drivers without parasitics")
+                status = 1
 
             # Split each path where it crosses a slice edge; the net that crosses counts to its driving side
             worst = {}

@@ -25,6 +25,7 @@ if {$mode eq "func"} {
 close [open $output w]
 note "run $flat_run"
 note "mode $mode corner $corner"
+note "parasitics $unannotated $drivers"
 set all_pins {}
 set all_leaf_pins {}
 foreach instance $slice_instances {

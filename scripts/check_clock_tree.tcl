@@ -15,7 +15,7 @@ if {$mode eq "shift"} {
 }
 
 # Collect the latency of every clock sink, midway between early and late
-set status 0
+set status $flat_status
 set groups {}
 set untimed {}
 set sinks [all_registers -clock_pins]

@@ -65,6 +65,16 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "flat: constraints $sdc"
 
+# Count the drivers left without parasitics; a flat run with a level unannotated is no sign-off figure
+set annotation_file [file join $env(FLAT_REPORT_DIR) parasitic_annotation_${level}_${mode}_[lindex $corners 0].txt]
+report_parasitic_annotation > $annotation_file
+set annotation [open $annotation_file]
+set unannotated [expr {[regexp {Found (\d+) unannotated drivers} [read $annotation] -> count] ? $count : -1}]
+close $annotation
+set drivers [llength [get_cells -hierarchical *]]
+set flat_status [expr {$unannotated < 0 || $unannotated > 0.01 * $drivers}]
+puts "[expr {$flat_status ? "FAIL" : "PASS"}] flat_parasitics $level $mode [lindex $corners 0]: $unannotated of about $drivers drivers without parasitics (limit 1%)"
+
 # Apply a bad case, for the checks' own test
 if {[info exists env(FLAT_BAD_CASE)] && $env(FLAT_BAD_CASE) ne ""} {
   puts "flat: bad case $env(FLAT_BAD_CASE)"

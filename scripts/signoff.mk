@@ -99,7 +99,7 @@ signoff-scan-bad: $(SCAN_CELLS)
 
 # Flat timing sessions, one for each mode and corner
 # $(1): script, $(2): level, $(3): mode, $(4): corner, $(5): log, $(6): bad case
-FLAT_RUN_ENV = PLATFORM=$(PLATFORM) FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNERS=$(4) FLAT_BAD_CASE=$(6) \
+FLAT_RUN_ENV = PLATFORM=$(PLATFORM) FLAT_REPORT_DIR=$(dir $(5)) FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNERS=$(4) FLAT_BAD_CASE=$(6) \
   FLAT_RUN="$$(cat $(SIGNOFF_CHECKS)/inputs/run.txt)" \
   FLAT_SLICE_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec_slice.v FLAT_SLICE_SPEF=$(SIGNOFF_CHECKS)/inputs/wdec_slice.spef \
   FLAT_TOP_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec.v \
