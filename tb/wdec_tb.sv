@@ -71,7 +71,7 @@ module wdec_tb;
   // verilator lint_on ZERODLY
 
   // Output ready patterns
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_LOW, READY_SCRIPT} ready_mode_t;
 
   // Tile framing phases seen on the code port
   localparam int PHASE_HEADER = 0;
@@ -102,6 +102,7 @@ module wdec_tb;
 
   ready_mode_t    ready_mode = READY_ALWAYS;
   int             ready_percent = 50;
+  bit             ready_script[$];
   int             code_idle_percent = 0;
   int             book_idle_percent = 0;
   longint         code_interval = 1;
@@ -548,6 +549,7 @@ module wdec_tb;
       READY_ALWAYS: weight_ready <= 1'b1;
       READY_RANDOM: weight_ready <= stimulus::percent(ready_percent);
       READY_TOGGLE: weight_ready <= !weight_ready;
+      READY_SCRIPT: weight_ready <= ready_script.size() != 0 ? ready_script.pop_front() : 1'b1;
       default:      weight_ready <= 1'b0;
     endcase
   end
@@ -862,6 +864,30 @@ module wdec_tb;
       send_tile(1'(tile), 1 + stimulus::below(TILE_ROWS), CODES_LIMITED, 8);
     end
     wait_drained();
+
+    // Raise weight_ready for a few cycles once a tile waits whole in the slices, then drop it for a few,
+    // so that read slots are lost just as the tile starts. Once its first row is offered, the rows
+    // must follow on consecutive cycles while weight_ready stays high.
+    $display("backpressure: weight_ready pulsed as a waiting tile starts to drain");
+    for (int high = 1; high <= 3; high++) begin
+      for (int low = 1; low <= 4; low++) begin
+        ready_mode = READY_LOW;
+        send_tile(1'(high + low), 8, CODES_LIMITED, 8);
+        while (code_queue.size() != 0 || code_valid) begin
+          tick();
+        end
+        tick(64);
+        ready_script.delete();
+        repeat (high) begin
+          ready_script.push_back(1'b1);
+        end
+        repeat (low) begin
+          ready_script.push_back(1'b0);
+        end
+        ready_mode = READY_SCRIPT;
+        wait_drained();
+      end
+    end
     ready_mode = READY_ALWAYS;
     $display("backpressure: %0d stall cycles seen at the output", stall_cycles);
   endtask
@@ -904,6 +930,14 @@ module wdec_tb;
     send_pattern(1'b0, PATTERN_MIRRORED, TILE_ROWS);
     wait_drained();
     ready_mode = READY_ALWAYS;
+
+    // Trickle the writes, so that every bank takes some while its queue is deep
+    $display("collisions: eight rows at a time in one bank, with writes to the other set");
+    book_idle_percent = 75;
+    load_set(1'b1, 4);
+    send_pattern(1'b0, PATTERN_ONE_BANK, TILE_ROWS);
+    wait_drained();
+    book_idle_percent = 0;
 
     $display("collisions: mixed patterns back to back with writes to the other set");
     load_set(1'b1, 4);
@@ -956,6 +990,16 @@ module wdec_tb;
       end
       push_words(stimulus::frame(1'(set), scales, code_words));
     end
+    wait_drained();
+
+    $display("scales: sums that cancel to below the smallest normal");
+    for (int book = 0; book < 4; book++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        push_write({1'b0, 2'(book), 8'(entry)}, stimulus::tiny_vector());
+      end
+    end
+    wait_books_taken();
+    send_tile(1'b0, 32, CODES_LIMITED, 1, 0);
     wait_drained();
   endtask
 
@@ -1169,23 +1213,26 @@ module wdec_tb;
     expected_errors = '0;
   endtask
 
-  // Compare the counters with the bench's own counts since the last reset or clear
-  task automatic check_counters(input string what);
+  // Read a counter three times with one and two idle cycles between the reads. Nothing is counted
+  // meanwhile, so every read must give the bench's count, at an even and at an odd edge.
+  task automatic check_counter(input string what, input string name, input logic [7:0] addr, input int expected);
     logic [31:0] value;
 
+    for (int read = 0; read < 3; read++) begin
+      tick(read);
+      reg_read(addr, value);
+      if (value !== expected) begin
+        fail($sformatf("%s: %s counter %0d at read %0d, the bench saw %0d", what, name, value, read, expected));
+      end
+    end
+  endtask
+
+  // Compare the counters with the bench's own counts since the last reset or clear
+  task automatic check_counters(input string what);
     tick(4);
-    reg_read(REG_TILES, value);
-    if (value !== count_tiles) begin
-      fail($sformatf("%s: tile counter %0d, the bench saw %0d", what, value, count_tiles));
-    end
-    reg_read(REG_GROUPS, value);
-    if (value !== count_groups) begin
-      fail($sformatf("%s: group counter %0d, the bench saw %0d", what, value, count_groups));
-    end
-    reg_read(REG_STALL_CYCLES, value);
-    if (value !== count_stalls) begin
-      fail($sformatf("%s: stall counter %0d, the bench saw %0d", what, value, count_stalls));
-    end
+    check_counter(what, "tile", REG_TILES, count_tiles);
+    check_counter(what, "group", REG_GROUPS, count_groups);
+    check_counter(what, "stall", REG_STALL_CYCLES, count_stalls);
   endtask
 
   // Clear the four counters by writing them, with nothing in flight

@@ -38,6 +38,7 @@ package wdec_tb_pkg;
   localparam int PATTERN_SAME_INDEX = 2;
   localparam int PATTERN_TWO_BANKS = 3;
   localparam int PATTERN_MIRRORED = 4;
+  localparam int PATTERN_ONE_BANK = 5;
 
   // Codebook writes
   typedef struct packed {
@@ -108,6 +109,18 @@ package wdec_tb_pkg;
 
       for (int element = 0; element < 8; element++) begin
         result[16*element+:16] = value(special_per_1024);
+      end
+      return result;
+    endfunction
+
+    // Pick a vector of values a little above the smallest normal, so that sums cancel to below it
+    static function logic [127:0] tiny_vector();
+      logic [127:0] result;
+      int unsigned pick;
+
+      for (int element = 0; element < 8; element++) begin
+        pick = next();
+        result[16*element+:16] = {pick[0], 8'(1 + int'(pick[7:4]) % 3), 5'd0, pick[9:8]};
       end
       return result;
     endfunction
@@ -214,6 +227,12 @@ package wdec_tb_pkg;
             index = random_index(8, 4);
             for (int lookup = 0; lookup < 8; lookup++) begin
               result[64*slice+8*lookup+:8] = index;
+            end
+          end
+          // Eight rows in a row put every lookup in one bank, which fills that bank's queue
+          PATTERN_ONE_BANK: begin
+            for (int lookup = 0; lookup < 8; lookup++) begin
+              result[64*slice+8*lookup+:8] = entry_index((row / 8) % 8, below(4));
             end
           end
           PATTERN_TWO_BANKS: begin
