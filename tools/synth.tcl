@@ -22,7 +22,14 @@ if {[string trim $env(FLOW_KEEP)] ne ""} {
   set_keep_hierarchy -in_place {*}$env(FLOW_KEEP)
 }
 
-read_rtl -top $level {*}$env(FLOW_RTL)
+# Keep hardened partitions as black boxes
+set blackboxes {}
+if {[info exists env(FLOW_BLACKBOX)]} {
+  foreach module $env(FLOW_BLACKBOX) {
+    lappend blackboxes -blackbox $module
+  }
+}
+read_rtl -top $level {*}$blackboxes {*}$env(FLOW_RTL)
 read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 
 synthesize
