@@ -16,6 +16,11 @@ PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/lo
 # Tool-specific commands sourced by the stage driver
 PNR_HOOKS := tools/pnr_hooks.tcl
 
+# Run a flat timing session from a Tcl script
+# Flat timing runs here and not in sta, because sta replaces a corner's parasitics at each read_spef and leaves the slices with ideal wires
+# $(1): threads
+FLAT_TIMING_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(1)
+
 # Run sign-off checks
 SIGNOFF_EARLY = $(SIGNOFF_TOOL) run $(1) --early $(2)
 
