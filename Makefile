@@ -46,19 +46,19 @@ endef
 define level_rules
 
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
-	$$(call write_key,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/lib/kit.tcl,$(1) $(KEEP_$(1)) $(PLATFORM))
+	$$(call write_key,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/lib/kit.tcl,$(1) $(KEEP_$(1)) $(BLACKBOX_$(1)) $(PLATFORM))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@echo "synthesis of $(1)"
 	cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_OUTPUT=$(BUILD)/$(1)/synth FLOW_RTL="$(RTL_$(1))" \
-	  FLOW_SDC=$(SDC_$(1)) FLOW_KEEP="$(KEEP_$(1))" $(SYNTH_RUN) > $(BUILD)/$(1)/synth/log 2>&1 \
+	  FLOW_SDC=$(SDC_$(1)) FLOW_KEEP="$(KEEP_$(1))" FLOW_BLACKBOX="$(BLACKBOX_$(1))" $(SYNTH_RUN) > $(BUILD)/$(1)/synth/log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth/log; exit 1; }
 	@grep -E "FLOW-040|Chip area|cells" $(BUILD)/$(1)/synth/log | tail -5
 
 $(1).synth: $(BUILD)/$(1)/synth/$(1).v
 
-$(BUILD)/$(1)/floorplan/inputs.sha256: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(MODES_$(1)),$(1) floorplan $(PLATFORM))
+$(BUILD)/$(1)/floorplan/inputs.sha256: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
+	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(VIEWS_$(1)) $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(MODES_$(1)),$(1) floorplan $(PLATFORM))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
 	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)
@@ -144,6 +144,10 @@ wdec_slice.picture: $(BUILD)/wdec_slice/route/route.odb flow/lib/picture.tcl
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Top-only targets and the project's own checks
+-include flow/wdec/wdec.mk
+include scripts/signoff.mk
 
 # Continuous integration
 .PHONY: ci

@@ -97,7 +97,6 @@ sources.VDD = [
   ["M9", 17.500, 312.040], ["M9", 17.500, 318.040], ["M9", 17.500, 324.040],
   ["M9", 17.500, 362.040], ["M9", 17.500, 368.040], ["M9", 17.500, 374.040],
   ["M9", 17.500, 412.040], ["M9", 17.500, 418.040], ["M9", 17.500, 424.040],
-  ["M9", 17.500, 462.040], ["M9", 17.500, 468.040], ["M9", 17.500, 474.040],
   ["M9", 67.500, 12.040], ["M9", 67.500, 18.040], ["M9", 67.500, 24.040],
   ["M9", 67.500, 62.040], ["M9", 67.500, 68.040], ["M9", 67.500, 74.040],
   ["M9", 67.500, 112.040], ["M9", 67.500, 118.040], ["M9", 67.500, 124.040],
@@ -107,7 +106,6 @@ sources.VDD = [
   ["M9", 67.500, 312.040], ["M9", 67.500, 318.040], ["M9", 67.500, 324.040],
   ["M9", 67.500, 362.040], ["M9", 67.500, 368.040], ["M9", 67.500, 374.040],
   ["M9", 67.500, 412.040], ["M9", 67.500, 418.040], ["M9", 67.500, 424.040],
-  ["M9", 67.500, 462.040], ["M9", 67.500, 468.040], ["M9", 67.500, 474.040],
   ["M9", 117.500, 12.040], ["M9", 117.500, 18.040], ["M9", 117.500, 24.040],
   ["M9", 117.500, 62.040], ["M9", 117.500, 68.040], ["M9", 117.500, 74.040],
   ["M9", 117.500, 112.040], ["M9", 117.500, 118.040], ["M9", 117.500, 124.040],
@@ -117,7 +115,6 @@ sources.VDD = [
   ["M9", 117.500, 312.040], ["M9", 117.500, 318.040], ["M9", 117.500, 324.040],
   ["M9", 117.500, 362.040], ["M9", 117.500, 368.040], ["M9", 117.500, 374.040],
   ["M9", 117.500, 412.040], ["M9", 117.500, 418.040], ["M9", 117.500, 424.040],
-  ["M9", 117.500, 462.040], ["M9", 117.500, 468.040], ["M9", 117.500, 474.040],
   ["M9", 167.500, 12.040], ["M9", 167.500, 18.040], ["M9", 167.500, 24.040],
   ["M9", 167.500, 62.040], ["M9", 167.500, 68.040], ["M9", 167.500, 74.040],
   ["M9", 167.500, 112.040], ["M9", 167.500, 118.040], ["M9", 167.500, 124.040],
@@ -127,7 +124,6 @@ sources.VDD = [
   ["M9", 167.500, 312.040], ["M9", 167.500, 318.040], ["M9", 167.500, 324.040],
   ["M9", 167.500, 362.040], ["M9", 167.500, 368.040], ["M9", 167.500, 374.040],
   ["M9", 167.500, 412.040], ["M9", 167.500, 418.040], ["M9", 167.500, 424.040],
-  ["M9", 167.500, 462.040], ["M9", 167.500, 468.040], ["M9", 167.500, 474.040],
   ["M9", 217.500, 12.040], ["M9", 217.500, 18.040], ["M9", 217.500, 24.040],
   ["M9", 217.500, 62.040], ["M9", 217.500, 68.040], ["M9", 217.500, 74.040],
   ["M9", 217.500, 112.040], ["M9", 217.500, 118.040], ["M9", 217.500, 124.040],
@@ -137,7 +133,6 @@ sources.VDD = [
   ["M9", 217.500, 312.040], ["M9", 217.500, 318.040], ["M9", 217.500, 324.040],
   ["M9", 217.500, 362.040], ["M9", 217.500, 368.040], ["M9", 217.500, 374.040],
   ["M9", 217.500, 412.040], ["M9", 217.500, 418.040], ["M9", 217.500, 424.040],
-  ["M9", 217.500, 462.040], ["M9", 217.500, 468.040], ["M9", 217.500, 474.040],
   ["M9", 267.500, 12.040], ["M9", 267.500, 18.040], ["M9", 267.500, 24.040],
   ["M9", 267.500, 62.040], ["M9", 267.500, 68.040], ["M9", 267.500, 74.040],
   ["M9", 267.500, 112.040], ["M9", 267.500, 118.040], ["M9", 267.500, 124.040],
@@ -147,7 +142,6 @@ sources.VDD = [
   ["M9", 267.500, 312.040], ["M9", 267.500, 318.040], ["M9", 267.500, 324.040],
   ["M9", 267.500, 362.040], ["M9", 267.500, 368.040], ["M9", 267.500, 374.040],
   ["M9", 267.500, 412.040], ["M9", 267.500, 418.040], ["M9", 267.500, 424.040],
-  ["M9", 267.500, 462.040], ["M9", 267.500, 468.040], ["M9", 267.500, 474.040],
   ["M9", 317.500, 12.040], ["M9", 317.500, 18.040], ["M9", 317.500, 24.040],
   ["M9", 317.500, 62.040], ["M9", 317.500, 68.040], ["M9", 317.500, 74.040],
   ["M9", 317.500, 112.040], ["M9", 317.500, 118.040], ["M9", 317.500, 124.040],
@@ -157,7 +151,6 @@ sources.VDD = [
   ["M9", 317.500, 312.040], ["M9", 317.500, 318.040], ["M9", 317.500, 324.040],
   ["M9", 317.500, 362.040], ["M9", 317.500, 368.040], ["M9", 317.500, 374.040],
   ["M9", 317.500, 412.040], ["M9", 317.500, 418.040], ["M9", 317.500, 424.040],
-  ["M9", 317.500, 462.040], ["M9", 317.500, 468.040], ["M9", 317.500, 474.040],
   ["M9", 367.500, 12.040], ["M9", 367.500, 18.040], ["M9", 367.500, 24.040],
   ["M9", 367.500, 62.040], ["M9", 367.500, 68.040], ["M9", 367.500, 74.040],
   ["M9", 367.500, 112.040], ["M9", 367.500, 118.040], ["M9", 367.500, 124.040],
@@ -167,7 +160,6 @@ sources.VDD = [
   ["M9", 367.500, 312.040], ["M9", 367.500, 318.040], ["M9", 367.500, 324.040],
   ["M9", 367.500, 362.040], ["M9", 367.500, 368.040], ["M9", 367.500, 374.040],
   ["M9", 367.500, 412.040], ["M9", 367.500, 418.040], ["M9", 367.500, 424.040],
-  ["M9", 367.500, 462.040], ["M9", 367.500, 468.040], ["M9", 367.500, 474.040],
   ["M9", 417.500, 12.040], ["M9", 417.500, 18.040], ["M9", 417.500, 24.040],
   ["M9", 417.500, 62.040], ["M9", 417.500, 68.040], ["M9", 417.500, 74.040],
   ["M9", 417.500, 112.040], ["M9", 417.500, 118.040], ["M9", 417.500, 124.040],
@@ -177,7 +169,6 @@ sources.VDD = [
   ["M9", 417.500, 312.040], ["M9", 417.500, 318.040], ["M9", 417.500, 324.040],
   ["M9", 417.500, 362.040], ["M9", 417.500, 368.040], ["M9", 417.500, 374.040],
   ["M9", 417.500, 412.040], ["M9", 417.500, 418.040], ["M9", 417.500, 424.040],
-  ["M9", 417.500, 462.040], ["M9", 417.500, 468.040], ["M9", 417.500, 474.040],
   ["M9", 467.500, 12.040], ["M9", 467.500, 18.040], ["M9", 467.500, 24.040],
   ["M9", 467.500, 62.040], ["M9", 467.500, 68.040], ["M9", 467.500, 74.040],
   ["M9", 467.500, 112.040], ["M9", 467.500, 118.040], ["M9", 467.500, 124.040],
@@ -187,17 +178,6 @@ sources.VDD = [
   ["M9", 467.500, 312.040], ["M9", 467.500, 318.040], ["M9", 467.500, 324.040],
   ["M9", 467.500, 362.040], ["M9", 467.500, 368.040], ["M9", 467.500, 374.040],
   ["M9", 467.500, 412.040], ["M9", 467.500, 418.040], ["M9", 467.500, 424.040],
-  ["M9", 467.500, 462.040], ["M9", 467.500, 468.040], ["M9", 467.500, 474.040],
-  ["M9", 517.500, 12.040], ["M9", 517.500, 18.040], ["M9", 517.500, 24.040],
-  ["M9", 517.500, 62.040], ["M9", 517.500, 68.040], ["M9", 517.500, 74.040],
-  ["M9", 517.500, 112.040], ["M9", 517.500, 118.040], ["M9", 517.500, 124.040],
-  ["M9", 517.500, 162.040], ["M9", 517.500, 168.040], ["M9", 517.500, 174.040],
-  ["M9", 517.500, 212.040], ["M9", 517.500, 218.040], ["M9", 517.500, 224.040],
-  ["M9", 517.500, 262.040], ["M9", 517.500, 268.040], ["M9", 517.500, 274.040],
-  ["M9", 517.500, 312.040], ["M9", 517.500, 318.040], ["M9", 517.500, 324.040],
-  ["M9", 517.500, 362.040], ["M9", 517.500, 368.040], ["M9", 517.500, 374.040],
-  ["M9", 517.500, 412.040], ["M9", 517.500, 418.040], ["M9", 517.500, 424.040],
-  ["M9", 517.500, 462.040], ["M9", 517.500, 468.040], ["M9", 517.500, 474.040],
 ]
 sources.VSS = [
   ["M9", 30.000, 24.540], ["M9", 30.000, 30.540], ["M9", 30.000, 36.540],
@@ -208,8 +188,7 @@ sources.VSS = [
   ["M9", 30.000, 274.540], ["M9", 30.000, 280.540], ["M9", 30.000, 286.540],
   ["M9", 30.000, 324.540], ["M9", 30.000, 330.540], ["M9", 30.000, 336.540],
   ["M9", 30.000, 374.540], ["M9", 30.000, 380.540], ["M9", 30.000, 386.540],
-  ["M9", 30.000, 424.540], ["M9", 30.000, 430.540], ["M9", 30.000, 436.540],
-  ["M9", 30.000, 474.540], ["M9", 30.000, 480.540],
+  ["M9", 30.000, 424.540], ["M9", 30.000, 430.540],
   ["M9", 80.000, 24.540], ["M9", 80.000, 30.540], ["M9", 80.000, 36.540],
   ["M9", 80.000, 74.540], ["M9", 80.000, 80.540], ["M9", 80.000, 86.540],
   ["M9", 80.000, 124.540], ["M9", 80.000, 130.540], ["M9", 80.000, 136.540],
@@ -218,8 +197,7 @@ sources.VSS = [
   ["M9", 80.000, 274.540], ["M9", 80.000, 280.540], ["M9", 80.000, 286.540],
   ["M9", 80.000, 324.540], ["M9", 80.000, 330.540], ["M9", 80.000, 336.540],
   ["M9", 80.000, 374.540], ["M9", 80.000, 380.540], ["M9", 80.000, 386.540],
-  ["M9", 80.000, 424.540], ["M9", 80.000, 430.540], ["M9", 80.000, 436.540],
-  ["M9", 80.000, 474.540], ["M9", 80.000, 480.540],
+  ["M9", 80.000, 424.540], ["M9", 80.000, 430.540],
   ["M9", 130.000, 24.540], ["M9", 130.000, 30.540], ["M9", 130.000, 36.540],
   ["M9", 130.000, 74.540], ["M9", 130.000, 80.540], ["M9", 130.000, 86.540],
   ["M9", 130.000, 124.540], ["M9", 130.000, 130.540], ["M9", 130.000, 136.540],
@@ -228,8 +206,7 @@ sources.VSS = [
   ["M9", 130.000, 274.540], ["M9", 130.000, 280.540], ["M9", 130.000, 286.540],
   ["M9", 130.000, 324.540], ["M9", 130.000, 330.540], ["M9", 130.000, 336.540],
   ["M9", 130.000, 374.540], ["M9", 130.000, 380.540], ["M9", 130.000, 386.540],
-  ["M9", 130.000, 424.540], ["M9", 130.000, 430.540], ["M9", 130.000, 436.540],
-  ["M9", 130.000, 474.540], ["M9", 130.000, 480.540],
+  ["M9", 130.000, 424.540], ["M9", 130.000, 430.540],
   ["M9", 180.000, 24.540], ["M9", 180.000, 30.540], ["M9", 180.000, 36.540],
   ["M9", 180.000, 74.540], ["M9", 180.000, 80.540], ["M9", 180.000, 86.540],
   ["M9", 180.000, 124.540], ["M9", 180.000, 130.540], ["M9", 180.000, 136.540],
@@ -238,8 +215,7 @@ sources.VSS = [
   ["M9", 180.000, 274.540], ["M9", 180.000, 280.540], ["M9", 180.000, 286.540],
   ["M9", 180.000, 324.540], ["M9", 180.000, 330.540], ["M9", 180.000, 336.540],
   ["M9", 180.000, 374.540], ["M9", 180.000, 380.540], ["M9", 180.000, 386.540],
-  ["M9", 180.000, 424.540], ["M9", 180.000, 430.540], ["M9", 180.000, 436.540],
-  ["M9", 180.000, 474.540], ["M9", 180.000, 480.540],
+  ["M9", 180.000, 424.540], ["M9", 180.000, 430.540],
   ["M9", 230.000, 24.540], ["M9", 230.000, 30.540], ["M9", 230.000, 36.540],
   ["M9", 230.000, 74.540], ["M9", 230.000, 80.540], ["M9", 230.000, 86.540],
   ["M9", 230.000, 124.540], ["M9", 230.000, 130.540], ["M9", 230.000, 136.540],
@@ -248,8 +224,7 @@ sources.VSS = [
   ["M9", 230.000, 274.540], ["M9", 230.000, 280.540], ["M9", 230.000, 286.540],
   ["M9", 230.000, 324.540], ["M9", 230.000, 330.540], ["M9", 230.000, 336.540],
   ["M9", 230.000, 374.540], ["M9", 230.000, 380.540], ["M9", 230.000, 386.540],
-  ["M9", 230.000, 424.540], ["M9", 230.000, 430.540], ["M9", 230.000, 436.540],
-  ["M9", 230.000, 474.540], ["M9", 230.000, 480.540],
+  ["M9", 230.000, 424.540], ["M9", 230.000, 430.540],
   ["M9", 280.000, 24.540], ["M9", 280.000, 30.540], ["M9", 280.000, 36.540],
   ["M9", 280.000, 74.540], ["M9", 280.000, 80.540], ["M9", 280.000, 86.540],
   ["M9", 280.000, 124.540], ["M9", 280.000, 130.540], ["M9", 280.000, 136.540],
@@ -258,8 +233,7 @@ sources.VSS = [
   ["M9", 280.000, 274.540], ["M9", 280.000, 280.540], ["M9", 280.000, 286.540],
   ["M9", 280.000, 324.540], ["M9", 280.000, 330.540], ["M9", 280.000, 336.540],
   ["M9", 280.000, 374.540], ["M9", 280.000, 380.540], ["M9", 280.000, 386.540],
-  ["M9", 280.000, 424.540], ["M9", 280.000, 430.540], ["M9", 280.000, 436.540],
-  ["M9", 280.000, 474.540], ["M9", 280.000, 480.540],
+  ["M9", 280.000, 424.540], ["M9", 280.000, 430.540],
   ["M9", 330.000, 24.540], ["M9", 330.000, 30.540], ["M9", 330.000, 36.540],
   ["M9", 330.000, 74.540], ["M9", 330.000, 80.540], ["M9", 330.000, 86.540],
   ["M9", 330.000, 124.540], ["M9", 330.000, 130.540], ["M9", 330.000, 136.540],
@@ -268,8 +242,7 @@ sources.VSS = [
   ["M9", 330.000, 274.540], ["M9", 330.000, 280.540], ["M9", 330.000, 286.540],
   ["M9", 330.000, 324.540], ["M9", 330.000, 330.540], ["M9", 330.000, 336.540],
   ["M9", 330.000, 374.540], ["M9", 330.000, 380.540], ["M9", 330.000, 386.540],
-  ["M9", 330.000, 424.540], ["M9", 330.000, 430.540], ["M9", 330.000, 436.540],
-  ["M9", 330.000, 474.540], ["M9", 330.000, 480.540],
+  ["M9", 330.000, 424.540], ["M9", 330.000, 430.540],
   ["M9", 380.000, 24.540], ["M9", 380.000, 30.540], ["M9", 380.000, 36.540],
   ["M9", 380.000, 74.540], ["M9", 380.000, 80.540], ["M9", 380.000, 86.540],
   ["M9", 380.000, 124.540], ["M9", 380.000, 130.540], ["M9", 380.000, 136.540],
@@ -278,8 +251,7 @@ sources.VSS = [
   ["M9", 380.000, 274.540], ["M9", 380.000, 280.540], ["M9", 380.000, 286.540],
   ["M9", 380.000, 324.540], ["M9", 380.000, 330.540], ["M9", 380.000, 336.540],
   ["M9", 380.000, 374.540], ["M9", 380.000, 380.540], ["M9", 380.000, 386.540],
-  ["M9", 380.000, 424.540], ["M9", 380.000, 430.540], ["M9", 380.000, 436.540],
-  ["M9", 380.000, 474.540], ["M9", 380.000, 480.540],
+  ["M9", 380.000, 424.540], ["M9", 380.000, 430.540],
   ["M9", 430.000, 24.540], ["M9", 430.000, 30.540], ["M9", 430.000, 36.540],
   ["M9", 430.000, 74.540], ["M9", 430.000, 80.540], ["M9", 430.000, 86.540],
   ["M9", 430.000, 124.540], ["M9", 430.000, 130.540], ["M9", 430.000, 136.540],
@@ -288,16 +260,5 @@ sources.VSS = [
   ["M9", 430.000, 274.540], ["M9", 430.000, 280.540], ["M9", 430.000, 286.540],
   ["M9", 430.000, 324.540], ["M9", 430.000, 330.540], ["M9", 430.000, 336.540],
   ["M9", 430.000, 374.540], ["M9", 430.000, 380.540], ["M9", 430.000, 386.540],
-  ["M9", 430.000, 424.540], ["M9", 430.000, 430.540], ["M9", 430.000, 436.540],
-  ["M9", 430.000, 474.540], ["M9", 430.000, 480.540],
-  ["M9", 480.000, 24.540], ["M9", 480.000, 30.540], ["M9", 480.000, 36.540],
-  ["M9", 480.000, 74.540], ["M9", 480.000, 80.540], ["M9", 480.000, 86.540],
-  ["M9", 480.000, 124.540], ["M9", 480.000, 130.540], ["M9", 480.000, 136.540],
-  ["M9", 480.000, 174.540], ["M9", 480.000, 180.540], ["M9", 480.000, 186.540],
-  ["M9", 480.000, 224.540], ["M9", 480.000, 230.540], ["M9", 480.000, 236.540],
-  ["M9", 480.000, 274.540], ["M9", 480.000, 280.540], ["M9", 480.000, 286.540],
-  ["M9", 480.000, 324.540], ["M9", 480.000, 330.540], ["M9", 480.000, 336.540],
-  ["M9", 480.000, 374.540], ["M9", 480.000, 380.540], ["M9", 480.000, 386.540],
-  ["M9", 480.000, 424.540], ["M9", 480.000, 430.540], ["M9", 480.000, 436.540],
-  ["M9", 480.000, 474.540], ["M9", 480.000, 480.540],
+  ["M9", 430.000, 424.540], ["M9", 430.000, 430.540],
 ]

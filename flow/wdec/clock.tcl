@@ -13,6 +13,9 @@ read_sdc $root/constraints/wdec_func.sdc
 # Repair setup, then hold
 estimate_parasitics -placement
 repair_timing -setup
+
+# Free the hold cells for hold repair alone, so that port buffers and setup repair never pick these slow cells
+unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -26,6 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin 5
 detailed_placement
 foreach inst $held {

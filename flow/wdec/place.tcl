@@ -48,9 +48,10 @@ puts "place: $total top flip-flops stitched into $top_chains chains"
 # Buffer every port, so that no port meets logic or a slice pin straight
 buffer_ports -inputs -outputs
 
-# Repair slews and loads, then legalize
+# Repair slews, loads and setup, then legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

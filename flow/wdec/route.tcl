@@ -20,6 +20,7 @@ report_stage global_route
 # Repair slew, load, setup and hold on the global routes, then legalize and route what moved
 repair_design
 repair_timing -setup
+unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -48,4 +48,3 @@ if {$stage ne "floorplan"} {
   set_routing_layers -signal $::level_signal_layers -clock $::level_clock_layers
 }
 set_dont_use $::kit_dont_use
-unset_dont_use $::kit_hold_cells

@@ -22,7 +22,7 @@ $(BUILD)/wdec/floorplan/floorplan.odb: | $(TOP_SLICE_LEF)
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/wdec/place/place.def SLICE_LEF=$(TOP_SLICE_LEF) FLOORPLAN_EDIT=$(1) \
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: wdec.slice_outline wdec.check-floorplan wdec.check-floorplan-bad wdec.bumps ci
+.PHONY: wdec.slice_outline wdec.check-floorplan wdec.check-floorplan-bad wdec.bumps
 
 wdec.check-floorplan: $(BUILD)/wdec/place/place.odb
 	@$(call CHECK_FLOORPLAN,) > $(BUILD)/wdec/check_floorplan.log 2>&1; \
@@ -47,6 +47,3 @@ wdec.bumps: $(BUILD)/wdec/floorplan/floorplan.odb
 	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl
 	@echo "bump sites in $(BUILD)/wdec/floorplan/reports/bump_sources.toml"
 
-# Continuous integration
-ci:
-	bash scripts/ci.sh
