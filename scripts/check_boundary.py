@@ -18,7 +18,7 @@ def domain(pin):
 
 
 def parse(path):
-    sections, header, pins = [], {}, {}
+    sections, header, pins, leaves = [], {}, {}, {}
     current = None
     with open(path) as report:
         for line in report:
@@ -31,6 +31,8 @@ def parse(path):
                 header["unannotated"], header["drivers"] = int(words[1]), int(words[2])
             elif words[:1] == ["slice_pin"]:
                 pins[words[1]] = words[2]
+            elif words[:1] == ["slice_leaf"]:
+                leaves.setdefault(words[1], []).append(words[2])
             elif words[:1] in (["paths"], ["hold"]):
                 current = {"kind": words[0], "text": []}
                 sections.append(current)
@@ -40,7 +42,7 @@ def parse(path):
         text = "".join(section["text"]).strip()
         text = re.sub(r",(\s*[}\]])", r"\1", text)
         section["checks"] = json.loads(text)["checks"] if text else []
-    return header, pins, sections
+    return header, pins, leaves, sections
 
 
 def main():
@@ -53,7 +55,7 @@ def main():
     with open(args.table, "w") as table:
         for report in args.reports:
             try:
-                header, pins, sections = parse(report)
+                header, pins, leaves, sections = parse(report)
             except (OSError, ValueError, KeyError) as error:
                 print(f"FAIL boundary: cannot read {report}: {error}")
                 status = 1
@@ -66,7 +68,11 @@ def main():
                 print(f"FAIL boundary_parasitics {tag}: {unannotated} of about {drivers} drivers without parasitics")
                 status = 1
 
-            # Split each path where it crosses a slice edge; the net that crosses counts to its driving side
+            # Split each path where it crosses a slice edge; the net that crosses counts to its driving side.
+            # The crossing is found by the leaf pin beside the slice port, because the timer may name the net from either level.
+            shared = sorted(leaf for leaf, served in leaves.items() if len(served) > 1)
+            if shared:
+                print(f"boundary: {tag}: {len(shared)} leaf pins serve more than one slice port, first {shared[0]}")
             worst = {}
             for section in sections:
                 if section["kind"] != "paths":
@@ -77,6 +83,12 @@ def main():
                     start = check["startpoint"]
                     begin = next((i for i, name in enumerate(names) if name == start or name.startswith(start + "/")), 0)
                     launch = points[begin]["arrival"]
+
+                    # Count from the launching register's clock pin, so that the driving side includes clock to output.
+                    # The timer starts the data path at the register's output.
+                    clock_path = check.get("source_clock_path") or []
+                    if clock_path and clock_path[-1]["pin"].rsplit("/", 1)[0] == start.rsplit("/", 1)[0]:
+                        launch = clock_path[-1]["arrival"]
                     arrival = check["data_arrival_time"]
                     margin = check.get("margin", 0.0)
                     slack = check["slack"]
@@ -85,22 +97,22 @@ def main():
                         if before == after:
                             continue
                         if after != "top":
-                            pin = f"{after}/{points[index]['net'].split('/', 1)[1]}" if "/" in points[index]["net"] else None
+                            leaf = names[index]
                             driving, receiving = "top", "slice"
                         else:
-                            net = points[index - 1]["net"]
-                            pin = f"{before}/{net.split('/', 1)[1]}" if "/" in net else None
+                            leaf = names[index - 1]
                             driving, receiving = "slice", "top"
-                        if pin not in pins:
-                            continue
                         sides = {driving: (points[index]["arrival"] - launch) * 1e12,
                                  receiving: (arrival - points[index]["arrival"] + margin) * 1e12}
-                        entry = worst.setdefault(pin, {"top": -1e9, "slice": -1e9, "slack": 1e9, "path": ""})
-                        entry["top"] = max(entry["top"], sides["top"])
-                        entry["slice"] = max(entry["slice"], sides["slice"])
-                        if slack * 1e12 < entry["slack"]:
-                            entry["slack"] = slack * 1e12
-                            entry["path"] = f"{start} -> {check['endpoint']}"
+                        for pin in leaves.get(leaf, []):
+                            if pin not in pins:
+                                continue
+                            entry = worst.setdefault(pin, {"top": -1e9, "slice": -1e9, "slack": 1e9, "path": ""})
+                            entry["top"] = max(entry["top"], sides["top"])
+                            entry["slice"] = max(entry["slice"], sides["slice"])
+                            if slack * 1e12 < entry["slack"]:
+                                entry["slack"] = slack * 1e12
+                                entry["path"] = f"{start} -> {check['endpoint']}"
 
             # Judge every pin, and gather the ports of each slice
             ports = collections.OrderedDict()

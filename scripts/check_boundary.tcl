@@ -38,10 +38,12 @@ foreach instance $slice_instances {
       lappend pins $pin
       note "slice_pin [get_full_name $pin] $direction"
 
-      # Time through the leaf pins inside the slice on the port's net: its loads, or its driver
+      # Time through the leaf pins inside the slice on the port's net: its loads, or its driver.
+      # Record which port each leaf pin serves, because timers name a crossing net by either level.
       foreach leaf [get_pins -of_objects [get_nets [get_full_name $pin]] -filter "direction == $direction"] {
         if {[get_full_name $leaf] ne [get_full_name $pin]} {
           lappend leaf_pins $leaf
+          note "slice_leaf [get_full_name $leaf] [get_full_name $pin]"
         }
       }
     }
@@ -60,3 +62,4 @@ foreach instance $slice_instances {
 note "hold"
 report_checks -through $all_leaf_pins -path_delay min -format json -digits 4 >> $output
 puts "boundary: [llength $all_pins] slice pins reported into $output"
+puts "flat: session complete"

@@ -79,10 +79,12 @@ if {$level eq "wdec"} {
     $verdict $tag $spread $count $low $high $earliest_name $latest_name $block_skew_limit]
 }
 
-# Slew at every pin of the tree: every leaf pin that carries the clock, from buffers and gates to the sinks
+# Find the worst slew over every leaf pin that carries the clock, from buffers and gates to the sinks.
+# Skip the slice pins before asking is_clock, which fails on a hierarchical pin.
+# The is_clock filter of get_pins is not used, because it misses the pins behind clock gates.
 set tree_pins {}
 foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin] && [get_full_name [$pin instance]] ni $slice_instances} {
+  if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
     lappend tree_pins $pin
   }
 }
@@ -121,4 +123,5 @@ if {[llength $tree_pins] < [llength $sinks]} {
 }
 
 puts "clock: $tag: [expr {$status ? "FAIL" : "PASS"}] ($flat_run)"
+puts "flat: session complete"
 exit $status

@@ -35,7 +35,8 @@ if {$level eq "wdec"} {
 }
 link_design $level
 
-# Read the parasitics: the slice's once per instance under its path
+# Read the parasitics: the slice's once per instance under its path.
+# A timer that replaces the corner's parasitics at each read_spef leaves three slices ideal here, and the count below fails such a run.
 need_file $env(FLAT_SLICE_SPEF)
 foreach corner $corners {
   if {$level eq "wdec"} {

@@ -9,19 +9,21 @@ TOP_SPEF := $(if $(filter route,$(TOP_STAGE)),$(TOP_FINAL)/route.spef)
 CHECK_THREADS ?= 4
 FLAT_CORNERS := ss ff
 FLAT_MODES := func shift
-STA ?= sta
 RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
 
 .PHONY: signoff-checks signoff-checks-bad signoff-equiv signoff-equiv-bad signoff-vt signoff-vt-bad \
   signoff-scan signoff-scan-slice signoff-scan-top signoff-scan-bad signoff-clock signoff-clock-slice \
-  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-inputs
+  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs
 
 signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary
-signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad
+signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad signoff-parasitics-bad
 
 # Copy the final netlists without physical-only cells, and their parasitics
 signoff-inputs:
 	@mkdir -p $(SIGNOFF_CHECKS)/inputs
+	@for stage in $(SLICE_FINAL)/route $(if $(TOP_SPEF),$(TOP_FINAL)/route); do \
+	  if [ $$stage.spef -ot $$stage.v ]; then echo "FAIL signoff_inputs: $$stage.spef is older than $$stage.v"; exit 1; fi; \
+	done
 	$(PYTHON) scripts/strip_netlist.py $(SLICE_FINAL)/route.v $(SIGNOFF_CHECKS)/inputs/wdec_slice.v
 	$(PYTHON) scripts/strip_netlist.py $(TOP_FINAL)/$(TOP_STAGE).v $(SIGNOFF_CHECKS)/inputs/wdec.v
 	cp $(SLICE_FINAL)/route.spef $(SIGNOFF_CHECKS)/inputs/wdec_slice.spef
@@ -98,16 +100,16 @@ signoff-scan-bad: $(SCAN_CELLS)
 	else echo "FAIL scan_bad: the bad case did not fail chain 3 alone"; exit 1; fi
 
 # Flat timing sessions, one for each mode and corner
-# $(1): script, $(2): level, $(3): mode, $(4): corner, $(5): log, $(6): bad case
+# $(1): script, $(2): level, $(3): mode, $(4): corner, $(5): log, $(6): bad case, $(7): other slice parasitics
 FLAT_RUN_ENV = PLATFORM=$(PLATFORM) FLAT_REPORT_DIR=$(dir $(5)) FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNERS=$(4) FLAT_BAD_CASE=$(6) \
   FLAT_RUN="$$(cat $(SIGNOFF_CHECKS)/inputs/run.txt)" \
-  FLAT_SLICE_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec_slice.v FLAT_SLICE_SPEF=$(SIGNOFF_CHECKS)/inputs/wdec_slice.spef \
+  FLAT_SLICE_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec_slice.v FLAT_SLICE_SPEF=$(or $(7),$(SIGNOFF_CHECKS)/inputs/wdec_slice.spef) \
   FLAT_TOP_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec.v \
   FLAT_TOP_SPEF=$(if $(TOP_SPEF),$(SIGNOFF_CHECKS)/inputs/wdec.spef) \
   BOUNDARY_REPORT=$(basename $(5)).txt
-FLAT_SESSION = $(FLAT_RUN_ENV) $(STA) -no_init -no_splash -threads 2 -exit $(1) > $(5) 2>&1
+FLAT_SESSION = $(FLAT_RUN_ENV) $(call FLAT_TIMING_RUN,$(CHECK_THREADS)) $(1) > $(5) 2>&1
 
-# Two sessions at a time, two threads each
+# Two sessions at a time, CHECK_THREADS each
 define flat_sessions
 	@mkdir -p $(SIGNOFF_CHECKS)/flat
 	@status=0; \
@@ -120,7 +122,7 @@ define flat_sessions
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(SIGNOFF_CHECKS)/flat/$(3)_$(2)_$${mode}_$$corner.log; \
 	  grep -E "^(PASS|FAIL|INFO|flat:|clock:|boundary:)" $$log; \
-	  grep -q "^Error" $$log && { grep "^Error" $$log; echo "FAIL $(3) $(2) $$mode $$corner: the session stopped"; status=1; }; \
+	  grep -q "^flat: session complete" $$log || { tail -3 $$log; echo "FAIL $(3) $(2) $$mode $$corner: the session stopped before its end"; status=1; }; \
 	done; done; \
 	exit $$status
 endef
@@ -137,7 +139,7 @@ signoff-clock-bad: signoff-inputs
 	@mkdir -p $(SIGNOFF_CHECKS)/flat
 	@$(call FLAT_SESSION,scripts/check_clock_tree.tcl,wdec_slice,func,ss,$(SIGNOFF_CHECKS)/flat/clock_bad.log,$(CURDIR)/tests/cases/clock_late_sink.tcl); \
 	grep -E "^(PASS|FAIL|bad case|Error)" $(SIGNOFF_CHECKS)/flat/clock_bad.log; \
-	if grep -q "^FAIL clock_skew_slice" $(SIGNOFF_CHECKS)/flat/clock_bad.log && ! grep -q "^Error" $(SIGNOFF_CHECKS)/flat/clock_bad.log; then \
+	if grep -q "^FAIL clock_skew_slice" $(SIGNOFF_CHECKS)/flat/clock_bad.log && grep -q "^flat: session complete" $(SIGNOFF_CHECKS)/flat/clock_bad.log; then \
 	  echo "PASS clock_bad: the late sink failed the slice skew, as it must"; \
 	else echo "FAIL clock_bad: the bad case did not fail the slice skew"; exit 1; fi
 
@@ -157,3 +159,14 @@ signoff-boundary-bad: signoff-inputs
 	if grep -q "^FAIL boundary func SS u_slice_ne/code_valid " $(SIGNOFF_CHECKS)/flat/bad/check.log; then \
 	  echo "PASS boundary_bad: the slowed code_valid of u_slice_ne failed, as it must"; \
 	else echo "FAIL boundary_bad: the slowed pin did not fail"; exit 1; fi
+
+# The top with four slices whose parasitics hold one net alone must fail the annotation count
+signoff-parasitics-bad: signoff-inputs
+	@mkdir -p $(SIGNOFF_CHECKS)/flat/bad
+	awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(SIGNOFF_CHECKS)/inputs/wdec_slice.spef \
+	  > $(SIGNOFF_CHECKS)/flat/bad/wdec_slice_one_net.spef
+	@$(call FLAT_SESSION,scripts/check_clock_tree.tcl,wdec,func,ss,$(SIGNOFF_CHECKS)/flat/bad/parasitics.log,,$(SIGNOFF_CHECKS)/flat/bad/wdec_slice_one_net.spef); \
+	grep -E "^(PASS|FAIL) flat_parasitics" $(SIGNOFF_CHECKS)/flat/bad/parasitics.log; \
+	if grep -q "^FAIL flat_parasitics wdec func ss" $(SIGNOFF_CHECKS)/flat/bad/parasitics.log; then \
+	  echo "PASS parasitics_bad: the slices without parasitics failed the annotation count, as they must"; \
+	else echo "FAIL parasitics_bad: the slices without parasitics were not caught"; exit 1; fi
