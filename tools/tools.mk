@@ -27,3 +27,6 @@ SIGNOFF_EARLY = $(SIGNOFF_TOOL) run $(1) --early $(2)
 # Run a simulation in four states, compiled and run at once
 # $(1): file list, $(2): top module, $(3): seed
 SIM_RUN = poppy sim --timescale 1ns/1ps --threads 1 -F $(1) --top $(2) --seed $(3)
+
+# Timer messages of a constraint whose object list matched nothing, which the layout gate counts in a stage's log
+UNMATCHED_CONSTRAINT_IDS := STA-0349 STA-0351 STA-0361 STA-0363 STA-0366 STA-0471 STA-3397
