@@ -20,6 +20,8 @@ SDC_wdec_slice := constraints/wdec_slice_func.sdc
 MODES_wdec_slice := constraints/wdec_slice_func.sdc constraints/wdec_slice_shift.sdc
 KEEP_wdec_slice := wdec_unpacker wdec_fifo wdec_bank_sched wdec_bank_queue wdec_wavefront_alloc wdec_return_xbar wdec_gather wdec_row_math wdec_adder_tree wdec_scale_mul wdec_tile_buffer
 ABSTRACT_FROM_wdec_slice := route
+# The last layout stage, which the GDS and sign-off read
+FINAL_wdec_slice := route
 
 # Top (its sources and constraints are set in flow/wdec/level.mk)
 -include flow/wdec/level.mk
@@ -81,9 +83,15 @@ $(BUILD)/$(1)/route/inputs.sha256: $(BUILD)/$(1)/clock/clock.odb FORCE
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha256
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/clock/clock.odb)
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route/route.odb flow/lib/stream_gds.py
+$(BUILD)/$(1)/eco/inputs.sha256: $(BUILD)/$(1)/route/route.odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/route/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(MODES_$(1)),$(1) eco $(PLATFORM))
+
+$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha256
+	$$(call run_layout,$(1),eco,$(BUILD)/$(1)/route/route.odb)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_$(1))/$(FINAL_$(1)).odb flow/lib/stream_gds.py
 	@mkdir -p $$(@D)
-	$(PYTHON) flow/lib/stream_gds.py --platform $(PLATFORM) --def $(BUILD)/$(1)/route/route.def --top $(1) \
+	$(PYTHON) flow/lib/stream_gds.py --platform $(PLATFORM) --def $(BUILD)/$(1)/$(FINAL_$(1))/$(FINAL_$(1)).def --top $(1) \
 	  $(foreach file,$(GDS_EXTRA_$(1)),--gds $(file)) $(foreach file,$(LEF_EXTRA_$(1)),--lef $(file)) \
 	  --output $$@ > $$(@D)/stream.log 2>&1 || { tail -20 $$(@D)/stream.log; exit 1; }
 	@tail -1 $$(@D)/stream.log
@@ -92,6 +100,8 @@ $(1).floorplan: $(BUILD)/$(1)/floorplan/floorplan.odb
 $(1).place: $(BUILD)/$(1)/place/place.odb
 $(1).clock: $(BUILD)/$(1)/clock/clock.odb
 $(1).route: $(BUILD)/$(1)/route/route.odb
+$(1).eco: $(BUILD)/$(1)/eco/eco.odb
+$(1).final: $(BUILD)/$(1)/$(FINAL_$(1))/$(FINAL_$(1)).odb
 $(1).gds: $(BUILD)/$(1)/final/$(1).gds
 
 $(1).early: $(BUILD)/$(1)/place/place.odb
@@ -144,6 +154,20 @@ wdec_slice.picture: $(BUILD)/wdec_slice/route/route.odb flow/lib/picture.tcl
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Hold each level's last stage to zero counts and no negative slack; a miss that signoff/pending lists is printed only
+LAYOUT_GATE = $(PYTHON) scripts/check_layout_gate.py --level $(1) --report $(BUILD)/$(1)/$(FINAL_$(1))/reports/$(FINAL_$(1))_gate.rpt \
+  --log $(BUILD)/$(1)/$(FINAL_$(1))/log --unmatched-ids "$(UNMATCHED_CONSTRAINT_IDS)"
+
+.PHONY: layout-gate layout-gate-bad
+layout-gate:
+	@status=0; $(foreach level,$(LEVELS),$(call LAYOUT_GATE,$(level)) || status=1;) exit $$status
+
+# The gate must fail a report with negative slack and unrouted nets
+layout-gate-bad:
+	@if $(PYTHON) scripts/check_layout_gate.py --level bad --report tests/cases/layout_gate_bad.rpt; then \
+	  echo "FAIL layout_gate_bad: the bad report passed"; exit 1; \
+	else echo "PASS layout_gate_bad: the bad report failed, as it must"; fi
 
 # Top-only targets and the project's own checks
 -include flow/wdec/wdec.mk

@@ -2,7 +2,7 @@
 
 set period 709.0
 set slice_share 215.0
-set drain_arrival 350.0
+set drain_share 335.0
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
@@ -70,7 +70,9 @@ set_output_delay {*}$outside -max $boundary [get_ports {tile_full[*] stat_confli
 set_output_delay {*}$outside -min 0.0 [get_ports {tile_full[*] stat_conflict}]
 
 # Drain read
-# These pins come straight from the spine's drain issue register to the tile SRAM pins, unregistered in the slice, and arrive 350 ps after the clock
+# These pins come straight from the spine's drain issue register to the tile SRAM pins, unregistered in the slice.
+# The slice takes 335 ps of the path, the tile SRAM's setup and its earlier clock included
+set drain_arrival [expr {$period - 21.0 - $drain_share}]
 set_input_delay {*}$outside -max $drain_arrival [get_ports {drain_read drain_buffer drain_row[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {drain_read drain_buffer drain_row[*]}]
 

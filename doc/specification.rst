@@ -601,14 +601,18 @@ Path                           Budget      Includes
 =============================  ==========  =========================================
 Top side of a boundary path    320 ps      clock to output and the spine wire
 Slice side of a boundary path  215 ps      wire to the slice register and setup
-Drain read, top side           350 ps      drain issue register and wire to the pin
-Drain read, slice side         185 ps      wire to the tile SRAM pins and setup
+Drain read, top side           200 ps      drain issue register and wire to the pin
+Drain read, slice side         335 ps      wire and gating to the tile SRAM pins, setup
 =============================  ==========  =========================================
 
 The drain issue register in the spine drives the tile SRAMs' read enable,
 buffer select and row address (``drain_read``, ``drain_buffer`` and
 ``drain_row``) without a register in the slice. This keeps the two-cycle stop
-on ``weight_ready`` and saves a pipeline edge. The flat timing of all four
+on ``weight_ready`` and saves a pipeline edge. The slice side carries the
+tile SRAM's 50 ps setup, the read and write select in front of its pins, a
+hold delay against an arrival of 0 ps, and the SRAM clock, which the slice
+tree delivers up to 60 ps before the register mean. The top side is the
+issue register's clock to output and about 100 um of spine wire. The flat timing of all four
 placed slices with extracted parasitics must show every boundary path within
 its budget.
 

@@ -8,7 +8,12 @@ import re
 import sys
 
 DRAIN_PORTS = {"drain_read", "drain_buffer", "drain_row"}
-BUDGETS = {"boundary": (320.0, 215.0), "drain": (350.0, 185.0)}
+BUDGETS = {"boundary": (320.0, 215.0), "drain": (200.0, 335.0)}
+
+# Slice pins that no top logic reads, each with its reason
+UNTIMED_BY_DESIGN = {
+    "row_valid": "the spine times the drain reads by count and reads row_valid only in its alignment assertion",
+}
 SLICE = re.compile(r"^(u_slice_[a-z]+)/")
 
 
@@ -143,6 +148,10 @@ def main():
             # Print one line for each port of each slice
             for (instance, port), group in ports.items():
                 budget_top, budget_slice = group["budget"]
+                if group["none"] == group["count"] and port in UNTIMED_BY_DESIGN:
+                    print(f"WAIVED boundary {tag} {instance}/{port}: no path through its {group['count']} pins, "
+                          f"because {UNTIMED_BY_DESIGN[port]}")
+                    continue
                 if group["none"] == group["count"]:
                     verdict = "FAIL" if mode == "func" else "INFO"
                     print(f"{verdict} boundary {tag} {instance}/{port}: no path through its {group['count']} pins")

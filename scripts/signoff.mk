@@ -1,11 +1,11 @@
 # Project checks beside the sign-off command
 
 SIGNOFF_CHECKS := $(BUILD)/signoff_checks
-SLICE_FINAL := $(BUILD)/wdec_slice/route
+SLICE_FINAL := $(BUILD)/wdec_slice/$(FINAL_wdec_slice)
 # The top's last stage: routed if it has parasitics, else the clock stage
-TOP_STAGE ?= $(if $(wildcard $(BUILD)/wdec/route/route.spef),route,clock)
+TOP_STAGE ?= $(FINAL_wdec)
 TOP_FINAL := $(BUILD)/wdec/$(TOP_STAGE)
-TOP_SPEF := $(if $(filter route,$(TOP_STAGE)),$(TOP_FINAL)/route.spef)
+TOP_SPEF := $(TOP_FINAL)/$(TOP_STAGE).spef
 CHECK_THREADS ?= 4
 FLAT_CORNERS := ss ff
 FLAT_MODES := func shift
@@ -21,7 +21,7 @@ signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-cl
 # Copy the final netlists without physical-only cells, and their parasitics
 signoff-inputs:
 	@mkdir -p $(SIGNOFF_CHECKS)/inputs
-	@for stage in $(SLICE_FINAL)/route $(if $(TOP_SPEF),$(TOP_FINAL)/route); do \
+	@for stage in $(SLICE_FINAL)/$(FINAL_wdec_slice) $(TOP_FINAL)/$(TOP_STAGE); do \
 	  if [ $$stage.spef -ot $$stage.v ]; then echo "FAIL signoff_inputs: $$stage.spef is older than $$stage.v"; exit 1; fi; \
 	done
 	$(PYTHON) scripts/strip_netlist.py $(SLICE_FINAL)/route.v $(SIGNOFF_CHECKS)/inputs/wdec_slice.v

@@ -9,7 +9,7 @@ slice_views = "build/wdec_slice/abstract"
 
 [files]
 synth = "build/wdec/synth/wdec.v"
-def = "build/wdec/route/route.def"
+def = "build/wdec/eco/eco.def"
 gds = "build/wdec/final/wdec.gds"
 
 # SRAMs inside the slices

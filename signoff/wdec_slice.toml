@@ -23,23 +23,23 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement, and the RTL ties the scan outputs low"
 
 # Boundary budgets that the top gives the slice: of each registered boundary path the slice takes 215 ps after the
-# 21 ps of uncertainty, so 473 ps lie outside it; the unregistered drain read pins arrive 350 ps after the clock
+# 21 ps of uncertainty, so 473 ps lie outside it; the unregistered drain read pins arrive 353 ps after the clock, which leaves the slice 335 ps
 [[timing.port]]
 name = "drain_read"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.353]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_buffer"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.353]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_row*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.353]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -5,6 +5,7 @@ SDC_wdec := constraints/wdec_func.sdc
 MODES_wdec := constraints/wdec_func.sdc constraints/wdec_shift.sdc
 KEEP_wdec := wdec_reset wdec_code_in wdec_book_in wdec_drain wdec_out wdec_regs
 BLACKBOX_wdec := wdec_slice
+FINAL_wdec := eco
 GDS_EXTRA_wdec := $(BUILD)/wdec_slice/final/wdec_slice.gds
 LEF_EXTRA_wdec = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(BUILD)/wdec_slice/abstract)/wdec_slice.lef
 

@@ -36,7 +36,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $outpu
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
-set faults [check_wiring]
+set faults [flow_hook check_wiring]
+if {$faults eq ""} {
+  set faults "not counted"
+}
 detailed_route -check_only -output_drc $output/reports/final_drc.rpt
 puts "stage: route wiring faults $faults"
 
@@ -52,6 +55,7 @@ foreach corner $corners {
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 report_stage route
+report_gate route $output/reports/final_drc.rpt $constraints
 foreach corner $corners {
   write_report route_${corner}.rpt [list report_checks -path_delay min_max -scenes $corner -digits 1]
 }

@@ -100,7 +100,10 @@ global_connect
 check_placement
 
 # Check wiring, antennas and rules
-set faults [check_wiring]
+set faults [flow_hook check_wiring]
+if {$faults eq ""} {
+  set faults "not counted"
+}
 set antennas [check_antennas -report_file $output/reports/antenna.rpt]
 detailed_route -check_only -output_drc $output/reports/final_drc.rpt
 puts "stage: route wiring faults $faults antenna violations $antennas"
@@ -118,6 +121,7 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 report_clock_tree route clk
 report_stage route
+report_gate route $output/reports/final_drc.rpt $constraints
 foreach corner $corners {
   write_report route_${corner}.rpt [list report_checks -path_delay min_max -scenes $corner -digits 1]
 }
