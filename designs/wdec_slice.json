@@ -2,6 +2,7 @@
   "top": "wdec_slice",
   "files": [
     "rtl/wdec_pkg.sv",
+    "rtl/wdec_check_enable.sv",
     "rtl/wdec_clock_gate.sv",
     "rtl/wdec_fifo.sv",
     "rtl/wdec_bf16_sum4.sv",

@@ -321,11 +321,22 @@ module wdec
   assign scan_out = {4'd0, slice_scan_out[3], slice_scan_out[2], slice_scan_out[1], slice_scan_out[0]};
   assign unused_scan = ^scan_in[35:32];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (spine_rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check the two-cycle stop: ready low at two edges in a row allows no tile SRAM read at the next edge
   property ready_stops_reads;
-    @(posedge clk) disable iff (spine_rst_n !== 1'b1) (!$past(weight_ready) && !weight_ready) |=> (drain_read == 4'd0);
+    @(posedge clk) disable iff (!reset_seen || spine_rst_n !== 1'b1) (!$past(weight_ready) && !weight_ready) |=> (drain_read == 4'd0);
   endproperty
   assert property (ready_stops_reads)
     else $error("wdec: tile SRAM read two cycles after weight_ready fell");
+`endif
 
 endmodule

@@ -79,8 +79,6 @@ module wdec_bank_sched
   logic                                           head_found_last;
   logic [BANKS-1:0]                               head_diagonal_last;
   logic [BANKS-1:0]                               next_hold;
-  logic                                           allocation_maximal;
-  logic                                           allocation_priority;
   logic [BANKS-1:0]                               queue_empty;
   request_t [BANKS-1:0]                           picked;
   logic [BANKS-1:0]                               write_bank;
@@ -306,11 +304,24 @@ module wdec_bank_sched
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check that the registered request matrix matches the queues
-  registered_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rotated_request == rotate_rows(request, diagonal))
+  registered_request : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) rotated_request == rotate_rows(request, diagonal))
     else $error("registered request matrix differs from the bank queues");
 
   // Check that the matching is maximal and honours the priority diagonal
+  logic allocation_maximal;
+  logic allocation_priority;
+
   always_comb begin
     allocation_maximal = 1'b1;
     allocation_priority = 1'b1;
@@ -331,10 +342,10 @@ module wdec_bank_sched
     end
   end
 
-  maximal_matching : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocation_maximal)
+  maximal_matching : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) allocation_maximal)
     else $error("a bank and a lookup register with a request were both left unmatched");
 
-  priority_granted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocation_priority)
+  priority_granted : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) allocation_priority)
     else $error("a request on the priority diagonal was not granted");
 
   // Check the head search against a direct search over the windows
@@ -357,14 +368,15 @@ module wdec_bank_sched
 
   assign expected_diagonal = expected_head_diagonal(eligible, window, head_tag);
 
-  head_priority : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_priority : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                    (head_found == (expected_diagonal != '0)) && (!head_found || head_diagonal == expected_diagonal))
     else $error("head search does not point at the head row's first waiting lookup");
 
   // Check that a found head lookup sets the priority diagonal two edges later
-  head_priority_used : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_priority_used : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                         $past(head_found, 2) |-> (diagonal == $past(head_diagonal, 2)))
     else $error("priority diagonal does not follow the head search");
+`endif
 
   // Codebook write insertion
   always_comb begin
@@ -455,9 +467,11 @@ module wdec_bank_sched
     end
   end
 
+`ifndef SYNTHESIS
   // Check that a bank given to a write has no grant in that cycle
-  no_read_beside_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_write & bank_read) == '0)
+  no_read_beside_write : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (bank_write & bank_read) == '0)
     else $error("bank granted a read in the cycle of its write");
+`endif
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     wdec_bank_ram u_ram (

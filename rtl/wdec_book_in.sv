@@ -195,18 +195,29 @@ module wdec_book_in
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check the occupancy and the credits
   property count_matches_fifo;
-    @(posedge clk) disable iff (rst_n !== 1'b1) fifo_full == (fifo_count == 3'(FIFO_DEPTH));
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fifo_full == (fifo_count == 3'(FIFO_DEPTH));
   endproperty
   assert property (count_matches_fifo)
     else $error("wdec_book_in: FIFO occupancy out of step");
 
   property credits_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (credit_count[0] <= BOOK_CREDITS) && (credit_count[1] <= BOOK_CREDITS)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (credit_count[0] <= BOOK_CREDITS) && (credit_count[1] <= BOOK_CREDITS)
                                         && (credit_count[2] <= BOOK_CREDITS) && (credit_count[3] <= BOOK_CREDITS);
   endproperty
   assert property (credits_in_range)
     else $error("wdec_book_in: book credit count out of range");
+`endif
 
 endmodule

@@ -248,18 +248,29 @@ module wdec_code_in
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check the occupancy against the FIFO
   property count_matches_fifo;
-    @(posedge clk) disable iff (rst_n !== 1'b1) fifo_full == (fifo_count == 3'(FIFO_DEPTH));
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fifo_full == (fifo_count == 3'(FIFO_DEPTH));
   endproperty
   assert property (count_matches_fifo)
     else $error("wdec_code_in: FIFO occupancy out of step");
 
   property credits_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (credit_count[0] <= CODE_CREDITS) && (credit_count[1] <= CODE_CREDITS)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (credit_count[0] <= CODE_CREDITS) && (credit_count[1] <= CODE_CREDITS)
                                         && (credit_count[2] <= CODE_CREDITS) && (credit_count[3] <= CODE_CREDITS);
   endproperty
   assert property (credits_in_range)
     else $error("wdec_code_in: code credit count out of range");
+`endif
 
 endmodule

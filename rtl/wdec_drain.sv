@@ -207,23 +207,34 @@ module wdec_drain #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check the queue and the output room
   property queue_not_overrun;
-    @(posedge clk) disable iff (rst_n !== 1'b1) tile_start |-> tile_space;
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tile_start |-> tile_space;
   endproperty
   assert property (queue_not_overrun)
     else $error("wdec_drain: tile started without room in the tile queue");
 
   property drain_follows_completion;
-    @(posedge clk) disable iff (rst_n !== 1'b1) start |-> (complete_pointer != drain_pointer) || complete;
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) start |-> (complete_pointer != drain_pointer) || complete;
   endproperty
   assert property (drain_follows_completion)
     else $error("wdec_drain: drain of a tile not yet counted done");
 
   property space_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1) space <= SPACE_RESET;
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) space <= SPACE_RESET;
   endproperty
   assert property (space_in_range)
     else $error("wdec_drain: output room out of range");
+`endif
 
 endmodule

@@ -109,17 +109,28 @@ module wdec_fifo #(
     assign storage[entry] = held;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check the handshake
   property no_push_when_full;
-    @(posedge clk) disable iff (rst_n !== 1'b1) full |-> !push;
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) full |-> !push;
   endproperty
   assert property (no_push_when_full)
     else $error("wdec_fifo: push while full");
 
   property no_pop_when_empty;
-    @(posedge clk) disable iff (rst_n !== 1'b1) pop |-> pop_valid;
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pop |-> pop_valid;
   endproperty
   assert property (no_pop_when_empty)
     else $error("wdec_fifo: pop without a word");
+`endif
 
 endmodule

@@ -187,8 +187,19 @@ module wdec_gather
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check that no vector slot is written twice before its row retires
-  written_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slot_write & filled) == '0)
+  written_once : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (slot_write & filled) == '0)
     else $error("gather slot written twice before retirement");
+`endif
 
 endmodule

@@ -198,24 +198,35 @@ module wdec_out #(
   assign tile_sent = valid_seen & last_seen & ready_copy;
   assign stall = valid_seen & ~ready_copy;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check that every slice returns its row with the read
   property rows_aligned;
-    @(posedge clk) disable iff (rst_n !== 1'b1) row_valid == {4{align_valid[2]}};
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) row_valid == {4{align_valid[2]}};
   endproperty
   assert property (rows_aligned)
     else $error("wdec_out: slice rows out of step with the drain reads");
 
   property fifo_never_overrun;
-    @(posedge clk) disable iff (rst_n !== 1'b1) fifo_full |-> !align_valid[2];
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fifo_full |-> !align_valid[2];
   endproperty
   assert property (fifo_never_overrun)
     else $error("wdec_out: row arrived with the output FIFO full");
 
   // Check that a tile's rows follow on consecutive cycles while weight_ready is high
   property rows_follow;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_request !== 1'b0) (!first_pending && weight_ready) |-> weight_valid;
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || reset_request !== 1'b0) (!first_pending && weight_ready) |-> weight_valid;
   endproperty
   assert property (rows_follow)
     else $error("wdec_out: gap inside a tile with weight_ready high");
+`endif
 
 endmodule

@@ -84,10 +84,21 @@ module wdec_return_xbar
     assign lookup_data[dest] = data;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check that the allocator never sends two banks to one lookup register
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_check
-    one_return_per_lookup : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(dest_hit[dest]))
+    one_return_per_lookup : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(dest_hit[dest]))
       else $error("lookup register %0d receives more than one bank return in one cycle", dest);
   end
+`endif
 
 endmodule

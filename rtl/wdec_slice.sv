@@ -291,17 +291,28 @@ module wdec_slice
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (local_rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check that the spine keeps to its credits
   property code_credit_respected;
-    @(posedge clk) disable iff (local_rst_n !== 1'b1) code_fifo_full |-> !code_input_valid;
+    @(posedge clk) disable iff (!reset_seen || local_rst_n !== 1'b1) code_fifo_full |-> !code_input_valid;
   endproperty
   assert property (code_credit_respected)
     else $error("wdec_slice: code word beyond the code FIFO credits");
 
   property book_credit_respected;
-    @(posedge clk) disable iff (local_rst_n !== 1'b1) book_fifo_full |-> !book_input_valid;
+    @(posedge clk) disable iff (!reset_seen || local_rst_n !== 1'b1) book_fifo_full |-> !book_input_valid;
   endproperty
   assert property (book_credit_respected)
     else $error("wdec_slice: codebook write beyond the book FIFO credits");
+`endif
 
 endmodule

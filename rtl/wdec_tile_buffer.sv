@@ -145,17 +145,28 @@ module wdec_tile_buffer
     row_data <= ram_read_data[read_buffer];
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check that the writer never meets a full buffer and the drain reads only full ones
   property write_only_free_buffer;
-    @(posedge clk) disable iff (rst_n !== 1'b1) write_now |-> !tile_full[write_buffer];
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write_now |-> !tile_full[write_buffer];
   endproperty
   assert property (write_only_free_buffer)
     else $error("wdec_tile_buffer: row written into a full buffer");
 
   property read_only_full_buffer;
-    @(posedge clk) disable iff (rst_n !== 1'b1) drain_read |-> tile_full[drain_buffer];
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) drain_read |-> tile_full[drain_buffer];
   endproperty
   assert property (read_only_full_buffer)
     else $error("wdec_tile_buffer: drain read of a buffer that is not full");
+`endif
 
 endmodule

@@ -156,23 +156,34 @@ module wdec_unpacker
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until this unit's reset has been seen
+  logic reset_seen;
+
+  wdec_check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enabled (reset_seen)
+  );
+
   // Check slot accounting
   property retire_only_when_outstanding;
-    @(posedge clk) disable iff (rst_n !== 1'b1) retire |-> (outstanding != '0);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) retire |-> (outstanding != '0);
   endproperty
   assert property (retire_only_when_outstanding)
     else $error("wdec_unpacker: retire with no row slot in flight");
 
   property slots_within_window;
-    @(posedge clk) disable iff (rst_n !== 1'b1) outstanding <= COUNT_BITS'(GATHER_DEPTH);
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) outstanding <= COUNT_BITS'(GATHER_DEPTH);
   endproperty
   assert property (slots_within_window)
     else $error("wdec_unpacker: more row slots than the gather window");
 
   property release_only_claimed;
-    @(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> claimed[release_buffer];
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) release_valid |-> claimed[release_buffer];
   endproperty
   assert property (release_only_claimed)
     else $error("wdec_unpacker: release of a tile buffer that holds no tile");
+`endif
 
 endmodule

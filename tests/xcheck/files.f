@@ -2,6 +2,7 @@
 ../../rtl/models/fakeram_256x128.sv
 ../../rtl/models/fakeram7_64x256.sv
 ../../rtl/wdec_pkg.sv
+../../rtl/wdec_check_enable.sv
 ../../rtl/wdec_clock_gate.sv
 ../../rtl/wdec_fifo.sv
 ../../rtl/wdec_bf16_sum4.sv

@@ -20,7 +20,7 @@ mkdir -p "$build"
 sed 's/localparam int LANES = 2;/localparam int LANES = 1;/' "$rtl/wdec_pkg.sv" > "$build/wdec_pkg_one_lane.sv"
 grep -q "LANES = 1;" "$build/wdec_pkg_one_lane.sv"
 
-front_files=("$rtl/wdec_clock_gate.sv" "$rtl/wdec_sync.sv" "$rtl/wdec_fifo.sv" "$rtl/wdec_unpacker.sv"
+front_files=("$rtl/wdec_check_enable.sv" "$rtl/wdec_clock_gate.sv" "$rtl/wdec_sync.sv" "$rtl/wdec_fifo.sv" "$rtl/wdec_unpacker.sv"
              "$rtl/wdec_tile_ram.sv" "$rtl/wdec_tile_buffer.sv" "$rtl/models/fakeram7_64x256.sv")
 slice_files=()
 for file in "$rtl"/*.sv "$rtl"/models/*.sv; do
@@ -95,7 +95,7 @@ run_fail() {
   echo "slice front: $log flagged as expected"
 }
 
-fifo_files=("$rtl/wdec_clock_gate.sv" "$rtl/wdec_fifo.sv" "$cell_model" "$here/tb_wdec_fifo.sv")
+fifo_files=("$rtl/wdec_check_enable.sv" "$rtl/wdec_clock_gate.sv" "$rtl/wdec_fifo.sv" "$cell_model" "$here/tb_wdec_fifo.sv")
 build_bench fifo_4 tb_wdec_fifo "$rtl/wdec_pkg.sv" "${fifo_files[@]}"
 run_pass fifo_4 fifo_4
 run_fail fifo_4 fifo_4_overflow "push while full" +overflow
@@ -106,14 +106,14 @@ run_pass fifo_8 fifo_8
 build_bench fifo_4_registered tb_wdec_fifo "$rtl/wdec_pkg.sv" -GPASS_THROUGH=0 "${fifo_files[@]}"
 run_pass fifo_4_registered fifo_4_registered
 
-unpacker_files=("$rtl/wdec_unpacker.sv" "$here/tb_wdec_unpacker.sv")
+unpacker_files=("$rtl/wdec_check_enable.sv" "$rtl/wdec_unpacker.sv" "$here/tb_wdec_unpacker.sv")
 build_bench unpacker_2 tb_wdec_unpacker "$rtl/wdec_pkg.sv" "${unpacker_files[@]}"
 run_pass unpacker_2 unpacker_2
 run_fail unpacker_2 unpacker_2_bad_release "holds no tile" +bad_release
 build_bench unpacker_1 tb_wdec_unpacker "$build/wdec_pkg_one_lane.sv" "${unpacker_files[@]}"
 run_pass unpacker_1 unpacker_1
 
-tile_files=("$rtl/wdec_clock_gate.sv" "$rtl/wdec_tile_ram.sv" "$rtl/models/fakeram7_64x256.sv"
+tile_files=("$rtl/wdec_check_enable.sv" "$rtl/wdec_clock_gate.sv" "$rtl/wdec_tile_ram.sv" "$rtl/models/fakeram7_64x256.sv"
             "$rtl/wdec_tile_buffer.sv" "$cell_model" "$here/tb_wdec_tile_buffer.sv")
 build_bench tile_2 tb_wdec_tile_buffer "$rtl/wdec_pkg.sv" "${tile_files[@]}"
 run_pass tile_2 tile_2

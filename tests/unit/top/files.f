@@ -1,5 +1,6 @@
 ../../../rtl/wdec_pkg.sv
 ../../../rtl/wdec_sync.sv
+../../../rtl/wdec_check_enable.sv
 ../../../rtl/wdec_clock_gate.sv
 ../math/ICGx1_ASAP7_75t_R.sv
 ../../../rtl/wdec_fifo.sv
