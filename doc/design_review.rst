@@ -2,13 +2,12 @@
 Design review
 ==============
 
-Before any design work the architecture plan was reviewed by reviewers who had
-no part in it. Each finding below has a failing case worked through the plan,
+The architecture plan came with a design review. Each finding below has a failing case worked through the plan,
 the fix that the specification now carries, and the test or run that covers
 it. Rows R1 to R11 come from the first review. Rows C1 to C5 come from a
 second review of the revised plan, and Q1 from a rerun of the queue model
-after C5. Rows A1 to A4 are the changes to the architecture made after the
-plan, during the design. The bench runs are named as in the testbench
+after C5. Rows A1 to A6 are the changes to the architecture and its checks
+made after the plan, during the design. The bench runs are named as in the testbench
 (workload, latency, backpressure, collisions, scales, ordering, reload,
 framing, registers, reset_mid, reset_edges and reset_random).
 
@@ -251,3 +250,30 @@ run has been made on a netlist yet.
      - Any write to a counter clears it, whatever the data.
      - registers
      - pass: registers
+   * - A5
+     - The drain read budget gave the slice 185 ps, which leaves out the tile
+       SRAM's 50 ps setup and its clock, which the slice tree delivers up to
+       60 ps before the register mean. Flat timing of the routed block
+       measured the slice side at 257 to 285 ps (slack over 200 ps), while
+       the top side used 133 to 165 ps of its 350 ps.
+     - low
+     - The 535 ps are shared as 200 ps on the top side and 335 ps on the
+       slice side. The slice constraints give the drain pins an arrival of
+       353 ps.
+     - flat boundary timing (own check), slice sign-off timing
+     - see the README's targets table
+   * - A6
+     - The RTL checks were held off only while the unit's own reset was
+       unknown or low. From an all-ones or random start, the two private
+       reset registers in front of a slice or the spine can pulse low for one
+       or two edges before the shared synchronizer's reset arrives, so a
+       check judged units that no reset had cleared. Every gate-level run
+       from ones failed on the code credit check, and one random start failed
+       on every run of the routed slice.
+     - low
+     - Each unit's checks start once its reset has been low at three edges
+       in a row (module ``wdec_check_enable``, simulation only). Three edges
+       can only come from the shared synchronizer. The design logic is
+       unchanged.
+     - gate-level runs of sign-off, bench from random starts
+     - see the README's targets table

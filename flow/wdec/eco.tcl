@@ -60,15 +60,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup, then hold, between incremental global routes
+# Keep the registers and clock gates at their size, so that no clock net needs new wires
+set sequential {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    lappend sequential [$inst getName]
+  }
+}
+set_dont_touch [get_cells $sequential]
+puts "eco: [llength $sequential] registers and clock gates kept at their size"
+
+# Shrink the hold cells on missing paths first, because hold repair sized them at an earlier stage, then repair
+# setup between incremental global routes, and hold only where it fails, since hold cells are slow at SS
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
 unset_dont_use $::kit_hold_cells
-repair_timing -hold -hold_margin $hold_margin
-
-# The port paths that still miss carry hold cells sized at an earlier stage, so shrink those
 shrink_hold_cells 5.0 $hold_margin
+set_dont_use $::kit_hold_cells
+repair_timing -setup
+if {[sta::worst_slack -min] < 0} {
+  unset_dont_use $::kit_hold_cells
+  repair_timing -hold
+}
 
 # Legalize with the unchanged cells held in place
 set held {}
