@@ -903,12 +903,43 @@ module wdec_tb;
 
   // Collisions: directed bank and return clashes
   task automatic run_collisions();
+    code_word_queue_t code_words;
     logic [31:0] conflicts;
+    int reads;
 
     $display("collisions: loading both sets");
     load_set(1'b0, 4);
     load_set(1'b1, 4);
     wait_drained();
+
+    // The slices are alike and have seen the same inputs since reset, so in every cycle either all four
+    // or none count a conflict. Any other step shows a slice that scheduled its banks differently.
+    $display("collisions: the same lookups in every slice");
+    for (int tile = 0; tile < 6; tile++) begin
+      code_words.delete();
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        code_words.push_back(stimulus::shared_code_word(2 + tile));
+      end
+      send_code_words(1'(tile), code_words);
+    end
+    reads = 0;
+    while (code_queue.size() != 0 || expected_rows.size() != 0) begin
+      reg_read(REG_CONFLICT_CYCLES, conflicts);
+      reads++;
+      if (conflicts % 4 != 0) begin
+        fail($sformatf("conflict counter %0d with the same lookups in every slice, expected a multiple of 4",
+                       conflicts));
+      end
+      tick(16);
+    end
+    wait_drained();
+    reg_read(REG_CONFLICT_CYCLES, conflicts);
+    $display("collisions: %0d conflict cycles counted with the same lookups in every slice, read %0d times",
+             conflicts, reads + 1);
+    if (conflicts == 0 || conflicts % 4 != 0) begin
+      fail($sformatf("conflict counter %0d with the same lookups in every slice, expected a nonzero multiple of 4",
+                     conflicts));
+    end
 
     $display("collisions: two banks returning to one lookup register");
     send_pattern(1'b0, PATTERN_RETURN_CLASH, TILE_ROWS);
@@ -1003,6 +1034,27 @@ module wdec_tb;
     wait_drained();
   endtask
 
+  // Build a code word that keeps bank 2 of slice 0 busy and leaves banks 2 and 5 of the other slices idle.
+  // With target set, slice 0 also looks up the bank 5 entries of codebook 1 in turn.
+  function automatic logic [255:0] late_slice_word(input bit target, input int row);
+    logic [255:0] result;
+    int other_banks[6];
+    int bank;
+
+    other_banks = '{0, 1, 3, 4, 6, 7};
+    for (int lookup = 0; lookup < 32; lookup++) begin
+      bank = other_banks[stimulus::below(6)];
+      result[8*lookup+:8] = stimulus::entry_index(bank, stimulus::below(4));
+    end
+    for (int group = 0; group < 2; group++) begin
+      result[32*group+:8] = stimulus::entry_index(2, stimulus::below(4));
+      if (target) begin
+        result[32*group+8+:8] = stimulus::entry_index(5, (row + group) % 4);
+      end
+    end
+    return result;
+  endfunction
+
   // Ordering: codebook writes against lookups of the same set
   task automatic run_ordering();
     code_word_queue_t code_words;
@@ -1060,6 +1112,35 @@ module wdec_tb;
     wait_drained();
     send_tile(1'b1, TILE_ROWS);
     wait_drained();
+
+    // Slice 0 alone has a busy bank 2, so it performs writes to that bank only after waiting and falls
+    // behind the other slices. The next tile's header must wait for slice 0 as well, or its first rows
+    // read old entries there. The rounds move the writes against the tiles, because the window is short.
+    $display("ordering: a header behind writes that slice 0 performs last");
+    for (int round = 0; round < 12; round++) begin
+      $display("ordering: round %0d, writes queued %0d words before the second tile's header", round, 12 + 2 * round);
+      code_words.delete();
+      for (int row = 0; row < 24; row++) begin
+        code_words.push_back(late_slice_word(1'b0, row));
+      end
+      send_code_words(1'b0, code_words);
+      code_words.delete();
+      for (int row = 0; row < 8; row++) begin
+        code_words.push_back(late_slice_word(1'b1, row));
+      end
+      send_code_words(1'b1, code_words);
+      while (code_queue.size() > 8 + SCALE_WORDS + 1 + 12 + 2 * round) begin
+        tick();
+      end
+      for (int write = 0; write < 20; write++) begin
+        if (write < 12 || write % 2 == 0) begin
+          push_write({1'b1, 2'(write % 4), stimulus::entry_index(2, (write / 4) % 4)}, stimulus::vector(8));
+        end else begin
+          push_write({1'b1, 2'd1, stimulus::entry_index(5, (write - 12) / 2)}, stimulus::vector(8));
+        end
+      end
+      wait_drained();
+    end
 
     $display("ordering: tiles and writes of both sets interleaved at random");
     book_idle_percent = 30;

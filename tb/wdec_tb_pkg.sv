@@ -190,6 +190,16 @@ package wdec_tb_pkg;
       return result;
     endfunction
 
+    // Build a code word that gives every slice the same eight lookups, in the first banks only
+    static function logic [255:0] shared_code_word(input int banks);
+      logic [63:0] part;
+
+      for (int lookup = 0; lookup < 8; lookup++) begin
+        part[8*lookup+:8] = random_index(banks, 4);
+      end
+      return {4{part}};
+    endfunction
+
     // Build one row of a collision pattern, repeated in every slice
     static function logic [255:0] collision_word(input int pattern, input int row);
       logic [255:0] result;
