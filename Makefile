@@ -152,6 +152,14 @@ wdec_slice.picture: $(BUILD)/wdec_slice/route/route.odb flow/lib/picture.tcl
 	  PICTURE_WIDTH=600 $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > $(BUILD)/wdec_slice/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/wdec_slice/final/picture.log; exit 1; }
 
+# Top picture, drawn from the final DEF with the slices as their abstract
+.PHONY: wdec.picture
+wdec.picture: $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).odb flow/lib/picture.tcl
+	@mkdir -p doc/images $(BUILD)/wdec/final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).def PICTURE_OUTPUT=doc/images/wdec.png \
+	  PICTURE_LEFS="$(LEF_EXTRA_wdec)" PICTURE_WIDTH=700 $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl \
+	  > $(BUILD)/wdec/final/picture.log 2>&1 || { tail -20 $(BUILD)/wdec/final/picture.log; exit 1; }
+
 clean-%:
 	rm -rf $(BUILD)/$*
 

@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/lib/kit.tcl
 
 # Read the layout
-foreach lef [kit_lefs] {
+foreach lef [concat [kit_lefs] [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : ""}]] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
