@@ -47,3 +47,6 @@ wdec.bumps: $(BUILD)/wdec/floorplan/floorplan.odb
 	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl
 	@echo "bump sites in $(BUILD)/wdec/floorplan/reports/bump_sources.toml"
 
+
+# The top's GDS takes in the slice's
+$(BUILD)/wdec/final/wdec.gds: $(GDS_EXTRA_wdec)
