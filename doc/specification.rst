@@ -68,15 +68,23 @@ Floorplan
 =========
 
 The top die is derived from the slice outline. From west to east it holds a
-west slice, the spine (78 um) and an east slice. From south to north it holds
-the south band (10 um), a south slice, a plain channel (11.88 um), a north
-slice and the north band (15.12 um). With the slice outline of the routed
-slice (196.344 x 197.64 um) this gives about 471 x 432 um (1.09 to 1). The
-top has not yet been placed with this outline. The top trials so far used the
-outline of an earlier two-lane slice (222.696 x 223.56 um) and a die of
-523.422 x 484.920 um. The east slices are the west slices mirrored about the
-vertical axis (MY), so the same slice layout and pin plan serve all four
-places.
+west slice, the spine (78.03 um) and an east slice. From south to north it
+holds the south band (10.8 um), a south slice, a plain channel (11.88 um), a
+north slice and the north band (15.12 um). The slices stand on a 2.16 um step,
+so that their M4 pins meet the top's tracks. The east slices are the west
+slices mirrored about the vertical axis (MY), so the same slice layout and pin
+plan serve all four places.
+
+=======================  =====================  ==============================
+Outline                  Size                   Derived from
+=======================  =====================  ==============================
+Slice core               195.264 x 196.560 um   63% utilization at the floorplan
+Slice outline            196.344 x 197.640 um   core and a 0.54 um margin
+Top die                  470.718 x 433.080 um   two slices, spine, channel, bands
+=======================  =====================  ==============================
+
+The die is 1.087 wide to 1 high. These are the outlines of slice route 10 and
+top run 3, and they join the limits with the RTL freeze below.
 
 The south band carries the clock trunk and the fan-in from the south pins,
 and the north band carries the fan-out to the north pins. M7 runs vertically,
@@ -96,9 +104,9 @@ Slice
 -----
 
 The slice core is sized for 63% utilization of its cells after the scan swap
-and its macros. The routed slice has a core of 195.3 x 196.6 um (38,381 um2)
-and an outline of 196.344 x 197.64 um, and its cells and macros fill 65.0% of
-the core.
+and its macros (24,152 um2 at the floorplan, 62.9% of 38,381 um2). After
+the clock tree, repair and routing the cells and macros fill 64.7% of the
+core.
 
 Every slice pin is on the slice's spine edge (east in R0, west in MY), on M4.
 From south to north that edge holds scan and reset, codebook writes, codes,
@@ -612,9 +620,9 @@ on ``weight_ready`` and saves a pipeline edge. The slice side carries the
 tile SRAM's 50 ps setup, the read and write select in front of its pins, a
 hold delay against an arrival of 0 ps, and the SRAM clock, which the slice
 tree delivers up to 60 ps before the register mean. The top side is the
-issue register's clock to output and about 100 um of spine wire. The flat timing of all four
-placed slices with extracted parasitics must show every boundary path within
-its budget.
+issue register's clock to output and about 100 um of spine wire. The flat
+timing of all four placed slices with extracted parasitics must show every
+boundary path within its budget.
 
 Power and cells
 ---------------
@@ -629,3 +637,27 @@ supply.
 
 Synthesis uses RVT, LVT and SLVT cells, and SLVT cells must be at most 32% of
 all cells.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that added ``wdec_check_enable`` (the check
+enable after reset, review row A6). The first full pass at both levels (slice
+route 10, top run 3) called for no change to the logic. The misses that it
+left are in the layout or in the limits, and the README lists them. A change
+to the RTL after the freeze needs a reason from a report, a review or a
+failing test, and a row in the design review.
+
+Cell counts at the freeze, from synthesis:
+
+=====================  ========  ==========
+Level                  Cells     Area um2
+=====================  ========  ==========
+Slice, each            49,650    22,471
+Slices, four           198,600   89,884
+Top, without slices    26,528    4,862
+Block                  225,128   94,746
+=====================  ========  ==========
+
+The block is 22% below the plan's 290,000 cells with one lane per slice. The
+lane count and its reason are in the review table (row A1).
