@@ -177,6 +177,15 @@ layout-gate-bad:
 	  echo "FAIL layout_gate_bad: the bad report passed"; exit 1; \
 	else echo "PASS layout_gate_bad: the bad report failed, as it must"; fi
 
+# Rebuild both levels to GDS and judge them: the sign-off command on the slice, then the top, then the project's checks
+.PHONY: signoff
+signoff: wdec.gds
+	@status=0; \
+	$(SIGNOFF_TOOL) run signoff/wdec_slice.toml --out $(BUILD)/signoff/wdec_slice || status=1; \
+	$(SIGNOFF_TOOL) run signoff/wdec.toml --out $(BUILD)/signoff/wdec || status=1; \
+	$(MAKE) -k layout-gate layout-gate-bad signoff-checks signoff-checks-bad CHECK_THREADS=4 || status=1; \
+	exit $$status
+
 # Top-only targets and the project's own checks
 -include flow/wdec/wdec.mk
 include scripts/signoff.mk

@@ -3,6 +3,7 @@
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
+EQUIV_TOP_WALL_S=${EQUIV_TOP_WALL_S:-900}
 mkdir -p build/ci
 passed=0
 failed=0
@@ -37,20 +38,61 @@ step() {
   return 1
 }
 
-# Say whether a run's report shows a check passed, not only listed as pending
-check_passed() {
-  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"][sys.argv[2]]["status"] != "pass")' \
-    "$1/report.json" "$2" 2> /dev/null
+# Bench and mutants at both levels, beside the flow; each run of the sign-off command has its own folder
+function_checks() {
+  local status=0
+  for level in wdec_slice wdec; do
+    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_${level}_function \
+      > build/ci/function_$level.out 2>&1 || status=1
+    tail -4 build/ci/function_$level.out
+  done
+  return $status
 }
+echo "ci: bench and mutants start beside the flow"
+function_checks > build/ci/function_checks.log 2>&1 &
+function_pid=$!
 
-# Bench at both levels
-for level in wdec_slice wdec; do
-  step bench_$level signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci_${level}_bench
-done
+# Both levels at full size, from synthesis through the top's routed ECO, and the gate on each level's last stage
+step flow make wdec.final THREADS=8
+step layout_gate make layout-gate
+step layout_gate_bad make layout-gate-bad
 
-# Slice flow at full size through detailed routing
-# Mutants, the top flow, the early checks and the floorplan check are run by hand for now: they were not yet seen to pass in CI
-step flow_wdec_slice make wdec_slice.route THREADS=8
+# The top's equivalence search is long, so it runs beside the checks that follow, with a budget of its own
+( step equiv_wdec env EQUIV_WALL_S=$EQUIV_TOP_WALL_S make signoff-equiv-top CHECK_THREADS=4 ) > build/ci/equiv_wdec.out 2>&1 &
+equiv_pid=$!
+
+# Floorplan and scan targets of the placed top, and the check's own bad case
+step floorplan make wdec.check-floorplan
+step floorplan_bad make wdec.check-floorplan-bad
+
+# Constraints and taps of each level's placed layout
+step early_wdec_slice signoff run signoff/wdec_slice.toml --early build/wdec_slice/place/place.def --out build/signoff/ci_wdec_slice_early
+step early_wdec signoff run signoff/wdec.toml --early build/wdec/place/place.def --out build/signoff/ci_wdec_early
+
+# Equivalence of each level's last netlist with its RTL
+step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
+wait $equiv_pid
+cat build/ci/equiv_wdec.out
+if grep -q "^PASS equiv_wdec " build/ci/equiv_wdec.out; then
+  passed=$((passed + 1))
+elif grep -q "^LISTED equiv_wdec " build/ci/equiv_wdec.out; then
+  passed=$((passed + 1))
+  listed_misses=$((listed_misses + 1))
+else
+  failed=$((failed + 1))
+fi
+
+# Bench and mutants: every level's run must end without a failure that signoff/pending does not list
+wait $function_pid
+function_status=$?
+cat build/ci/function_checks.log
+if [ $function_status -eq 0 ]; then
+  echo "PASS function_checks"
+  passed=$((passed + 1))
+else
+  echo "FAIL function_checks, logs in build/ci/function_*.out"
+  failed=$((failed + 1))
+fi
 
 echo "ci: $listed_misses of the passes are misses that signoff/pending lists"
 echo "ci: $passed passed, $failed failed"

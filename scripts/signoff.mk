@@ -11,7 +11,7 @@ FLAT_CORNERS := ss ff
 FLAT_MODES := func shift
 RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
 
-.PHONY: signoff-checks signoff-checks-bad signoff-equiv signoff-equiv-bad signoff-vt signoff-vt-bad \
+.PHONY: signoff-checks signoff-checks-bad signoff-equiv signoff-equiv-slice signoff-equiv-top signoff-equiv-bad signoff-vt signoff-vt-bad \
   signoff-scan signoff-scan-slice signoff-scan-top signoff-scan-bad signoff-clock signoff-clock-slice \
   signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs
 
@@ -36,13 +36,15 @@ EQUIV_ENV_wdec_slice = FLOW_RTL="$(RTL_wdec_slice)" FLOW_SDC=$(SDC_wdec_slice) F
 EQUIV_ENV_wdec = FLOW_RTL="$(RTL_wdec)" FLOW_SDC=$(SDC_wdec) FLOW_KEEP="$(KEEP_wdec)" FLOW_BLACKBOX="$(BLACKBOX_wdec)" \
   EQUIV_RESET=rst_n EQUIV_RESET_CYCLES=8
 
-signoff-equiv:
-	@status=0; \
+signoff-equiv: signoff-equiv-slice signoff-equiv-top
+
+signoff-equiv-slice:
 	$(EQUIV_ENV_wdec_slice) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec_slice $(SLICE_FINAL)/route.v \
-	  $(SIGNOFF_CHECKS)/equiv/wdec_slice || status=1; \
+	  $(SIGNOFF_CHECKS)/equiv/wdec_slice
+
+signoff-equiv-top:
 	$(EQUIV_ENV_wdec) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec $(TOP_FINAL)/$(TOP_STAGE).v \
-	  $(SIGNOFF_CHECKS)/equiv/wdec || status=1; \
-	exit $$status
+	  $(SIGNOFF_CHECKS)/equiv/wdec
 
 # The slice netlist with one gate changed must fail
 signoff-equiv-bad:
