@@ -1,0 +1,17 @@
+name,figure,value
+wdec_slice,bench_cycles,6221
+wdec_slice,bench_set_load_cycles,3360
+wdec_slice,bench_tile_latency_cycles,21
+wdec_slice,bench_weights_per_cycle,30
+wdec_slice,cell_area_um2,10332.5
+wdec_slice,core_area_um2,38381.1
+wdec_slice,die_area_um2,38805.4
+wdec_slice,excepted_endpoints,0
+wdec_slice,exceptions,4
+wdec_slice,hold_slack_ns,0.007365
+wdec_slice,period_ns,0.709
+wdec_slice,power_mw,116.224
+wdec_slice,setup_slack_ns,0.007995
+wdec_slice,synth_cells,49640
+wdec_slice,timed_endpoints,70594
+wdec_slice,wire_length_um,708598
