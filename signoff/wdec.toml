@@ -28,6 +28,12 @@ lef = "$slice_views/wdec_slice.lef"
 gds = "build/wdec_slice/final/wdec_slice.gds"
 lib = { slow = "$slice_views/wdec_slice_ss.lib", typical = "$slice_views/wdec_slice_tt.lib", fast = "$slice_views/wdec_slice_ff.lib" }
 
+# Only the error register takes written data, in bits 2:0; the other registers ignore what is written
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has writable bits only in the error register (bits 2:0, write 1 to clear); writes to the counters clear them whatever the data"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -39,12 +45,6 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n comes from outside the block, asynchronous to clk, and enters the two-flop synchronizer in the spine"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "rst_n is held high by the tester while shifting, and the synchronizer flip-flops are chain elements then"
 
 # Ports that the specification gives no budget: scan data in func, every port in shift, and the clock and reset drivers.
 # rst_n is asynchronous: the SDC bounds it by set_max_delay and gives it no input delay

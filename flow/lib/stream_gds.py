@@ -49,9 +49,13 @@ def main():
     masters = masters_of(arguments.def_file)
     macro_lefs = [lef for lef in glob.glob(os.path.join(platform, "lef", "fake*.lef"))
                   if os.path.splitext(os.path.basename(lef))[0] in masters]
-    lefs += sorted(macro_lefs) + arguments.lef
+    # The DEF reader looks for relative LEF paths in the DEF's folder, so pass every path whole
+    lefs += sorted(macro_lefs) + [os.path.abspath(lef) for lef in arguments.lef]
     cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-    cell_layouts += arguments.gds
+    cell_layouts += [os.path.abspath(gds) for gds in arguments.gds]
+    missing = [path for path in lefs + cell_layouts if not os.path.isfile(path)]
+    if missing:
+        raise SystemExit(f"stream: missing inputs: {' '.join(missing)}")
     print(f"stream: {len(lefs)} LEF files, {len(cell_layouts)} GDS files, {len(masters)} masters")
 
     # Read the DEF with the platform's layer map, every cell an empty placeholder
