@@ -44,32 +44,32 @@ set parity 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set columns [strap_centres $net M9]
-  set rows [strap_centres $net M8]
-
-  # Take every other column and row, starting one pitch apart for the two rails
+  # Take an M9 strap every bump pitch, and bump rows on a grid of the bump pitch, half a pitch apart for the two rails
+  set stride [expr {max(1, round($step / double([lindex $columns 1] - [lindex $columns 0])))}]
+  set shift [expr {$parity * $stride / 2}]
+  set rows {}
+  for {set y [expr {[$die yMin] + $step / 4 + $parity * $step / 2}]} {$y < [$die yMax]} {incr y $step} {
+    lappend rows $y
+  }
   set points {}
   set column_index 0
   foreach x $columns {
-    if {($column_index + $parity) % 2 == 0} {
-      set row_index 0
+    if {($column_index + $shift) % $stride == 0} {
       foreach y $rows {
-        if {($row_index + $parity) % 2 == 0} {
-          set pad {}
-          foreach offset $pad_points {
-            set point_y [expr {$y + round($offset * $units)}]
-            if {$point_y > [$die yMin] && $point_y < [$die yMax]} {
-              lappend pad [format {["M9", %.3f, %.3f]} [expr {double($x) / $units}] [expr {double($point_y) / $units}]]
-            }
+        set pad {}
+        foreach offset $pad_points {
+          set point_y [expr {$y + round($offset * $units)}]
+          if {$point_y > [$die yMin] && $point_y < [$die yMax]} {
+            lappend pad [format {["M9", %.3f, %.3f]} [expr {double($x) / $units}] [expr {double($point_y) / $units}]]
           }
-          lappend points "  [join $pad {, }],"
         }
-        incr row_index
+        lappend points "  [join $pad {, }],"
       }
     }
     incr column_index
   }
   incr parity
-  puts "bump_sources: $net_name [llength $columns] M9 straps, [llength $rows] M8 straps, [llength $points] bumps"
+  puts "bump_sources: $net_name [llength $columns] M9 straps, [llength $rows] bump rows, [llength $points] bumps"
   lappend lines "sources.$net_name = \[" {*}$points "\]"
 }
 

@@ -88,177 +88,168 @@ sdc = ["constraints/wdec_shift.sdc"]
 [power]
 # Written by scripts/bump_sources.tcl from floorplan.def
 sources.VDD = [
-  ["M9", 17.500, 12.040], ["M9", 17.500, 18.040], ["M9", 17.500, 24.040],
-  ["M9", 17.500, 62.040], ["M9", 17.500, 68.040], ["M9", 17.500, 74.040],
-  ["M9", 17.500, 112.040], ["M9", 17.500, 118.040], ["M9", 17.500, 124.040],
-  ["M9", 17.500, 162.040], ["M9", 17.500, 168.040], ["M9", 17.500, 174.040],
-  ["M9", 17.500, 212.040], ["M9", 17.500, 218.040], ["M9", 17.500, 224.040],
-  ["M9", 17.500, 262.040], ["M9", 17.500, 268.040], ["M9", 17.500, 274.040],
-  ["M9", 17.500, 312.040], ["M9", 17.500, 318.040], ["M9", 17.500, 324.040],
-  ["M9", 17.500, 362.040], ["M9", 17.500, 368.040], ["M9", 17.500, 374.040],
-  ["M9", 17.500, 412.040], ["M9", 17.500, 418.040], ["M9", 17.500, 424.040],
-  ["M9", 67.500, 12.040], ["M9", 67.500, 18.040], ["M9", 67.500, 24.040],
-  ["M9", 67.500, 62.040], ["M9", 67.500, 68.040], ["M9", 67.500, 74.040],
-  ["M9", 67.500, 112.040], ["M9", 67.500, 118.040], ["M9", 67.500, 124.040],
-  ["M9", 67.500, 162.040], ["M9", 67.500, 168.040], ["M9", 67.500, 174.040],
-  ["M9", 67.500, 212.040], ["M9", 67.500, 218.040], ["M9", 67.500, 224.040],
-  ["M9", 67.500, 262.040], ["M9", 67.500, 268.040], ["M9", 67.500, 274.040],
-  ["M9", 67.500, 312.040], ["M9", 67.500, 318.040], ["M9", 67.500, 324.040],
-  ["M9", 67.500, 362.040], ["M9", 67.500, 368.040], ["M9", 67.500, 374.040],
-  ["M9", 67.500, 412.040], ["M9", 67.500, 418.040], ["M9", 67.500, 424.040],
-  ["M9", 117.500, 12.040], ["M9", 117.500, 18.040], ["M9", 117.500, 24.040],
-  ["M9", 117.500, 62.040], ["M9", 117.500, 68.040], ["M9", 117.500, 74.040],
-  ["M9", 117.500, 112.040], ["M9", 117.500, 118.040], ["M9", 117.500, 124.040],
-  ["M9", 117.500, 162.040], ["M9", 117.500, 168.040], ["M9", 117.500, 174.040],
-  ["M9", 117.500, 212.040], ["M9", 117.500, 218.040], ["M9", 117.500, 224.040],
-  ["M9", 117.500, 262.040], ["M9", 117.500, 268.040], ["M9", 117.500, 274.040],
-  ["M9", 117.500, 312.040], ["M9", 117.500, 318.040], ["M9", 117.500, 324.040],
-  ["M9", 117.500, 362.040], ["M9", 117.500, 368.040], ["M9", 117.500, 374.040],
-  ["M9", 117.500, 412.040], ["M9", 117.500, 418.040], ["M9", 117.500, 424.040],
-  ["M9", 167.500, 12.040], ["M9", 167.500, 18.040], ["M9", 167.500, 24.040],
-  ["M9", 167.500, 62.040], ["M9", 167.500, 68.040], ["M9", 167.500, 74.040],
-  ["M9", 167.500, 112.040], ["M9", 167.500, 118.040], ["M9", 167.500, 124.040],
-  ["M9", 167.500, 162.040], ["M9", 167.500, 168.040], ["M9", 167.500, 174.040],
-  ["M9", 167.500, 212.040], ["M9", 167.500, 218.040], ["M9", 167.500, 224.040],
-  ["M9", 167.500, 262.040], ["M9", 167.500, 268.040], ["M9", 167.500, 274.040],
-  ["M9", 167.500, 312.040], ["M9", 167.500, 318.040], ["M9", 167.500, 324.040],
-  ["M9", 167.500, 362.040], ["M9", 167.500, 368.040], ["M9", 167.500, 374.040],
-  ["M9", 167.500, 412.040], ["M9", 167.500, 418.040], ["M9", 167.500, 424.040],
-  ["M9", 217.500, 12.040], ["M9", 217.500, 18.040], ["M9", 217.500, 24.040],
-  ["M9", 217.500, 62.040], ["M9", 217.500, 68.040], ["M9", 217.500, 74.040],
-  ["M9", 217.500, 112.040], ["M9", 217.500, 118.040], ["M9", 217.500, 124.040],
-  ["M9", 217.500, 162.040], ["M9", 217.500, 168.040], ["M9", 217.500, 174.040],
-  ["M9", 217.500, 212.040], ["M9", 217.500, 218.040], ["M9", 217.500, 224.040],
-  ["M9", 217.500, 262.040], ["M9", 217.500, 268.040], ["M9", 217.500, 274.040],
-  ["M9", 217.500, 312.040], ["M9", 217.500, 318.040], ["M9", 217.500, 324.040],
-  ["M9", 217.500, 362.040], ["M9", 217.500, 368.040], ["M9", 217.500, 374.040],
-  ["M9", 217.500, 412.040], ["M9", 217.500, 418.040], ["M9", 217.500, 424.040],
-  ["M9", 267.500, 12.040], ["M9", 267.500, 18.040], ["M9", 267.500, 24.040],
-  ["M9", 267.500, 62.040], ["M9", 267.500, 68.040], ["M9", 267.500, 74.040],
-  ["M9", 267.500, 112.040], ["M9", 267.500, 118.040], ["M9", 267.500, 124.040],
-  ["M9", 267.500, 162.040], ["M9", 267.500, 168.040], ["M9", 267.500, 174.040],
-  ["M9", 267.500, 212.040], ["M9", 267.500, 218.040], ["M9", 267.500, 224.040],
-  ["M9", 267.500, 262.040], ["M9", 267.500, 268.040], ["M9", 267.500, 274.040],
-  ["M9", 267.500, 312.040], ["M9", 267.500, 318.040], ["M9", 267.500, 324.040],
-  ["M9", 267.500, 362.040], ["M9", 267.500, 368.040], ["M9", 267.500, 374.040],
-  ["M9", 267.500, 412.040], ["M9", 267.500, 418.040], ["M9", 267.500, 424.040],
-  ["M9", 317.500, 12.040], ["M9", 317.500, 18.040], ["M9", 317.500, 24.040],
-  ["M9", 317.500, 62.040], ["M9", 317.500, 68.040], ["M9", 317.500, 74.040],
-  ["M9", 317.500, 112.040], ["M9", 317.500, 118.040], ["M9", 317.500, 124.040],
-  ["M9", 317.500, 162.040], ["M9", 317.500, 168.040], ["M9", 317.500, 174.040],
-  ["M9", 317.500, 212.040], ["M9", 317.500, 218.040], ["M9", 317.500, 224.040],
-  ["M9", 317.500, 262.040], ["M9", 317.500, 268.040], ["M9", 317.500, 274.040],
-  ["M9", 317.500, 312.040], ["M9", 317.500, 318.040], ["M9", 317.500, 324.040],
-  ["M9", 317.500, 362.040], ["M9", 317.500, 368.040], ["M9", 317.500, 374.040],
-  ["M9", 317.500, 412.040], ["M9", 317.500, 418.040], ["M9", 317.500, 424.040],
-  ["M9", 367.500, 12.040], ["M9", 367.500, 18.040], ["M9", 367.500, 24.040],
-  ["M9", 367.500, 62.040], ["M9", 367.500, 68.040], ["M9", 367.500, 74.040],
-  ["M9", 367.500, 112.040], ["M9", 367.500, 118.040], ["M9", 367.500, 124.040],
-  ["M9", 367.500, 162.040], ["M9", 367.500, 168.040], ["M9", 367.500, 174.040],
-  ["M9", 367.500, 212.040], ["M9", 367.500, 218.040], ["M9", 367.500, 224.040],
-  ["M9", 367.500, 262.040], ["M9", 367.500, 268.040], ["M9", 367.500, 274.040],
-  ["M9", 367.500, 312.040], ["M9", 367.500, 318.040], ["M9", 367.500, 324.040],
-  ["M9", 367.500, 362.040], ["M9", 367.500, 368.040], ["M9", 367.500, 374.040],
-  ["M9", 367.500, 412.040], ["M9", 367.500, 418.040], ["M9", 367.500, 424.040],
-  ["M9", 417.500, 12.040], ["M9", 417.500, 18.040], ["M9", 417.500, 24.040],
-  ["M9", 417.500, 62.040], ["M9", 417.500, 68.040], ["M9", 417.500, 74.040],
-  ["M9", 417.500, 112.040], ["M9", 417.500, 118.040], ["M9", 417.500, 124.040],
-  ["M9", 417.500, 162.040], ["M9", 417.500, 168.040], ["M9", 417.500, 174.040],
-  ["M9", 417.500, 212.040], ["M9", 417.500, 218.040], ["M9", 417.500, 224.040],
-  ["M9", 417.500, 262.040], ["M9", 417.500, 268.040], ["M9", 417.500, 274.040],
-  ["M9", 417.500, 312.040], ["M9", 417.500, 318.040], ["M9", 417.500, 324.040],
-  ["M9", 417.500, 362.040], ["M9", 417.500, 368.040], ["M9", 417.500, 374.040],
-  ["M9", 417.500, 412.040], ["M9", 417.500, 418.040], ["M9", 417.500, 424.040],
-  ["M9", 467.500, 12.040], ["M9", 467.500, 18.040], ["M9", 467.500, 24.040],
-  ["M9", 467.500, 62.040], ["M9", 467.500, 68.040], ["M9", 467.500, 74.040],
-  ["M9", 467.500, 112.040], ["M9", 467.500, 118.040], ["M9", 467.500, 124.040],
-  ["M9", 467.500, 162.040], ["M9", 467.500, 168.040], ["M9", 467.500, 174.040],
-  ["M9", 467.500, 212.040], ["M9", 467.500, 218.040], ["M9", 467.500, 224.040],
-  ["M9", 467.500, 262.040], ["M9", 467.500, 268.040], ["M9", 467.500, 274.040],
-  ["M9", 467.500, 312.040], ["M9", 467.500, 318.040], ["M9", 467.500, 324.040],
-  ["M9", 467.500, 362.040], ["M9", 467.500, 368.040], ["M9", 467.500, 374.040],
-  ["M9", 467.500, 412.040], ["M9", 467.500, 418.040], ["M9", 467.500, 424.040],
+  ["M9", 11.250, 6.500], ["M9", 11.250, 12.500], ["M9", 11.250, 18.500],
+  ["M9", 11.250, 56.500], ["M9", 11.250, 62.500], ["M9", 11.250, 68.500],
+  ["M9", 11.250, 106.500], ["M9", 11.250, 112.500], ["M9", 11.250, 118.500],
+  ["M9", 11.250, 156.500], ["M9", 11.250, 162.500], ["M9", 11.250, 168.500],
+  ["M9", 11.250, 206.500], ["M9", 11.250, 212.500], ["M9", 11.250, 218.500],
+  ["M9", 11.250, 256.500], ["M9", 11.250, 262.500], ["M9", 11.250, 268.500],
+  ["M9", 11.250, 306.500], ["M9", 11.250, 312.500], ["M9", 11.250, 318.500],
+  ["M9", 11.250, 356.500], ["M9", 11.250, 362.500], ["M9", 11.250, 368.500],
+  ["M9", 11.250, 406.500], ["M9", 11.250, 412.500], ["M9", 11.250, 418.500],
+  ["M9", 61.250, 6.500], ["M9", 61.250, 12.500], ["M9", 61.250, 18.500],
+  ["M9", 61.250, 56.500], ["M9", 61.250, 62.500], ["M9", 61.250, 68.500],
+  ["M9", 61.250, 106.500], ["M9", 61.250, 112.500], ["M9", 61.250, 118.500],
+  ["M9", 61.250, 156.500], ["M9", 61.250, 162.500], ["M9", 61.250, 168.500],
+  ["M9", 61.250, 206.500], ["M9", 61.250, 212.500], ["M9", 61.250, 218.500],
+  ["M9", 61.250, 256.500], ["M9", 61.250, 262.500], ["M9", 61.250, 268.500],
+  ["M9", 61.250, 306.500], ["M9", 61.250, 312.500], ["M9", 61.250, 318.500],
+  ["M9", 61.250, 356.500], ["M9", 61.250, 362.500], ["M9", 61.250, 368.500],
+  ["M9", 61.250, 406.500], ["M9", 61.250, 412.500], ["M9", 61.250, 418.500],
+  ["M9", 111.250, 6.500], ["M9", 111.250, 12.500], ["M9", 111.250, 18.500],
+  ["M9", 111.250, 56.500], ["M9", 111.250, 62.500], ["M9", 111.250, 68.500],
+  ["M9", 111.250, 106.500], ["M9", 111.250, 112.500], ["M9", 111.250, 118.500],
+  ["M9", 111.250, 156.500], ["M9", 111.250, 162.500], ["M9", 111.250, 168.500],
+  ["M9", 111.250, 206.500], ["M9", 111.250, 212.500], ["M9", 111.250, 218.500],
+  ["M9", 111.250, 256.500], ["M9", 111.250, 262.500], ["M9", 111.250, 268.500],
+  ["M9", 111.250, 306.500], ["M9", 111.250, 312.500], ["M9", 111.250, 318.500],
+  ["M9", 111.250, 356.500], ["M9", 111.250, 362.500], ["M9", 111.250, 368.500],
+  ["M9", 111.250, 406.500], ["M9", 111.250, 412.500], ["M9", 111.250, 418.500],
+  ["M9", 161.250, 6.500], ["M9", 161.250, 12.500], ["M9", 161.250, 18.500],
+  ["M9", 161.250, 56.500], ["M9", 161.250, 62.500], ["M9", 161.250, 68.500],
+  ["M9", 161.250, 106.500], ["M9", 161.250, 112.500], ["M9", 161.250, 118.500],
+  ["M9", 161.250, 156.500], ["M9", 161.250, 162.500], ["M9", 161.250, 168.500],
+  ["M9", 161.250, 206.500], ["M9", 161.250, 212.500], ["M9", 161.250, 218.500],
+  ["M9", 161.250, 256.500], ["M9", 161.250, 262.500], ["M9", 161.250, 268.500],
+  ["M9", 161.250, 306.500], ["M9", 161.250, 312.500], ["M9", 161.250, 318.500],
+  ["M9", 161.250, 356.500], ["M9", 161.250, 362.500], ["M9", 161.250, 368.500],
+  ["M9", 161.250, 406.500], ["M9", 161.250, 412.500], ["M9", 161.250, 418.500],
+  ["M9", 211.250, 6.500], ["M9", 211.250, 12.500], ["M9", 211.250, 18.500],
+  ["M9", 211.250, 56.500], ["M9", 211.250, 62.500], ["M9", 211.250, 68.500],
+  ["M9", 211.250, 106.500], ["M9", 211.250, 112.500], ["M9", 211.250, 118.500],
+  ["M9", 211.250, 156.500], ["M9", 211.250, 162.500], ["M9", 211.250, 168.500],
+  ["M9", 211.250, 206.500], ["M9", 211.250, 212.500], ["M9", 211.250, 218.500],
+  ["M9", 211.250, 256.500], ["M9", 211.250, 262.500], ["M9", 211.250, 268.500],
+  ["M9", 211.250, 306.500], ["M9", 211.250, 312.500], ["M9", 211.250, 318.500],
+  ["M9", 211.250, 356.500], ["M9", 211.250, 362.500], ["M9", 211.250, 368.500],
+  ["M9", 211.250, 406.500], ["M9", 211.250, 412.500], ["M9", 211.250, 418.500],
+  ["M9", 261.250, 6.500], ["M9", 261.250, 12.500], ["M9", 261.250, 18.500],
+  ["M9", 261.250, 56.500], ["M9", 261.250, 62.500], ["M9", 261.250, 68.500],
+  ["M9", 261.250, 106.500], ["M9", 261.250, 112.500], ["M9", 261.250, 118.500],
+  ["M9", 261.250, 156.500], ["M9", 261.250, 162.500], ["M9", 261.250, 168.500],
+  ["M9", 261.250, 206.500], ["M9", 261.250, 212.500], ["M9", 261.250, 218.500],
+  ["M9", 261.250, 256.500], ["M9", 261.250, 262.500], ["M9", 261.250, 268.500],
+  ["M9", 261.250, 306.500], ["M9", 261.250, 312.500], ["M9", 261.250, 318.500],
+  ["M9", 261.250, 356.500], ["M9", 261.250, 362.500], ["M9", 261.250, 368.500],
+  ["M9", 261.250, 406.500], ["M9", 261.250, 412.500], ["M9", 261.250, 418.500],
+  ["M9", 311.250, 6.500], ["M9", 311.250, 12.500], ["M9", 311.250, 18.500],
+  ["M9", 311.250, 56.500], ["M9", 311.250, 62.500], ["M9", 311.250, 68.500],
+  ["M9", 311.250, 106.500], ["M9", 311.250, 112.500], ["M9", 311.250, 118.500],
+  ["M9", 311.250, 156.500], ["M9", 311.250, 162.500], ["M9", 311.250, 168.500],
+  ["M9", 311.250, 206.500], ["M9", 311.250, 212.500], ["M9", 311.250, 218.500],
+  ["M9", 311.250, 256.500], ["M9", 311.250, 262.500], ["M9", 311.250, 268.500],
+  ["M9", 311.250, 306.500], ["M9", 311.250, 312.500], ["M9", 311.250, 318.500],
+  ["M9", 311.250, 356.500], ["M9", 311.250, 362.500], ["M9", 311.250, 368.500],
+  ["M9", 311.250, 406.500], ["M9", 311.250, 412.500], ["M9", 311.250, 418.500],
+  ["M9", 361.250, 6.500], ["M9", 361.250, 12.500], ["M9", 361.250, 18.500],
+  ["M9", 361.250, 56.500], ["M9", 361.250, 62.500], ["M9", 361.250, 68.500],
+  ["M9", 361.250, 106.500], ["M9", 361.250, 112.500], ["M9", 361.250, 118.500],
+  ["M9", 361.250, 156.500], ["M9", 361.250, 162.500], ["M9", 361.250, 168.500],
+  ["M9", 361.250, 206.500], ["M9", 361.250, 212.500], ["M9", 361.250, 218.500],
+  ["M9", 361.250, 256.500], ["M9", 361.250, 262.500], ["M9", 361.250, 268.500],
+  ["M9", 361.250, 306.500], ["M9", 361.250, 312.500], ["M9", 361.250, 318.500],
+  ["M9", 361.250, 356.500], ["M9", 361.250, 362.500], ["M9", 361.250, 368.500],
+  ["M9", 361.250, 406.500], ["M9", 361.250, 412.500], ["M9", 361.250, 418.500],
+  ["M9", 411.250, 6.500], ["M9", 411.250, 12.500], ["M9", 411.250, 18.500],
+  ["M9", 411.250, 56.500], ["M9", 411.250, 62.500], ["M9", 411.250, 68.500],
+  ["M9", 411.250, 106.500], ["M9", 411.250, 112.500], ["M9", 411.250, 118.500],
+  ["M9", 411.250, 156.500], ["M9", 411.250, 162.500], ["M9", 411.250, 168.500],
+  ["M9", 411.250, 206.500], ["M9", 411.250, 212.500], ["M9", 411.250, 218.500],
+  ["M9", 411.250, 256.500], ["M9", 411.250, 262.500], ["M9", 411.250, 268.500],
+  ["M9", 411.250, 306.500], ["M9", 411.250, 312.500], ["M9", 411.250, 318.500],
+  ["M9", 411.250, 356.500], ["M9", 411.250, 362.500], ["M9", 411.250, 368.500],
+  ["M9", 411.250, 406.500], ["M9", 411.250, 412.500], ["M9", 411.250, 418.500],
+  ["M9", 461.250, 6.500], ["M9", 461.250, 12.500], ["M9", 461.250, 18.500],
+  ["M9", 461.250, 56.500], ["M9", 461.250, 62.500], ["M9", 461.250, 68.500],
+  ["M9", 461.250, 106.500], ["M9", 461.250, 112.500], ["M9", 461.250, 118.500],
+  ["M9", 461.250, 156.500], ["M9", 461.250, 162.500], ["M9", 461.250, 168.500],
+  ["M9", 461.250, 206.500], ["M9", 461.250, 212.500], ["M9", 461.250, 218.500],
+  ["M9", 461.250, 256.500], ["M9", 461.250, 262.500], ["M9", 461.250, 268.500],
+  ["M9", 461.250, 306.500], ["M9", 461.250, 312.500], ["M9", 461.250, 318.500],
+  ["M9", 461.250, 356.500], ["M9", 461.250, 362.500], ["M9", 461.250, 368.500],
+  ["M9", 461.250, 406.500], ["M9", 461.250, 412.500], ["M9", 461.250, 418.500],
 ]
 sources.VSS = [
-  ["M9", 30.000, 24.540], ["M9", 30.000, 30.540], ["M9", 30.000, 36.540],
-  ["M9", 30.000, 74.540], ["M9", 30.000, 80.540], ["M9", 30.000, 86.540],
-  ["M9", 30.000, 124.540], ["M9", 30.000, 130.540], ["M9", 30.000, 136.540],
-  ["M9", 30.000, 174.540], ["M9", 30.000, 180.540], ["M9", 30.000, 186.540],
-  ["M9", 30.000, 224.540], ["M9", 30.000, 230.540], ["M9", 30.000, 236.540],
-  ["M9", 30.000, 274.540], ["M9", 30.000, 280.540], ["M9", 30.000, 286.540],
-  ["M9", 30.000, 324.540], ["M9", 30.000, 330.540], ["M9", 30.000, 336.540],
-  ["M9", 30.000, 374.540], ["M9", 30.000, 380.540], ["M9", 30.000, 386.540],
-  ["M9", 30.000, 424.540], ["M9", 30.000, 430.540],
-  ["M9", 80.000, 24.540], ["M9", 80.000, 30.540], ["M9", 80.000, 36.540],
-  ["M9", 80.000, 74.540], ["M9", 80.000, 80.540], ["M9", 80.000, 86.540],
-  ["M9", 80.000, 124.540], ["M9", 80.000, 130.540], ["M9", 80.000, 136.540],
-  ["M9", 80.000, 174.540], ["M9", 80.000, 180.540], ["M9", 80.000, 186.540],
-  ["M9", 80.000, 224.540], ["M9", 80.000, 230.540], ["M9", 80.000, 236.540],
-  ["M9", 80.000, 274.540], ["M9", 80.000, 280.540], ["M9", 80.000, 286.540],
-  ["M9", 80.000, 324.540], ["M9", 80.000, 330.540], ["M9", 80.000, 336.540],
-  ["M9", 80.000, 374.540], ["M9", 80.000, 380.540], ["M9", 80.000, 386.540],
-  ["M9", 80.000, 424.540], ["M9", 80.000, 430.540],
-  ["M9", 130.000, 24.540], ["M9", 130.000, 30.540], ["M9", 130.000, 36.540],
-  ["M9", 130.000, 74.540], ["M9", 130.000, 80.540], ["M9", 130.000, 86.540],
-  ["M9", 130.000, 124.540], ["M9", 130.000, 130.540], ["M9", 130.000, 136.540],
-  ["M9", 130.000, 174.540], ["M9", 130.000, 180.540], ["M9", 130.000, 186.540],
-  ["M9", 130.000, 224.540], ["M9", 130.000, 230.540], ["M9", 130.000, 236.540],
-  ["M9", 130.000, 274.540], ["M9", 130.000, 280.540], ["M9", 130.000, 286.540],
-  ["M9", 130.000, 324.540], ["M9", 130.000, 330.540], ["M9", 130.000, 336.540],
-  ["M9", 130.000, 374.540], ["M9", 130.000, 380.540], ["M9", 130.000, 386.540],
-  ["M9", 130.000, 424.540], ["M9", 130.000, 430.540],
-  ["M9", 180.000, 24.540], ["M9", 180.000, 30.540], ["M9", 180.000, 36.540],
-  ["M9", 180.000, 74.540], ["M9", 180.000, 80.540], ["M9", 180.000, 86.540],
-  ["M9", 180.000, 124.540], ["M9", 180.000, 130.540], ["M9", 180.000, 136.540],
-  ["M9", 180.000, 174.540], ["M9", 180.000, 180.540], ["M9", 180.000, 186.540],
-  ["M9", 180.000, 224.540], ["M9", 180.000, 230.540], ["M9", 180.000, 236.540],
-  ["M9", 180.000, 274.540], ["M9", 180.000, 280.540], ["M9", 180.000, 286.540],
-  ["M9", 180.000, 324.540], ["M9", 180.000, 330.540], ["M9", 180.000, 336.540],
-  ["M9", 180.000, 374.540], ["M9", 180.000, 380.540], ["M9", 180.000, 386.540],
-  ["M9", 180.000, 424.540], ["M9", 180.000, 430.540],
-  ["M9", 230.000, 24.540], ["M9", 230.000, 30.540], ["M9", 230.000, 36.540],
-  ["M9", 230.000, 74.540], ["M9", 230.000, 80.540], ["M9", 230.000, 86.540],
-  ["M9", 230.000, 124.540], ["M9", 230.000, 130.540], ["M9", 230.000, 136.540],
-  ["M9", 230.000, 174.540], ["M9", 230.000, 180.540], ["M9", 230.000, 186.540],
-  ["M9", 230.000, 224.540], ["M9", 230.000, 230.540], ["M9", 230.000, 236.540],
-  ["M9", 230.000, 274.540], ["M9", 230.000, 280.540], ["M9", 230.000, 286.540],
-  ["M9", 230.000, 324.540], ["M9", 230.000, 330.540], ["M9", 230.000, 336.540],
-  ["M9", 230.000, 374.540], ["M9", 230.000, 380.540], ["M9", 230.000, 386.540],
-  ["M9", 230.000, 424.540], ["M9", 230.000, 430.540],
-  ["M9", 280.000, 24.540], ["M9", 280.000, 30.540], ["M9", 280.000, 36.540],
-  ["M9", 280.000, 74.540], ["M9", 280.000, 80.540], ["M9", 280.000, 86.540],
-  ["M9", 280.000, 124.540], ["M9", 280.000, 130.540], ["M9", 280.000, 136.540],
-  ["M9", 280.000, 174.540], ["M9", 280.000, 180.540], ["M9", 280.000, 186.540],
-  ["M9", 280.000, 224.540], ["M9", 280.000, 230.540], ["M9", 280.000, 236.540],
-  ["M9", 280.000, 274.540], ["M9", 280.000, 280.540], ["M9", 280.000, 286.540],
-  ["M9", 280.000, 324.540], ["M9", 280.000, 330.540], ["M9", 280.000, 336.540],
-  ["M9", 280.000, 374.540], ["M9", 280.000, 380.540], ["M9", 280.000, 386.540],
-  ["M9", 280.000, 424.540], ["M9", 280.000, 430.540],
-  ["M9", 330.000, 24.540], ["M9", 330.000, 30.540], ["M9", 330.000, 36.540],
-  ["M9", 330.000, 74.540], ["M9", 330.000, 80.540], ["M9", 330.000, 86.540],
-  ["M9", 330.000, 124.540], ["M9", 330.000, 130.540], ["M9", 330.000, 136.540],
-  ["M9", 330.000, 174.540], ["M9", 330.000, 180.540], ["M9", 330.000, 186.540],
-  ["M9", 330.000, 224.540], ["M9", 330.000, 230.540], ["M9", 330.000, 236.540],
-  ["M9", 330.000, 274.540], ["M9", 330.000, 280.540], ["M9", 330.000, 286.540],
-  ["M9", 330.000, 324.540], ["M9", 330.000, 330.540], ["M9", 330.000, 336.540],
-  ["M9", 330.000, 374.540], ["M9", 330.000, 380.540], ["M9", 330.000, 386.540],
-  ["M9", 330.000, 424.540], ["M9", 330.000, 430.540],
-  ["M9", 380.000, 24.540], ["M9", 380.000, 30.540], ["M9", 380.000, 36.540],
-  ["M9", 380.000, 74.540], ["M9", 380.000, 80.540], ["M9", 380.000, 86.540],
-  ["M9", 380.000, 124.540], ["M9", 380.000, 130.540], ["M9", 380.000, 136.540],
-  ["M9", 380.000, 174.540], ["M9", 380.000, 180.540], ["M9", 380.000, 186.540],
-  ["M9", 380.000, 224.540], ["M9", 380.000, 230.540], ["M9", 380.000, 236.540],
-  ["M9", 380.000, 274.540], ["M9", 380.000, 280.540], ["M9", 380.000, 286.540],
-  ["M9", 380.000, 324.540], ["M9", 380.000, 330.540], ["M9", 380.000, 336.540],
-  ["M9", 380.000, 374.540], ["M9", 380.000, 380.540], ["M9", 380.000, 386.540],
-  ["M9", 380.000, 424.540], ["M9", 380.000, 430.540],
-  ["M9", 430.000, 24.540], ["M9", 430.000, 30.540], ["M9", 430.000, 36.540],
-  ["M9", 430.000, 74.540], ["M9", 430.000, 80.540], ["M9", 430.000, 86.540],
-  ["M9", 430.000, 124.540], ["M9", 430.000, 130.540], ["M9", 430.000, 136.540],
-  ["M9", 430.000, 174.540], ["M9", 430.000, 180.540], ["M9", 430.000, 186.540],
-  ["M9", 430.000, 224.540], ["M9", 430.000, 230.540], ["M9", 430.000, 236.540],
-  ["M9", 430.000, 274.540], ["M9", 430.000, 280.540], ["M9", 430.000, 286.540],
-  ["M9", 430.000, 324.540], ["M9", 430.000, 330.540], ["M9", 430.000, 336.540],
-  ["M9", 430.000, 374.540], ["M9", 430.000, 380.540], ["M9", 430.000, 386.540],
-  ["M9", 430.000, 424.540], ["M9", 430.000, 430.540],
+  ["M9", 30.000, 31.500], ["M9", 30.000, 37.500], ["M9", 30.000, 43.500],
+  ["M9", 30.000, 81.500], ["M9", 30.000, 87.500], ["M9", 30.000, 93.500],
+  ["M9", 30.000, 131.500], ["M9", 30.000, 137.500], ["M9", 30.000, 143.500],
+  ["M9", 30.000, 181.500], ["M9", 30.000, 187.500], ["M9", 30.000, 193.500],
+  ["M9", 30.000, 231.500], ["M9", 30.000, 237.500], ["M9", 30.000, 243.500],
+  ["M9", 30.000, 281.500], ["M9", 30.000, 287.500], ["M9", 30.000, 293.500],
+  ["M9", 30.000, 331.500], ["M9", 30.000, 337.500], ["M9", 30.000, 343.500],
+  ["M9", 30.000, 381.500], ["M9", 30.000, 387.500], ["M9", 30.000, 393.500],
+  ["M9", 80.000, 31.500], ["M9", 80.000, 37.500], ["M9", 80.000, 43.500],
+  ["M9", 80.000, 81.500], ["M9", 80.000, 87.500], ["M9", 80.000, 93.500],
+  ["M9", 80.000, 131.500], ["M9", 80.000, 137.500], ["M9", 80.000, 143.500],
+  ["M9", 80.000, 181.500], ["M9", 80.000, 187.500], ["M9", 80.000, 193.500],
+  ["M9", 80.000, 231.500], ["M9", 80.000, 237.500], ["M9", 80.000, 243.500],
+  ["M9", 80.000, 281.500], ["M9", 80.000, 287.500], ["M9", 80.000, 293.500],
+  ["M9", 80.000, 331.500], ["M9", 80.000, 337.500], ["M9", 80.000, 343.500],
+  ["M9", 80.000, 381.500], ["M9", 80.000, 387.500], ["M9", 80.000, 393.500],
+  ["M9", 130.000, 31.500], ["M9", 130.000, 37.500], ["M9", 130.000, 43.500],
+  ["M9", 130.000, 81.500], ["M9", 130.000, 87.500], ["M9", 130.000, 93.500],
+  ["M9", 130.000, 131.500], ["M9", 130.000, 137.500], ["M9", 130.000, 143.500],
+  ["M9", 130.000, 181.500], ["M9", 130.000, 187.500], ["M9", 130.000, 193.500],
+  ["M9", 130.000, 231.500], ["M9", 130.000, 237.500], ["M9", 130.000, 243.500],
+  ["M9", 130.000, 281.500], ["M9", 130.000, 287.500], ["M9", 130.000, 293.500],
+  ["M9", 130.000, 331.500], ["M9", 130.000, 337.500], ["M9", 130.000, 343.500],
+  ["M9", 130.000, 381.500], ["M9", 130.000, 387.500], ["M9", 130.000, 393.500],
+  ["M9", 180.000, 31.500], ["M9", 180.000, 37.500], ["M9", 180.000, 43.500],
+  ["M9", 180.000, 81.500], ["M9", 180.000, 87.500], ["M9", 180.000, 93.500],
+  ["M9", 180.000, 131.500], ["M9", 180.000, 137.500], ["M9", 180.000, 143.500],
+  ["M9", 180.000, 181.500], ["M9", 180.000, 187.500], ["M9", 180.000, 193.500],
+  ["M9", 180.000, 231.500], ["M9", 180.000, 237.500], ["M9", 180.000, 243.500],
+  ["M9", 180.000, 281.500], ["M9", 180.000, 287.500], ["M9", 180.000, 293.500],
+  ["M9", 180.000, 331.500], ["M9", 180.000, 337.500], ["M9", 180.000, 343.500],
+  ["M9", 180.000, 381.500], ["M9", 180.000, 387.500], ["M9", 180.000, 393.500],
+  ["M9", 230.000, 31.500], ["M9", 230.000, 37.500], ["M9", 230.000, 43.500],
+  ["M9", 230.000, 81.500], ["M9", 230.000, 87.500], ["M9", 230.000, 93.500],
+  ["M9", 230.000, 131.500], ["M9", 230.000, 137.500], ["M9", 230.000, 143.500],
+  ["M9", 230.000, 181.500], ["M9", 230.000, 187.500], ["M9", 230.000, 193.500],
+  ["M9", 230.000, 231.500], ["M9", 230.000, 237.500], ["M9", 230.000, 243.500],
+  ["M9", 230.000, 281.500], ["M9", 230.000, 287.500], ["M9", 230.000, 293.500],
+  ["M9", 230.000, 331.500], ["M9", 230.000, 337.500], ["M9", 230.000, 343.500],
+  ["M9", 230.000, 381.500], ["M9", 230.000, 387.500], ["M9", 230.000, 393.500],
+  ["M9", 280.000, 31.500], ["M9", 280.000, 37.500], ["M9", 280.000, 43.500],
+  ["M9", 280.000, 81.500], ["M9", 280.000, 87.500], ["M9", 280.000, 93.500],
+  ["M9", 280.000, 131.500], ["M9", 280.000, 137.500], ["M9", 280.000, 143.500],
+  ["M9", 280.000, 181.500], ["M9", 280.000, 187.500], ["M9", 280.000, 193.500],
+  ["M9", 280.000, 231.500], ["M9", 280.000, 237.500], ["M9", 280.000, 243.500],
+  ["M9", 280.000, 281.500], ["M9", 280.000, 287.500], ["M9", 280.000, 293.500],
+  ["M9", 280.000, 331.500], ["M9", 280.000, 337.500], ["M9", 280.000, 343.500],
+  ["M9", 280.000, 381.500], ["M9", 280.000, 387.500], ["M9", 280.000, 393.500],
+  ["M9", 330.000, 31.500], ["M9", 330.000, 37.500], ["M9", 330.000, 43.500],
+  ["M9", 330.000, 81.500], ["M9", 330.000, 87.500], ["M9", 330.000, 93.500],
+  ["M9", 330.000, 131.500], ["M9", 330.000, 137.500], ["M9", 330.000, 143.500],
+  ["M9", 330.000, 181.500], ["M9", 330.000, 187.500], ["M9", 330.000, 193.500],
+  ["M9", 330.000, 231.500], ["M9", 330.000, 237.500], ["M9", 330.000, 243.500],
+  ["M9", 330.000, 281.500], ["M9", 330.000, 287.500], ["M9", 330.000, 293.500],
+  ["M9", 330.000, 331.500], ["M9", 330.000, 337.500], ["M9", 330.000, 343.500],
+  ["M9", 330.000, 381.500], ["M9", 330.000, 387.500], ["M9", 330.000, 393.500],
+  ["M9", 380.000, 31.500], ["M9", 380.000, 37.500], ["M9", 380.000, 43.500],
+  ["M9", 380.000, 81.500], ["M9", 380.000, 87.500], ["M9", 380.000, 93.500],
+  ["M9", 380.000, 131.500], ["M9", 380.000, 137.500], ["M9", 380.000, 143.500],
+  ["M9", 380.000, 181.500], ["M9", 380.000, 187.500], ["M9", 380.000, 193.500],
+  ["M9", 380.000, 231.500], ["M9", 380.000, 237.500], ["M9", 380.000, 243.500],
+  ["M9", 380.000, 281.500], ["M9", 380.000, 287.500], ["M9", 380.000, 293.500],
+  ["M9", 380.000, 331.500], ["M9", 380.000, 337.500], ["M9", 380.000, 343.500],
+  ["M9", 380.000, 381.500], ["M9", 380.000, 387.500], ["M9", 380.000, 393.500],
+  ["M9", 430.000, 31.500], ["M9", 430.000, 37.500], ["M9", 430.000, 43.500],
+  ["M9", 430.000, 81.500], ["M9", 430.000, 87.500], ["M9", 430.000, 93.500],
+  ["M9", 430.000, 131.500], ["M9", 430.000, 137.500], ["M9", 430.000, 143.500],
+  ["M9", 430.000, 181.500], ["M9", 430.000, 187.500], ["M9", 430.000, 193.500],
+  ["M9", 430.000, 231.500], ["M9", 430.000, 237.500], ["M9", 430.000, 243.500],
+  ["M9", 430.000, 281.500], ["M9", 430.000, 287.500], ["M9", 430.000, 293.500],
+  ["M9", 430.000, 331.500], ["M9", 430.000, 337.500], ["M9", 430.000, 343.500],
+  ["M9", 430.000, 381.500], ["M9", 430.000, 387.500], ["M9", 430.000, 393.500],
 ]

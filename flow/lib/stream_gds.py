@@ -97,7 +97,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(arguments.output)
+    # Leave the time out of the file, so that the same layout gives the same GDS
+    save = db.SaveLayoutOptions()
+    save.write_timestamp = False
+    layout.write(arguments.output, save)
     print(f"stream: wrote {arguments.output} with {layout.cells()} cells")
 
 

@@ -168,10 +168,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
-# Spread the supply over the die on M8 and M9, with a strap of each rail every 25 um under the bumps
-set mesh_pitch 25.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $mesh_pitch -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.0 -extend_to_boundary
+# Spread the supply over the die on M8 and M9. These layers have 0.4 ohm a square at sign-off, and straps of 1.6 um
+# every 25 um left 10.9% of drop at the slices, so M9 takes 2 um straps every 12.5 um. M8 straps stay under 1 um wide
+# and sit halfway between the M6 pairs: a wider one needs 1 um of spacing, which kept the M6 to M9 via stacks
+# off the bands and left the north band on its rails alone (15.8% of drop)
+add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.5 -pitch 10.8 -offset 5.913 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 12.5 -offset 5.0 -extend_to_boundary
 
 # Space the cuts as the DRC deck wants above M6
 add_pdn_connect -grid top -layers {M1 M2}
