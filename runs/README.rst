@@ -7,8 +7,8 @@ too, with the record that explains each. Timing is at SS with 5% OCV and
 21 ps of setup uncertainty unless a record says otherwise. Hold is the worst
 hold slack over the corners that the run repaired. Area is the cell and macro
 area of the level. A blank cell means that the run does not report the
-figure. Figures of the top rest on an abstract of an earlier slice and are
-estimates.
+figure. The top trials before top run 3 rest on an abstract of an earlier
+slice, so their figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,71 @@ estimates.
      - 0
      - 206,018
      - `Top clock tree trial <top_clock_trial.rst>`_
+
+   * - slice route 9
+     - route
+     - +20.8
+     - 0
+     - +4.9
+     - 1 after repair
+     - 0
+     - 24,860
+     - `Slice routes 9 and 10 <slice_route_9.rst>`_
+   * - slice route 10 (current)
+     - route
+     - +11.0
+     - 0
+     - +7.4
+     - 1 after repair
+     - 0
+     - 24,845
+     - `Slice routes 9 and 10 <slice_route_9.rst>`_
+   * - sign-off on slice route 10
+     - whole run, SIGNOFF PASS
+     - +8.0
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - `Slice routes 9 and 10 <slice_route_9.rst>`_, `excerpt <signoff/wdec_slice.txt>`_
+   * - top run 3, place
+     - place
+     - +35.9
+     - 0
+     - +2.0
+     -
+     -
+     - 161,606
+     - `Top run 3 <top_run_3.rst>`_
+   * - top run 3, route
+     - route
+     - -7.7
+     - -12.8
+     - +6.6
+     - none reported
+     - 0
+     - 162,020
+     - `Top run 3 <top_run_3.rst>`_
+   * - top run 3, ECO
+     - ECO on the routed layout
+     - +8.4
+     - 0
+     - +6.7
+     -
+     - 0
+     - 162,020
+     - `Top run 3 <top_run_3.rst>`_
+
+   * - top run 4, ECO (current)
+     - ECO on the routed layout, new supply mesh
+     - +5.8
+     - 0
+     - +7.7
+     -
+     - 0
+     - 162,029
+     - `Top run 4 <top_run_4.rst>`_
 
 The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
 of a larger netlist than the current one, so it is not comparable with the

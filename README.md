@@ -4,62 +4,78 @@ Puckrel-WDEC is the additive-codebook weight decoder that sits beside one
 matrix-engine cluster. It takes code words from the NoC, rebuilds each group
 of eight BF16 weights as the sum of four codebook vectors times the row's
 scale, and sends 1,024-bit rows to the matrix engine. It is built in ASAP7 at
-709 ps as four mirrored one-lane slices around a spine.
+709 ps as four mirrored one-lane slices around a spine, 225,128 cells and 40
+SRAM macros.
 
-![Routed slice, slice route 8](doc/images/wdec_slice.png)
+![Top after its ECO, top run 4](doc/images/wdec.png)
 
-The block is not signed off. The slice is routed, and the top has so far been
-run only as a trial on an abstract of an earlier slice.
+The slice (`wdec_slice`) is signed off: a whole run of the sign-off command on
+slice route 10 ends in SIGNOFF PASS. The top (`wdec`) is routed on the slice's
+views, with extracted parasitics, and its whole sign-off run is described
+under Sign-off below. The RTL is frozen (see the specification, RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slice, SS with OCV, extracted | 709 ps period | +13.2 ps | slice route 8 |
-| Setup, slice, read by sign-off | 709 ps period | +2.5 ps | sign-off on slice route 7 |
-| Hold, slice, SS and FF | 0 ps | +23.0 ps SS, +7.8 ps FF | slice route 8 |
-| Setup and hold, block, flat | 0 ps | not yet measured | |
-| Clock insertion, pin to any register | 650 ps | not yet measured | |
-| Clock skew inside a slice | 60 ps | 43.0 ps SS, 36.7 ps FF | slice route 8 |
-| Clock skew across the block | 120 ps | not yet measured | |
-| Port and slice-boundary budgets | see the specification, Budgets | not yet measured | |
+| Setup, slice, sign-off at SS | 0 ps | +8.0 ps | sign-off on slice route 10 |
+| Hold, slice, sign-off at FF | 0 ps | +7.4 ps | sign-off on slice route 10 |
+| Setup and hold, top, router's extraction | 0 ps | +5.8 ps SS, +7.7 ps FF | top run 4, ECO |
+| Setup and hold, top, sign-off | 0 ps | SETUPTOP | sign-off on top run 4 |
+| Clock insertion, pin to any register, flat | 650 ps | 512.5 ps SS, 342.6 ps FF | flat clock, top run 4 with slice route 10 |
+| Clock skew inside a slice, flat | 60 ps | 48.4 ps SS, 33.3 ps FF | flat clock, top run 4 |
+| Clock skew across the block, flat | 120 ps | 50.9 ps SS, 35.4 ps FF | flat clock, top run 4 |
+| Slice boundary budgets, flat | see the specification, Budgets | 8 groups over in func SS, all with 91.7 ps or more of slack (listed) | flat boundary, top run 4 |
 | Latency, last code word to first row | 21 cycles | 21 cycles | bench, latency run |
 | Sustained rate, uniformly random codes, set loading | 24 weights per cycle (one lane) | 30.00 | bench, workload run |
-| Sign-off limit on the sustained rate | 48 weights per cycle | 30.00 (missed) | bench, workload run |
+| Sign-off limit on the sustained rate | 48 weights per cycle | 30.00 (missed, listed) | bench, workload run |
 | Set load while decoding | none | 3,360 cycles | bench, workload run |
-| Slice utilization | 63% | 65.0% | slice route 8 |
-| Slice routing layers | M1 to M6 | M2 to M6, no overflow, no router marker | slice route 8 |
-| SLVT share of cells | 32% | 12.7% (slice) | slice synthesis 2 |
-| Cells, block | about 290,000 | not yet measured (slice 49,650) | slice synthesis 2 |
-| Outline | about 1.1 to 1 | not yet measured | |
-| Channels between slices | 12 um | 11.88 um | top trial 2 floorplan |
-| Static IR drop | 3% per rail | not yet measured | |
-| DRC and LVS | no class beyond a stock block's | not yet measured | |
+| Static IR drop, slice | 0.8% | 0.474% VDD, 0.404% VSS | sign-off on slice route 10 |
+| Static IR drop, top | 2.2% | 7.96% VDD, 9.65% VSS (missed, listed) | sign-off on top run 4 |
+| Power, slice, workload at TT | none | 116.2 mW | sign-off on slice route 10 |
+| SLVT share of cells, all levels | 32% | 13.05% | `make signoff-vt`, top run 4 with slice route 10 |
+| Cells, block | about 290,000 | 225,128 (slice 49,650, top 26,528) | synthesis of slice route 10 and top run 4 |
+| Slice utilization at the floorplan | 63% | 62.9% (64.7% routed) | slice route 10 |
+| Die | about 1.1 to 1 | 470.718 x 433.080 um, 1.087 to 1 | top run 4 |
+| Channels between slices | 12 um | 11.88 um | top run 4 |
+| Line and branch coverage | 90% | 99.4% and 98.8% (slice run) | sign-off on slice route 10 |
+| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | sign-off mutants runs |
+| Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items (synthesized and routed slice) | sign-off on slice route 10 |
+| Equivalence, slice netlist to RTL | proof | proved (exit 0) | `make signoff-equiv-slice`, slice route 10 |
+| Equivalence, top netlist to RTL | proof | no answer within 900 to 1,500 s (exit 2, listed) | top run 3 and CI |
+| DRC and LVS, slice | no class beyond a stock block's | pass | sign-off on slice route 10 |
 
-The runs are described in [runs/README.rst](runs/README.rst).
+The runs are described in [runs/README.rst](runs/README.rst). The figures
+are from commit `HEAD` of this file's history, as the run records say; the
+sign-off reports are excerpted in [runs/signoff/](runs/signoff).
+
+## Sign-off
+
+The slice's whole run (build/signoff/slice_run10) passes all 27 checks that
+apply; its excerpt is [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt).
+
+The top's whole run is recorded in [runs/signoff/wdec.txt](runs/signoff/wdec.txt).
 
 ## Closed and open
 
 Closed:
 
-- The RTL of both levels, with one lane per slice. All 12 runs of the
-  top-level bench pass on the RTL in two-state and four-state simulation.
-- The slice flow from synthesis to a routed layout, GDS and abstract at SS,
-  TT and FF. Slice route 8 meets setup and hold with extracted parasitics and
-  has no router marker.
+- RTL of both levels, frozen. All 12 runs of the top-level bench pass on the
+  RTL in two-state and four-state simulation, and on the synthesized and the
+  routed slice netlist from three random starts and from all ones.
+- The slice from synthesis to GDS, signed off (SIGNOFF PASS).
+- The top from its own synthesis through routing and a scripted ECO on the
+  routed layout, with GDS, on the routed slice's views at SS, TT and FF.
+- Flat clock timing across both levels within every limit.
 
-Open:
+Open, each listed in `signoff/pending` with its figure:
 
-- The top has not been run with the routed slice's abstract, and flat timing
-  across both levels has not been run. The top trials missed the insertion
-  limit with an older slice model (868 to 874 ps).
-- The top has no synthesis of its own in the flow yet.
 - The sign-off limit of 48 weights per cycle is the two-lane rate, which one
-  lane cannot reach (peak 32).
-- No bench run on a netlist, no scan shift simulation, no IR-drop analysis,
-  and no DRC or LVS through sign-off on the current slice.
-
-Every miss stands in `signoff/pending` with its figure.
+  lane cannot reach (peak 32); the specification's rate for one lane is 24.
+- Eight slice-boundary groups are over their budget split in func SS, though
+  every path has over 112 ps of slack. The top flow does not yet hold the top
+  side of each path to its budget.
+- The top's equivalence search ends without an answer.
 
 ## Running
 
@@ -67,22 +83,33 @@ Every miss stands in `signoff/pending` with its figure.
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the lock, design and bench checks
-of both levels through sign-off and the slice flow at full size through
-detailed routing. Mutants, the top's flow, the early sign-off checks and the
-floorplan check are not yet in CI, because they were not seen to pass there;
-they are run by hand (`make wdec`, `make wdec.check-floorplan`,
-`signoff run ... --early`). `make wdec_slice.route`,
-`make wdec_slice.abstract`, `make wdec_slice.gds` and
-`make wdec_slice.picture` build the slice's layout, views, GDS and picture.
+`make ci` is what `.ci/run` calls (about 30 minutes on 15 cores). It builds
+both levels at full size from synthesis through the top's routed ECO, runs the
+layout gate on each level's last stage (slack at each corner, unconstrained
+endpoints, constraints that matched nothing, illegal macros, open supply
+pins, unrouted nets and router markers) and the floorplan check, each with a
+bad case that must fail, `signoff run --early` on each level's placed DEF,
+equivalence of each level's last netlist, and, beside the flow, the sign-off
+command's lock, design, bench and mutants checks at both levels. A failure
+that `signoff/pending` lists is reported and does not fail CI.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command whole on
+the slice and then the top, and runs the project's own checks with their bad
+cases (`make signoff-checks signoff-checks-bad`: equivalence, SLVT share,
+scan shift through every chain, flat clock and flat boundary timing). Other
+targets: `make wdec_slice.route`, `make wdec_slice.abstract`, `make wdec.eco`,
+`make wdec.gds`, `make wdec.picture` and `make wdec_slice.picture` (which draw
+the pictures in `doc/images/`), `make wdec.check-floorplan`.
 
 ## Tools
 
-- The machine's `signoff` command is the project's sign-off. Its
-  configuration is in `signoff/`.
+- The machine's `signoff` command is the project's sign-off, and the project
+  needs it. Its configuration is in `signoff/`.
 - Synthesis, layout, simulation and equivalence tools: see
   [tools/README.rst](tools/README.rst).
-- GNU make, Python 3 and the ASAP7 platform (`PLATFORM`).
+- GNU make, Python 3, OpenROAD (pictures and the floorplan check), Yosys (cell
+  models for the scan check), KLayout's Python module (GDS merge) and the
+  ASAP7 platform (`PLATFORM`).
 
 ## Repository
 
@@ -92,14 +119,12 @@ they are run by hand (`make wdec`, `make wdec.check-floorplan`,
 | `rtl/models/` | simulation models of the SRAM macros |
 | `model/` | bit-exact reference model and the queue model of the bank scheduler |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | unit tests (`unit/`) and the project's own test inputs (`cases/`) |
+| `tests/` | unit tests (`unit/`), the four-state check (`xcheck/`) and the project's bad cases (`cases/`) |
 | `constraints/` | constraints of each level by mode |
-| `flow/` | flow library and the floorplan, placement, clock and route scripts of each level |
+| `flow/` | flow library and the floorplan, placement, clock, route and ECO scripts of each level |
 | `scripts/` | CI script and the project's own checks |
 | `signoff/` | sign-off configuration, limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `tools/` | everything that names the design tools |
-| `doc/` | specification, interface, integration notes and design review |
-| `runs/` | table of runs and run records |
-
-Figures are from the runs named in the tables, on the commits that carry them in `runs/`.
+| `doc/` | specification, interface, integration notes, design review and pictures |
+| `runs/` | table of runs, run records, sign-off figures and report excerpts |
