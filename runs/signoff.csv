@@ -3,19 +3,19 @@ wdec,bench_cycles,6221
 wdec,bench_set_load_cycles,3360
 wdec,bench_tile_latency_cycles,21
 wdec,bench_weights_per_cycle,30
-wdec,cell_area_um2,6615.6
+wdec,cell_area_um2,6624.44
 wdec,core_area_um2,203350
 wdec,die_area_um2,203859
 wdec,excepted_endpoints,4
 wdec,exceptions,8
-wdec,hold_slack_ns,0.008498
+wdec,hold_slack_ns,0.008992
 wdec,max_delays_ns,0.709
 wdec,period_ns,0.709
-wdec,power_mw,485.432
-wdec,setup_slack_ns,0.007187
+wdec,power_mw,485.484
+wdec,setup_slack_ns,0.004493
 wdec,synth_cells,26524
 wdec,timed_endpoints,50984
-wdec,wire_length_um,525724
+wdec,wire_length_um,526218
 wdec_slice,bench_cycles,6221
 wdec_slice,bench_set_load_cycles,3360
 wdec_slice,bench_tile_latency_cycles,21

@@ -104,3 +104,19 @@ and one ``book_data`` pin of ``u_slice_nw`` at 332.3 ps, against 320 ps;
 side of ``row_data`` at 216.6 to 220.8 ps against 215 ps in three slices.
 Hold through a slice pin is +17.2 ps or more. The SLVT share over all levels
 is 13.05%.
+
+Sign-off
+========
+
+The whole run on top run 4 (build/signoff/wdec_run4, with ``--record``)
+passed 26 checks and ended in SIGNOFF FAIL on ir and drc, with goals open on
+the listed rate. Setup was +4.5 ps at SS (``book_data[92]`` to its input
+register) and hold +9.0 ps at FF. LVS passed with the mirrored slices in
+place, levels passed on slice route 10's run, and the block drew 485.5 mW on
+the workload at TT.
+
+DRC marked the top grid's M6 to M9 via stacks: 963 M7 pads wider than the
+640 nm that M7 allows across its direction, since they take the 2 um width of
+the M9 straps, and 12,638 V6 cuts closer than 45 nm, where the VDD and VSS M6
+straps stand 96 nm apart. The deck ran on 423 of the die's 2,112 windows.
+Neither was worked on in this run.

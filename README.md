@@ -11,8 +11,9 @@ SRAM macros.
 
 The slice (`wdec_slice`) is signed off: a whole run of the sign-off command on
 slice route 10 ends in SIGNOFF PASS. The top (`wdec`) is routed on the slice's
-views, with extracted parasitics, and its whole sign-off run is described
-under Sign-off below. The RTL is frozen (see the specification, RTL freeze).
+views, and its whole run ends in SIGNOFF FAIL on two checks, static IR drop
+and DRC of the top's supply grid; timing, LVS, clocks, levels and the rest
+pass. The RTL is frozen (see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -21,7 +22,7 @@ under Sign-off below. The RTL is frozen (see the specification, RTL freeze).
 | Setup, slice, sign-off at SS | 0 ps | +8.0 ps | sign-off on slice route 10 |
 | Hold, slice, sign-off at FF | 0 ps | +7.4 ps | sign-off on slice route 10 |
 | Setup and hold, top, router's extraction | 0 ps | +5.8 ps SS, +7.7 ps FF | top run 4, ECO |
-| Setup and hold, top, sign-off | 0 ps | SETUPTOP | sign-off on top run 4 |
+| Setup and hold, top, sign-off | 0 ps | +4.5 ps SS, +9.0 ps FF | sign-off on top run 4 |
 | Clock insertion, pin to any register, flat | 650 ps | 512.5 ps SS, 342.6 ps FF | flat clock, top run 4 with slice route 10 |
 | Clock skew inside a slice, flat | 60 ps | 48.4 ps SS, 33.3 ps FF | flat clock, top run 4 |
 | Clock skew across the block, flat | 120 ps | 50.9 ps SS, 35.4 ps FF | flat clock, top run 4 |
@@ -44,17 +45,28 @@ under Sign-off below. The RTL is frozen (see the specification, RTL freeze).
 | Equivalence, slice netlist to RTL | proof | proved (exit 0) | `make signoff-equiv-slice`, slice route 10 |
 | Equivalence, top netlist to RTL | proof | no answer within 900 to 1,500 s (exit 2, listed) | top run 3 and CI |
 | DRC and LVS, slice | no class beyond a stock block's | pass | sign-off on slice route 10 |
+| DRC and LVS, top | no class beyond a stock block's | LVS pass; DRC 963 M7.W.2 and 12,638 V6.S markers in the grid (listed) | sign-off on top run 4 |
+| Scan shift through every chain | 8 chains a slice, 36 in all | slice: 8 of 8 pass; top: TOPSCAN | `make signoff-scan-slice signoff-scan-top` |
 
-The runs are described in [runs/README.rst](runs/README.rst). The figures
-are from commit `HEAD` of this file's history, as the run records say; the
+The runs are described in [runs/README.rst](runs/README.rst). The
 sign-off reports are excerpted in [runs/signoff/](runs/signoff).
 
 ## Sign-off
 
-The slice's whole run (build/signoff/slice_run10) passes all 27 checks that
-apply; its excerpt is [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt).
+| Level | Run | Verdict | Checks |
+|---|---|---|---|
+| `wdec_slice` | slice route 10, build/signoff/slice_run11 | SIGNOFF PASS | 27 passed, 7 not applicable |
+| `wdec` | top run 4, build/signoff/wdec_run4 | SIGNOFF FAIL | 26 passed; ir and drc failed; goals open (listed) |
 
-The top's whole run is recorded in [runs/signoff/wdec.txt](runs/signoff/wdec.txt).
+The top's misses are in its supply grid. The static drop is 7.96% on VDD and
+9.65% on VSS at the slices against 2.2%, since the M8 and M9 mesh is too
+thin at this power (485 mW), and the deck marks the grid's M6 to M9 via
+stacks (963 on the M7 maximum width, 12,638 on V6 spacing). The pending
+rows were written after this run had started, so the run reads FAIL and not
+OPEN. Both levels record their figures in `runs/signoff.csv`. The excerpts
+are [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
+[runs/signoff/wdec.txt](runs/signoff/wdec.txt), written by
+`scripts/signoff_excerpt.py`.
 
 ## Closed and open
 
@@ -70,12 +82,24 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
+- Static IR drop and DRC of the top's supply grid (above, and
+  runs/top_run_4.rst). The next grid keeps wide M8 straps clear of the M6
+  pairs, limits the stacks' columns and widens the M6 pair spacing.
 - The sign-off limit of 48 weights per cycle is the two-lane rate, which one
   lane cannot reach (peak 32); the specification's rate for one lane is 24.
 - Eight slice-boundary groups are over their budget split in func SS, though
-  every path has over 112 ps of slack. The top flow does not yet hold the top
-  side of each path to its budget.
+  every path has 91.7 ps or more of slack. The top flow does not yet hold the
+  top side of each path to its budget.
 - The top's equivalence search ends without an answer.
+- The mutants that survive are listed by the sign-off runs (top: 3, 16, 95,
+  109; slice: 90 and one whose proof ran out of time). Mutant 95 is
+  equivalent with the slices in place; 3 needs 2^22 stall cycles; 16 and 109
+  change nothing visible in zero-delay simulation within the specification's
+  reset length.
+- Global routing of the slice starts with an overflow at the bank channels,
+  which detailed routing clears (no marker).
+- The GDS merge writes files that differ from run to run for the same layout
+  (checked on the slice); the levels check passed on the file it was given.
 
 ## Running
 
