@@ -46,7 +46,7 @@ pass. The RTL is frozen (see the specification, RTL freeze).
 | Equivalence, top netlist to RTL | proof | no answer within 900 to 1,500 s (exit 2, listed) | top run 3 and CI |
 | DRC and LVS, slice | no class beyond a stock block's | pass | sign-off on slice route 10 |
 | DRC and LVS, top | no class beyond a stock block's | LVS pass; DRC 963 M7.W.2 and 12,638 V6.S markers in the grid (listed) | sign-off on top run 4 |
-| Scan shift through every chain | 8 chains a slice, 36 in all | slice: 8 of 8 pass; top: TOPSCAN | `make signoff-scan-slice signoff-scan-top` |
+| Scan shift through every chain | 8 chains a slice, 36 in all | slice: 8 of 8 pass; top with four slices: 36 of 36 pass | `make signoff-scan-slice signoff-scan-top` |
 
 The runs are described in [runs/README.rst](runs/README.rst). The
 sign-off reports are excerpted in [runs/signoff/](runs/signoff).
