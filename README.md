@@ -48,7 +48,9 @@ pass. The RTL is frozen (see the specification, RTL freeze).
 | DRC and LVS, top | no class beyond a stock block's | LVS pass; DRC 963 M7.W.2 and 12,638 V6.S markers in the grid (listed) | sign-off on top run 4 |
 | Scan shift through every chain | 8 chains a slice, 36 in all | slice: 8 of 8 pass; top with four slices: 36 of 36 pass | `make signoff-scan-slice signoff-scan-top` |
 
-The runs are described in [runs/README.rst](runs/README.rst). The
+The runs are described in [runs/README.rst](runs/README.rst). The figures come
+from layouts built from commit `53a86d3`; later commits change only documents,
+records and the pending list. The
 sign-off reports are excerpted in [runs/signoff/](runs/signoff).
 
 ## Sign-off
@@ -107,7 +109,7 @@ Open, each listed in `signoff/pending` with its figure:
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (about 30 minutes on 15 cores). It builds
+`make ci` is what `.ci/run` calls (20 minutes on 15 cores in a fresh clone, with 10 steps passed and the top's listed equivalence miss). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
