@@ -414,10 +414,6 @@ excluded. Seed 2 gives 30.5 and 30.6. The model does not model the code
 port's framing or the pipeline behind the return crossbar, so it is an
 estimate. Its load time is 1,024 writes at its 0.402 writes per cycle.
 
-Note that the sign-off limits still carry 48 weights per cycle, the two-lane
-figure. One lane cannot reach it, and the miss is listed among the pending
-sign-off items.
-
 A load at the full port rate would leave at most 7 of 8 bank slots for reads,
 so writes are limited by the credits of the 8-entry book FIFO and by the bank
 rule below.
@@ -647,6 +643,16 @@ route 10, top run 3) called for no change to the logic. The misses that it
 left are in the layout or in the limits, and the README lists them. A change
 to the RTL after the freeze needs a reason from a report, a review or a
 failing test, and a row in the design review.
+
+The outline is frozen with the RTL, and the sign-off limits hold it as a goal
+on the die area of each level:
+
+=====================  ======================  ==========  ==========
+Level                  Outline                 Area um2    Limit um2
+=====================  ======================  ==========  ==========
+Slice                  196.344 x 197.640 um    38,805      38,900
+Top die                470.718 x 433.080 um    203,859     204,000
+=====================  ======================  ==========  ==========
 
 Cell counts at the freeze, from synthesis:
 

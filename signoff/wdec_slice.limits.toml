@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Slice outline at RTL freeze: 63% utilization at the floorplan (196.344 x 197.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38900

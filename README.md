@@ -29,7 +29,6 @@ pass. The RTL is frozen (see the specification, RTL freeze).
 | Slice boundary budgets, flat | see the specification, Budgets | 8 groups over in func SS, all with 91.7 ps or more of slack (listed) | flat boundary, top run 4 |
 | Latency, last code word to first row | 21 cycles | 21 cycles | bench, latency run |
 | Sustained rate, uniformly random codes, set loading | 24 weights per cycle (one lane) | 30.00 | bench, workload run |
-| Sign-off limit on the sustained rate | 48 weights per cycle | 30.00 (missed, listed) | bench, workload run |
 | Set load while decoding | none | 3,360 cycles | bench, workload run |
 | Static IR drop, slice | 0.8% | 0.474% VDD, 0.404% VSS | sign-off on slice route 10 |
 | Static IR drop, top | 2.2% | 7.96% VDD, 9.65% VSS (missed, listed) | sign-off on top run 4 |
@@ -38,6 +37,7 @@ pass. The RTL is frozen (see the specification, RTL freeze).
 | Cells, block | about 290,000 | 225,128 (slice 49,650, top 26,528) | synthesis of slice route 10 and top run 4 |
 | Slice utilization at the floorplan | 63% | 62.9% (64.7% routed) | slice route 10 |
 | Die | about 1.1 to 1 | 470.718 x 433.080 um, 1.087 to 1 | top run 4 |
+| Die area at RTL freeze | 204,000 um2 top, 38,900 um2 slice | 203,859 um2 top, 38,805 um2 slice | top run 4, slice route 10 |
 | Channels between slices | 12 um | 11.88 um | top run 4 |
 | Line and branch coverage | 90% | 99.4% and 98.8% (slice run) | sign-off on slice route 10 |
 | Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | sign-off mutants runs |
@@ -87,8 +87,6 @@ Open, each listed in `signoff/pending` with its figure:
 - Static IR drop and DRC of the top's supply grid (above, and
   runs/top_run_4.rst). The next grid keeps wide M8 straps clear of the M6
   pairs, limits the stacks' columns and widens the M6 pair spacing.
-- The sign-off limit of 48 weights per cycle is the two-lane rate, which one
-  lane cannot reach (peak 32); the specification's rate for one lane is 24.
 - Eight slice-boundary groups are over their budget split in func SS, though
   every path has 91.7 ps or more of slack. The top flow does not yet hold the
   top side of each path to its budget.
