@@ -160,6 +160,25 @@ wdec.picture: $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).odb flow/lib/picture.tcl
 	  PICTURE_LEFS="$(LEF_EXTRA_wdec)" PICTURE_WIDTH=700 $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl \
 	  > $(BUILD)/wdec/final/picture.log 2>&1 || { tail -20 $(BUILD)/wdec/final/picture.log; exit 1; }
 
+DOC_BUILD ?= $(BUILD)/doc
+# Pin plan tables from the top's final DEF and the routed slice; name the run with PIN_PLAN_RUN
+PIN_PLAN_RUN ?=
+PIN_PLAN = $(PYTHON) scripts/pin_plan.py --slice-def $(BUILD)/wdec_slice/$(FINAL_wdec_slice)/$(FINAL_wdec_slice).def \
+  $$(echo 'source flow/lib/kit.tcl; foreach lef [kit_lefs] { puts "--lef $$lef" }' | PLATFORM=$(PLATFORM) tclsh) \
+  --lef $(BUILD)/wdec_slice/abstract/wdec_slice.lef
+.PHONY: pin-plan pin-plan-bad
+pin-plan: $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).def $(BUILD)/wdec_slice/$(FINAL_wdec_slice)/$(FINAL_wdec_slice).def
+	$(PIN_PLAN) --top-def $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).def --output doc/pin_plan.rst --run "$(PIN_PLAN_RUN)"
+
+# The plan must fail a top in which one east slice is turned by 180 degrees, which reverses its pin order
+pin-plan-bad:
+	@mkdir -p $(DOC_BUILD)
+	@$(PIN_PLAN) --top-def tests/cases/pin_plan_slice_turned.def --template doc/pin_plan.rst \
+	  --output $(DOC_BUILD)/pin_plan_bad.rst | tee $(DOC_BUILD)/pin_plan_bad.log; \
+	if grep -q "^FAIL pin_plan: u_slice_se: the pin order" $(DOC_BUILD)/pin_plan_bad.log; then \
+	  echo "PASS pin_plan_bad: the turned slice failed, as it must"; \
+	else echo "FAIL pin_plan_bad: the turned slice was not found"; exit 1; fi
+
 clean-%:
 	rm -rf $(BUILD)/$*
 
