@@ -4,11 +4,13 @@ import argparse
 import glob
 import os
 import re
+import struct
 
 import klayout.db as db
 
 PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0
+BGNLIB_RECORD = 0x01
 
 
 def parse_arguments():
@@ -37,6 +39,22 @@ def masters_of(def_file):
                 if match:
                     masters.add(match.group(1))
     return masters
+
+
+def header_fault(gds_file):
+    """Return what is wrong with the library header of a written GDS, or None."""
+    with open(gds_file, "rb") as stream:
+        start = stream.read(34)
+    if len(start) < 34:
+        return "is too short for a library header"
+
+    # Skip the six-byte HEADER record and read BGNLIB, whose 24 bytes are two dates
+    length, record = struct.unpack(">HB", start[6:9])
+    if record != BGNLIB_RECORD or length != 28:
+        return "has no library header where one is expected"
+    if any(start[10:34]):
+        return "carries a date in its library header"
+    return None
 
 
 def main():
@@ -97,10 +115,19 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    # Leave the time out of the file, so that the same layout gives the same GDS
+    # Write zero dates and the top's own library name, so that the same layout gives the same bytes.
+    # The options object takes any attribute name without complaint, so a misspelt option is ignored
+    # and the file is dated again: the header is read back to catch that.
     save = db.SaveLayoutOptions()
-    save.write_timestamp = False
+    save.gds2_write_timestamps = False
+    save.gds2_libname = arguments.top
     layout.write(arguments.output, save)
+
+    # Remove a faulty file, so that make does not take it as up to date
+    fault = header_fault(arguments.output)
+    if fault:
+        os.remove(arguments.output)
+        raise SystemExit(f"stream: {arguments.output} {fault}, removed")
     print(f"stream: wrote {arguments.output} with {layout.cells()} cells")
 
 
