@@ -143,24 +143,23 @@ $(BUILD)/wdec_slice/abstract/wdec_slice.lef: $(BUILD)/wdec_slice/abstract/inputs
 
 wdec_slice.abstract: $(BUILD)/wdec_slice/abstract/wdec_slice.lef
 
-# Slice picture for the documents, drawn from the routed DEF
-OPENROAD ?= openroad
-.PHONY: wdec_slice.picture
-wdec_slice.picture: $(BUILD)/wdec_slice/route/route.odb flow/lib/picture.tcl
-	@mkdir -p doc/images $(BUILD)/wdec_slice/final
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/wdec_slice/route/route.def PICTURE_OUTPUT=doc/images/wdec_slice.png \
-	  PICTURE_WIDTH=600 $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > $(BUILD)/wdec_slice/final/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/wdec_slice/final/picture.log; exit 1; }
-
-# Top picture, drawn from the final DEF with the slices as their abstract
-.PHONY: wdec.picture
-wdec.picture: $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).odb flow/lib/picture.tcl
-	@mkdir -p doc/images $(BUILD)/wdec/final
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).def PICTURE_OUTPUT=doc/images/wdec.png \
-	  PICTURE_LEFS="$(LEF_EXTRA_wdec)" PICTURE_WIDTH=700 $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl \
-	  > $(BUILD)/wdec/final/picture.log 2>&1 || { tail -20 $(BUILD)/wdec/final/picture.log; exit 1; }
-
+# Pictures for the documents, drawn from each level's GDS without fill cells and the supply grid
 DOC_BUILD ?= $(BUILD)/doc
+PICTURE = QT_QPA_PLATFORM=offscreen $(PYTHON) flow/lib/picture.py --platform $(PLATFORM)
+.PHONY: wdec_slice.picture wdec.picture
+wdec_slice.picture: $(BUILD)/wdec_slice/final/wdec_slice.gds flow/lib/picture.py
+	@mkdir -p doc/images $(DOC_BUILD)
+	$(PICTURE) --gds $< --output doc/images/wdec_slice.png --width 600 > $(DOC_BUILD)/wdec_slice_picture.log 2>&1 \
+	  || { tail -20 $(DOC_BUILD)/wdec_slice_picture.log; exit 1; }
+	@tail -1 $(DOC_BUILD)/wdec_slice_picture.log
+
+# The top's GDS holds the slices' layout, so their macros and cells show
+wdec.picture: $(BUILD)/wdec/final/wdec.gds flow/lib/picture.py
+	@mkdir -p doc/images $(DOC_BUILD)
+	$(PICTURE) --gds $< --output doc/images/wdec.png --width 800 --labels --own-wires > $(DOC_BUILD)/wdec_picture.log 2>&1 \
+	  || { tail -20 $(DOC_BUILD)/wdec_picture.log; exit 1; }
+	@tail -1 $(DOC_BUILD)/wdec_picture.log
+
 # Pin plan tables from the top's final DEF and the routed slice; name the run with PIN_PLAN_RUN
 PIN_PLAN_RUN ?=
 PIN_PLAN = $(PYTHON) scripts/pin_plan.py --slice-def $(BUILD)/wdec_slice/$(FINAL_wdec_slice)/$(FINAL_wdec_slice).def \

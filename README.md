@@ -7,7 +7,7 @@ scale, and sends 1,024-bit rows to the matrix engine. It is built in ASAP7 at
 709 ps as four mirrored one-lane slices around a spine, 225,128 cells and 40
 SRAM macros.
 
-![Top after its ECO, top run 4](doc/images/wdec.png)
+![Top after its ECO, top run 4, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec.png)
 
 The slice (`wdec_slice`) is signed off: a whole run of the sign-off command on
 slice route 10 ends in SIGNOFF PASS. The top (`wdec`) is routed on the slice's
@@ -123,7 +123,9 @@ cases (`make signoff-checks signoff-checks-bad`: equivalence, SLVT share,
 scan shift through every chain, flat clock and flat boundary timing). Other
 targets: `make wdec_slice.route`, `make wdec_slice.abstract`, `make wdec.eco`,
 `make wdec.gds`, `make wdec.picture` and `make wdec_slice.picture` (which draw
-the pictures in `doc/images/`), `make wdec.check-floorplan`.
+the pictures in `doc/images/` from each level's GDS), `make pin-plan` (the
+tables of `doc/pin_plan.rst`, with `make pin-plan-bad` as its bad case),
+`make wdec.check-floorplan`.
 
 ## Tools
 
@@ -131,8 +133,8 @@ the pictures in `doc/images/`), `make wdec.check-floorplan`.
   needs it. Its configuration is in `signoff/`.
 - Synthesis, layout, simulation and equivalence tools: see
   [tools/README.rst](tools/README.rst).
-- GNU make, Python 3, OpenROAD (pictures and the floorplan check), Yosys (cell
-  models for the scan check), KLayout's Python module (GDS merge) and the
+- GNU make, Python 3, OpenROAD (the floorplan check), Yosys (cell models for
+  the scan check), KLayout's Python module (GDS merge and pictures) and the
   ASAP7 platform (`PLATFORM`).
 
 ## Repository
