@@ -22,6 +22,9 @@ KEEP_wdec_slice := wdec_unpacker wdec_fifo wdec_bank_sched wdec_bank_queue wdec_
 ABSTRACT_FROM_wdec_slice := route
 # The last layout stage, which the GDS and sign-off read
 FINAL_wdec_slice := route
+# Scripts that every stage reads, and those of the floorplan
+SETUP_wdec_slice := flow/wdec_slice/setup.tcl
+FLOORPLAN_wdec_slice := flow/wdec_slice/floorplan.tcl flow/wdec_slice/grid.tcl
 
 # Top (its sources and constraints are set in flow/wdec/level.mk)
 -include flow/wdec/level.mk
@@ -60,31 +63,31 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 $(1).synth: $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/floorplan/inputs.sha256: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
-	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(VIEWS_$(1)) $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(MODES_$(1)),$(1) floorplan $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(VIEWS_$(1)) $(FLOW_LIBRARY) $(SETUP_$(1)) $(FLOORPLAN_$(1)) $(MODES_$(1)),$(1) floorplan $(PLATFORM))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
 	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)
 
 $(BUILD)/$(1)/place/inputs.sha256: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/floorplan/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(MODES_$(1)),$(1) place $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/floorplan/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/place.tcl $(MODES_$(1)),$(1) place $(PLATFORM))
 
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha256
 	$$(call run_layout,$(1),place,$(BUILD)/$(1)/floorplan/floorplan.odb)
 
 $(BUILD)/$(1)/clock/inputs.sha256: $(BUILD)/$(1)/place/place.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/place/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(MODES_$(1)),$(1) clock $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/place/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/clock.tcl $(MODES_$(1)),$(1) clock $(PLATFORM))
 
 $(BUILD)/$(1)/clock/clock.odb: $(BUILD)/$(1)/clock/inputs.sha256
 	$$(call run_layout,$(1),clock,$(BUILD)/$(1)/place/place.odb)
 
 $(BUILD)/$(1)/route/inputs.sha256: $(BUILD)/$(1)/clock/clock.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/clock/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(MODES_$(1)),$(1) route $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/clock/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/route.tcl $(MODES_$(1)),$(1) route $(PLATFORM))
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha256
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/clock/clock.odb)
 
 $(BUILD)/$(1)/eco/inputs.sha256: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/route/inputs.sha256 $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(MODES_$(1)),$(1) eco $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/route/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/eco.tcl $(MODES_$(1)),$(1) eco $(PLATFORM))
 
 $(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha256
 	$$(call run_layout,$(1),eco,$(BUILD)/$(1)/route/route.odb)

@@ -1,8 +1,6 @@
 # Slice constraints, functional mode
 
 set period 709.0
-set slice_share 215.0
-set drain_share 335.0
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
@@ -38,8 +36,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Registered boundary
-# The slice gets 215 ps of each boundary path, setup or clock-to-output included, after the 21 ps of uncertainty
-set boundary [expr {$period - 21.0 - $slice_share}]
+# The slice side of each boundary group is the specification's (Budgets, Slice boundary), setup or clock to output
+# included; the external delay is the rest of the period after the 21 ps of uncertainty
+set boundary [expr {$period - 21.0 - 200.0}]
 
 # Spine control and test
 set_input_delay {*}$outside -max $boundary [get_ports {rst_n scan_in[*]}]
@@ -51,14 +50,20 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 
+# Write and code valids enable the clock gates of the input registers, whose clock leaves the tree about 90 ps
+# before the registers' mean, so the slice side of these two pins is 290 ps and the top side 230 ps
+set valid_boundary [expr {$period - 21.0 - 290.0}]
+
 # Codebook writes
-set_input_delay {*}$outside -max $boundary [get_ports {book_valid book_addr[*] book_data[*]}]
+set_input_delay {*}$outside -max $valid_boundary [get_ports book_valid]
+set_input_delay {*}$outside -max $boundary [get_ports {book_addr[*] book_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {book_valid book_addr[*] book_data[*]}]
 set_output_delay {*}$outside -max $boundary [get_ports book_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports book_credit]
 
 # Codes
-set_input_delay {*}$outside -max $boundary [get_ports {code_valid code_last code_set code_scale[*] code_index[*]}]
+set_input_delay {*}$outside -max $valid_boundary [get_ports code_valid]
+set_input_delay {*}$outside -max $boundary [get_ports {code_last code_set code_scale[*] code_index[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {code_valid code_last code_set code_scale[*] code_index[*]}]
 set_output_delay {*}$outside -max $boundary [get_ports code_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports code_credit]
@@ -71,11 +76,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports {tile_full[*] stat_conflict}]
 
 # Drain read
 # These pins come straight from the spine's drain issue register to the tile SRAM pins, unregistered in the slice.
-# The slice takes 335 ps of the path, the tile SRAM's setup and its earlier clock included
-set drain_arrival [expr {$period - 21.0 - $drain_share}]
+# The slice takes 310 ps of the path, the tile SRAM's setup included
+set drain_arrival [expr {$period - 21.0 - 310.0}]
 set_input_delay {*}$outside -max $drain_arrival [get_ports {drain_read drain_buffer drain_row[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {drain_read drain_buffer drain_row[*]}]
 
 # Row output
-set_output_delay {*}$outside -max $boundary [get_ports {row_valid row_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {row_valid row_data[*]}]
+# The row data leave the tile SRAMs unregistered, so the slice side starts at the SRAM's clock to output
+set_output_delay {*}$outside -max $boundary [get_ports row_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports row_valid]
+set_output_delay {*}$outside -max [expr {$period - 21.0 - 260.0}] [get_ports {row_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {row_data[*]}]

@@ -7,9 +7,10 @@ if {![info exists ::env(PLATFORM)]} {
   set ::env(PLATFORM) $::env(FLOW_HOME)/platforms/asap7
 }
 
-# Each rail has a bump every 50 um both ways, the other rail's bumps sit between them,
-# and each bump feeds its M9 strap at three points along the 16 um of its pad
+# Each rail has a 16 um bump every 50 um both ways, and the other rail's bumps sit halfway between them.
+# A bump feeds every M9 strap of its rail that lies under its pad, at three points along the pad
 set bump_pitch 50.0
+set pad_half 8.0
 set pad_points {-6.0 0.0 6.0}
 
 source flow/lib/kit.tcl
@@ -20,56 +21,52 @@ read_lef $slice_lef
 read_def $def_file
 set block [ord::get_db_block]
 
-# Collect the strap centres of each rail on M8 (rows) and M9 (columns)
-proc strap_centres {net layer_name} {
+# Collect the centres of a rail's M9 straps
+proc strap_columns {net} {
   set centres {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
-      if {$layer_name eq "M9"} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
-      } else {
-        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box xMax] - [$box xMin]}]]
     }
   }
-  lsort -integer -unique $centres
+  lsort -integer -index 0 -unique $centres
 }
 
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set step [expr {round($bump_pitch * $units)}]
+set half_pad [expr {round($pad_half * $units)}]
 set lines {}
 set parity 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set columns [strap_centres $net M9]
-  # Take an M9 strap every bump pitch, and bump rows on a grid of the bump pitch, half a pitch apart for the two rails
-  set stride [expr {max(1, round($step / double([lindex $columns 1] - [lindex $columns 0])))}]
-  set shift [expr {$parity * $stride / 2}]
-  set rows {}
-  for {set y [expr {[$die yMin] + $step / 4 + $parity * $step / 2}]} {$y < [$die yMax]} {incr y $step} {
-    lappend rows $y
-  }
+  set columns [strap_columns $net]
+  set first [expr {$step / 4 + $parity * $step / 2}]
+  set bumps 0
   set points {}
-  set column_index 0
-  foreach x $columns {
-    if {($column_index + $shift) % $stride == 0} {
-      foreach y $rows {
-        set pad {}
+  for {set x [expr {[$die xMin] + $first}]} {$x < [$die xMax]} {incr x $step} {
+    for {set y [expr {[$die yMin] + $first}]} {$y < [$die yMax]} {incr y $step} {
+      set pad {}
+      foreach column $columns {
+        lassign $column centre width
+        if {$centre - $width / 2 < $x - $half_pad || $centre + $width / 2 > $x + $half_pad} continue
         foreach offset $pad_points {
           set point_y [expr {$y + round($offset * $units)}]
           if {$point_y > [$die yMin] && $point_y < [$die yMax]} {
-            lappend pad [format {["M9", %.3f, %.3f]} [expr {double($x) / $units}] [expr {double($point_y) / $units}]]
+            lappend pad [format {["M9", %.3f, %.3f]} [expr {double($centre) / $units}] [expr {double($point_y) / $units}]]
           }
         }
-        lappend points "  [join $pad {, }],"
       }
+      if {[llength $pad] == 0} {
+        error "bump_sources: the $net_name bump at [expr {double($x) / $units}] [expr {double($y) / $units}] covers no M9 strap of its rail"
+      }
+      lappend points "  [join $pad {, }],"
+      incr bumps
     }
-    incr column_index
   }
   incr parity
-  puts "bump_sources: $net_name [llength $columns] M9 straps, [llength $rows] bump rows, [llength $points] bumps"
+  puts "bump_sources: $net_name [llength $columns] M9 straps, $bumps bumps"
   lappend lines "sources.$net_name = \[" {*}$points "\]"
 }
 

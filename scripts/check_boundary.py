@@ -7,8 +7,16 @@ import json
 import re
 import sys
 
-DRAIN_PORTS = {"drain_read", "drain_buffer", "drain_row"}
-BUDGETS = {"boundary": (320.0, 215.0), "drain": (200.0, 335.0)}
+# Budgets of each slice boundary group in ps, top side and slice side (specification, Budgets, Slice boundary)
+REGISTERED = (320.0, 200.0)
+BUDGETS = {
+    "code_valid": (230.0, 290.0),
+    "book_valid": (230.0, 290.0),
+    "row_data": (260.0, 260.0),
+    "drain_read": (210.0, 310.0),
+    "drain_buffer": (210.0, 310.0),
+    "drain_row": (210.0, 310.0),
+}
 
 # Slice pins that no top logic reads, each with its reason
 UNTIMED_BY_DESIGN = {
@@ -126,7 +134,7 @@ def main():
             table.write("# pin direction top_side_ps slice_side_ps top_budget slice_budget slack_ps verdict path\n")
             for pin, direction in pins.items():
                 port = re.sub(r"\[\d+\]$", "", pin.split("/", 1)[1])
-                budget_top, budget_slice = BUDGETS["drain" if port in DRAIN_PORTS else "boundary"]
+                budget_top, budget_slice = BUDGETS.get(port, REGISTERED)
                 key = (pin.split("/")[0], port)
                 group = ports.setdefault(key, {"count": 0, "top": -1e9, "slice": -1e9, "slack": 1e9,
                                                "bad": 0, "none": 0, "budget": (budget_top, budget_slice)})

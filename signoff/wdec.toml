@@ -88,168 +88,168 @@ sdc = ["constraints/wdec_shift.sdc"]
 [power]
 # Written by scripts/bump_sources.tcl from floorplan.def
 sources.VDD = [
-  ["M9", 11.250, 6.500], ["M9", 11.250, 12.500], ["M9", 11.250, 18.500],
-  ["M9", 11.250, 56.500], ["M9", 11.250, 62.500], ["M9", 11.250, 68.500],
-  ["M9", 11.250, 106.500], ["M9", 11.250, 112.500], ["M9", 11.250, 118.500],
-  ["M9", 11.250, 156.500], ["M9", 11.250, 162.500], ["M9", 11.250, 168.500],
-  ["M9", 11.250, 206.500], ["M9", 11.250, 212.500], ["M9", 11.250, 218.500],
-  ["M9", 11.250, 256.500], ["M9", 11.250, 262.500], ["M9", 11.250, 268.500],
-  ["M9", 11.250, 306.500], ["M9", 11.250, 312.500], ["M9", 11.250, 318.500],
-  ["M9", 11.250, 356.500], ["M9", 11.250, 362.500], ["M9", 11.250, 368.500],
-  ["M9", 11.250, 406.500], ["M9", 11.250, 412.500], ["M9", 11.250, 418.500],
-  ["M9", 61.250, 6.500], ["M9", 61.250, 12.500], ["M9", 61.250, 18.500],
-  ["M9", 61.250, 56.500], ["M9", 61.250, 62.500], ["M9", 61.250, 68.500],
-  ["M9", 61.250, 106.500], ["M9", 61.250, 112.500], ["M9", 61.250, 118.500],
-  ["M9", 61.250, 156.500], ["M9", 61.250, 162.500], ["M9", 61.250, 168.500],
-  ["M9", 61.250, 206.500], ["M9", 61.250, 212.500], ["M9", 61.250, 218.500],
-  ["M9", 61.250, 256.500], ["M9", 61.250, 262.500], ["M9", 61.250, 268.500],
-  ["M9", 61.250, 306.500], ["M9", 61.250, 312.500], ["M9", 61.250, 318.500],
-  ["M9", 61.250, 356.500], ["M9", 61.250, 362.500], ["M9", 61.250, 368.500],
-  ["M9", 61.250, 406.500], ["M9", 61.250, 412.500], ["M9", 61.250, 418.500],
-  ["M9", 111.250, 6.500], ["M9", 111.250, 12.500], ["M9", 111.250, 18.500],
-  ["M9", 111.250, 56.500], ["M9", 111.250, 62.500], ["M9", 111.250, 68.500],
-  ["M9", 111.250, 106.500], ["M9", 111.250, 112.500], ["M9", 111.250, 118.500],
-  ["M9", 111.250, 156.500], ["M9", 111.250, 162.500], ["M9", 111.250, 168.500],
-  ["M9", 111.250, 206.500], ["M9", 111.250, 212.500], ["M9", 111.250, 218.500],
-  ["M9", 111.250, 256.500], ["M9", 111.250, 262.500], ["M9", 111.250, 268.500],
-  ["M9", 111.250, 306.500], ["M9", 111.250, 312.500], ["M9", 111.250, 318.500],
-  ["M9", 111.250, 356.500], ["M9", 111.250, 362.500], ["M9", 111.250, 368.500],
-  ["M9", 111.250, 406.500], ["M9", 111.250, 412.500], ["M9", 111.250, 418.500],
-  ["M9", 161.250, 6.500], ["M9", 161.250, 12.500], ["M9", 161.250, 18.500],
-  ["M9", 161.250, 56.500], ["M9", 161.250, 62.500], ["M9", 161.250, 68.500],
-  ["M9", 161.250, 106.500], ["M9", 161.250, 112.500], ["M9", 161.250, 118.500],
-  ["M9", 161.250, 156.500], ["M9", 161.250, 162.500], ["M9", 161.250, 168.500],
-  ["M9", 161.250, 206.500], ["M9", 161.250, 212.500], ["M9", 161.250, 218.500],
-  ["M9", 161.250, 256.500], ["M9", 161.250, 262.500], ["M9", 161.250, 268.500],
-  ["M9", 161.250, 306.500], ["M9", 161.250, 312.500], ["M9", 161.250, 318.500],
-  ["M9", 161.250, 356.500], ["M9", 161.250, 362.500], ["M9", 161.250, 368.500],
-  ["M9", 161.250, 406.500], ["M9", 161.250, 412.500], ["M9", 161.250, 418.500],
-  ["M9", 211.250, 6.500], ["M9", 211.250, 12.500], ["M9", 211.250, 18.500],
-  ["M9", 211.250, 56.500], ["M9", 211.250, 62.500], ["M9", 211.250, 68.500],
-  ["M9", 211.250, 106.500], ["M9", 211.250, 112.500], ["M9", 211.250, 118.500],
-  ["M9", 211.250, 156.500], ["M9", 211.250, 162.500], ["M9", 211.250, 168.500],
-  ["M9", 211.250, 206.500], ["M9", 211.250, 212.500], ["M9", 211.250, 218.500],
-  ["M9", 211.250, 256.500], ["M9", 211.250, 262.500], ["M9", 211.250, 268.500],
-  ["M9", 211.250, 306.500], ["M9", 211.250, 312.500], ["M9", 211.250, 318.500],
-  ["M9", 211.250, 356.500], ["M9", 211.250, 362.500], ["M9", 211.250, 368.500],
-  ["M9", 211.250, 406.500], ["M9", 211.250, 412.500], ["M9", 211.250, 418.500],
-  ["M9", 261.250, 6.500], ["M9", 261.250, 12.500], ["M9", 261.250, 18.500],
-  ["M9", 261.250, 56.500], ["M9", 261.250, 62.500], ["M9", 261.250, 68.500],
-  ["M9", 261.250, 106.500], ["M9", 261.250, 112.500], ["M9", 261.250, 118.500],
-  ["M9", 261.250, 156.500], ["M9", 261.250, 162.500], ["M9", 261.250, 168.500],
-  ["M9", 261.250, 206.500], ["M9", 261.250, 212.500], ["M9", 261.250, 218.500],
-  ["M9", 261.250, 256.500], ["M9", 261.250, 262.500], ["M9", 261.250, 268.500],
-  ["M9", 261.250, 306.500], ["M9", 261.250, 312.500], ["M9", 261.250, 318.500],
-  ["M9", 261.250, 356.500], ["M9", 261.250, 362.500], ["M9", 261.250, 368.500],
-  ["M9", 261.250, 406.500], ["M9", 261.250, 412.500], ["M9", 261.250, 418.500],
-  ["M9", 311.250, 6.500], ["M9", 311.250, 12.500], ["M9", 311.250, 18.500],
-  ["M9", 311.250, 56.500], ["M9", 311.250, 62.500], ["M9", 311.250, 68.500],
-  ["M9", 311.250, 106.500], ["M9", 311.250, 112.500], ["M9", 311.250, 118.500],
-  ["M9", 311.250, 156.500], ["M9", 311.250, 162.500], ["M9", 311.250, 168.500],
-  ["M9", 311.250, 206.500], ["M9", 311.250, 212.500], ["M9", 311.250, 218.500],
-  ["M9", 311.250, 256.500], ["M9", 311.250, 262.500], ["M9", 311.250, 268.500],
-  ["M9", 311.250, 306.500], ["M9", 311.250, 312.500], ["M9", 311.250, 318.500],
-  ["M9", 311.250, 356.500], ["M9", 311.250, 362.500], ["M9", 311.250, 368.500],
-  ["M9", 311.250, 406.500], ["M9", 311.250, 412.500], ["M9", 311.250, 418.500],
-  ["M9", 361.250, 6.500], ["M9", 361.250, 12.500], ["M9", 361.250, 18.500],
-  ["M9", 361.250, 56.500], ["M9", 361.250, 62.500], ["M9", 361.250, 68.500],
-  ["M9", 361.250, 106.500], ["M9", 361.250, 112.500], ["M9", 361.250, 118.500],
-  ["M9", 361.250, 156.500], ["M9", 361.250, 162.500], ["M9", 361.250, 168.500],
-  ["M9", 361.250, 206.500], ["M9", 361.250, 212.500], ["M9", 361.250, 218.500],
-  ["M9", 361.250, 256.500], ["M9", 361.250, 262.500], ["M9", 361.250, 268.500],
-  ["M9", 361.250, 306.500], ["M9", 361.250, 312.500], ["M9", 361.250, 318.500],
-  ["M9", 361.250, 356.500], ["M9", 361.250, 362.500], ["M9", 361.250, 368.500],
-  ["M9", 361.250, 406.500], ["M9", 361.250, 412.500], ["M9", 361.250, 418.500],
-  ["M9", 411.250, 6.500], ["M9", 411.250, 12.500], ["M9", 411.250, 18.500],
-  ["M9", 411.250, 56.500], ["M9", 411.250, 62.500], ["M9", 411.250, 68.500],
-  ["M9", 411.250, 106.500], ["M9", 411.250, 112.500], ["M9", 411.250, 118.500],
-  ["M9", 411.250, 156.500], ["M9", 411.250, 162.500], ["M9", 411.250, 168.500],
-  ["M9", 411.250, 206.500], ["M9", 411.250, 212.500], ["M9", 411.250, 218.500],
-  ["M9", 411.250, 256.500], ["M9", 411.250, 262.500], ["M9", 411.250, 268.500],
-  ["M9", 411.250, 306.500], ["M9", 411.250, 312.500], ["M9", 411.250, 318.500],
-  ["M9", 411.250, 356.500], ["M9", 411.250, 362.500], ["M9", 411.250, 368.500],
-  ["M9", 411.250, 406.500], ["M9", 411.250, 412.500], ["M9", 411.250, 418.500],
-  ["M9", 461.250, 6.500], ["M9", 461.250, 12.500], ["M9", 461.250, 18.500],
-  ["M9", 461.250, 56.500], ["M9", 461.250, 62.500], ["M9", 461.250, 68.500],
-  ["M9", 461.250, 106.500], ["M9", 461.250, 112.500], ["M9", 461.250, 118.500],
-  ["M9", 461.250, 156.500], ["M9", 461.250, 162.500], ["M9", 461.250, 168.500],
-  ["M9", 461.250, 206.500], ["M9", 461.250, 212.500], ["M9", 461.250, 218.500],
-  ["M9", 461.250, 256.500], ["M9", 461.250, 262.500], ["M9", 461.250, 268.500],
-  ["M9", 461.250, 306.500], ["M9", 461.250, 312.500], ["M9", 461.250, 318.500],
-  ["M9", 461.250, 356.500], ["M9", 461.250, 362.500], ["M9", 461.250, 368.500],
-  ["M9", 461.250, 406.500], ["M9", 461.250, 412.500], ["M9", 461.250, 418.500],
+  ["M9", 8.125, 6.500], ["M9", 8.125, 12.500], ["M9", 8.125, 18.500], ["M9", 14.375, 6.500], ["M9", 14.375, 12.500], ["M9", 14.375, 18.500],
+  ["M9", 8.125, 56.500], ["M9", 8.125, 62.500], ["M9", 8.125, 68.500], ["M9", 14.375, 56.500], ["M9", 14.375, 62.500], ["M9", 14.375, 68.500],
+  ["M9", 8.125, 106.500], ["M9", 8.125, 112.500], ["M9", 8.125, 118.500], ["M9", 14.375, 106.500], ["M9", 14.375, 112.500], ["M9", 14.375, 118.500],
+  ["M9", 8.125, 156.500], ["M9", 8.125, 162.500], ["M9", 8.125, 168.500], ["M9", 14.375, 156.500], ["M9", 14.375, 162.500], ["M9", 14.375, 168.500],
+  ["M9", 8.125, 206.500], ["M9", 8.125, 212.500], ["M9", 8.125, 218.500], ["M9", 14.375, 206.500], ["M9", 14.375, 212.500], ["M9", 14.375, 218.500],
+  ["M9", 8.125, 256.500], ["M9", 8.125, 262.500], ["M9", 8.125, 268.500], ["M9", 14.375, 256.500], ["M9", 14.375, 262.500], ["M9", 14.375, 268.500],
+  ["M9", 8.125, 306.500], ["M9", 8.125, 312.500], ["M9", 8.125, 318.500], ["M9", 14.375, 306.500], ["M9", 14.375, 312.500], ["M9", 14.375, 318.500],
+  ["M9", 8.125, 356.500], ["M9", 8.125, 362.500], ["M9", 8.125, 368.500], ["M9", 14.375, 356.500], ["M9", 14.375, 362.500], ["M9", 14.375, 368.500],
+  ["M9", 8.125, 406.500], ["M9", 8.125, 412.500], ["M9", 8.125, 418.500], ["M9", 14.375, 406.500], ["M9", 14.375, 412.500], ["M9", 14.375, 418.500],
+  ["M9", 58.125, 6.500], ["M9", 58.125, 12.500], ["M9", 58.125, 18.500], ["M9", 64.375, 6.500], ["M9", 64.375, 12.500], ["M9", 64.375, 18.500],
+  ["M9", 58.125, 56.500], ["M9", 58.125, 62.500], ["M9", 58.125, 68.500], ["M9", 64.375, 56.500], ["M9", 64.375, 62.500], ["M9", 64.375, 68.500],
+  ["M9", 58.125, 106.500], ["M9", 58.125, 112.500], ["M9", 58.125, 118.500], ["M9", 64.375, 106.500], ["M9", 64.375, 112.500], ["M9", 64.375, 118.500],
+  ["M9", 58.125, 156.500], ["M9", 58.125, 162.500], ["M9", 58.125, 168.500], ["M9", 64.375, 156.500], ["M9", 64.375, 162.500], ["M9", 64.375, 168.500],
+  ["M9", 58.125, 206.500], ["M9", 58.125, 212.500], ["M9", 58.125, 218.500], ["M9", 64.375, 206.500], ["M9", 64.375, 212.500], ["M9", 64.375, 218.500],
+  ["M9", 58.125, 256.500], ["M9", 58.125, 262.500], ["M9", 58.125, 268.500], ["M9", 64.375, 256.500], ["M9", 64.375, 262.500], ["M9", 64.375, 268.500],
+  ["M9", 58.125, 306.500], ["M9", 58.125, 312.500], ["M9", 58.125, 318.500], ["M9", 64.375, 306.500], ["M9", 64.375, 312.500], ["M9", 64.375, 318.500],
+  ["M9", 58.125, 356.500], ["M9", 58.125, 362.500], ["M9", 58.125, 368.500], ["M9", 64.375, 356.500], ["M9", 64.375, 362.500], ["M9", 64.375, 368.500],
+  ["M9", 58.125, 406.500], ["M9", 58.125, 412.500], ["M9", 58.125, 418.500], ["M9", 64.375, 406.500], ["M9", 64.375, 412.500], ["M9", 64.375, 418.500],
+  ["M9", 108.125, 6.500], ["M9", 108.125, 12.500], ["M9", 108.125, 18.500], ["M9", 114.375, 6.500], ["M9", 114.375, 12.500], ["M9", 114.375, 18.500],
+  ["M9", 108.125, 56.500], ["M9", 108.125, 62.500], ["M9", 108.125, 68.500], ["M9", 114.375, 56.500], ["M9", 114.375, 62.500], ["M9", 114.375, 68.500],
+  ["M9", 108.125, 106.500], ["M9", 108.125, 112.500], ["M9", 108.125, 118.500], ["M9", 114.375, 106.500], ["M9", 114.375, 112.500], ["M9", 114.375, 118.500],
+  ["M9", 108.125, 156.500], ["M9", 108.125, 162.500], ["M9", 108.125, 168.500], ["M9", 114.375, 156.500], ["M9", 114.375, 162.500], ["M9", 114.375, 168.500],
+  ["M9", 108.125, 206.500], ["M9", 108.125, 212.500], ["M9", 108.125, 218.500], ["M9", 114.375, 206.500], ["M9", 114.375, 212.500], ["M9", 114.375, 218.500],
+  ["M9", 108.125, 256.500], ["M9", 108.125, 262.500], ["M9", 108.125, 268.500], ["M9", 114.375, 256.500], ["M9", 114.375, 262.500], ["M9", 114.375, 268.500],
+  ["M9", 108.125, 306.500], ["M9", 108.125, 312.500], ["M9", 108.125, 318.500], ["M9", 114.375, 306.500], ["M9", 114.375, 312.500], ["M9", 114.375, 318.500],
+  ["M9", 108.125, 356.500], ["M9", 108.125, 362.500], ["M9", 108.125, 368.500], ["M9", 114.375, 356.500], ["M9", 114.375, 362.500], ["M9", 114.375, 368.500],
+  ["M9", 108.125, 406.500], ["M9", 108.125, 412.500], ["M9", 108.125, 418.500], ["M9", 114.375, 406.500], ["M9", 114.375, 412.500], ["M9", 114.375, 418.500],
+  ["M9", 158.125, 6.500], ["M9", 158.125, 12.500], ["M9", 158.125, 18.500], ["M9", 164.375, 6.500], ["M9", 164.375, 12.500], ["M9", 164.375, 18.500],
+  ["M9", 158.125, 56.500], ["M9", 158.125, 62.500], ["M9", 158.125, 68.500], ["M9", 164.375, 56.500], ["M9", 164.375, 62.500], ["M9", 164.375, 68.500],
+  ["M9", 158.125, 106.500], ["M9", 158.125, 112.500], ["M9", 158.125, 118.500], ["M9", 164.375, 106.500], ["M9", 164.375, 112.500], ["M9", 164.375, 118.500],
+  ["M9", 158.125, 156.500], ["M9", 158.125, 162.500], ["M9", 158.125, 168.500], ["M9", 164.375, 156.500], ["M9", 164.375, 162.500], ["M9", 164.375, 168.500],
+  ["M9", 158.125, 206.500], ["M9", 158.125, 212.500], ["M9", 158.125, 218.500], ["M9", 164.375, 206.500], ["M9", 164.375, 212.500], ["M9", 164.375, 218.500],
+  ["M9", 158.125, 256.500], ["M9", 158.125, 262.500], ["M9", 158.125, 268.500], ["M9", 164.375, 256.500], ["M9", 164.375, 262.500], ["M9", 164.375, 268.500],
+  ["M9", 158.125, 306.500], ["M9", 158.125, 312.500], ["M9", 158.125, 318.500], ["M9", 164.375, 306.500], ["M9", 164.375, 312.500], ["M9", 164.375, 318.500],
+  ["M9", 158.125, 356.500], ["M9", 158.125, 362.500], ["M9", 158.125, 368.500], ["M9", 164.375, 356.500], ["M9", 164.375, 362.500], ["M9", 164.375, 368.500],
+  ["M9", 158.125, 406.500], ["M9", 158.125, 412.500], ["M9", 158.125, 418.500], ["M9", 164.375, 406.500], ["M9", 164.375, 412.500], ["M9", 164.375, 418.500],
+  ["M9", 208.125, 6.500], ["M9", 208.125, 12.500], ["M9", 208.125, 18.500], ["M9", 214.375, 6.500], ["M9", 214.375, 12.500], ["M9", 214.375, 18.500],
+  ["M9", 208.125, 56.500], ["M9", 208.125, 62.500], ["M9", 208.125, 68.500], ["M9", 214.375, 56.500], ["M9", 214.375, 62.500], ["M9", 214.375, 68.500],
+  ["M9", 208.125, 106.500], ["M9", 208.125, 112.500], ["M9", 208.125, 118.500], ["M9", 214.375, 106.500], ["M9", 214.375, 112.500], ["M9", 214.375, 118.500],
+  ["M9", 208.125, 156.500], ["M9", 208.125, 162.500], ["M9", 208.125, 168.500], ["M9", 214.375, 156.500], ["M9", 214.375, 162.500], ["M9", 214.375, 168.500],
+  ["M9", 208.125, 206.500], ["M9", 208.125, 212.500], ["M9", 208.125, 218.500], ["M9", 214.375, 206.500], ["M9", 214.375, 212.500], ["M9", 214.375, 218.500],
+  ["M9", 208.125, 256.500], ["M9", 208.125, 262.500], ["M9", 208.125, 268.500], ["M9", 214.375, 256.500], ["M9", 214.375, 262.500], ["M9", 214.375, 268.500],
+  ["M9", 208.125, 306.500], ["M9", 208.125, 312.500], ["M9", 208.125, 318.500], ["M9", 214.375, 306.500], ["M9", 214.375, 312.500], ["M9", 214.375, 318.500],
+  ["M9", 208.125, 356.500], ["M9", 208.125, 362.500], ["M9", 208.125, 368.500], ["M9", 214.375, 356.500], ["M9", 214.375, 362.500], ["M9", 214.375, 368.500],
+  ["M9", 208.125, 406.500], ["M9", 208.125, 412.500], ["M9", 208.125, 418.500], ["M9", 214.375, 406.500], ["M9", 214.375, 412.500], ["M9", 214.375, 418.500],
+  ["M9", 258.125, 6.500], ["M9", 258.125, 12.500], ["M9", 258.125, 18.500], ["M9", 264.375, 6.500], ["M9", 264.375, 12.500], ["M9", 264.375, 18.500],
+  ["M9", 258.125, 56.500], ["M9", 258.125, 62.500], ["M9", 258.125, 68.500], ["M9", 264.375, 56.500], ["M9", 264.375, 62.500], ["M9", 264.375, 68.500],
+  ["M9", 258.125, 106.500], ["M9", 258.125, 112.500], ["M9", 258.125, 118.500], ["M9", 264.375, 106.500], ["M9", 264.375, 112.500], ["M9", 264.375, 118.500],
+  ["M9", 258.125, 156.500], ["M9", 258.125, 162.500], ["M9", 258.125, 168.500], ["M9", 264.375, 156.500], ["M9", 264.375, 162.500], ["M9", 264.375, 168.500],
+  ["M9", 258.125, 206.500], ["M9", 258.125, 212.500], ["M9", 258.125, 218.500], ["M9", 264.375, 206.500], ["M9", 264.375, 212.500], ["M9", 264.375, 218.500],
+  ["M9", 258.125, 256.500], ["M9", 258.125, 262.500], ["M9", 258.125, 268.500], ["M9", 264.375, 256.500], ["M9", 264.375, 262.500], ["M9", 264.375, 268.500],
+  ["M9", 258.125, 306.500], ["M9", 258.125, 312.500], ["M9", 258.125, 318.500], ["M9", 264.375, 306.500], ["M9", 264.375, 312.500], ["M9", 264.375, 318.500],
+  ["M9", 258.125, 356.500], ["M9", 258.125, 362.500], ["M9", 258.125, 368.500], ["M9", 264.375, 356.500], ["M9", 264.375, 362.500], ["M9", 264.375, 368.500],
+  ["M9", 258.125, 406.500], ["M9", 258.125, 412.500], ["M9", 258.125, 418.500], ["M9", 264.375, 406.500], ["M9", 264.375, 412.500], ["M9", 264.375, 418.500],
+  ["M9", 308.125, 6.500], ["M9", 308.125, 12.500], ["M9", 308.125, 18.500], ["M9", 314.375, 6.500], ["M9", 314.375, 12.500], ["M9", 314.375, 18.500],
+  ["M9", 308.125, 56.500], ["M9", 308.125, 62.500], ["M9", 308.125, 68.500], ["M9", 314.375, 56.500], ["M9", 314.375, 62.500], ["M9", 314.375, 68.500],
+  ["M9", 308.125, 106.500], ["M9", 308.125, 112.500], ["M9", 308.125, 118.500], ["M9", 314.375, 106.500], ["M9", 314.375, 112.500], ["M9", 314.375, 118.500],
+  ["M9", 308.125, 156.500], ["M9", 308.125, 162.500], ["M9", 308.125, 168.500], ["M9", 314.375, 156.500], ["M9", 314.375, 162.500], ["M9", 314.375, 168.500],
+  ["M9", 308.125, 206.500], ["M9", 308.125, 212.500], ["M9", 308.125, 218.500], ["M9", 314.375, 206.500], ["M9", 314.375, 212.500], ["M9", 314.375, 218.500],
+  ["M9", 308.125, 256.500], ["M9", 308.125, 262.500], ["M9", 308.125, 268.500], ["M9", 314.375, 256.500], ["M9", 314.375, 262.500], ["M9", 314.375, 268.500],
+  ["M9", 308.125, 306.500], ["M9", 308.125, 312.500], ["M9", 308.125, 318.500], ["M9", 314.375, 306.500], ["M9", 314.375, 312.500], ["M9", 314.375, 318.500],
+  ["M9", 308.125, 356.500], ["M9", 308.125, 362.500], ["M9", 308.125, 368.500], ["M9", 314.375, 356.500], ["M9", 314.375, 362.500], ["M9", 314.375, 368.500],
+  ["M9", 308.125, 406.500], ["M9", 308.125, 412.500], ["M9", 308.125, 418.500], ["M9", 314.375, 406.500], ["M9", 314.375, 412.500], ["M9", 314.375, 418.500],
+  ["M9", 358.125, 6.500], ["M9", 358.125, 12.500], ["M9", 358.125, 18.500], ["M9", 364.375, 6.500], ["M9", 364.375, 12.500], ["M9", 364.375, 18.500],
+  ["M9", 358.125, 56.500], ["M9", 358.125, 62.500], ["M9", 358.125, 68.500], ["M9", 364.375, 56.500], ["M9", 364.375, 62.500], ["M9", 364.375, 68.500],
+  ["M9", 358.125, 106.500], ["M9", 358.125, 112.500], ["M9", 358.125, 118.500], ["M9", 364.375, 106.500], ["M9", 364.375, 112.500], ["M9", 364.375, 118.500],
+  ["M9", 358.125, 156.500], ["M9", 358.125, 162.500], ["M9", 358.125, 168.500], ["M9", 364.375, 156.500], ["M9", 364.375, 162.500], ["M9", 364.375, 168.500],
+  ["M9", 358.125, 206.500], ["M9", 358.125, 212.500], ["M9", 358.125, 218.500], ["M9", 364.375, 206.500], ["M9", 364.375, 212.500], ["M9", 364.375, 218.500],
+  ["M9", 358.125, 256.500], ["M9", 358.125, 262.500], ["M9", 358.125, 268.500], ["M9", 364.375, 256.500], ["M9", 364.375, 262.500], ["M9", 364.375, 268.500],
+  ["M9", 358.125, 306.500], ["M9", 358.125, 312.500], ["M9", 358.125, 318.500], ["M9", 364.375, 306.500], ["M9", 364.375, 312.500], ["M9", 364.375, 318.500],
+  ["M9", 358.125, 356.500], ["M9", 358.125, 362.500], ["M9", 358.125, 368.500], ["M9", 364.375, 356.500], ["M9", 364.375, 362.500], ["M9", 364.375, 368.500],
+  ["M9", 358.125, 406.500], ["M9", 358.125, 412.500], ["M9", 358.125, 418.500], ["M9", 364.375, 406.500], ["M9", 364.375, 412.500], ["M9", 364.375, 418.500],
+  ["M9", 408.125, 6.500], ["M9", 408.125, 12.500], ["M9", 408.125, 18.500], ["M9", 414.375, 6.500], ["M9", 414.375, 12.500], ["M9", 414.375, 18.500],
+  ["M9", 408.125, 56.500], ["M9", 408.125, 62.500], ["M9", 408.125, 68.500], ["M9", 414.375, 56.500], ["M9", 414.375, 62.500], ["M9", 414.375, 68.500],
+  ["M9", 408.125, 106.500], ["M9", 408.125, 112.500], ["M9", 408.125, 118.500], ["M9", 414.375, 106.500], ["M9", 414.375, 112.500], ["M9", 414.375, 118.500],
+  ["M9", 408.125, 156.500], ["M9", 408.125, 162.500], ["M9", 408.125, 168.500], ["M9", 414.375, 156.500], ["M9", 414.375, 162.500], ["M9", 414.375, 168.500],
+  ["M9", 408.125, 206.500], ["M9", 408.125, 212.500], ["M9", 408.125, 218.500], ["M9", 414.375, 206.500], ["M9", 414.375, 212.500], ["M9", 414.375, 218.500],
+  ["M9", 408.125, 256.500], ["M9", 408.125, 262.500], ["M9", 408.125, 268.500], ["M9", 414.375, 256.500], ["M9", 414.375, 262.500], ["M9", 414.375, 268.500],
+  ["M9", 408.125, 306.500], ["M9", 408.125, 312.500], ["M9", 408.125, 318.500], ["M9", 414.375, 306.500], ["M9", 414.375, 312.500], ["M9", 414.375, 318.500],
+  ["M9", 408.125, 356.500], ["M9", 408.125, 362.500], ["M9", 408.125, 368.500], ["M9", 414.375, 356.500], ["M9", 414.375, 362.500], ["M9", 414.375, 368.500],
+  ["M9", 408.125, 406.500], ["M9", 408.125, 412.500], ["M9", 408.125, 418.500], ["M9", 414.375, 406.500], ["M9", 414.375, 412.500], ["M9", 414.375, 418.500],
+  ["M9", 458.125, 6.500], ["M9", 458.125, 12.500], ["M9", 458.125, 18.500], ["M9", 464.375, 6.500], ["M9", 464.375, 12.500], ["M9", 464.375, 18.500],
+  ["M9", 458.125, 56.500], ["M9", 458.125, 62.500], ["M9", 458.125, 68.500], ["M9", 464.375, 56.500], ["M9", 464.375, 62.500], ["M9", 464.375, 68.500],
+  ["M9", 458.125, 106.500], ["M9", 458.125, 112.500], ["M9", 458.125, 118.500], ["M9", 464.375, 106.500], ["M9", 464.375, 112.500], ["M9", 464.375, 118.500],
+  ["M9", 458.125, 156.500], ["M9", 458.125, 162.500], ["M9", 458.125, 168.500], ["M9", 464.375, 156.500], ["M9", 464.375, 162.500], ["M9", 464.375, 168.500],
+  ["M9", 458.125, 206.500], ["M9", 458.125, 212.500], ["M9", 458.125, 218.500], ["M9", 464.375, 206.500], ["M9", 464.375, 212.500], ["M9", 464.375, 218.500],
+  ["M9", 458.125, 256.500], ["M9", 458.125, 262.500], ["M9", 458.125, 268.500], ["M9", 464.375, 256.500], ["M9", 464.375, 262.500], ["M9", 464.375, 268.500],
+  ["M9", 458.125, 306.500], ["M9", 458.125, 312.500], ["M9", 458.125, 318.500], ["M9", 464.375, 306.500], ["M9", 464.375, 312.500], ["M9", 464.375, 318.500],
+  ["M9", 458.125, 356.500], ["M9", 458.125, 362.500], ["M9", 458.125, 368.500], ["M9", 464.375, 356.500], ["M9", 464.375, 362.500], ["M9", 464.375, 368.500],
+  ["M9", 458.125, 406.500], ["M9", 458.125, 412.500], ["M9", 458.125, 418.500], ["M9", 464.375, 406.500], ["M9", 464.375, 412.500], ["M9", 464.375, 418.500],
 ]
 sources.VSS = [
-  ["M9", 30.000, 31.500], ["M9", 30.000, 37.500], ["M9", 30.000, 43.500],
-  ["M9", 30.000, 81.500], ["M9", 30.000, 87.500], ["M9", 30.000, 93.500],
-  ["M9", 30.000, 131.500], ["M9", 30.000, 137.500], ["M9", 30.000, 143.500],
-  ["M9", 30.000, 181.500], ["M9", 30.000, 187.500], ["M9", 30.000, 193.500],
-  ["M9", 30.000, 231.500], ["M9", 30.000, 237.500], ["M9", 30.000, 243.500],
-  ["M9", 30.000, 281.500], ["M9", 30.000, 287.500], ["M9", 30.000, 293.500],
-  ["M9", 30.000, 331.500], ["M9", 30.000, 337.500], ["M9", 30.000, 343.500],
-  ["M9", 30.000, 381.500], ["M9", 30.000, 387.500], ["M9", 30.000, 393.500],
-  ["M9", 80.000, 31.500], ["M9", 80.000, 37.500], ["M9", 80.000, 43.500],
-  ["M9", 80.000, 81.500], ["M9", 80.000, 87.500], ["M9", 80.000, 93.500],
-  ["M9", 80.000, 131.500], ["M9", 80.000, 137.500], ["M9", 80.000, 143.500],
-  ["M9", 80.000, 181.500], ["M9", 80.000, 187.500], ["M9", 80.000, 193.500],
-  ["M9", 80.000, 231.500], ["M9", 80.000, 237.500], ["M9", 80.000, 243.500],
-  ["M9", 80.000, 281.500], ["M9", 80.000, 287.500], ["M9", 80.000, 293.500],
-  ["M9", 80.000, 331.500], ["M9", 80.000, 337.500], ["M9", 80.000, 343.500],
-  ["M9", 80.000, 381.500], ["M9", 80.000, 387.500], ["M9", 80.000, 393.500],
-  ["M9", 130.000, 31.500], ["M9", 130.000, 37.500], ["M9", 130.000, 43.500],
-  ["M9", 130.000, 81.500], ["M9", 130.000, 87.500], ["M9", 130.000, 93.500],
-  ["M9", 130.000, 131.500], ["M9", 130.000, 137.500], ["M9", 130.000, 143.500],
-  ["M9", 130.000, 181.500], ["M9", 130.000, 187.500], ["M9", 130.000, 193.500],
-  ["M9", 130.000, 231.500], ["M9", 130.000, 237.500], ["M9", 130.000, 243.500],
-  ["M9", 130.000, 281.500], ["M9", 130.000, 287.500], ["M9", 130.000, 293.500],
-  ["M9", 130.000, 331.500], ["M9", 130.000, 337.500], ["M9", 130.000, 343.500],
-  ["M9", 130.000, 381.500], ["M9", 130.000, 387.500], ["M9", 130.000, 393.500],
-  ["M9", 180.000, 31.500], ["M9", 180.000, 37.500], ["M9", 180.000, 43.500],
-  ["M9", 180.000, 81.500], ["M9", 180.000, 87.500], ["M9", 180.000, 93.500],
-  ["M9", 180.000, 131.500], ["M9", 180.000, 137.500], ["M9", 180.000, 143.500],
-  ["M9", 180.000, 181.500], ["M9", 180.000, 187.500], ["M9", 180.000, 193.500],
-  ["M9", 180.000, 231.500], ["M9", 180.000, 237.500], ["M9", 180.000, 243.500],
-  ["M9", 180.000, 281.500], ["M9", 180.000, 287.500], ["M9", 180.000, 293.500],
-  ["M9", 180.000, 331.500], ["M9", 180.000, 337.500], ["M9", 180.000, 343.500],
-  ["M9", 180.000, 381.500], ["M9", 180.000, 387.500], ["M9", 180.000, 393.500],
-  ["M9", 230.000, 31.500], ["M9", 230.000, 37.500], ["M9", 230.000, 43.500],
-  ["M9", 230.000, 81.500], ["M9", 230.000, 87.500], ["M9", 230.000, 93.500],
-  ["M9", 230.000, 131.500], ["M9", 230.000, 137.500], ["M9", 230.000, 143.500],
-  ["M9", 230.000, 181.500], ["M9", 230.000, 187.500], ["M9", 230.000, 193.500],
-  ["M9", 230.000, 231.500], ["M9", 230.000, 237.500], ["M9", 230.000, 243.500],
-  ["M9", 230.000, 281.500], ["M9", 230.000, 287.500], ["M9", 230.000, 293.500],
-  ["M9", 230.000, 331.500], ["M9", 230.000, 337.500], ["M9", 230.000, 343.500],
-  ["M9", 230.000, 381.500], ["M9", 230.000, 387.500], ["M9", 230.000, 393.500],
-  ["M9", 280.000, 31.500], ["M9", 280.000, 37.500], ["M9", 280.000, 43.500],
-  ["M9", 280.000, 81.500], ["M9", 280.000, 87.500], ["M9", 280.000, 93.500],
-  ["M9", 280.000, 131.500], ["M9", 280.000, 137.500], ["M9", 280.000, 143.500],
-  ["M9", 280.000, 181.500], ["M9", 280.000, 187.500], ["M9", 280.000, 193.500],
-  ["M9", 280.000, 231.500], ["M9", 280.000, 237.500], ["M9", 280.000, 243.500],
-  ["M9", 280.000, 281.500], ["M9", 280.000, 287.500], ["M9", 280.000, 293.500],
-  ["M9", 280.000, 331.500], ["M9", 280.000, 337.500], ["M9", 280.000, 343.500],
-  ["M9", 280.000, 381.500], ["M9", 280.000, 387.500], ["M9", 280.000, 393.500],
-  ["M9", 330.000, 31.500], ["M9", 330.000, 37.500], ["M9", 330.000, 43.500],
-  ["M9", 330.000, 81.500], ["M9", 330.000, 87.500], ["M9", 330.000, 93.500],
-  ["M9", 330.000, 131.500], ["M9", 330.000, 137.500], ["M9", 330.000, 143.500],
-  ["M9", 330.000, 181.500], ["M9", 330.000, 187.500], ["M9", 330.000, 193.500],
-  ["M9", 330.000, 231.500], ["M9", 330.000, 237.500], ["M9", 330.000, 243.500],
-  ["M9", 330.000, 281.500], ["M9", 330.000, 287.500], ["M9", 330.000, 293.500],
-  ["M9", 330.000, 331.500], ["M9", 330.000, 337.500], ["M9", 330.000, 343.500],
-  ["M9", 330.000, 381.500], ["M9", 330.000, 387.500], ["M9", 330.000, 393.500],
-  ["M9", 380.000, 31.500], ["M9", 380.000, 37.500], ["M9", 380.000, 43.500],
-  ["M9", 380.000, 81.500], ["M9", 380.000, 87.500], ["M9", 380.000, 93.500],
-  ["M9", 380.000, 131.500], ["M9", 380.000, 137.500], ["M9", 380.000, 143.500],
-  ["M9", 380.000, 181.500], ["M9", 380.000, 187.500], ["M9", 380.000, 193.500],
-  ["M9", 380.000, 231.500], ["M9", 380.000, 237.500], ["M9", 380.000, 243.500],
-  ["M9", 380.000, 281.500], ["M9", 380.000, 287.500], ["M9", 380.000, 293.500],
-  ["M9", 380.000, 331.500], ["M9", 380.000, 337.500], ["M9", 380.000, 343.500],
-  ["M9", 380.000, 381.500], ["M9", 380.000, 387.500], ["M9", 380.000, 393.500],
-  ["M9", 430.000, 31.500], ["M9", 430.000, 37.500], ["M9", 430.000, 43.500],
-  ["M9", 430.000, 81.500], ["M9", 430.000, 87.500], ["M9", 430.000, 93.500],
-  ["M9", 430.000, 131.500], ["M9", 430.000, 137.500], ["M9", 430.000, 143.500],
-  ["M9", 430.000, 181.500], ["M9", 430.000, 187.500], ["M9", 430.000, 193.500],
-  ["M9", 430.000, 231.500], ["M9", 430.000, 237.500], ["M9", 430.000, 243.500],
-  ["M9", 430.000, 281.500], ["M9", 430.000, 287.500], ["M9", 430.000, 293.500],
-  ["M9", 430.000, 331.500], ["M9", 430.000, 337.500], ["M9", 430.000, 343.500],
-  ["M9", 430.000, 381.500], ["M9", 430.000, 387.500], ["M9", 430.000, 393.500],
+  ["M9", 36.250, 31.500], ["M9", 36.250, 37.500], ["M9", 36.250, 43.500], ["M9", 42.500, 31.500], ["M9", 42.500, 37.500], ["M9", 42.500, 43.500],
+  ["M9", 36.250, 81.500], ["M9", 36.250, 87.500], ["M9", 36.250, 93.500], ["M9", 42.500, 81.500], ["M9", 42.500, 87.500], ["M9", 42.500, 93.500],
+  ["M9", 36.250, 131.500], ["M9", 36.250, 137.500], ["M9", 36.250, 143.500], ["M9", 42.500, 131.500], ["M9", 42.500, 137.500], ["M9", 42.500, 143.500],
+  ["M9", 36.250, 181.500], ["M9", 36.250, 187.500], ["M9", 36.250, 193.500], ["M9", 42.500, 181.500], ["M9", 42.500, 187.500], ["M9", 42.500, 193.500],
+  ["M9", 36.250, 231.500], ["M9", 36.250, 237.500], ["M9", 36.250, 243.500], ["M9", 42.500, 231.500], ["M9", 42.500, 237.500], ["M9", 42.500, 243.500],
+  ["M9", 36.250, 281.500], ["M9", 36.250, 287.500], ["M9", 36.250, 293.500], ["M9", 42.500, 281.500], ["M9", 42.500, 287.500], ["M9", 42.500, 293.500],
+  ["M9", 36.250, 331.500], ["M9", 36.250, 337.500], ["M9", 36.250, 343.500], ["M9", 42.500, 331.500], ["M9", 42.500, 337.500], ["M9", 42.500, 343.500],
+  ["M9", 36.250, 381.500], ["M9", 36.250, 387.500], ["M9", 36.250, 393.500], ["M9", 42.500, 381.500], ["M9", 42.500, 387.500], ["M9", 42.500, 393.500],
+  ["M9", 86.250, 31.500], ["M9", 86.250, 37.500], ["M9", 86.250, 43.500], ["M9", 92.500, 31.500], ["M9", 92.500, 37.500], ["M9", 92.500, 43.500],
+  ["M9", 86.250, 81.500], ["M9", 86.250, 87.500], ["M9", 86.250, 93.500], ["M9", 92.500, 81.500], ["M9", 92.500, 87.500], ["M9", 92.500, 93.500],
+  ["M9", 86.250, 131.500], ["M9", 86.250, 137.500], ["M9", 86.250, 143.500], ["M9", 92.500, 131.500], ["M9", 92.500, 137.500], ["M9", 92.500, 143.500],
+  ["M9", 86.250, 181.500], ["M9", 86.250, 187.500], ["M9", 86.250, 193.500], ["M9", 92.500, 181.500], ["M9", 92.500, 187.500], ["M9", 92.500, 193.500],
+  ["M9", 86.250, 231.500], ["M9", 86.250, 237.500], ["M9", 86.250, 243.500], ["M9", 92.500, 231.500], ["M9", 92.500, 237.500], ["M9", 92.500, 243.500],
+  ["M9", 86.250, 281.500], ["M9", 86.250, 287.500], ["M9", 86.250, 293.500], ["M9", 92.500, 281.500], ["M9", 92.500, 287.500], ["M9", 92.500, 293.500],
+  ["M9", 86.250, 331.500], ["M9", 86.250, 337.500], ["M9", 86.250, 343.500], ["M9", 92.500, 331.500], ["M9", 92.500, 337.500], ["M9", 92.500, 343.500],
+  ["M9", 86.250, 381.500], ["M9", 86.250, 387.500], ["M9", 86.250, 393.500], ["M9", 92.500, 381.500], ["M9", 92.500, 387.500], ["M9", 92.500, 393.500],
+  ["M9", 136.250, 31.500], ["M9", 136.250, 37.500], ["M9", 136.250, 43.500], ["M9", 142.500, 31.500], ["M9", 142.500, 37.500], ["M9", 142.500, 43.500],
+  ["M9", 136.250, 81.500], ["M9", 136.250, 87.500], ["M9", 136.250, 93.500], ["M9", 142.500, 81.500], ["M9", 142.500, 87.500], ["M9", 142.500, 93.500],
+  ["M9", 136.250, 131.500], ["M9", 136.250, 137.500], ["M9", 136.250, 143.500], ["M9", 142.500, 131.500], ["M9", 142.500, 137.500], ["M9", 142.500, 143.500],
+  ["M9", 136.250, 181.500], ["M9", 136.250, 187.500], ["M9", 136.250, 193.500], ["M9", 142.500, 181.500], ["M9", 142.500, 187.500], ["M9", 142.500, 193.500],
+  ["M9", 136.250, 231.500], ["M9", 136.250, 237.500], ["M9", 136.250, 243.500], ["M9", 142.500, 231.500], ["M9", 142.500, 237.500], ["M9", 142.500, 243.500],
+  ["M9", 136.250, 281.500], ["M9", 136.250, 287.500], ["M9", 136.250, 293.500], ["M9", 142.500, 281.500], ["M9", 142.500, 287.500], ["M9", 142.500, 293.500],
+  ["M9", 136.250, 331.500], ["M9", 136.250, 337.500], ["M9", 136.250, 343.500], ["M9", 142.500, 331.500], ["M9", 142.500, 337.500], ["M9", 142.500, 343.500],
+  ["M9", 136.250, 381.500], ["M9", 136.250, 387.500], ["M9", 136.250, 393.500], ["M9", 142.500, 381.500], ["M9", 142.500, 387.500], ["M9", 142.500, 393.500],
+  ["M9", 186.250, 31.500], ["M9", 186.250, 37.500], ["M9", 186.250, 43.500], ["M9", 192.500, 31.500], ["M9", 192.500, 37.500], ["M9", 192.500, 43.500],
+  ["M9", 186.250, 81.500], ["M9", 186.250, 87.500], ["M9", 186.250, 93.500], ["M9", 192.500, 81.500], ["M9", 192.500, 87.500], ["M9", 192.500, 93.500],
+  ["M9", 186.250, 131.500], ["M9", 186.250, 137.500], ["M9", 186.250, 143.500], ["M9", 192.500, 131.500], ["M9", 192.500, 137.500], ["M9", 192.500, 143.500],
+  ["M9", 186.250, 181.500], ["M9", 186.250, 187.500], ["M9", 186.250, 193.500], ["M9", 192.500, 181.500], ["M9", 192.500, 187.500], ["M9", 192.500, 193.500],
+  ["M9", 186.250, 231.500], ["M9", 186.250, 237.500], ["M9", 186.250, 243.500], ["M9", 192.500, 231.500], ["M9", 192.500, 237.500], ["M9", 192.500, 243.500],
+  ["M9", 186.250, 281.500], ["M9", 186.250, 287.500], ["M9", 186.250, 293.500], ["M9", 192.500, 281.500], ["M9", 192.500, 287.500], ["M9", 192.500, 293.500],
+  ["M9", 186.250, 331.500], ["M9", 186.250, 337.500], ["M9", 186.250, 343.500], ["M9", 192.500, 331.500], ["M9", 192.500, 337.500], ["M9", 192.500, 343.500],
+  ["M9", 186.250, 381.500], ["M9", 186.250, 387.500], ["M9", 186.250, 393.500], ["M9", 192.500, 381.500], ["M9", 192.500, 387.500], ["M9", 192.500, 393.500],
+  ["M9", 236.250, 31.500], ["M9", 236.250, 37.500], ["M9", 236.250, 43.500], ["M9", 242.500, 31.500], ["M9", 242.500, 37.500], ["M9", 242.500, 43.500],
+  ["M9", 236.250, 81.500], ["M9", 236.250, 87.500], ["M9", 236.250, 93.500], ["M9", 242.500, 81.500], ["M9", 242.500, 87.500], ["M9", 242.500, 93.500],
+  ["M9", 236.250, 131.500], ["M9", 236.250, 137.500], ["M9", 236.250, 143.500], ["M9", 242.500, 131.500], ["M9", 242.500, 137.500], ["M9", 242.500, 143.500],
+  ["M9", 236.250, 181.500], ["M9", 236.250, 187.500], ["M9", 236.250, 193.500], ["M9", 242.500, 181.500], ["M9", 242.500, 187.500], ["M9", 242.500, 193.500],
+  ["M9", 236.250, 231.500], ["M9", 236.250, 237.500], ["M9", 236.250, 243.500], ["M9", 242.500, 231.500], ["M9", 242.500, 237.500], ["M9", 242.500, 243.500],
+  ["M9", 236.250, 281.500], ["M9", 236.250, 287.500], ["M9", 236.250, 293.500], ["M9", 242.500, 281.500], ["M9", 242.500, 287.500], ["M9", 242.500, 293.500],
+  ["M9", 236.250, 331.500], ["M9", 236.250, 337.500], ["M9", 236.250, 343.500], ["M9", 242.500, 331.500], ["M9", 242.500, 337.500], ["M9", 242.500, 343.500],
+  ["M9", 236.250, 381.500], ["M9", 236.250, 387.500], ["M9", 236.250, 393.500], ["M9", 242.500, 381.500], ["M9", 242.500, 387.500], ["M9", 242.500, 393.500],
+  ["M9", 286.250, 31.500], ["M9", 286.250, 37.500], ["M9", 286.250, 43.500], ["M9", 292.500, 31.500], ["M9", 292.500, 37.500], ["M9", 292.500, 43.500],
+  ["M9", 286.250, 81.500], ["M9", 286.250, 87.500], ["M9", 286.250, 93.500], ["M9", 292.500, 81.500], ["M9", 292.500, 87.500], ["M9", 292.500, 93.500],
+  ["M9", 286.250, 131.500], ["M9", 286.250, 137.500], ["M9", 286.250, 143.500], ["M9", 292.500, 131.500], ["M9", 292.500, 137.500], ["M9", 292.500, 143.500],
+  ["M9", 286.250, 181.500], ["M9", 286.250, 187.500], ["M9", 286.250, 193.500], ["M9", 292.500, 181.500], ["M9", 292.500, 187.500], ["M9", 292.500, 193.500],
+  ["M9", 286.250, 231.500], ["M9", 286.250, 237.500], ["M9", 286.250, 243.500], ["M9", 292.500, 231.500], ["M9", 292.500, 237.500], ["M9", 292.500, 243.500],
+  ["M9", 286.250, 281.500], ["M9", 286.250, 287.500], ["M9", 286.250, 293.500], ["M9", 292.500, 281.500], ["M9", 292.500, 287.500], ["M9", 292.500, 293.500],
+  ["M9", 286.250, 331.500], ["M9", 286.250, 337.500], ["M9", 286.250, 343.500], ["M9", 292.500, 331.500], ["M9", 292.500, 337.500], ["M9", 292.500, 343.500],
+  ["M9", 286.250, 381.500], ["M9", 286.250, 387.500], ["M9", 286.250, 393.500], ["M9", 292.500, 381.500], ["M9", 292.500, 387.500], ["M9", 292.500, 393.500],
+  ["M9", 336.250, 31.500], ["M9", 336.250, 37.500], ["M9", 336.250, 43.500], ["M9", 342.500, 31.500], ["M9", 342.500, 37.500], ["M9", 342.500, 43.500],
+  ["M9", 336.250, 81.500], ["M9", 336.250, 87.500], ["M9", 336.250, 93.500], ["M9", 342.500, 81.500], ["M9", 342.500, 87.500], ["M9", 342.500, 93.500],
+  ["M9", 336.250, 131.500], ["M9", 336.250, 137.500], ["M9", 336.250, 143.500], ["M9", 342.500, 131.500], ["M9", 342.500, 137.500], ["M9", 342.500, 143.500],
+  ["M9", 336.250, 181.500], ["M9", 336.250, 187.500], ["M9", 336.250, 193.500], ["M9", 342.500, 181.500], ["M9", 342.500, 187.500], ["M9", 342.500, 193.500],
+  ["M9", 336.250, 231.500], ["M9", 336.250, 237.500], ["M9", 336.250, 243.500], ["M9", 342.500, 231.500], ["M9", 342.500, 237.500], ["M9", 342.500, 243.500],
+  ["M9", 336.250, 281.500], ["M9", 336.250, 287.500], ["M9", 336.250, 293.500], ["M9", 342.500, 281.500], ["M9", 342.500, 287.500], ["M9", 342.500, 293.500],
+  ["M9", 336.250, 331.500], ["M9", 336.250, 337.500], ["M9", 336.250, 343.500], ["M9", 342.500, 331.500], ["M9", 342.500, 337.500], ["M9", 342.500, 343.500],
+  ["M9", 336.250, 381.500], ["M9", 336.250, 387.500], ["M9", 336.250, 393.500], ["M9", 342.500, 381.500], ["M9", 342.500, 387.500], ["M9", 342.500, 393.500],
+  ["M9", 386.250, 31.500], ["M9", 386.250, 37.500], ["M9", 386.250, 43.500], ["M9", 392.500, 31.500], ["M9", 392.500, 37.500], ["M9", 392.500, 43.500],
+  ["M9", 386.250, 81.500], ["M9", 386.250, 87.500], ["M9", 386.250, 93.500], ["M9", 392.500, 81.500], ["M9", 392.500, 87.500], ["M9", 392.500, 93.500],
+  ["M9", 386.250, 131.500], ["M9", 386.250, 137.500], ["M9", 386.250, 143.500], ["M9", 392.500, 131.500], ["M9", 392.500, 137.500], ["M9", 392.500, 143.500],
+  ["M9", 386.250, 181.500], ["M9", 386.250, 187.500], ["M9", 386.250, 193.500], ["M9", 392.500, 181.500], ["M9", 392.500, 187.500], ["M9", 392.500, 193.500],
+  ["M9", 386.250, 231.500], ["M9", 386.250, 237.500], ["M9", 386.250, 243.500], ["M9", 392.500, 231.500], ["M9", 392.500, 237.500], ["M9", 392.500, 243.500],
+  ["M9", 386.250, 281.500], ["M9", 386.250, 287.500], ["M9", 386.250, 293.500], ["M9", 392.500, 281.500], ["M9", 392.500, 287.500], ["M9", 392.500, 293.500],
+  ["M9", 386.250, 331.500], ["M9", 386.250, 337.500], ["M9", 386.250, 343.500], ["M9", 392.500, 331.500], ["M9", 392.500, 337.500], ["M9", 392.500, 343.500],
+  ["M9", 386.250, 381.500], ["M9", 386.250, 387.500], ["M9", 386.250, 393.500], ["M9", 392.500, 381.500], ["M9", 392.500, 387.500], ["M9", 392.500, 393.500],
+  ["M9", 436.250, 31.500], ["M9", 436.250, 37.500], ["M9", 436.250, 43.500], ["M9", 442.500, 31.500], ["M9", 442.500, 37.500], ["M9", 442.500, 43.500],
+  ["M9", 436.250, 81.500], ["M9", 436.250, 87.500], ["M9", 436.250, 93.500], ["M9", 442.500, 81.500], ["M9", 442.500, 87.500], ["M9", 442.500, 93.500],
+  ["M9", 436.250, 131.500], ["M9", 436.250, 137.500], ["M9", 436.250, 143.500], ["M9", 442.500, 131.500], ["M9", 442.500, 137.500], ["M9", 442.500, 143.500],
+  ["M9", 436.250, 181.500], ["M9", 436.250, 187.500], ["M9", 436.250, 193.500], ["M9", 442.500, 181.500], ["M9", 442.500, 187.500], ["M9", 442.500, 193.500],
+  ["M9", 436.250, 231.500], ["M9", 436.250, 237.500], ["M9", 436.250, 243.500], ["M9", 442.500, 231.500], ["M9", 442.500, 237.500], ["M9", 442.500, 243.500],
+  ["M9", 436.250, 281.500], ["M9", 436.250, 287.500], ["M9", 436.250, 293.500], ["M9", 442.500, 281.500], ["M9", 442.500, 287.500], ["M9", 442.500, 293.500],
+  ["M9", 436.250, 331.500], ["M9", 436.250, 337.500], ["M9", 436.250, 343.500], ["M9", 442.500, 331.500], ["M9", 442.500, 337.500], ["M9", 442.500, 343.500],
+  ["M9", 436.250, 381.500], ["M9", 436.250, 387.500], ["M9", 436.250, 393.500], ["M9", 442.500, 381.500], ["M9", 442.500, 387.500], ["M9", 442.500, 393.500],
 ]

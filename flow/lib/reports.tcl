@@ -50,8 +50,11 @@ proc report_gate {name drc_report constraints} {
   set block [ord::get_db_block]
   set lines {}
 
-  # Read the constraints as sign-off does, with scan enable held low
+  # Read the constraints as sign-off does, with scan enable held low and the layout's own budgets taken off
   set ::flow_scan_free 0
+  if {[info procs ::budgets_release] ne ""} {
+    ::budgets_release
+  }
   read_sdc $constraints
   set_propagated_clock [all_clocks]
 

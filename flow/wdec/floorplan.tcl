@@ -161,32 +161,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Feed the top's rows through M5 and M6 straps, which stop at the slices
-define_pdn_grid -name top -voltage_domains Core -pins M9
-add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-
-# Spread the supply over the die on M8 and M9. These layers have 0.4 ohm a square at sign-off, and straps of 1.6 um
-# every 25 um left 10.9% of drop at the slices, so M9 takes 2 um straps every 12.5 um. M8 straps stay under 1 um wide
-# and sit halfway between the M6 pairs: a wider one needs 1 um of spacing, which kept the M6 to M9 via stacks
-# off the bands and left the north band on its rails alone (15.8% of drop)
-add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.5 -pitch 10.8 -offset 5.913 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 12.5 -offset 5.0 -extend_to_boundary
-
-# Space the cuts as the DRC deck wants above M6
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-
-# Join the slices' M6 straps from the M9 mesh
-define_pdn_grid -name slices -macro -cells wdec_slice -grid_over_pg_pins -voltage_domains Core
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
-
-pdngen
+# Build the supply grid
+source $::root/flow/wdec/grid.tcl
 
 # Swap the top's flip-flops to scan flip-flops; the chains are stitched after global placement
 swap_scan_flops scan_en

@@ -6,6 +6,8 @@ MODES_wdec := constraints/wdec_func.sdc constraints/wdec_shift.sdc
 KEEP_wdec := wdec_reset wdec_code_in wdec_book_in wdec_drain wdec_out wdec_regs
 BLACKBOX_wdec := wdec_slice
 FINAL_wdec := eco
+SETUP_wdec := flow/wdec/setup.tcl flow/wdec/budgets.tcl
+FLOORPLAN_wdec := flow/wdec/floorplan.tcl flow/wdec/grid.tcl
 GDS_EXTRA_wdec := $(BUILD)/wdec_slice/final/wdec_slice.gds
 LEF_EXTRA_wdec = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(BUILD)/wdec_slice/abstract)/wdec_slice.lef
 

@@ -37,6 +37,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Hold the top side of the slice boundary to its budgets once the slice has a slow view
+if {[dict exists $slice_liberty ss]} {
+  source $root/flow/wdec/budgets.tcl
+}
+
 # Set wires and layers
 # The trunk and the slice feeds run on M5 to M7
 source $::kit_dir/setRC.tcl

@@ -113,29 +113,8 @@ place_pin_groups $south_groups [expr {$core_bottom + 1.0}] [expr {$middle - $clo
 place_east_pins clk [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}] {M4}
 place_pin_groups $north_groups [expr {$middle + $clock_gap}] [expr {$core_top - 1.0}]
 
-# Build the power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6, macro grids over the SRAMs
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# Put three strap pairs over the rows of each bank pin channel
-# At the stock pitch of 5.4 um one strap of a pair fell beside the rows next to a bank and got no vias, so its cells drew current over the M2 rails.
-# Nine pitches of 5.28 um (110 M5 tracks) match a bank pair to within a site, so every channel gets its straps at the same place.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 2.544
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-pdngen
+# Build the power grid
+source $::root/flow/wdec_slice/grid.tcl
 
 # Swap the flops for scan flops
 swap_scan_flops scan_en
