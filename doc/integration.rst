@@ -2,83 +2,315 @@
 Puckrel-WDEC integration
 ===========================
 
-One ``wdec`` block sits beside each matrix-engine cluster. It is built with
-one decode lane per slice, which you can read in bits 7:0 of the
-identification register (0x57440101). The block delivers at most 32 weights
-per cycle, and the bench's workload run sustains 30.00 on uniformly random
-codes while the other codebook set loads.
+One ``wdec`` block sits beside each matrix-engine cluster. It takes code words
+and codebook writes from the NoC and register accesses from the register host
+on its south edge, and it sends 1,024-bit rows of BF16 weights to the matrix
+engine, which abuts its north edge. Other clusters abut the east and west
+edges. The block is built with one decode lane per slice, which you can read
+in bits 7:0 of the identification register (0x57440101). It delivers at most
+32 weights per cycle, and the bench's workload run sustains 30.00 on
+uniformly random codes while the other codebook set loads.
 
-The die is derived from the slice outline. With the routed slice it comes to
-about 471 um wide and 432 um high, a figure that the top's floorplan has not
-yet been run with. The NoC and the register host reach the block on the south
-edge, and the matrix engine abuts it on the north edge. Other clusters abut
-the east and west edges, which carry no pins.
+The figures below come from the layouts named with each: the top as laid out
+in top run 4 (``build/wdec``, after its ECO) with the slice of slice route 10,
+and the sign-off runs on them (``build/signoff/wdec_run4`` and
+``build/signoff/slice_run11``). The slice is signed off. The top is not yet,
+because its supply grid misses the static IR-drop limit and the DRC deck
+marks its via stacks (see Open items). Figures marked *(estimate)* rest on
+the slice abstract or on the SRAMs' typical-only views (see SRAM views).
+
+Outline and abutment
+====================
+
+The die is 470.718 um wide and 433.080 um high (top run 4). From west to east
+it holds a west slice, the spine (78.030 um) and an east slice, and from south
+to north the south band, a south slice, an 11.88 um channel, a north slice and
+the north band. The slices reach the east and west edges of the die, and the
+top's standard-cell rows in the south and north bands run from edge to edge,
+ending in tap cells.
+
+No pin stands on the east or west edge, so you can abut other clusters there
+without a connection. The ports stand on the south edge (551 ports, ``clk``
+included) and on the north edge (1,027 ports). The Puckrel-WDEC pin plan
+gives every port's layer and position, and how one slice pin plan serves both
+slice orientations.
 
 Clock
 =====
 
-Connect the end of the cluster clock spine to ``clk``, which is within 5 um of
-the west end of the south edge. ``clk`` runs at 709 ps in the functional mode
-and at 5 ns in scan shift. The insertion delay from the pin to any register is
-at most 650 ps, so that it balances with the matrix engine. Skew is at most
-60 ps inside a slice and 120 ps across the block. The insertion delay of the
-whole block is not yet measured, so do not balance the matrix engine against
-a figure from this block until it is.
+Connect the end of the cluster clock spine to ``clk``, which is on M7 at
+x = 2.512 um on the south edge. ``clk`` is the only clock. It runs at 709 ps
+in the functional mode (``func``) and at 5 ns in scan shift (``shift``).
+
+The port budgets are counted from the mean arrival of the clock at the port
+registers, so this is the figure to balance the matrix engine's registers
+against. The table gives it with the insertion delay and skew across both
+levels. The arrival at the port registers comes from the sign-off run on top
+run 4. The other figures come from the project's flat clock check
+(``make signoff-clock``) on top run 4 with four instances of slice route 10
+and the parasitics of both levels. Shift gives the same figures.
+
+====================================================  ========  ========  ========
+Clock figure                                          SS        FF        Limit
+====================================================  ========  ========  ========
+Mean arrival at the 1,494 port registers              464.4 ps  301.3 ps
+Spread of the port registers about that mean          10.8 ps   8.4 ps    35.45 ps
+Insertion delay, pin to the latest register           512.5 ps  342.6 ps  650 ps
+Arrival at the top's own registers                    449.5 to  285.9 to
+                                                      472.0 ps  308.2 ps
+Skew inside a slice (worst of the four)               48.4 ps   33.3 ps   60 ps
+Skew across the block                                 50.9 ps   35.4 ps   120 ps
+Worst slew in the tree                                75.2 ps   61.1 ps
+====================================================  ========  ========  ========
+
+At TT the mean arrival at the port registers is 360.0 ps. The constraints set
+no transition limit on clock paths. The sign-off check of clock slew at TT
+measures 36.5 ps at the worst register clock pin of the top against 60 ps.
 
 Reset
 =====
 
-``rst_n`` is active low and may be asserted and released at any time, because
-it is synchronized inside the block. Hold it low for at least 8 cycles of
-``clk``. No port takes a transfer from the third edge after the first low
-sample until five edges after the first high sample. Codebook contents are
-undefined after every reset, so reload both sets before you send a tile.
+``rst_n`` is active low and you may assert and release it at any phase of
+``clk``, because it enters a two-flop synchronizer in the spine and nothing
+else. Its path from the pin is bounded to one period (709 ps, met by 646.5 ps
+at SS) and has no hold requirement. Hold it low for at least 8 cycles of
+``clk``. The bench applies resets of exactly this length.
+
+Let edge *a* be the first edge at which ``rst_n`` is sampled low and edge *b*
+the first edge at which it is sampled high again. The specification (section
+Reset) gives the whole sequence. At the ports it is as follows.
+
+==========  ==================================================================
+Edge        At the ports
+==========  ==================================================================
+*a* + 2     ``code_ready``, ``book_ready``, ``reg_ack`` and ``weight_valid``
+            are low after this edge. A transfer taken at this edge or
+            earlier may be lost.
+*b* + 4     ``code_ready`` and ``book_ready`` of an idle block rise
+*b* + 5     first edge at which a transfer can complete
+==========  ==================================================================
+
+After every reset the codebook contents are undefined, so reload both sets
+before you send a tile. The first word on the code port after a reset is a
+header. Rows of a tile that was unfinished at the reset are not sent, so the
+matrix engine must drop a partial tile.
 
 Port timing
 ===========
 
-The budgets are external delays each way in the functional mode, counted from
-the mean arrival of the clock at the port registers. Every port is registered
-close to its pin except ``weight_ready``, which drives the output register's
-load enable directly.
+The budgets are external delays each way in ``func``, counted from the mean
+clock arrival at the port registers. The constraints drive every input with
+``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. In ``shift`` every
+port is timed with 2,000 ps each way. Every port is registered close to its
+pin except ``weight_ready``.
 
-===================================  ==============  ===================
-Ports                                External delay  Neighbour
-===================================  ==============  ===================
-``code_*``, ``book_*``               355 ps          NoC router
-``reg_*``                            320 ps          register host
-``weight_*``                         250 ps          matrix engine
-===================================  ==============  ===================
+The table gives the budget and the worst slack with it in the sign-off run on
+top run 4, setup at SS and hold at FF.
 
-Pin sides
-=========
+======================================  ==========  ==========  ==========
+Ports                                   Budget      Setup, SS   Hold, FF
+======================================  ==========  ==========  ==========
+``code_valid``, ``code_last``,          355 ps      +11.0 ps    +12.7 ps
+``code_data``
+``code_ready``                          355 ps      +153.0 ps   +69.4 ps
+``book_valid``, ``book_addr``,          355 ps      +4.5 ps     +12.6 ps
+``book_data``
+``book_ready``                          355 ps      +108.7 ps   +76.0 ps
+``reg_req``, ``reg_write``,             320 ps      +85.0 ps    +15.2 ps
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``              320 ps      +150.2 ps   +60.2 ps
+``weight_ready``                        250 ps      +43.8 ps    +25.3 ps
+``weight_valid``, ``weight_last``,      250 ps      +96.4 ps    +62.0 ps
+``weight_data``
+``scan_in``, in ``func``                250 ps      +48.0 ps    +10.8 ps
+                                                    (estimate)
+``scan_out``, in ``func``               250 ps      +117.8 ps   +59.4 ps
+                                                    (estimate)
+======================================  ==========  ==========  ==========
 
-All input ports and their ready or acknowledge outputs are on the south
-edge, in a window of at most 160 um centred on the block's spine, except
-``clk`` at the west end. ``weight_valid``, ``weight_last``, ``weight_data``
-and ``weight_ready`` are on the north edge in a window of at most 160 um
-centred on the spine, on M5 and M7. The block routes up to M7, and its power
-grid uses M8 and M9 with bump sites on a 50 um grid for each rail.
+The scan rows are estimates, because their worst setup paths end or start
+at a slice pin, which the sign-off run times with the slice's Liberty views.
 
-Weight port
-===========
+The ready rule
+--------------
 
-Drive ``weight_ready`` from the matrix engine's buffer space only, never from
-``weight_valid``. The block reads its tile buffers only while ``weight_ready``
-is high, so a matrix engine that waits for ``weight_valid`` first stalls the
-block for good. Rows of one tile follow on consecutive cycles while
-``weight_ready`` stays high. After ``weight_ready`` has been low, the block
-can wait a few cycles before it offers the next tile's first row, so that the
-rest of the tile can follow without a gap.
+``weight_ready`` must be valid 250 ps after the clock edge at the block's
+port registers. It reaches the load enables of the output register and the
+output FIFO unregistered, because a valid/ready output cannot decide on a
+registered ready, and the drain logic uses a copy registered at the pin.
 
-The latency from a tile's last code word to its first row is at most 21
-cycles when the code words come no faster than the block takes them (one
-every two cycles) and nothing else is in flight.
+* Drive ``weight_ready`` from the matrix engine's buffer space only, never
+  from ``weight_valid``. The block reads its tile buffers only while
+  ``weight_ready`` is high, so a matrix engine that waits for
+  ``weight_valid`` before it raises ``weight_ready`` can wait forever.
+* When ``weight_ready`` is low at edge *t*, no tile SRAM read is issued from
+  edge *t* + 2 until ``weight_ready`` is high again. The output FIFO holds
+  the rows that were already read.
+* Once ``weight_valid`` is high, the row stays offered unchanged until it is
+  taken. Every row is sent exactly once and in order.
+* Once a tile's first row is offered, its rows follow on consecutive cycles
+  while ``weight_ready`` is high. To keep this rule, the block can wait a few
+  cycles after ``weight_ready`` has been low before it offers the next tile's
+  first row.
+
+The latency from a tile's last code word to its first row is 21 cycles in
+the bench's latency run, when code words come no faster than the block takes
+them (one every two cycles) and nothing else is in flight. The limit is 21.
+
+Layers and blockages
+====================
+
+============  ========================================================================
+Layers        Use
+============  ========================================================================
+M1 to M6      the slices' own cells, wiring and supply grid. Each slice abstract
+              obstructs M1 to M6 over its whole outline.
+M2 to M7      the top's signal wiring, in the spine, the bands and on M7 over the
+              slices. No signal net is routed above M7.
+M5 and M7     the ports, alternating from pin to pin
+M1, M2, M5,   the top's supply rails and straps in the spine and the bands
+M6
+M8 and M9     the top's supply mesh over the whole die
+============  ========================================================================
+
+The top's signal wiring in top run 4 measures 41,663 um on M2, 117,842 um on
+M3, 91,753 um on M4, 167,562 um on M5, 38,590 um on M6 and 68,807 um on M7,
+and none on M1, M8 or M9 (sign-off on top run 4). No layer is left free for
+chip wiring over the block. Keep the chip's signal wiring off the outline and
+connect the supply at the bumps below.
+
+Inside the top, the channels between the slices on each side of the spine
+have no rows and carry only the supply grid, and the rows stop 1.08 um short
+of every slice.
+
+Power
+=====
+
+Bump plan
+---------
+
+The top is fed at bump sites on a 50 um grid for each rail, which the
+specification takes as the chip's supply. In top run 4 the sites are these
+(``signoff/wdec.toml``, written by ``make wdec.bumps`` from the floorplan):
+
+====  =====  ==========================  ==========================
+Rail  Sites  x                           y
+====  =====  ==========================  ==========================
+VDD   90     11.25 um + 50 um *i*,       12.5 um + 50 um *j*,
+             *i* = 0 to 9                *j* = 0 to 8
+VSS   72     30.0 um + 50 um *i*,        37.5 um + 50 um *j*,
+             *i* = 0 to 8                *j* = 0 to 7
+====  =====  ==========================  ==========================
+
+Each site lands on an M9 strap and is taken as three points 6 um apart along
+it. ``make wdec.bumps`` writes the sites again when the die or the mesh
+changes.
+
+Current
+-------
+
+The block draws 485.5 mW at TT on the bench's workload run, each slice counted
+with the 116.2 mW of its own run (sign-off on top run 4 and on slice route
+10). At 0.7 V this is 694 mA on each rail on average, or 7.7 mA for each VDD
+site if the sites share it evenly. These are estimates. The SRAMs' share comes
+from their typical-only Liberty (86.1 mW of the 116.2 mW of a slice), and the
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+Static IR drop
+--------------
+
+The limit of 3% per rail is shared as 2.2% for the top grid and 0.8% for a
+slice grid, because their drops add. The slice grid drops 0.474% on VDD and
+0.404% on VSS (3.3 mV and 2.8 mV, sign-off on slice route 10), fed at its
+M6 supply pins. These are estimates, since they rest on the SRAM power above.
+
+[Top supply grid: to be filled from the run of the redesigned grid. Give the
+M8 and M9 strap widths and pitches, the via stacks to the slices' M6 straps,
+and the static drop of VDD and VSS against 2.2%, with the run that measured
+them.]
 
 Scan
 ====
 
-The block has 36 scan chains on ``scan_in`` and ``scan_out``, eight through
-each slice and four through the top. Shift at 200 MHz with ``scan_en`` and
-``test_mode`` both at 1. ``test_mode`` opens every clock gate. In the
-functional mode hold both at 0.
+The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 8\ *s*
+to 8\ *s* + 7 run through slice *s* (``u_slice_sw``, ``u_slice_nw``,
+``u_slice_se`` and ``u_slice_ne`` for *s* = 0 to 3), and chains 32 to 35
+through the top. To shift, hold ``scan_en`` and ``test_mode`` at 1 and clock
+at 200 MHz (5 ns). ``test_mode`` opens every clock gate. In the functional
+mode hold both at 0. Both are timed as constants in each mode, so a change of
+``scan_en`` between shift and capture is not timed.
+
+The lengths below were traced by ``scripts/check_scan_chains.py`` through the
+routed netlists of top run 4 and slice route 10, as ``make signoff-scan-top``
+copied them, and that check then shifted a random pattern through all 36
+chains in simulation without an error. An inverted chain delivers the
+complement of what was shifted in. The longest chain has 2,928 flip-flops, so
+a full load takes 2,928 shift cycles (14.6 us at 5 ns).
+
+=============  =====================  =====  ========
+Chains         Through                Flops  Polarity
+=============  =====================  =====  ========
+0, 8, 16, 24   chain 0 of each slice  2,081  inverted
+1, 9, 17, 25   chain 1 of each slice  2,073  inverted
+2, 10, 18, 26  chain 2 of each slice  2,077  inverted
+3, 11, 19, 27  chain 3 of each slice  2,089  inverted
+4, 12, 20, 28  chain 4 of each slice  2,071  inverted
+5, 13, 21, 29  chain 5 of each slice  2,075  inverted
+6, 14, 22, 30  chain 6 of each slice  2,068  direct
+7, 15, 23, 31  chain 7 of each slice  2,077  inverted
+32, 33, 34     top                    2,927  inverted
+35             top                    2,928  direct
+=============  =====================  =====  ========
+
+Every flip-flop of both levels is on a chain (16,611 in each slice and
+11,709 in the top).
+
+SRAM views
+==========
+
+The two SRAM macros, ``fakeram_256x128`` (the codebook banks) and
+``fakeram7_64x256`` (the tile buffers), have one Liberty view each, at the
+typical corner (0.7 V, 25 C). No slow or fast view exists. The flow uses that
+view at every corner, and the flat timing sessions derate the macros' delays
+by 10% (late) and 10% (early). The figures that rest on these views are
+estimates:
+
+* setup and hold of every path into or out of an SRAM at SS and FF, among
+  them the bank reads through the return crossbar, the tile SRAM writes and
+  the drain read from the spine, and so the slice's sign-off slack and every
+  slice-side boundary figure,
+* the slice's timing views (``wdec_slice_ss.lib``, ``wdec_slice_tt.lib`` and
+  ``wdec_slice_ff.lib``), and with them every top-level path that the
+  sign-off run times through a slice, such as the scan rows above,
+* the SRAMs' power, and with it the block's power, the current and the static
+  IR drop,
+* the clock figures, as far as they include the SRAM clock pins, whose load
+  comes from the same views.
+
+Note that the SRAMs' power in the analysis comes from their Liberty (about
+86 mW of macro power in each slice), while the specification assumes 5 mW
+for each codebook bank and 3 mW for each tile SRAM (46 mW in each slice).
+
+Open items
+==========
+
+* The top is not signed off. Its whole sign-off run on top run 4 ends in
+  SIGNOFF FAIL on static IR drop (7.96% on VDD and 9.65% on VSS against 2.2%)
+  and on DRC of the supply grid's via stacks (963 M7.W.2 and 12,638 V6.S
+  markers). The supply grid of the top is being redesigned.
+* Eight slice-boundary groups are over their share of the budget in ``func``
+  at SS in the flat boundary check on top run 4, though every one of those
+  paths has 91.7 ps or more of slack. The top flow does not yet hold the top
+  side of each path to its share.
+* The equivalence check of the top's netlist with the RTL ends without an
+  answer (exit 2) within its time budget. The slice's netlist is proved
+  equal to its RTL.
+* The sign-off run on top run 4 was made before the limit of the sustained
+  rate was set to the one-lane figure, so it lists the rate of 30.00 weights
+  per cycle against the two-lane 48 as an open goal. The one-lane limit is 24.
+* The SRAM figures remain estimates until slow and fast views of the macros
+  exist.
+* The databases are being rebuilt. Every figure in this document must be
+  read again from the new runs, and ``make pin-plan`` writes the pin plan
+  again from them.
