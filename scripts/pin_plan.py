@@ -417,7 +417,7 @@ def slice_section(slice_design, macro, units, layers):
     supply = []
     for name, boxes in sorted(macro["supply"].items()):
         pin_layers = sorted({layer for layer, _ in boxes})
-        supply.append(f"``{name}`` as {len(boxes)} straps on {listing(pin_layers)}")
+        supply.append(f"{len(boxes)} pin shapes of ``{name}`` on {listing(pin_layers)}")
     obstructions = [layer for layer in macro["obstructions"] if layer in layers]
     out.append(f"The abstract has {' and '.join(supply)}, and it obstructs "
                f"{listing(obstructions) if obstructions else 'no routing layer'} over the whole outline. "
