@@ -80,8 +80,8 @@ east   0
 Windows
 -------
 
-Each interface stands in one window of its edge. Positions are the centres of the pins, along the
-edge (x on the south and north edges).
+The table gives the span of each interface's pins along its edge. Positions are the centres of the
+pins, along the edge (x on the south and north edges).
 
 =========  =====  =====  =======  =======  ====================
 Interface  Edge   Ports  From um  To um    Centre from spine um
@@ -190,9 +190,9 @@ Pins                           Group             Dir     Layer  Bits  First y um
 ``row_data[0]`` to ``[255]``   row output        output  M4     256   105.612     195.900    0.336 to 0.384
 =============================  ================  ======  =====  ====  ==========  =========  ==============
 
-The abstract has ``VDD`` as 37 straps on M6 and ``VSS`` as 37 straps on M6, and it obstructs M1, M2,
-M3, M4, M5 and M6 over the whole outline. Every signal pin of the abstract matches the routed slice
-in layer and shape.
+The abstract has 37 pin shapes of ``VDD`` on M6 and 37 pin shapes of ``VSS`` on M6, and it obstructs
+M1, M2, M3, M4, M5 and M6 over the whole outline. Every signal pin of the abstract matches the
+routed slice in layer and shape.
 
 Both orientations
 =================

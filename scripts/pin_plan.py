@@ -318,8 +318,8 @@ def top_section(top, units, layers):
     out += [table(["Edge", "Ports", "From um", "To um", "Width um", "Layers"], rows), ""]
 
     out += ["Windows", "-------", ""]
-    out.append("Each interface stands in one window of its edge. Positions are the centres of the pins, along the "
-               "edge (x on the south and north edges).")
+    out.append("The table gives the span of each interface's pins along its edge. Positions are the centres of the "
+               "pins, along the edge (x on the south and north edges).")
     out.append("")
     rows = []
     for edge in edges:
