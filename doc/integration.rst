@@ -54,7 +54,7 @@ and the parasitics of both levels. Shift gives the same figures.
 Clock figure                                          SS        FF        Limit
 ====================================================  ========  ========  ========
 Mean arrival at the 1,494 port registers              464.4 ps  301.3 ps
-Spread of the port registers about that mean          10.8 ps   8.4 ps    35.45 ps
+Largest offset of a port register from that mean      10.8 ps   8.4 ps    35.45 ps
 Insertion delay, pin to the latest register           512.5 ps  342.6 ps  650 ps
 Arrival at the top's own registers                    449.5 to  285.9 to
                                                       472.0 ps  308.2 ps
@@ -272,9 +272,9 @@ SRAM views
 The two SRAM macros, ``fakeram_256x128`` (the codebook banks) and
 ``fakeram7_64x256`` (the tile buffers), have one Liberty view each, at the
 typical corner (0.7 V, 25 C). No slow or fast view exists. The flow uses that
-view at every corner, and the flat timing sessions derate the macros' delays
-by 10% (late) and 10% (early). The figures that rest on these views are
-estimates:
+view at every corner, and the flat timing sessions add 10% to the macros'
+late delays and take 10% off their early ones. The figures that rest on
+these views are estimates:
 
 * setup and hold of every path into or out of an SRAM at SS and FF, among
   them the bank reads through the return crossbar, the tile SRAM writes and
