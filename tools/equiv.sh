@@ -53,10 +53,23 @@ gatesyn ref --top "$level" $ref_libs $box_flags --remove-port scan_out --finding
   -o "$work/in/ref.v" $FLOW_RTL > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; echo "FAIL equiv_$level: reference not written"; exit 1; }
 test -f "$work/in/ref.v.boxes" || : > "$work/in/ref.v.boxes"
+test -f "$work/in/ref.findings" || { echo "FAIL equiv_$level: the reference has no findings file"; exit 1; }
 
 # Copy the netlist without physical cells and with the scan outputs as wires
 python3 "$root/scripts/strip_netlist.py" "$netlist" "$work/in/net.v" --remove-output scan_out \
   || { echo "FAIL equiv_$level: netlist copy"; exit 1; }
+
+# Take a value that the RTL leaves open (x) as any value where the reference's findings name one, as synthesis does.
+# Under the strict reading the top's proof stays open, because its x (a read past the end of the five-entry output
+# FIFO) lies only in states that are never reached and the search does not find the read pointer's range.
+open_values=$(grep -E '^x ' "$work/in/ref.findings")
+golden_x=free
+claim=""
+if [ -n "$open_values" ]; then
+  golden_x=dont_care
+  claim=" and the RTL's open values as any value"
+  echo "$open_values" | sed "s/^/equiv $level: open value in the reference, taken as any value: /"
+fi
 
 # Write the job: scan enable held low, so shift paths are not compared
 cat > "$work/job.yaml" <<JOB
@@ -67,7 +80,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
@@ -93,7 +106,7 @@ echo "equiv $level: check, at most $wall s"
 status=$?
 tail -15 "$work/run.log"
 if [ $status -eq 0 ]; then
-  echo "PASS equiv_$level: $netlist equals the RTL with scan_en at 0 (eqcheck exit 0)"
+  echo "PASS equiv_$level: $netlist equals the RTL with scan_en at 0$claim (eqcheck exit 0)"
 else
   echo "FAIL equiv_$level: eqcheck exit $status ($work/run.log)"
 fi
