@@ -16,6 +16,10 @@ PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/lo
 # Tool-specific commands sourced by the stage driver
 PNR_HOOKS := tools/pnr_hooks.tcl
 
+# Run a Tcl script in the layout tool outside the stage driver, such as the hand-off views
+# $(1): threads, $(2): log
+PNR_SCRIPT_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(1) -log $(2)
+
 # Run a flat timing session from a Tcl script
 # Flat timing runs here and not in sta, because sta replaces a corner's parasitics at each read_spef and leaves the slices with ideal wires
 # $(1): threads
