@@ -210,6 +210,7 @@ signoff: wdec.gds
 # Top-only targets and the project's own checks
 -include flow/wdec/wdec.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
 
 # Continuous integration
 .PHONY: ci

@@ -61,6 +61,9 @@ if {$level eq "wdec"} {
 # Read the mode's constraints after the parasitics, with the tree built
 set ::clock_tree_built 1
 set sdc [expr {$level eq "wdec" ? "$root/constraints/wdec_$mode.sdc" : "$root/constraints/wdec_slice_$mode.sdc"}]
+if {[info exists env(FLAT_SDC)] && $env(FLAT_SDC) ne ""} {
+  set sdc $env(FLAT_SDC)
+}
 need_file $sdc
 read_sdc $sdc
 set_propagated_clock [all_clocks]
