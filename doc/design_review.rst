@@ -6,7 +6,7 @@ The architecture plan came with a design review. Each finding below has a failin
 the fix that the specification now carries, and the test or run that covers
 it. Rows R1 to R11 come from the first review. Rows C1 to C5 come from a
 second review of the revised plan, and Q1 from a rerun of the queue model
-after C5. Rows A1 to A6 are the changes to the architecture and its checks
+after C5. Rows A1 to A8 are the changes to the architecture and its checks
 made after the plan, during the design. The bench runs are named as in the testbench
 (workload, latency, backpressure, collisions, scales, ordering, reload,
 framing, registers, reset_mid, reset_edges and reset_random).
@@ -276,4 +276,31 @@ run has been made on a netlist yet.
        can only come from the shared synchronizer. The design logic is
        unchanged.
      - gate-level runs of sign-off, bench from random starts
+     - see the README's targets table
+   * - A7
+     - One split of 320 ps top and 215 ps slice for every boundary group
+       cannot hold. The row data leave the tile SRAMs unregistered (240 ps
+       clock to output at SS with the derate), and the code valid reaches a
+       clock gate whose clock is about 90 ps early. Top run 4 measured 8
+       groups over their split, such as 389.8 ps on the top side of the
+       south-west row data, where the spine register stood far from the pins.
+     - medium
+     - Each group gets its own split of 520 ps (specification, Budgets,
+       Slice boundary), 15 ps under the 535 ps that uncertainty, OCV and the
+       skew limit leave. The slice constraints hold the slice sides, and the
+       top's layout holds the top sides, which keeps each spine register
+       beside its pins.
+     - flat boundary timing (own check) at SS and FF in both modes
+     - see the README's targets table
+   * - A8
+     - The drop analysis draws a hardened block's current at the middle of
+       each of its supply pin shapes, so each slice drew 166 mA at its centre
+       line over a few via stacks. With M8 and M9 meshes that pass at
+       distributed load, the slices read 4.0% on VDD and 5.6% on VSS against
+       the top's 2.2%.
+     - medium
+     - Each slice M6 supply pin is cut into eight pieces of about 24 um,
+       which the slice's M5 straps join, so the current enters the top grid
+       where the cells draw it.
+     - sign-off ir at both levels
      - see the README's targets table

@@ -595,41 +595,125 @@ Slice boundary
 --------------
 
 Every slice input except the three drain pins is registered inside the slice,
-and every slice output is a flip-flop output, so each boundary path runs from
-a register on one side to a register on the other. After 21 ps of
-uncertainty, about 33 ps of OCV (5% of up to 650 ps of unshared clock) and up
-to 120 ps of skew, about 535 ps of the 709 ps period are shared out.
+and every slice output except the row data is a flip-flop output, so these
+boundary paths run from a register on one side to a register on the other.
+A flat path across the boundary must also carry 21 ps of setup uncertainty,
+33 ps of OCV (5% of up to 650 ps of unshared clock) and up to 120 ps of skew,
+the block's limit. That leaves 535 ps of the 709 ps period. The budgets
+below share out 520 ps, so that every group keeps a margin of 15 ps at the
+skew limit.
 
-=============================  ==========  =========================================
-Path                           Budget      Includes
-=============================  ==========  =========================================
-Top side of a boundary path    320 ps      clock to output and the spine wire
-Slice side of a boundary path  215 ps      wire to the slice register and setup
-Drain read, top side           200 ps      drain issue register and wire to the pin
-Drain read, slice side         335 ps      wire and gating to the tile SRAM pins, setup
-=============================  ==========  =========================================
+Each side is counted as the flat boundary check measures it. The side that
+drives the crossing net holds the launching register's clock to output and
+the whole crossing net, also the part inside the slice up to its input
+buffer. The receiving side holds the rest of the path and the setup of the
+capturing register or SRAM. Clock skew is not part of either side.
+
+The slice side of each group follows from what the slice holds between its
+pins and its registers. At SS a scan flip-flop (SDFHx1) takes about 95 ps
+from clock to output and 60 ps of setup, and a buffer stage about 40 ps.
+
+* A registered input crosses the input buffer and up to about 100 um of
+  buffered wire to its input register, 200 ps with the setup.
+* The write and code valids (``book_valid``, ``code_valid``) enable the clock
+  gates of the input registers. A gate's clock leaves the tree about 90 ps
+  before the registers' mean, and its setup is about 80 ps, so these pins take
+  290 ps.
+* A register output has its clock to output and the wire to the pin, 200 ps.
+* The row data leave the tile SRAMs unregistered. The SRAM's clock to output
+  is 218 ps in its typical-only view, 240 ps with the 10% derate, and the
+  pin buffer adds about 20 ps, so the group takes 260 ps.
+* The drain read pins cross the slice to the tile SRAMs' pins (about 100 um),
+  the read and write select in front of them and the SRAM's setup of 50 ps,
+  55 ps derated, 310 ps in all.
+
+The top side is the rest of the 520 ps. Every spine register of a boundary
+path stands beside its slice's pin group in every placed context, so its
+side is the register's clock to output or setup and the wire along the pin
+group and the spine edge. The long runs through the spine, such as the code
+distribution to the north slices about 300 um from the code input register,
+lie on paths inside the top, which have the whole period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (slice pins)
+     - Top side
+     - Slice side
+   * - Registered inputs (``code_last``, ``code_set``, ``code_scale``,
+       ``code_index``, ``book_addr``, ``book_data``, ``drain_release``,
+       ``rst_n``)
+     - 320 ps
+     - 200 ps
+   * - Clock-gate enables (``code_valid``, ``book_valid``)
+     - 230 ps
+     - 290 ps
+   * - Register outputs (``code_credit``, ``book_credit``, ``tile_full``,
+       ``stat_conflict``, ``row_valid``)
+     - 320 ps
+     - 200 ps
+   * - Row data (``row_data``)
+     - 260 ps
+     - 260 ps
+   * - Drain read (``drain_read``, ``drain_buffer``, ``drain_row``)
+     - 210 ps
+     - 310 ps
 
 The drain issue register in the spine drives the tile SRAMs' read enable,
-buffer select and row address (``drain_read``, ``drain_buffer`` and
-``drain_row``) without a register in the slice. This keeps the two-cycle stop
-on ``weight_ready`` and saves a pipeline edge. The slice side carries the
-tile SRAM's 50 ps setup, the read and write select in front of its pins, a
-hold delay against an arrival of 0 ps, and the SRAM clock, which the slice
-tree delivers up to 60 ps before the register mean. The top side is the
-issue register's clock to output and about 100 um of spine wire. The flat
-timing of all four placed slices with extracted parasitics must show every
-boundary path within its budget.
+buffer select and row address without a register in the slice. This keeps the
+two-cycle stop on ``weight_ready`` and saves a pipeline edge. The register
+stands between the four slices' drain pins, about 150 um from the farthest.
+
+The slice's constraints hold the slice side of each group as an external
+delay of the rest of the period after the uncertainty. The top's layout holds
+the top side of each group as a path delay from or to the slice pins, which
+the layout takes off again for its final reports. The flat timing of all
+four placed slices with extracted parasitics must show every group within
+its budget at SS and FF in the ``func`` mode, and positive slack in
+``shift``.
 
 Power and cells
 ---------------
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add. The top grid on M8 and M9 takes 2.2% and the slice grid on M1
-to M6 takes 0.8%. At the nominal 0.7 V these are 15.4 mV and 5.6 mV. The
-analysis counts each codebook bank at 5 mW and each tile SRAM at 3 mW, which
-puts 46 mW of macro power in each slice and 184 mW in the block. The top is
-fed at bump sites on a 50 um grid for each rail, which is taken as the chip's
-supply.
+their drops add. The top grid takes 2.2% and the slice grid 0.8%. At the
+nominal 0.7 V these are 15.4 mV and 5.6 mV. The analysis counts each codebook
+bank at 5 mW and each tile SRAM at 3 mW, which puts 46 mW of macro power in
+each slice and 184 mW in the block. The top is fed at 16 um bumps on a 50 um
+grid for each rail, the chip's supply, with the other rail's bumps halfway
+between them: 90 VDD and 72 VSS bumps on this die.
+
+The top grid is sized from the current. The block draws 485 mW on the
+workload at TT, 116 mW in each slice and about 20 mW in the top's own cells,
+so each rail carries 0.69 A. Over a slice this is 3 W/mm2, and a bump there
+serves about 10.6 mA. M8 and M9 have 0.4 ohm a square at sign-off and at
+most 2 um of width, and a wide strap needs 1 um of space to any other shape
+on its layer.
+
+* M9 runs north to south, 2 um wide every 6.25 um for each rail, 1.125 um
+  apart. This gives 1.25 ohm a square along the columns, and every bump
+  covers two or three columns of its rail.
+* M8 runs east to west in the gaps between the M6 pairs. Over a slice each
+  4.7 um gap between the slice's pin pairs (5.4 um pitch) holds one 2 um
+  strap, the two rails in turn, 2.17 ohm a square for each rail. Over the
+  bands, the channel and the spine, each 10.1 um gap between the top's own
+  M6 pairs holds one strap of each rail. Every strap stays 1.3 um or more
+  from the via stacks' M8 pads.
+* M9 reaches the slices' M6 supply pins through a via stack at every
+  crossing with a pin of its rail: about 1,100 stacks for each slice and
+  rail, 0.15 mA each on average. A stack has 12 cuts on V6 and V7 and 8 on
+  V8 (8.2, 8.2 and 6.3 ohm a cut), about 2.2 ohm. Its cuts are square and
+  in four columns, so that V6 cuts keep 45 nm of space and the M7 pad stays
+  under the 640 nm that M7 allows across its direction.
+* The top's own rows get the same stacks on their M6 pairs every 10.8 um,
+  M5 straps every 10.8 um and the M1 and M2 rails.
+
+The drop analysis draws a hardened block's current at the middle of each of
+its supply pin shapes. A slice pin across the whole slice drew all of the
+slice's current at its centre line, which gave 4.0% on VDD and 5.6% on VSS
+with this grid in a trial. Each slice M6 pin is therefore cut into eight
+pieces of about 24 um, which the slice's M5 straps join, and the trial then
+read 1.28% and 1.41%.
 
 Synthesis uses RVT, LVT and SLVT cells, and SLVT cells must be at most 32% of
 all cells.

@@ -168,5 +168,5 @@ more on this slice, with OpenROAD's ``create_blockage -soft`` in the
 floorplan: the incremental passes then reported 105 and 118 tracks, against
 95 and 77 without it, with setup at +16.3 ps and hold at +6.2 ps after
 routing (+20.4 and +2.3 ps without). Since it no longer lowered the overflow,
-the blockage was left out, and the overflow stays listed in
-``signoff/pending`` with this cause.
+the blockage was left out, and the overflow stays listed among the README's
+open items with this cause.

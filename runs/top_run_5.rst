@@ -1,0 +1,180 @@
+============================================
+Top run 5: supply grid and boundary budgets
+============================================
+
+Top run 5 (build/wdec) has a new supply grid, its own split of every slice
+boundary group, and the slice of slice route 11, whose M6 supply pins are cut
+into eight pieces. The netlist is that of top run 4.
+
+Supply grid
+===========
+
+The whole sign-off run on top run 4 failed ir (7.96% VDD, 9.65% VSS at
+``u_slice_nw``) and drc in the grid's M6 to M9 via stacks:
+
+.. code-block:: text
+
+   FAIL  ir    drop/VDD 7.96% > 2.2%, drop/VSS 9.65% > 2.2%
+   FAIL  drc   M7.W.2 963 markers, V6.S.1-2-3 12,638 markers
+
+Three causes were read off the layout and the solver's current file.
+
+* The top grid's M8 straps stopped at the slices, because the slices' own
+  grid (M6 to M9 stacks) blocks M7 and M8 of the top grid over them. Over a
+  slice the current could spread east and west only through the slice's M6
+  pins.
+* The solver draws a hardened block's current at the middle of each of its
+  supply pin shapes. Each slice M6 pin spans the slice, so the whole 166 mA
+  of a slice entered the grid at its centre line: the stacks at x = 95.6 and
+  101.9 um of ``u_slice_sw`` carried 108 of its 172 mA, those 40 um away
+  less than 1 mA each.
+* For the 288 nm M6 straps the stack generator picked the kit's wide-strap
+  V6 rule, whose cuts are 288 nm bars. At the cut pitch of 114 nm it set
+  them 322 nm apart, 34 nm of space against 45 nm, and drew the stack's M7
+  pad across the whole 2 um of the M9 strap, against the 640 nm that M7
+  allows across its direction.
+
+The fixes, now in ``flow/wdec/grid.tcl`` and derived in the specification
+(Budgets, Power and cells):
+
+* M8 rows of 2 um over the slices, in the gaps between the slice's M6 pin
+  pairs, and a pair of 2 um M8 rows in each gap between the top's own M6
+  pairs, all 1.3 um or more from the stacks' M8 pads.
+* M9 columns of 2 um every 6.25 um for each rail (12.5 um before).
+* Square V6 cuts in four columns and three rows (the wide-strap rule is not
+  used), so that cuts keep 82 nm of space and the M7 pad is 374 nm wide.
+* Each slice M6 pin cut into eight pieces of about 24 um (slice route 11),
+  which the slice's M5 straps join.
+* The bumps, 16 um wide, now feed every M9 column of their rail that lies
+  under them, at three points each (``scripts/bump_sources.tcl``).
+
+The grids were compared before the layout was rebuilt by a static drop
+trial: openroad's ``analyze_power_grid`` on top run 4's routed layout with
+its grid replaced, with the instance powers and layer resistances that the
+sign-off run had used and the bump points as sources. The trial script lies
+outside the project and is not a sign-off check. It gave the sign-off run's
+7.96% exactly on the unchanged layout.
+
+.. list-table:: Drop trials, worst of the rail
+   :header-rows: 1
+
+   * - Grid
+     - Slice pins
+     - VDD
+     - VSS
+   * - top run 4 (M9 2 um every 12.5 um, M8 0.96 um, no M8 over slices)
+     - whole
+     - 7.96%
+     - not run
+   * - M8 rows over the slices, M9 every 12.5 um, one point column a bump
+     - whole
+     - 4.00%
+     - 5.57%
+   * - M8 rows over the slices, M9 every 6.25 um, all columns under a bump
+     - whole
+     - 3.42%
+     - 3.51%
+   * - M8 rows over the slices, M9 every 12.5 um, all columns under a bump
+     - eight pieces
+     - 1.46%
+     - 1.95%
+   * - M8 rows over the slices, M9 every 6.25 um, all columns under a bump
+     - eight pieces
+     - 1.28%
+     - 1.41%
+   * - top run 5 as routed, with its own bumps
+     - eight pieces
+     - 1.40%
+     - 1.53%
+
+The denser M9 was kept for the margin on VSS, whose bumps are fewer (72
+against 90). It doubles the stacks over the slices to about 1,100 for each
+slice and rail, whose M7 pads block 0.75 um in every 6.25 um of M7 at each
+slice pin row. The top routed with no wiring fault.
+
+Boundary budgets
+================
+
+Top run 4 had 8 boundary groups over the single split of 320 ps top and
+215 ps slice. Each group now has its own split (specification, Budgets, Slice
+boundary). The slice's constraints hold the slice side, and
+``flow/wdec/budgets.tcl`` holds the top side in the top's layout as path
+delays to and from the slice pins, which the layout takes off again before
+its final reports. The slice's view adds its own setup at a pin, so a budget
+into a slice is lowered by the group's smallest setup in the slow view and a
+further 10 ps for the crossing net inside the slice.
+
+The first slice layout with the new split failed setup on two pins by 10.2
+and 2.1 ps: ``code_valid`` and ``book_valid`` reach the clock gates of the
+input registers, whose clock leaves the tree 89 and 109 ps before the mean
+and whose setup is 81 ps. These two pins now have their own group (230 ps
+top, 290 ps slice).
+
+.. list-table:: Flat boundary, func SS, worst top side of a group (``make signoff-boundary``)
+   :header-rows: 1
+
+   * - Group
+     - Top run 4 (split 320 / 215)
+     - Top run 5
+     - Budget, top side
+   * - ``row_data`` of ``u_slice_sw``
+     - 389.8 ps
+     - 201.7 ps
+     - 260 ps
+   * - ``code_index`` of ``u_slice_ne``
+     - 389.5 ps
+     - 230.6 ps
+     - 320 ps
+   * - ``code_index`` of ``u_slice_nw``
+     - 366.4 ps
+     - 223.3 ps
+     - 320 ps
+   * - ``book_data`` of ``u_slice_nw``
+     - 332.3 ps
+     - 198.0 ps
+     - 320 ps
+   * - ``drain_buffer`` of ``u_slice_nw``
+     - 209.1 ps
+     - 106.1 ps
+     - 210 ps
+
+Every group of every slice is within both of its budgets at SS and FF in
+``func``, and every path has positive slack in ``shift`` (``PASS boundary``,
+build/signoff_checks/flat/boundary_table.txt). The slice side of ``row_data``
+is 224.1 to 240.7 ps against 260 ps.
+
+Stages
+======
+
+.. list-table:: Stages of top run 5, SS with 5% OCV (router's extraction), budgets included up to the ECO's start
+   :header-rows: 1
+
+   * - Stage
+     - WNS ps
+     - TNS ps
+     - Hold ps
+   * - place
+     - +15.6
+     - 0
+     - +5.0
+   * - clock
+     - +0.1
+     - 0
+     - +10.0
+   * - global route, repaired
+     - +6.2
+     - 0
+     - +8.8
+   * - route
+     - -6.7
+     - -21.5
+     - +9.1
+   * - ECO
+     - +5.2
+     - 0
+     - +8.6
+
+Flat clock (``make signoff-clock signoff-clock-slice``, 13 of about 259,500
+drivers without parasitics): insertion 509.0 ps at SS and 340.7 ps at FF,
+skew inside a slice 48.7 ps (SS) and across the block 49.6 ps (SS), all
+within 650, 60 and 120 ps. The SLVT share over all levels is 14.13%.
