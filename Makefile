@@ -211,6 +211,7 @@ signoff: wdec.gds
 -include flow/wdec/wdec.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include tests/formal/formal.mk
 
 # Continuous integration
 .PHONY: ci

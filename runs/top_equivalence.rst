@@ -93,8 +93,10 @@ netlist value there. The top's two x are not of that kind: the constant is
 masked in its own cycle, and the read pointer's range was proved once, outside
 CI, by k-induction in SBY (smtbmc with z3) on ``wdec_fifo`` with a depth of 5.
 The pointer stays at or below 4 in every state after a reset, and the same
-proof with a bound of 3 fails at step 6. The printed list of open values will
-show any new one.
+proof with a bound of 3 fails at step 6. The proof now runs in CI as
+``make fifo-pointer-proof`` (tests/formal), which also holds the write pointer
+to 4, and its bad case ``make fifo-pointer-proof-bad`` lowers the bound to 3
+and must fail. The printed list of open values will show any new one.
 
 Results
 =======
@@ -157,6 +159,5 @@ Not checked
 - A hint that states the read pointer's range, which would let the old
   reading pass, was tried. Its syntax could not be settled because the
   checker's pages on hints are not installed on this machine.
-- The SBY proof of the pointer range is a one-off run and is not part of CI.
 - signoff/pending still lists ``equiv_wdec``. The row can go once this fix is
   in CI.

@@ -69,6 +69,10 @@ step floorplan_bad make wdec.check-floorplan-bad
 step early_wdec_slice signoff run signoff/wdec_slice.toml --early build/wdec_slice/place/place.def --out build/signoff/ci_wdec_slice_early
 step early_wdec signoff run signoff/wdec.toml --early build/wdec/place/place.def --out build/signoff/ci_wdec_early
 
+# Range of the output FIFO's pointers, on which the top's equivalence rests, and the proof's bad case
+step fifo_pointer make fifo-pointer-proof
+step fifo_pointer_bad make fifo-pointer-proof-bad
+
 # Equivalence of each level's last netlist with its RTL
 step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
 wait $equiv_pid
