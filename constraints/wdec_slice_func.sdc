@@ -82,7 +82,7 @@ set_input_delay {*}$outside -max $drain_arrival [get_ports {drain_read drain_buf
 set_input_delay {*}$outside -min 0.0 [get_ports {drain_read drain_buffer drain_row[*]}]
 
 # Row output
-# The row data leave the tile SRAMs unregistered, so the slice side starts at the SRAM's clock to output
+# The row data register stands at the tile SRAMs' read pins, across the SRAMs from the pins, so it takes 260 ps
 set_output_delay {*}$outside -max $boundary [get_ports row_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports row_valid]
 set_output_delay {*}$outside -max [expr {$period - 21.0 - 260.0}] [get_ports {row_data[*]}]

@@ -279,9 +279,10 @@ run has been made on a netlist yet.
      - see the README's targets table
    * - A7
      - One split of 320 ps top and 215 ps slice for every boundary group
-       cannot hold. The row data leave the tile SRAMs unregistered (240 ps
-       clock to output at SS with the derate), and the code valid reaches a
-       clock gate whose clock is about 90 ps early. Top run 4 measured 8
+       cannot hold. The row data register stands at the tile SRAMs' read
+       pins, across the SRAMs from the slice pins (up to 241 ps from its
+       clock to the pin), and the code valid reaches a clock gate whose clock
+       is about 90 ps early. Top run 4 measured 8
        groups over their split, such as 389.8 ps on the top side of the
        south-west row data, where the spine register stood far from the pins.
      - medium

@@ -595,8 +595,8 @@ Slice boundary
 --------------
 
 Every slice input except the three drain pins is registered inside the slice,
-and every slice output except the row data is a flip-flop output, so these
-boundary paths run from a register on one side to a register on the other.
+and every slice output is a flip-flop output, so these boundary paths run
+from a register on one side to a register on the other.
 A flat path across the boundary must also carry 21 ps of setup uncertainty,
 33 ps of OCV (5% of up to 650 ps of unshared clock) and up to 120 ps of skew,
 the block's limit. That leaves 535 ps of the 709 ps period. The budgets
@@ -620,9 +620,11 @@ from clock to output and 60 ps of setup, and a buffer stage about 40 ps.
   before the registers' mean, and its setup is about 80 ps, so these pins take
   290 ps.
 * A register output has its clock to output and the wire to the pin, 200 ps.
-* The row data leave the tile SRAMs unregistered. The SRAM's clock to output
-  is 218 ps in its typical-only view, 240 ps with the 10% derate, and the
-  pin buffer adds about 20 ps, so the group takes 260 ps.
+* The row data register stands at the tile SRAMs' west pin edge, because
+  the SRAM's read (218 ps in its typical-only view, 240 ps with the 10%
+  derate) and the buffer select fill most of its cycle. Its output crosses
+  the 33 um tile SRAM and the clearance to the spine edge, so the group takes
+  260 ps.
 * The drain read pins cross the slice to the tile SRAMs' pins (about 100 um),
   the read and write select in front of them and the SRAM's setup of 50 ps,
   55 ps derated, 310 ps in all.

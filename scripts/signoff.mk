@@ -15,7 +15,7 @@ RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
   signoff-scan signoff-scan-slice signoff-scan-top signoff-scan-bad signoff-clock signoff-clock-slice \
   signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs
 
-signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary
+signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary signoff-flat-paths
 signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad signoff-parasitics-bad
 
 # Copy the final netlists without physical-only cells, and their parasitics
@@ -149,6 +149,11 @@ signoff-boundary: signoff-inputs
 	$(call flat_sessions,scripts/check_boundary.tcl,wdec,boundary_session,)
 	$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/boundary_table.txt \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/boundary_session_wdec_$(mode)_$(corner).txt))
+
+# Worst flat paths through each slice boundary and inside each level, for the hand-off reports
+.PHONY: signoff-flat-paths
+signoff-flat-paths: signoff-inputs
+	$(call flat_sessions,scripts/flat_paths.tcl,wdec,paths_session,)
 
 signoff-boundary-bad: signoff-inputs
 	@mkdir -p $(SIGNOFF_CHECKS)/flat/bad
