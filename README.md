@@ -127,6 +127,25 @@ the pictures in `doc/images/` from each level's GDS), `make pin-plan` (the
 tables of `doc/pin_plan.rst`, with `make pin-plan-bad` as its bad case),
 `make wdec.check-floorplan`.
 
+`make handoff` writes the views for chip integration into `build/handoff/`
+from the slice's route and the top's ECO, and builds those stages first where
+they are missing or out of date. It then reads each view once in the open
+tools (LEF and Liberty in OpenROAD, GDS in KLayout, netlists, SPEF and SDC in
+OpenSTA), fails on a view that is missing or does not load, and compares the
+block Liberty's port timing with flat timing, in about 5 minutes on built
+layouts. `make handoff-bad` shows each load check failing on a bad view. The record is
+[runs/handoff_views.rst](runs/handoff_views.rst).
+
+| Folder | Views |
+|---|---|
+| `gds/` | `wdec.gds` (the block with the four slices merged), `wdec_slice.gds` |
+| `lef/` | `wdec.lef` (the block), `wdec_slice.lef` (the slice abstract) |
+| `lib/` | `wdec_ss.lib` and `wdec_ff.lib` (the block), `wdec_slice_ss.lib`, `_tt`, `_ff` |
+| `netlist/` | `wdec_slice.v`, `wdec_top.v`, and `wdec.v` (the top and the slice in one file) |
+| `spef/` | `wdec_slice_ss.spef` and `wdec_top_ss.spef`, likewise for `tt` and `ff` |
+| `sdc/` | `LEVEL_MODE.sdc` as in `constraints/`, and `LEVEL_MODE_routed.sdc` written on the routed layout, for `func` and `shift` |
+| `reports/` | `handoff.txt` (views and checks), `liberty_vs_flat.txt`, `gds.txt` |
+
 ## Tools
 
 - The machine's `signoff` command is the project's sign-off, and the project
