@@ -1655,6 +1655,31 @@ module wdec_tb;
     check_counters("after the last reset");
   endtask
 
+  // Long stall: one row held with weight_ready low for more than 2^22 cycles, then the counters compared.
+  // It runs for over four million cycles, so it is run by hand and is not one of the sign-off runs.
+  task automatic run_long_stall();
+    $display("long_stall: loading set 0");
+    load_set(1'b0, 4);
+    wait_drained();
+
+    $display("long_stall: holding a row for %0d cycles with weight_ready low", LONG_STALL_CYCLES);
+    send_tile(1'b0, 4);
+    while (weight_valid !== 1'b1) begin
+      tick();
+    end
+    ready_mode = READY_LOW;
+    for (int step = 0; step < 8; step++) begin
+      tick(LONG_STALL_CYCLES / 8);
+      $display("long_stall: %0d stall cycles", count_stalls);
+    end
+
+    // Restart the progress watchdog, which does not run while weight_ready is held low
+    last_progress = cycle;
+    ready_mode = READY_ALWAYS;
+    wait_drained();
+    check_counters("past 2^22 stall cycles");
+  endtask
+
   // Choose the run, run it and give the verdict
   initial begin
     int unsigned seed;
@@ -1675,6 +1700,7 @@ module wdec_tb;
     case (test_name)
       "workload": cycle_limit = 14000;
       "collisions": cycle_limit = 14000;
+      "long_stall": cycle_limit = LONG_STALL_CYCLES + 20000;
       default: cycle_limit = 12000;
     endcase
 
@@ -1698,6 +1724,7 @@ module wdec_tb;
       "reset_mid":    run_reset_mid();
       "reset_edges":  run_reset_edges();
       "reset_random": run_reset_random();
+      "long_stall":   run_long_stall();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -12,6 +12,9 @@ package wdec_tb_pkg;
   // Edge b is the first edge at which rst_n is sampled high. No transfer completes before edge b + 5.
   localparam int RELEASE_QUIET_EDGES = 5;
 
+  // Stall cycles of the long_stall run, past bit 22 of the stall counter
+  localparam int LONG_STALL_CYCLES = (1 << 22) + 64;
+
   // Tile framing
   localparam int TILE_ROWS = 64;
   localparam int WEIGHTS_PER_ROW = 64;
