@@ -211,6 +211,7 @@ signoff: wdec.gds
 -include flow/wdec/wdec.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include tests/bench/bench.mk
 include tests/formal/formal.mk
 
 # Continuous integration

@@ -72,6 +72,7 @@ step early_wdec signoff run signoff/wdec.toml --early build/wdec/place/place.def
 # Range of the output FIFO's pointers, on which the top's equivalence rests, and the proof's bad case
 step fifo_pointer make fifo-pointer-proof
 step fifo_pointer_bad make fifo-pointer-proof-bad
+step bench_long_stall make bench-long-stall
 
 # Equivalence of each level's last netlist with its RTL
 step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
