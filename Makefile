@@ -163,6 +163,13 @@ wdec.picture: $(BUILD)/wdec/final/wdec.gds flow/lib/picture.py
 	  || { tail -20 $(DOC_BUILD)/wdec_picture.log; exit 1; }
 	@tail -1 $(DOC_BUILD)/wdec_picture.log
 
+# Drop map of the top from a sign-off run's voltage files, over the die frozen with the RTL, scaled to the top's 2.2%
+IR_RUN ?= $(BUILD)/signoff/wdec
+.PHONY: wdec.ir-map
+wdec.ir-map:
+	$(PYTHON) scripts/ir_map.py --vdd $(IR_RUN)/ir/VDD.voltage.csv --vss $(IR_RUN)/ir/VSS.voltage.csv \
+	  --die 470.718 433.080 --limit 2.2 --output doc/images/wdec_ir.png
+
 # Pin plan tables from the top's final DEF and the routed slice; name the run with PIN_PLAN_RUN
 PIN_PLAN_RUN ?=
 PIN_PLAN = $(PYTHON) scripts/pin_plan.py --slice-def $(BUILD)/wdec_slice/$(FINAL_wdec_slice)/$(FINAL_wdec_slice).def \
