@@ -177,3 +177,13 @@ signoff-parasitics-bad: signoff-inputs
 	if grep -q "^FAIL flat_parasitics wdec func ss" $(SIGNOFF_CHECKS)/flat/bad/parasitics.log; then \
 	  echo "PASS parasitics_bad: the slices without parasitics failed the annotation count, as they must"; \
 	else echo "FAIL parasitics_bad: the slices without parasitics were not caught"; exit 1; fi
+
+# Measured budget tables and the flat timing excerpt, from the last flat runs; name the layouts with FLAT_DOC_RUN
+FLAT_DOC_RUN ?= $(shell cat $(SIGNOFF_CHECKS)/inputs/run.txt)
+.PHONY: flat-docs
+flat-docs:
+	$(MAKE) --no-print-directory signoff-boundary > $(SIGNOFF_CHECKS)/flat/boundary_make.log 2>&1 || true
+	$(PYTHON) scripts/budget_table.py $(SIGNOFF_CHECKS)/flat/boundary_make.log --run "$(FLAT_DOC_RUN)" > doc/budgets_measured.rst
+	$(PYTHON) scripts/flat_excerpt.py --boundary-log $(SIGNOFF_CHECKS)/flat/boundary_make.log --run "$(FLAT_DOC_RUN)" \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/paths_session_wdec_$(mode)_$(corner).txt)) \
+	  > runs/flat_timing.txt
