@@ -47,13 +47,12 @@ of the slice outline in the slice tables.
 
 .. The sections below are written by scripts/pin_plan.py. Edit the text above this line only.
 
-These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``) from top run 4 with slice
-route 10. It read:
+These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``) from top run 5 and slice
+route 11. It read:
 
-* the top, ``build/wdec/eco/eco.def`` of 2026-12-24 18:20 UTC (sha256 de9a88d95193), which sign-off
-  last read in ``build/signoff/wdec_run4``,
-* the slice, ``build/wdec_slice/route/route.def`` of 2026-12-24 16:35 UTC (sha256 037dc4f60b82),
-  which sign-off last read in ``build/signoff/slice_run11``,
+* the top, ``build/wdec/eco/eco.def`` of 2026-12-24 22:17 UTC (sha256 4fdd17ce56ba), which sign-off
+  last read in ``build/signoff/wdec_run5``,
+* the slice, ``build/wdec_slice/route/route.def`` of 2026-12-24 22:33 UTC (sha256 c6f37e9b7cdb),
 * the LEFs ``/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef``,
@@ -139,8 +138,8 @@ Ports                               Interface  Dir     Edge   Layer             
 ==================================  =========  ======  =====  ======================  ====  ========  =======  ==============
 
 The pin layers are vertical, with track pitches of M5 0.048 um, M7 0.064 um.
-The supply port ``VDD`` has pin shapes on M9 (111), M2 (84), M1 (84), M8 (6) and M6 (6).
-The supply port ``VSS`` has pin shapes on M9 (114), M2 (88), M1 (88), M8 (6) and M6 (6).
+The supply port ``VDD`` has pin shapes on M9 (222), M2 (84), M1 (84), M8 (78) and M6 (6).
+The supply port ``VSS`` has pin shapes on M9 (225), M2 (88), M1 (88), M8 (76) and M6 (6).
 
 Slice pins
 ==========
@@ -190,9 +189,9 @@ Pins                           Group             Dir     Layer  Bits  First y um
 ``row_data[0]`` to ``[255]``   row output        output  M4     256   105.612     195.900    0.336 to 0.384
 =============================  ================  ======  =====  ====  ==========  =========  ==============
 
-The abstract has 37 pin shapes of ``VDD`` on M6 and 37 pin shapes of ``VSS`` on M6, and it obstructs
-M1, M2, M3, M4, M5 and M6 over the whole outline. Every signal pin of the abstract matches the
-routed slice in layer and shape.
+The abstract has 296 pin shapes of ``VDD`` on M6 and 296 pin shapes of ``VSS`` on M6, and it
+obstructs M1, M2, M3, M4, M5 and M6 over the whole outline. Every signal pin of the abstract matches
+the routed slice in layer and shape.
 
 Both orientations
 =================
