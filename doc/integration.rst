@@ -12,17 +12,19 @@ in bits 7:0 of the identification register (0x57440101). It delivers at most
 uniformly random codes while the other codebook set loads.
 
 The figures below come from the layouts named with each: the top as laid out
-in top run 4 (``build/wdec``, after its ECO) with the slice of slice route 10,
-and the sign-off runs on them (``build/signoff/wdec_run4`` and
-``build/signoff/slice_run11``). The slice is signed off. The top is not yet,
-because its supply grid misses the static IR-drop limit and the DRC deck
-marks its via stacks (see Open items). Figures marked *(estimate)* rest on
-the slice abstract or on the SRAMs' typical-only views (see SRAM views).
+in top run 5 (``build/wdec``, after its ECO) with the slice of slice route 11,
+the sign-off run on the top (``build/signoff/wdec_run5``) and the project's
+flat checks of both levels. The slice's own power and static drop come from
+the sign-off run on the slice as routed after slice route 11
+(``build/signoff/slice_run12``), because no run on slice route 11 reached
+those checks. Neither level is signed off (see Open items). Figures marked
+*(estimate)* rest on the slice abstract or on the SRAMs' typical-only views
+(see SRAM views).
 
 Outline and abutment
 ====================
 
-The die is 470.718 um wide and 433.080 um high (top run 4). From west to east
+The die is 470.718 um wide and 433.080 um high (top run 5). From west to east
 it holds a west slice, the spine (78.030 um) and an east slice, and from south
 to north the south band, a south slice, an 11.88 um channel, a north slice and
 the north band. The slices reach the east and west edges of the die, and the
@@ -46,26 +48,28 @@ The port budgets are counted from the mean arrival of the clock at the port
 registers, so this is the figure to balance the matrix engine's registers
 against. The table gives it with the insertion delay and skew across both
 levels. The arrival at the port registers comes from the sign-off run on top
-run 4. The other figures come from the project's flat clock check
-(``make signoff-clock``) on top run 4 with four instances of slice route 10
-and the parasitics of both levels. Shift gives the same figures.
+run 5. The other figures come from the project's flat clock check
+(``make signoff-clock``) on top run 5 with four instances of slice route 11
+and the parasitics of both levels, in which 13 of about 259,500 drivers have
+no parasitics. Shift gives the same figures.
 
 ====================================================  ========  ========  ========
 Clock figure                                          SS        FF        Limit
 ====================================================  ========  ========  ========
-Mean arrival at the 1,494 port registers              464.4 ps  301.3 ps
-Largest offset of a port register from that mean      10.8 ps   8.4 ps    35.45 ps
-Insertion delay, pin to the latest register           512.5 ps  342.6 ps  650 ps
-Arrival at the top's own registers                    449.5 to  285.9 to
-                                                      472.0 ps  308.2 ps
-Skew inside a slice (worst of the four)               48.4 ps   33.3 ps   60 ps
-Skew across the block                                 50.9 ps   35.4 ps   120 ps
-Worst slew in the tree                                75.2 ps   61.1 ps
+Mean arrival at the 1,494 port registers              460.6 ps  294.8 ps
+Largest offset of a port register from that mean      6.7 ps    6.2 ps    35.45 ps
+Insertion delay, pin to the latest register           509.0 ps  340.7 ps  650 ps
+Arrival at the top's own registers                    447.1 to  280.8 to
+                                                      464.0 ps  297.3 ps
+Skew inside a slice (worst of the four)               48.7 ps   36.7 ps   60 ps
+Skew across the block                                 49.6 ps   37.9 ps   120 ps
+Worst slew in the tree                                100.7 ps  80.9 ps
 ====================================================  ========  ========  ========
 
-At TT the mean arrival at the port registers is 360.0 ps. The constraints set
-no transition limit on clock paths. The sign-off check of clock slew at TT
-measures 36.5 ps at the worst register clock pin of the top against 60 ps.
+At TT the mean arrival at the port registers is 354.9 ps. The constraints set
+no transition limit on clock paths. The worst slew in the tree is at the
+input of a leaf buffer inside a slice. The sign-off check of clock slew at
+TT measures 33.2 ps at the worst register clock pin of the top against 60 ps.
 
 Reset
 =====
@@ -73,8 +77,9 @@ Reset
 ``rst_n`` is active low and you may assert and release it at any phase of
 ``clk``, because it enters a two-flop synchronizer in the spine and nothing
 else. Its path from the pin is bounded to one period (709 ps, met by 646.5 ps
-at SS) and has no hold requirement. Hold it low for at least 8 cycles of
-``clk``. The bench applies resets of exactly this length.
+at SS in the sign-off run on top run 5) and has no hold requirement. Hold it
+low for at least 8 cycles of ``clk``. The bench applies resets of exactly
+this length.
 
 Let edge *a* be the first edge at which ``rst_n`` is sampled low and edge *b*
 the first edge at which it is sampled high again. The specification (section
@@ -99,36 +104,40 @@ Port timing
 ===========
 
 The budgets are external delays each way in ``func``, counted from the mean
-clock arrival at the port registers. The constraints drive every input with
+clock arrival at the port registers. The Budgets page gives them with the
+internal share that each leaves, and it gives the split of every slice
+boundary group between the top and the slice with the sides measured in the
+four placed slices. The constraints drive every input with
 ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. In ``shift`` every
 port is timed with 2,000 ps each way. Every port is registered close to its
 pin except ``weight_ready``.
 
 The table gives the budget and the worst slack with it in the sign-off run on
-top run 4, setup at SS and hold at FF.
+top run 5, setup at SS and hold at FF. The worst port slack is +5.2 ps of
+setup at ``code_data[135]`` and +10.6 ps of hold at ``book_valid``.
 
 ======================================  ==========  ==========  ==========
 Ports                                   Budget      Setup, SS   Hold, FF
 ======================================  ==========  ==========  ==========
-``code_valid``, ``code_last``,          355 ps      +11.0 ps    +12.7 ps
+``code_valid``, ``code_last``,          355 ps      +5.2 ps     +14.2 ps
 ``code_data``
-``code_ready``                          355 ps      +153.0 ps   +69.4 ps
-``book_valid``, ``book_addr``,          355 ps      +4.5 ps     +12.6 ps
+``code_ready``                          355 ps      +150.1 ps   +70.0 ps
+``book_valid``, ``book_addr``,          355 ps      +6.6 ps     +10.6 ps
 ``book_data``
-``book_ready``                          355 ps      +108.7 ps   +76.0 ps
-``reg_req``, ``reg_write``,             320 ps      +85.0 ps    +15.2 ps
+``book_ready``                          355 ps      +128.7 ps   +70.3 ps
+``reg_req``, ``reg_write``,             320 ps      +33.4 ps    +28.2 ps
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``              320 ps      +150.2 ps   +60.2 ps
-``weight_ready``                        250 ps      +43.8 ps    +25.3 ps
-``weight_valid``, ``weight_last``,      250 ps      +96.4 ps    +62.0 ps
+``reg_ack``, ``reg_rdata``              320 ps      +157.0 ps   +61.6 ps
+``weight_ready``                        250 ps      +20.9 ps    +25.8 ps
+``weight_valid``, ``weight_last``,      250 ps      +72.2 ps    +54.7 ps
 ``weight_data``
-``scan_in``, in ``func``                250 ps      +48.0 ps    +10.8 ps
-                                                    (estimate)
-``scan_out``, in ``func``               250 ps      +117.8 ps   +59.4 ps
+``scan_in``, in ``func``                250 ps      +46.7 ps    +11.3 ps
+                                                    (estimate)  (estimate)
+``scan_out``, in ``func``               250 ps      +97.3 ps    +58.1 ps
                                                     (estimate)
 ======================================  ==========  ==========  ==========
 
-The scan rows are estimates, because their worst setup paths end or start
+The scan rows marked as estimates have their worst path ending or starting
 at a slice pin, which the sign-off run times with the slice's Liberty views.
 
 The ready rule
@@ -170,12 +179,14 @@ M2 to M7      the top's signal wiring, in the spine, the bands and on M7 over th
 M5 and M7     the ports, alternating from pin to pin
 M1, M2, M5,   the top's supply rails and straps in the spine and the bands
 M6
-M8 and M9     the top's supply mesh over the whole die
+M6 to M9      the supply grid's via stacks from M9 down to the M6 straps, with
+              pads on M7 and M8
+M8 and M9     the top's supply grid over the whole die, reserved for it
 ============  ========================================================================
 
-The top's signal wiring in top run 4 measures 41,663 um on M2, 117,842 um on
-M3, 91,753 um on M4, 167,562 um on M5, 38,590 um on M6 and 68,807 um on M7,
-and none on M1, M8 or M9 (sign-off on top run 4). No layer is left free for
+The top's signal wiring in top run 5 measures 40,784 um on M2, 119,052 um on
+M3, 88,287 um on M4, 149,060 um on M5, 40,491 um on M6 and 86,178 um on M7,
+and none on M1, M8 or M9 (sign-off on top run 5). No layer is left free for
 chip wiring over the block. Keep the chip's signal wiring off the outline and
 connect the supply at the bumps below.
 
@@ -189,46 +200,76 @@ Power
 Bump plan
 ---------
 
-The top is fed at bump sites on a 50 um grid for each rail, which the
-specification takes as the chip's supply. In top run 4 the sites are these
-(``signoff/wdec.toml``, written by ``make wdec.bumps`` from the floorplan):
+The top is fed at bumps on a 50 um grid for each rail, which the
+specification takes as the chip's supply. Each bump is a 16 um pad, and the
+VSS bumps stand halfway between the VDD bumps in both directions. In top run
+5 the sites are these (``signoff/wdec.toml``, written by ``make wdec.bumps``
+from the floorplan):
 
 ====  =====  ==========================  ==========================
 Rail  Sites  x                           y
 ====  =====  ==========================  ==========================
-VDD   90     11.25 um + 50 um *i*,       12.5 um + 50 um *j*,
+VDD   90     12.5 um + 50 um *i*,        12.5 um + 50 um *j*,
              *i* = 0 to 9                *j* = 0 to 8
-VSS   72     30.0 um + 50 um *i*,        37.5 um + 50 um *j*,
+VSS   72     37.5 um + 50 um *i*,        37.5 um + 50 um *j*,
              *i* = 0 to 8                *j* = 0 to 7
 ====  =====  ==========================  ==========================
 
-Each site lands on an M9 strap and is taken as three points 6 um apart along
-it. ``make wdec.bumps`` writes the sites again when the die or the mesh
-changes.
+Each bump feeds every M9 column of its rail that lies wholly under its pad,
+two columns at every site of this die, at three points 6 um apart along each
+column. The analysis therefore takes 540 source points on VDD and 432 on VSS.
+``make wdec.bumps`` writes the sites again when the die or the grid changes.
 
 Current
 -------
 
-The block draws 485.5 mW at TT on the bench's workload run, each slice counted
-with the 116.2 mW of its own run (sign-off on top run 4 and on slice route
-10). At 0.7 V this is 694 mA on each rail on average, or 7.7 mA for each VDD
-site if the sites share it evenly. These are estimates. The SRAMs' share comes
-from their typical-only Liberty (86.1 mW of the 116.2 mW of a slice), and the
-activity comes from a simulation without cell delays, so glitch power is left
-out.
+The block draws 483.7 mW at TT on the bench's workload run: 20.6 mW in the
+top's own cells (sign-off on top run 5) and 115.8 mW in each slice (sign-off
+on the slice routed after slice route 11). No single run counts the two
+together, because the run on top run 5 took the slices' power as zero (see
+Static IR drop). At 0.7 V this is 691 mA on each rail on average, or 7.7 mA
+for each VDD site if the sites share it evenly. These are estimates. The
+SRAMs' share comes from their typical-only Liberty (86.1 mW of the 115.8 mW
+of a slice), and the activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 Static IR drop
 --------------
 
 The limit of 3% per rail is shared as 2.2% for the top grid and 0.8% for a
-slice grid, because their drops add. The slice grid drops 0.474% on VDD and
-0.404% on VSS (3.3 mV and 2.8 mV, sign-off on slice route 10), fed at its
-M6 supply pins. These are estimates, since they rest on the SRAM power above.
+slice grid, because their drops add. The slice grid drops 0.341% on VDD and
+0.383% on VSS (2.4 mV and 2.7 mV, sign-off on the slice routed after slice
+route 11), fed at its M6 supply pins. These are estimates, since they rest on
+the SRAM power above.
 
-[Top supply grid: to be filled from the run of the redesigned grid. Give the
-M8 and M9 strap widths and pitches, the via stacks to the slices' M6 straps,
-and the static drop of VDD and VSS against 2.2%, with the run that measured
-them.]
+The top grid lies on M8 and M9, which no signal uses. M9 columns 2 um wide
+run north to south every 6.25 um for each rail. M8 rows 2 um wide run east
+to west in the gaps between M6 pairs: over the slices one row in each gap
+between the slice's pin pairs, the two rails in turn, and over the bands, the
+channel and the spine a pair of rows, one of each rail, in each gap between
+the top's own M6 pairs. A via stack from M9 lands on every crossing with a
+slice M6 supply pin of its rail, with square cuts in four columns and three
+rows, about 1,100 stacks for each slice and rail. Each slice M6 supply pin is
+cut into eight pieces, so the analysis draws the slice's current along the
+pin and not at its middle.
+
+The sign-off run on top run 5 (``build/signoff/wdec_run5``) measures a worst
+drop of 1.13% on VDD and 1.35% on VSS against 2.2%, in the north band among
+the output registers. That run counts the current of the top's own cells
+alone (20.6 mW). It found no sign-off run of the slice on slice route 11's
+layout, so it took the power of each slice as zero, and the slices' current
+is not in these figures. The drop with the slices' current has been read only
+in a drop trial on top run 5 as routed, with the slice powers of the sign-off
+run on top run 4: 1.40% on VDD and 1.53% on VSS (the run record Top run 5,
+section Supply grid). That trial is not a sign-off check. Every drop figure is an estimate, since
+the slices' current rests on the SRAMs' typical-only power.
+
+.. figure:: images/wdec_ir.png
+   :alt: Static drop over the top die, scaled to 2.2%
+
+   Static drop of the top in the sign-off run on top run 5, scaled to the
+   top's 2.2%, with the top's own cells drawing current and the slices
+   counted at zero.
 
 Scan
 ====
@@ -242,23 +283,23 @@ mode hold both at 0. Both are timed as constants in each mode, so a change of
 ``scan_en`` between shift and capture is not timed.
 
 The lengths below were traced by ``scripts/check_scan_chains.py`` through the
-routed netlists of top run 4 and slice route 10, as ``make signoff-scan-top``
-copied them, and that check then shifted a random pattern through all 36
-chains in simulation without an error. An inverted chain delivers the
+routed netlists of top run 5 and slice route 11 (``make signoff-scan-slice
+signoff-scan-top``), and that check then shifted a random pattern through all
+36 chains in simulation without an error. An inverted chain delivers the
 complement of what was shifted in. The longest chain has 2,928 flip-flops, so
 a full load takes 2,928 shift cycles (14.6 us at 5 ns).
 
 =============  =====================  =====  ========
 Chains         Through                Flops  Polarity
 =============  =====================  =====  ========
-0, 8, 16, 24   chain 0 of each slice  2,081  inverted
-1, 9, 17, 25   chain 1 of each slice  2,073  inverted
-2, 10, 18, 26  chain 2 of each slice  2,077  inverted
-3, 11, 19, 27  chain 3 of each slice  2,089  inverted
-4, 12, 20, 28  chain 4 of each slice  2,071  inverted
-5, 13, 21, 29  chain 5 of each slice  2,075  inverted
+0, 8, 16, 24   chain 0 of each slice  2,083  inverted
+1, 9, 17, 25   chain 1 of each slice  2,098  direct
+2, 10, 18, 26  chain 2 of each slice  2,048  direct
+3, 11, 19, 27  chain 3 of each slice  2,077  inverted
+4, 12, 20, 28  chain 4 of each slice  2,080  direct
+5, 13, 21, 29  chain 5 of each slice  2,084  direct
 6, 14, 22, 30  chain 6 of each slice  2,068  direct
-7, 15, 23, 31  chain 7 of each slice  2,077  inverted
+7, 15, 23, 31  chain 7 of each slice  2,073  inverted
 32, 33, 34     top                    2,927  inverted
 35             top                    2,928  direct
 =============  =====================  =====  ========
@@ -289,28 +330,30 @@ these views are estimates:
   comes from the same views.
 
 Note that the SRAMs' power in the analysis comes from their Liberty (about
-86 mW of macro power in each slice), while the specification assumes 5 mW
-for each codebook bank and 3 mW for each tile SRAM (46 mW in each slice).
+86 mW of macro power in each slice), while the specification assumes 5 mW for
+each codebook bank and 3 mW for each tile SRAM (46 mW in each slice).
 
 Open items
 ==========
 
-* The top is not signed off. Its whole sign-off run on top run 4 ends in
-  SIGNOFF FAIL on static IR drop (7.96% on VDD and 9.65% on VSS against 2.2%)
-  and on DRC of the supply grid's via stacks (963 M7.W.2 and 12,638 V6.S
-  markers). The supply grid of the top is being redesigned.
-* Eight slice-boundary groups are over their share of the budget in ``func``
-  at SS in the flat boundary check on top run 4, though every one of those
-  paths has 91.7 ps or more of slack. The top flow does not yet hold the top
-  side of each path to its share.
-* The equivalence check of the top's netlist with the RTL ends without an
-  answer (exit 2) within its time budget. The slice's netlist is proved
-  equal to its RTL.
-* The sign-off run on top run 4 was made before the limit of the sustained
-  rate was set to the one-lane figure, so it lists the rate of 30.00 weights
-  per cycle against the two-lane 48 as an open goal. The one-lane limit is 24.
+* The top is not signed off. Its whole sign-off run on top run 5 ends in
+  SIGNOFF FAIL on three checks. The checks ir and drc fail only on rows of
+  the pending list under which nothing failed, and those rows have since
+  been removed. The drop as counted is within 2.2% (see Static IR drop), and
+  the DRC deck found no marker beyond the classes that stock blocks break,
+  in the 423 of the die's 2,112 windows that it ran. The check levels fails
+  because no sign-off run of the slice had judged the slice GDS that the top
+  merges.
+* The slice is not signed off on these layouts. The sign-off run on slice
+  route 11 missed hold at FF by 0.2 ps (``drain_read`` to a tile SRAM's chip
+  enable). The run on the slice routed after it
+  (``build/signoff/slice_run12``) passes timing, ir and drc but ends in
+  SIGNOFF FAIL on the sdc check, because the external delays of
+  ``code_valid`` and ``book_valid`` (398 ps) and of ``row_data`` (428 ps)
+  against the mean clock arrival at SS are below the 473 ps that the check
+  accepts at the least.
+* The static drop of the top with the slices' current is not measured by a
+  sign-off run. A run of the top after a passing run of the slice on the same
+  layout counts each slice with that run's power.
 * The SRAM figures remain estimates until slow and fast views of the macros
   exist.
-* The databases are being rebuilt. Every figure in this document must be
-  read again from the new runs, and ``make pin-plan`` writes the pin plan
-  again from them.
