@@ -22,31 +22,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement, and the RTL ties the scan outputs low"
 
-# Boundary budgets that the top gives the slice: of each registered boundary path the slice takes 215 ps after the
-# 21 ps of uncertainty, so 473 ps lie outside it; the unregistered drain read pins arrive 353 ps after the clock, which leaves the slice 335 ps
+# Boundary budgets that the top gives the slice (specification, Budgets, Slice boundary): after the 21 ps of
+# uncertainty the slice takes 200 ps of a registered path, 290 ps at the two clock-gate enables, 260 ps of the row
+# data and 310 ps of the unregistered drain read pins; the rest lies outside it
 [[timing.port]]
 name = "drain_read"
 modes = ["func"]
-input_ns = [0.0, 0.353]
+input_ns = [0.0, 0.378]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_buffer"
 modes = ["func"]
-input_ns = [0.0, 0.353]
+input_ns = [0.0, 0.378]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "drain_row*"
 modes = ["func"]
-input_ns = [0.0, 0.353]
+input_ns = [0.0, 0.378]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "code_valid"
+modes = ["func"]
+input_ns = [0.0, 0.398]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "book_valid"
+modes = ["func"]
+input_ns = [0.0, 0.398]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "row_data*"
+modes = ["func"]
+output_ns = [0.0, 0.428]
+load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.473]
-output_ns = [0.0, 0.473]
+input_ns = [0.0, 0.488]
+output_ns = [0.0, 0.488]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

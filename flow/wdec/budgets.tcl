@@ -6,6 +6,8 @@
 # A budget into a slice ends at the slice pin, whose view adds its own setup there (negative where the slice clock
 # arrives after the mean), so the limit takes in the smallest setup of the group in the slow view.
 # A further 10 ps is kept for the crossing net's wire inside the slice, which flat timing counts to the top side.
+# A budget out of a slice runs through the slice pin from the slice's clock pin, so it takes in the group's smallest
+# clock to output in the slow view. A path delay from the pin would start paths there and cut the hold paths through it.
 
 set budgets_inside 10.0
 set budgets_into {
@@ -17,41 +19,47 @@ set budgets_out_of {
   code_credit 320 book_credit 320 tile_full 320 stat_conflict 320 row_valid 320 row_data 260
 }
 
-# Find the most negative setup of each input port in the slice's slow view
-proc slice_port_setups {liberty} {
-  set setups {}
+# Find each port's smallest setup and smallest clock to output in the slice's slow view
+proc slice_port_arcs {liberty} {
+  set arcs {}
   set port ""
-  set in_setup 0
+  set kind ""
+  set in_table 0
   set channel [open $liberty]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*pin\("?([^")\[]+)} $line -> name]} {
       set port $name
-      set in_setup 0
+      set kind ""
+      set in_table 0
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
-      set in_setup [expr {$type eq "setup_rising"}]
-    } elseif {$in_setup && $port ne ""} {
+      set kind [expr {$type eq "setup_rising" ? "setup" : ($type eq "rising_edge" ? "output" : "")}]
+      set in_table 0
+    } elseif {[regexp {(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line]} {
+      set in_table 1
+    } elseif {[regexp {(transition|power)\(} $line]} {
+      set in_table 0
+    } elseif {$in_table && $kind ne "" && ![string match *index_* $line] && [string match {*"*} $line]} {
       foreach value [regexp -all -inline -- {-?[0-9]+\.?[0-9]*(?:e-?[0-9]+)?} [regsub {^\s*values\(} $line ""]] {
-        if {[string match *values* $line] || [string match {*"*} $line]} {
-          if {![dict exists $setups $port] || $value < [dict get $setups $port]} {
-            dict set setups $port $value
-          }
+        set key [list $kind $port]
+        if {![dict exists $arcs $key] || $value < [dict get $arcs $key]} {
+          dict set arcs $key $value
         }
       }
     }
   }
   close $channel
-  return $setups
+  return $arcs
 }
 
 # Take the budgets off again before a stage's final reports, which time as sign-off does
 proc budgets_release {} {
   foreach pins $::budget_pins_into { unset_path_exceptions -to $pins }
-  foreach pins $::budget_pins_out_of { unset_path_exceptions -from $pins }
+  foreach pins $::budget_pins_out_of { unset_path_exceptions -through $pins }
   puts "budgets: released for the final reports"
 }
 
 set slow_view [lindex [dict get $slice_liberty ss] 0]
-set port_setups [slice_port_setups $slow_view]
+set port_arcs [slice_port_arcs $slow_view]
 set slices [get_cells -filter "ref_name == wdec_slice" *]
 set count 0
 set ::budget_pins_into {}
@@ -59,14 +67,15 @@ set ::budget_pins_out_of {}
 foreach {port budget} $budgets_into {
   set pins [get_pins -of_objects $slices -filter "lib_pin_name =~ $port*"]
   lappend ::budget_pins_into $pins
-  set setup [expr {[dict exists $port_setups $port] ? [dict get $port_setups $port] : 0.0}]
+  set setup [expr {[dict exists $port_arcs [list setup $port]] ? [dict get $port_arcs [list setup $port]] : 0.0}]
   set_max_delay [expr {$budget + $setup - $budgets_inside}] -ignore_clock_latency -to $pins
   incr count [llength $pins]
 }
 foreach {port budget} $budgets_out_of {
   set pins [get_pins -of_objects $slices -filter "lib_pin_name =~ $port*"]
   lappend ::budget_pins_out_of $pins
-  set_max_delay $budget -ignore_clock_latency -from $pins
+  set clock_to_output [dict get $port_arcs [list output $port]]
+  set_max_delay [expr {$budget + $clock_to_output}] -ignore_clock_latency -through $pins
   incr count [llength $pins]
 }
 puts "budgets: top side of $count slice pins held to their budgets"

@@ -3,7 +3,8 @@
 set output $::env(FLOW_OUTPUT)
 set rules $::kit_dir/rcx_patterns.rules
 set constraints $root/constraints/wdec_func.sdc
-set hold_margin 5
+# Aim 10 ps above zero for hold: flat timing reads a path out of a slice up to 6 ps worse than the slice's view does
+set hold_margin 10
 
 # Let the wire estimates follow the extraction rules
 set_extraction_rules_file $rules
