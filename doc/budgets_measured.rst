@@ -1,4 +1,4 @@
-.. Written by scripts/budget_table.py from the flat boundary check of top run 5 with slice route 11.
+.. Written by scripts/budget_table.py from the flat boundary check of top run 6 with slice route 12.
 
 .. list-table:: Top side / slice side in ps, func SS (PASS)
    :header-rows: 1
@@ -9,85 +9,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 157.7 / 149.2
-     - 167.8 / 154.0
-     - 194.1 / 149.9
-     - 168.9 / 154.2
+     - 165.0 / 153.7
+     - 188.3 / 158.4
+     - 196.8 / 159.5
+     - 186.8 / 155.1
    * - ``book_credit``
-     - 76.1 / 148.0
-     - 141.5 / 144.9
-     - 72.4 / 139.4
-     - 145.8 / 138.7
+     - 71.3 / 133.0
+     - 150.6 / 123.7
+     - 71.5 / 131.5
+     - 127.3 / 149.5
    * - ``book_data``
-     - 175.0 / 159.8
-     - 198.0 / 160.5
-     - 174.9 / 166.9
-     - 188.1 / 161.3
+     - 179.6 / 163.3
+     - 181.5 / 174.1
+     - 197.3 / 165.1
+     - 194.4 / 163.1
    * - ``book_valid``
-     - 119.3 / 131.4
-     - 104.7 / 135.8
-     - 109.1 / 132.0
-     - 113.4 / 135.7
+     - 127.0 / 130.9
+     - 116.5 / 130.5
+     - 130.1 / 129.5
+     - 123.9 / 133.8
    * - ``code_credit``
-     - 66.8 / 144.8
-     - 150.4 / 171.8
-     - 65.5 / 142.5
-     - 134.0 / 167.6
+     - 69.4 / 133.6
+     - 159.3 / 151.4
+     - 67.0 / 128.7
+     - 121.7 / 140.4
    * - ``code_index``
-     - 151.8 / 145.5
-     - 223.3 / 158.1
-     - 147.7 / 144.8
-     - 230.6 / 162.5
+     - 150.9 / 145.1
+     - 204.2 / 162.5
+     - 164.2 / 147.6
+     - 226.0 / 159.6
    * - ``code_last``
-     - 123.0 / 136.0
-     - 160.6 / 140.2
-     - 130.4 / 137.7
-     - 160.5 / 140.2
+     - 123.8 / 138.8
+     - 173.9 / 149.4
+     - 131.2 / 141.2
+     - 172.7 / 148.3
    * - ``code_scale``
-     - 186.7 / 145.5
-     - 228.7 / 139.0
-     - 185.6 / 145.9
-     - 221.3 / 140.1
+     - 181.5 / 157.3
+     - 198.4 / 148.3
+     - 190.9 / 156.4
+     - 214.5 / 149.3
    * - ``code_set``
-     - 137.3 / 130.6
-     - 169.9 / 131.4
-     - 140.1 / 129.0
-     - 161.4 / 133.2
+     - 132.9 / 137.8
+     - 177.0 / 138.6
+     - 132.6 / 137.4
+     - 179.3 / 140.2
    * - ``code_valid``
-     - 120.1 / 152.8
-     - 114.4 / 156.7
-     - 130.9 / 152.7
-     - 103.8 / 154.7
+     - 115.5 / 154.0
+     - 106.8 / 156.8
+     - 121.3 / 153.2
+     - 110.2 / 154.6
    * - ``drain_buffer``
-     - 94.6 / 240.0
-     - 106.1 / 238.7
-     - 104.9 / 240.8
-     - 125.7 / 234.8
+     - 114.8 / 255.1
+     - 108.6 / 250.0
+     - 91.0 / 251.1
+     - 110.0 / 252.6
    * - ``drain_read``
-     - 85.2 / 225.4
-     - 92.8 / 226.5
-     - 110.0 / 225.5
-     - 94.1 / 225.6
+     - 100.6 / 245.9
+     - 94.0 / 249.6
+     - 85.0 / 245.9
+     - 108.7 / 245.9
    * - ``drain_release``
-     - 139.8 / 135.2
-     - 126.4 / 134.7
-     - 166.7 / 140.2
-     - 127.6 / 130.8
+     - 152.2 / 143.6
+     - 138.2 / 146.4
+     - 169.0 / 147.4
+     - 121.5 / 136.9
    * - ``drain_row``
-     - 138.9 / 231.0
-     - 116.0 / 230.8
-     - 112.2 / 232.2
-     - 115.2 / 233.8
+     - 95.1 / 247.3
+     - 108.1 / 250.3
+     - 104.1 / 252.1
+     - 108.9 / 252.2
    * - ``row_data``
-     - 201.7 / 240.7
-     - 145.2 / 231.0
-     - 203.0 / 239.5
-     - 52.9 / 224.1
+     - 154.3 / 221.3
+     - 129.4 / 216.7
+     - 138.6 / 219.9
+     - 151.1 / 212.8
    * - ``rst_n``
-     - 128.8 / 132.4
-     - 170.2 / 137.9
-     - 133.7 / 138.4
-     - 122.9 / 138.3
+     - 153.4 / 121.6
+     - 177.0 / 125.7
+     - 166.1 / 125.7
+     - 148.6 / 122.0
    * - ``scan_in``
      - no path
      - no path
@@ -99,15 +99,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 142.3 / 148.3
-     - 152.9 / 158.1
-     - 66.0 / 139.5
-     - 143.8 / 165.2
+     - 157.2 / 114.7
+     - 157.6 / 120.4
+     - 66.3 / 135.3
+     - 142.3 / 115.8
    * - ``tile_full``
-     - 77.6 / 155.1
-     - 106.8 / 172.4
-     - 80.3 / 154.0
-     - 133.1 / 174.0
+     - 77.0 / 150.9
+     - 121.2 / 150.5
+     - 86.9 / 142.7
+     - 120.9 / 160.4
 
 .. list-table:: Top side / slice side in ps, func FF (PASS)
    :header-rows: 1
@@ -118,85 +118,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 76.3 / 72.6
-     - 81.2 / 74.3
-     - 90.0 / 72.9
-     - 82.2 / 74.6
+     - 75.1 / 75.2
+     - 86.4 / 76.4
+     - 91.8 / 76.6
+     - 86.9 / 77.3
    * - ``book_credit``
-     - 38.2 / 76.2
-     - 84.6 / 75.1
-     - 36.8 / 71.5
-     - 86.4 / 71.4
+     - 36.3 / 68.6
+     - 91.6 / 64.4
+     - 36.4 / 67.8
+     - 74.8 / 77.6
    * - ``book_data``
-     - 81.9 / 74.7
-     - 117.7 / 78.0
-     - 81.9 / 76.8
-     - 101.0 / 76.9
+     - 86.2 / 78.5
+     - 100.9 / 82.2
+     - 88.6 / 81.1
+     - 95.3 / 79.9
    * - ``book_valid``
-     - 55.2 / 67.9
-     - 53.1 / 69.9
-     - 54.4 / 68.2
-     - 57.6 / 69.8
+     - 58.9 / 67.1
+     - 59.3 / 67.1
+     - 61.1 / 66.5
+     - 62.7 / 68.5
    * - ``code_credit``
-     - 34.1 / 74.3
-     - 85.2 / 90.6
-     - 33.4 / 73.0
-     - 73.7 / 87.3
+     - 33.1 / 66.6
+     - 85.6 / 74.9
+     - 34.2 / 64.1
+     - 74.5 / 69.8
    * - ``code_index``
-     - 69.6 / 69.9
-     - 123.9 / 80.2
-     - 68.2 / 71.4
-     - 124.6 / 83.9
+     - 68.4 / 70.6
+     - 135.1 / 85.2
+     - 74.1 / 72.0
+     - 125.3 / 79.9
    * - ``code_last``
-     - 56.2 / 65.3
-     - 77.6 / 67.2
-     - 59.3 / 65.9
-     - 77.0 / 67.3
+     - 56.7 / 68.9
+     - 80.7 / 72.8
+     - 59.6 / 69.7
+     - 80.3 / 72.5
    * - ``code_scale``
-     - 86.8 / 71.3
-     - 111.1 / 70.7
-     - 86.1 / 70.6
-     - 109.5 / 68.9
+     - 83.8 / 74.1
+     - 99.3 / 72.9
+     - 88.0 / 73.7
+     - 103.6 / 74.5
    * - ``code_set``
-     - 62.7 / 61.7
-     - 83.3 / 63.9
-     - 63.8 / 61.2
-     - 80.8 / 65.1
+     - 60.7 / 68.3
+     - 85.7 / 69.6
+     - 60.3 / 68.2
+     - 87.6 / 70.3
    * - ``code_valid``
-     - 55.4 / 76.4
-     - 58.1 / 78.3
-     - 60.2 / 76.4
-     - 52.0 / 77.5
+     - 53.5 / 74.7
+     - 54.5 / 76.2
+     - 56.1 / 74.4
+     - 56.7 / 75.3
    * - ``drain_buffer``
-     - 51.4 / 149.7
-     - 53.7 / 148.8
-     - 53.2 / 149.9
-     - 59.1 / 149.5
+     - 59.2 / 159.6
+     - 54.1 / 156.6
+     - 49.3 / 157.4
+     - 55.0 / 157.8
    * - ``drain_read``
-     - 43.4 / 139.0
-     - 46.4 / 139.5
-     - 51.2 / 138.9
-     - 46.7 / 138.9
+     - 50.7 / 151.7
+     - 47.1 / 153.6
+     - 43.2 / 151.5
+     - 50.3 / 151.3
    * - ``drain_release``
-     - 64.1 / 66.8
-     - 57.4 / 66.5
-     - 75.3 / 68.6
-     - 58.2 / 65.1
+     - 68.7 / 70.8
+     - 63.0 / 71.6
+     - 76.6 / 72.0
+     - 55.2 / 68.1
    * - ``drain_row``
-     - 65.2 / 147.6
-     - 58.4 / 145.4
-     - 58.2 / 147.1
-     - 60.0 / 146.7
+     - 51.4 / 154.9
+     - 53.3 / 155.8
+     - 52.9 / 156.7
+     - 53.6 / 156.7
    * - ``row_data``
-     - 115.7 / 134.2
-     - 66.3 / 125.8
-     - 103.0 / 128.4
-     - 25.7 / 118.3
+     - 112.2 / 122.5
+     - 62.2 / 111.6
+     - 79.7 / 116.4
+     - 73.4 / 115.3
    * - ``rst_n``
-     - 58.5 / 62.0
-     - 76.4 / 64.0
-     - 60.6 / 64.1
-     - 60.2 / 64.5
+     - 69.4 / 59.5
+     - 88.9 / 60.7
+     - 75.3 / 61.1
+     - 67.4 / 59.6
    * - ``scan_in``
      - no path
      - no path
@@ -208,15 +208,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 68.4 / 75.7
-     - 81.7 / 81.3
-     - 33.2 / 70.9
-     - 77.7 / 84.4
+     - 77.2 / 58.9
+     - 91.2 / 61.9
+     - 32.5 / 69.4
+     - 82.8 / 59.6
    * - ``tile_full``
-     - 39.7 / 84.5
-     - 61.3 / 91.6
-     - 40.9 / 84.4
-     - 70.0 / 93.2
+     - 39.2 / 83.2
+     - 72.6 / 81.6
+     - 44.3 / 78.4
+     - 69.2 / 87.4
 
 .. list-table:: Top side / slice side in ps, shift SS (PASS)
    :header-rows: 1
@@ -227,105 +227,105 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 157.7 / 149.2
-     - 167.8 / 154.0
-     - 194.1 / 149.9
-     - 168.9 / 154.2
+     - 165.0 / 153.7
+     - 188.3 / 158.4
+     - 196.8 / 159.5
+     - 186.8 / 155.1
    * - ``book_credit``
-     - 76.1 / 148.0
-     - 141.5 / 144.9
-     - 72.4 / 139.4
-     - 145.8 / 138.7
+     - 71.3 / 133.0
+     - 150.6 / 123.7
+     - 71.5 / 131.5
+     - 127.3 / 149.5
    * - ``book_data``
-     - 175.0 / 159.8
-     - 198.0 / 160.5
-     - 174.9 / 166.9
-     - 188.1 / 161.3
+     - 179.6 / 163.3
+     - 181.5 / 174.1
+     - 197.3 / 165.1
+     - 194.4 / 163.1
    * - ``book_valid``
-     - 119.3 / 131.4
-     - 104.7 / 135.8
-     - 109.1 / 132.0
-     - 113.4 / 135.7
+     - 127.0 / 130.9
+     - 116.5 / 130.5
+     - 130.1 / 129.5
+     - 123.9 / 133.8
    * - ``code_credit``
-     - 66.8 / 144.8
-     - 150.4 / 171.8
-     - 65.5 / 142.5
-     - 134.0 / 167.6
+     - 69.4 / 133.6
+     - 159.3 / 151.4
+     - 67.0 / 128.7
+     - 121.7 / 140.4
    * - ``code_index``
-     - 151.8 / 145.5
-     - 223.3 / 158.1
-     - 147.7 / 144.8
-     - 230.6 / 162.5
+     - 150.9 / 145.1
+     - 204.2 / 162.5
+     - 164.2 / 147.6
+     - 226.0 / 159.6
    * - ``code_last``
-     - 123.0 / 136.0
-     - 160.6 / 140.2
-     - 130.4 / 137.7
-     - 160.5 / 140.2
+     - 123.8 / 138.8
+     - 173.9 / 149.4
+     - 131.2 / 141.2
+     - 172.7 / 148.3
    * - ``code_scale``
-     - 186.7 / 145.5
-     - 228.7 / 139.0
-     - 185.6 / 145.9
-     - 221.3 / 140.1
+     - 181.5 / 157.3
+     - 198.4 / 148.3
+     - 190.9 / 156.4
+     - 214.5 / 149.3
    * - ``code_set``
-     - 137.3 / 130.6
-     - 169.9 / 131.4
-     - 140.1 / 129.0
-     - 161.4 / 133.2
+     - 132.9 / 137.8
+     - 177.0 / 138.6
+     - 132.6 / 137.4
+     - 179.3 / 140.2
    * - ``code_valid``
-     - 120.1 / 152.8
-     - 114.4 / 156.7
-     - 130.9 / 152.7
-     - 103.8 / 154.7
+     - 115.5 / 154.0
+     - 106.8 / 156.8
+     - 121.3 / 153.2
+     - 110.2 / 154.6
    * - ``drain_buffer``
-     - 94.6 / 240.0
-     - 106.1 / 238.7
-     - 104.9 / 240.8
-     - 125.7 / 234.8
+     - 114.8 / 255.1
+     - 108.6 / 250.0
+     - 91.0 / 251.1
+     - 110.0 / 252.6
    * - ``drain_read``
-     - 85.2 / 225.4
-     - 92.8 / 226.5
-     - 110.0 / 225.5
-     - 94.1 / 225.6
+     - 100.6 / 245.9
+     - 94.0 / 249.6
+     - 85.0 / 245.9
+     - 108.7 / 245.9
    * - ``drain_release``
-     - 139.8 / 135.2
-     - 126.4 / 134.7
-     - 166.7 / 140.2
-     - 127.6 / 130.8
+     - 152.2 / 143.6
+     - 138.2 / 146.4
+     - 169.0 / 147.4
+     - 121.5 / 136.9
    * - ``drain_row``
-     - 138.9 / 231.0
-     - 116.0 / 230.8
-     - 112.2 / 232.2
-     - 115.2 / 233.8
+     - 95.1 / 247.3
+     - 108.1 / 250.3
+     - 104.1 / 252.1
+     - 108.9 / 252.2
    * - ``row_data``
-     - 201.7 / 240.7
-     - 145.2 / 231.0
-     - 203.0 / 239.5
-     - 52.9 / 224.1
+     - 154.3 / 221.3
+     - 129.4 / 216.7
+     - 138.6 / 219.9
+     - 151.1 / 212.8
    * - ``rst_n``
-     - 128.8 / 132.4
-     - 170.2 / 137.9
-     - 133.7 / 138.4
-     - 122.9 / 138.3
+     - 153.4 / 121.6
+     - 177.0 / 125.7
+     - 166.1 / 125.7
+     - 148.6 / 122.0
    * - ``scan_in``
-     - 108.0 / 150.8
-     - 148.0 / 140.4
-     - 105.0 / 157.8
-     - 148.0 / 141.8
+     - 109.0 / 150.8
+     - 128.0 / 149.4
+     - 106.0 / 147.8
+     - 156.0 / 139.4
    * - ``scan_out``
-     - 2052.3 / 161.2
-     - 2162.3 / 194.2
-     - 2051.5 / 162.6
-     - 2160.4 / 189.6
+     - 2068.8 / 154.8
+     - 2240.9 / 185.8
+     - 2070.9 / 160.3
+     - 2195.8 / 194.9
    * - ``stat_conflict``
-     - 142.3 / 148.3
-     - 152.9 / 158.1
-     - 66.0 / 139.5
-     - 143.8 / 165.2
+     - 157.2 / 114.7
+     - 157.6 / 120.4
+     - 66.3 / 135.3
+     - 142.3 / 115.8
    * - ``tile_full``
-     - 77.6 / 155.1
-     - 106.8 / 172.4
-     - 80.3 / 154.0
-     - 133.1 / 174.0
+     - 77.0 / 150.9
+     - 121.2 / 150.5
+     - 86.9 / 142.7
+     - 120.9 / 160.4
 
 .. list-table:: Top side / slice side in ps, shift FF (PASS)
    :header-rows: 1
@@ -336,103 +336,103 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 76.3 / 72.6
-     - 81.2 / 74.3
-     - 90.0 / 72.9
-     - 82.2 / 74.6
+     - 75.1 / 75.2
+     - 86.4 / 76.4
+     - 91.8 / 76.6
+     - 86.9 / 77.3
    * - ``book_credit``
-     - 38.2 / 76.2
-     - 84.6 / 75.1
-     - 36.8 / 71.5
-     - 86.4 / 71.4
+     - 36.3 / 68.6
+     - 91.6 / 64.4
+     - 36.4 / 67.8
+     - 74.8 / 77.6
    * - ``book_data``
-     - 81.9 / 74.7
-     - 117.7 / 78.0
-     - 81.9 / 76.8
-     - 101.0 / 76.9
+     - 86.2 / 78.5
+     - 100.9 / 82.2
+     - 88.6 / 81.1
+     - 95.3 / 79.9
    * - ``book_valid``
-     - 55.2 / 67.9
-     - 53.1 / 69.9
-     - 54.4 / 68.2
-     - 57.6 / 69.8
+     - 58.9 / 67.1
+     - 59.3 / 67.1
+     - 61.1 / 66.5
+     - 62.7 / 68.5
    * - ``code_credit``
-     - 34.1 / 74.3
-     - 85.2 / 90.6
-     - 33.4 / 73.0
-     - 73.7 / 87.3
+     - 33.1 / 66.6
+     - 85.6 / 74.9
+     - 34.2 / 64.1
+     - 74.5 / 69.8
    * - ``code_index``
-     - 69.6 / 69.9
-     - 123.9 / 80.2
-     - 68.2 / 71.4
-     - 124.6 / 83.9
+     - 68.4 / 70.6
+     - 135.1 / 85.2
+     - 74.1 / 72.0
+     - 125.3 / 79.9
    * - ``code_last``
-     - 56.2 / 65.3
-     - 77.6 / 67.2
-     - 59.3 / 65.9
-     - 77.0 / 67.3
+     - 56.7 / 68.9
+     - 80.7 / 72.8
+     - 59.6 / 69.7
+     - 80.3 / 72.5
    * - ``code_scale``
-     - 86.8 / 71.3
-     - 111.1 / 70.7
-     - 86.1 / 70.6
-     - 109.5 / 68.9
+     - 83.8 / 74.1
+     - 99.3 / 72.9
+     - 88.0 / 73.7
+     - 103.6 / 74.5
    * - ``code_set``
-     - 62.7 / 61.7
-     - 83.3 / 63.9
-     - 63.8 / 61.2
-     - 80.8 / 65.1
+     - 60.7 / 68.3
+     - 85.7 / 69.6
+     - 60.3 / 68.2
+     - 87.6 / 70.3
    * - ``code_valid``
-     - 55.4 / 76.4
-     - 58.1 / 78.3
-     - 60.2 / 76.4
-     - 52.0 / 77.5
+     - 53.5 / 74.7
+     - 54.5 / 76.2
+     - 56.1 / 74.4
+     - 56.7 / 75.3
    * - ``drain_buffer``
-     - 51.4 / 149.7
-     - 53.7 / 148.8
-     - 53.2 / 149.9
-     - 59.1 / 149.5
+     - 59.2 / 159.6
+     - 54.1 / 156.6
+     - 49.3 / 157.4
+     - 55.0 / 157.8
    * - ``drain_read``
-     - 43.4 / 139.0
-     - 46.4 / 139.5
-     - 51.2 / 138.9
-     - 46.7 / 138.9
+     - 50.7 / 151.7
+     - 47.1 / 153.6
+     - 43.2 / 151.5
+     - 50.3 / 151.3
    * - ``drain_release``
-     - 64.1 / 66.8
-     - 57.4 / 66.5
-     - 75.3 / 68.6
-     - 58.2 / 65.1
+     - 68.7 / 70.8
+     - 63.0 / 71.6
+     - 76.6 / 72.0
+     - 55.2 / 68.1
    * - ``drain_row``
-     - 65.2 / 147.6
-     - 58.4 / 145.4
-     - 58.2 / 147.1
-     - 60.0 / 146.7
+     - 51.4 / 154.9
+     - 53.3 / 155.8
+     - 52.9 / 156.7
+     - 53.6 / 156.7
    * - ``row_data``
-     - 115.7 / 134.2
-     - 66.3 / 125.8
-     - 103.0 / 128.4
-     - 25.7 / 118.3
+     - 112.2 / 122.5
+     - 62.2 / 111.6
+     - 79.7 / 116.4
+     - 73.4 / 115.3
    * - ``rst_n``
-     - 58.5 / 62.0
-     - 76.4 / 64.0
-     - 60.6 / 64.1
-     - 60.2 / 64.5
+     - 69.4 / 59.5
+     - 88.9 / 60.7
+     - 75.3 / 61.1
+     - 67.4 / 59.6
    * - ``scan_in``
-     - 56.0 / 73.5
-     - 120.0 / 77.2
-     - 56.0 / 74.6
-     - 109.0 / 76.2
+     - 58.0 / 70.3
+     - 98.0 / 74.6
+     - 56.0 / 69.3
+     - 112.0 / 71.3
    * - ``scan_out``
-     - 2025.0 / 92.4
-     - 2100.2 / 116.0
-     - 2025.1 / 93.0
-     - 2097.7 / 117.9
+     - 2028.9 / 89.6
+     - 2148.0 / 121.0
+     - 2029.6 / 90.1
+     - 2112.1 / 112.3
    * - ``stat_conflict``
-     - 68.4 / 75.7
-     - 81.7 / 81.3
-     - 33.2 / 70.9
-     - 77.7 / 84.4
+     - 77.2 / 58.9
+     - 91.2 / 61.9
+     - 32.5 / 69.4
+     - 82.8 / 59.6
    * - ``tile_full``
-     - 39.7 / 84.5
-     - 61.3 / 91.6
-     - 40.9 / 84.4
-     - 70.0 / 93.2
+     - 39.2 / 83.2
+     - 72.6 / 81.6
+     - 44.3 / 78.4
+     - 69.2 / 87.4
 

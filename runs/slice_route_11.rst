@@ -1,8 +1,8 @@
-==============
-Slice route 11
-==============
+=======================
+Slice routes 11 and 12
+=======================
 
-Route 11 is the current slice (build/wdec_slice/route). It differs from
+Route 11 differs from
 route 10 in two ways, both for the top level (see top run 5).
 
 * The M6 supply pins are cut into eight pieces of about 24 um
@@ -59,3 +59,20 @@ The clock tree of route 11 has an insertion of 203.2 to 246.5 ps at SS
 its first pass and 77 at its last, and detailed routing clears it (see the
 record of the slice's global route overflow). The hold slack after routing
 (+2.3 ps at the router's extraction) is thinner than route 10's.
+
+Route 12 is the current slice (build/wdec_slice/route). The whole sign-off run
+on route 11 (build/signoff/slice_run12, stopped once this was known) failed
+hold at FF by 0.2 ps on one path:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000213 ns (at least 0), drain_read to u_tile_buffer.g_ram[0].u_ram.u_macro/ce_in
+
+The drain read pins reach the tile SRAMs without a register, and their
+constraints give them an earliest arrival at the mean clock. The router read
+the path at +2.3 ps. A hold margin of 8 ps in the route stage did not reach
+it (route +9.4 ps setup, +1.5 ps hold), so the clock stage now repairs hold on
+the three drain pins against an arrival 10 ps earlier than the constraints
+give. Route 12 reads +9.0 ps of setup and +3.8 ps of hold after routing, the
+worst hold now on ``book_data[106]``.
+

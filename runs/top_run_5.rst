@@ -1,6 +1,6 @@
-============================================
-Top run 5: supply grid and boundary budgets
-============================================
+===================================================
+Top runs 5 and 6: supply grid and boundary budgets
+===================================================
 
 Top run 5 (build/wdec) has a new supply grid, its own split of every slice
 boundary group, and the slice of slice route 11, whose M6 supply pins are cut
@@ -116,26 +116,32 @@ top, 290 ps slice).
    * - Group
      - Top run 4 (split 320 / 215)
      - Top run 5
+     - Top run 6
      - Budget, top side
    * - ``row_data`` of ``u_slice_sw``
      - 389.8 ps
      - 201.7 ps
+     - 154.3 ps
      - 260 ps
    * - ``code_index`` of ``u_slice_ne``
      - 389.5 ps
      - 230.6 ps
+     - 226.0 ps
      - 320 ps
    * - ``code_index`` of ``u_slice_nw``
      - 366.4 ps
      - 223.3 ps
+     - 204.2 ps
      - 320 ps
    * - ``book_data`` of ``u_slice_nw``
      - 332.3 ps
      - 198.0 ps
+     - 181.5 ps
      - 320 ps
    * - ``drain_buffer`` of ``u_slice_nw``
      - 209.1 ps
      - 106.1 ps
+     - 108.6 ps
      - 210 ps
 
 Every group of every slice is within both of its budgets at SS and FF in
@@ -178,3 +184,58 @@ Flat clock (``make signoff-clock signoff-clock-slice``, 13 of about 259,500
 drivers without parasitics): insertion 509.0 ps at SS and 340.7 ps at FF,
 skew inside a slice 48.7 ps (SS) and across the block 49.6 ps (SS), all
 within 650, 60 and 120 ps. The SLVT share over all levels is 14.13%.
+
+Top run 6
+=========
+
+Top run 6 is top run 5 on slice route 12 (hold repair on the slice's drain read
+pins), with two changes found by the sign-off run on top run 5 and by the
+flat checks.
+
+* The budgets out of a slice were path delays from the slice pins. A path
+  delay from a pin starts paths there and cuts the other paths through it, so
+  the top's hold repair never saw the hold paths out of the slices. With the
+  spine registers now beside the pins, flat hold read -1.3 ps at SS from
+  ``u_slice_nw/row_data[239]`` to ``u_out.row_data[495]``, and the layout gate
+  read -1.4 ps at SS. These budgets now run through the slice pins from the
+  slice's clock pin, and take in the group's smallest clock to output in the
+  slow view.
+* The top's route stage aims 10 ps of hold margin (5 ps before), since flat
+  timing reads a path out of a slice up to 6 ps worse than the slice's view.
+
+.. list-table:: Stages of top run 6, SS with 5% OCV (router's extraction), budgets included up to the ECO's start
+   :header-rows: 1
+
+   * - Stage
+     - WNS ps
+     - TNS ps
+     - Hold ps
+   * - place
+     - -24.4
+     - -148.3
+     - +4.9
+   * - clock
+     - -12.7
+     - -13.4
+     - +10.0
+   * - global route, repaired
+     - +6.2
+     - 0
+     - +10.0
+   * - route
+     - -10.8
+     - -10.8
+     - +9.7
+   * - ECO
+     - +6.3
+     - 0
+     - +9.7
+
+The ECO's layout gate, without the budgets: setup +6.3 ps at SS, hold +21.5 ps
+at SS and +9.7 ps at FF, no router marker. The flat checks on top run 6 with
+slice route 12: every boundary group within both budgets at SS and FF, hold
+through a slice pin +30.4 ps (SS) and +25.3 ps (FF) in ``func``, clock
+insertion 508.5 ps (SS) and 338.8 ps (FF), skew 45.5 ps inside a slice and
+49.4 ps across the block at SS, SLVT share 14.15%. The excerpt is in the
+flat timing record (runs/flat_timing.txt).
+
