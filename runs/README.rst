@@ -231,7 +231,7 @@ slice, so their figures are estimates.
      - 0
      - 24,860
      - `Slice routes 9 and 10 <slice_route_9.rst>`_
-   * - slice route 10 (current)
+   * - slice route 10
      - route
      - +11.0
      - 0
@@ -248,7 +248,43 @@ slice, so their figures are estimates.
      -
      - 0
      -
-     - `Slice routes 9 and 10 <slice_route_9.rst>`_, `excerpt <signoff/wdec_slice.txt>`_
+     - `Slice routes 9 and 10 <slice_route_9.rst>`_, `excerpt <signoff/wdec_slice.txt>`__
+   * - slice route 11
+     - route
+     - +20.4
+     - 0
+     - +2.3
+     - 77 (last pass)
+     - 0
+     - 24,830
+     - `Slice routes 11 and 12 <slice_route_11.rst>`_
+   * - sign-off on slice route 11
+     - whole run, stopped
+     -
+     -
+     - -0.2 (FF)
+     -
+     -
+     -
+     - `Slice routes 11 and 12 <slice_route_11.rst>`_
+   * - slice route 12 (current)
+     - route
+     - +9.0
+     - 0
+     - +3.8
+     -
+     - 0
+     - 24,868
+     - `Slice routes 11 and 12 <slice_route_11.rst>`_
+   * - sign-off on slice route 12
+     - whole run, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +4.9
+     -
+     - 0
+     -
+     - `Slice routes 11 and 12 <slice_route_11.rst>`_, `excerpt <signoff/wdec_slice.txt>`__
    * - top run 3, place
      - place
      - +35.9
@@ -277,7 +313,7 @@ slice, so their figures are estimates.
      - 162,020
      - `Top run 3 <top_run_3.rst>`_
 
-   * - top run 4, ECO (current)
+   * - top run 4, ECO
      - ECO on the routed layout, new supply mesh
      - +5.8
      - 0
@@ -286,6 +322,42 @@ slice, so their figures are estimates.
      - 0
      - 162,029
      - `Top run 4 <top_run_4.rst>`_
+   * - top run 5, ECO
+     - ECO on the routed layout, new grid and budgets
+     - +5.2
+     - 0
+     - +8.6
+     -
+     - 0
+     - 161,946
+     - `Top runs 5 and 6 <top_run_5.rst>`_
+   * - sign-off on top run 5
+     - whole run, FAIL on stale pending rows and levels; drc clean, ir counted the top's cells alone
+     - +5.2
+     - 0
+     - +8.4
+     -
+     - 0
+     -
+     - `Top runs 5 and 6 <top_run_5.rst>`_
+   * - top run 6, ECO (current)
+     - ECO on the routed layout
+     - +6.3
+     - 0
+     - +9.7
+     -
+     - 0
+     - 162,097
+     - `Top runs 5 and 6 <top_run_5.rst>`_
+   * - sign-off on top run 6
+     - whole run, SIGNOFF PASS
+     - +2.2
+     - 0
+     - +9.1
+     -
+     - 0
+     -
+     - `Top runs 5 and 6 <top_run_5.rst>`_, `excerpt <signoff/wdec.txt>`__
 
 The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
 of a larger netlist than the current one, so it is not comparable with the

@@ -61,8 +61,9 @@ record of the slice's global route overflow). The hold slack after routing
 (+2.3 ps at the router's extraction) is thinner than route 10's.
 
 Route 12 is the current slice (build/wdec_slice/route). The whole sign-off run
-on route 11 (build/signoff/slice_run12, stopped once this was known) failed
-hold at FF by 0.2 ps on one path:
+on route 11, stopped once this was known, failed hold at FF by 0.2 ps on one
+path (its folder, build/signoff/slice_run12, now holds a later run on route
+12, which failed only the sign-off configuration's old port budgets):
 
 .. code-block:: text
 

@@ -239,3 +239,54 @@ insertion 508.5 ps (SS) and 338.8 ps (FF), skew 45.5 ps inside a slice and
 49.4 ps across the block at SS, SLVT share 14.15%. The excerpt is in the
 flat timing record (runs/flat_timing.txt).
 
+Sign-off
+========
+
+The whole run on top run 5 (build/signoff/wdec_run5) ended in SIGNOFF FAIL on
+ir, drc and levels. The ir and drc checks found nothing, but the pending rows
+of top run 4 were still listed when the run read them, and a row under which
+nothing fails is itself a failure. The levels check failed because no run of
+the slice had yet judged the slice GDS that the top merged. That run's drop
+(1.13% VDD, 1.35% VSS) counted the top's own 20.6 mW alone, since a slice
+takes its power from its own run on the same GDS.
+
+The whole run on top run 6 (build/signoff/wdec_run6), after the slice's run
+on slice route 12 (build/signoff/slice_run13, SIGNOFF PASS), ended in
+SIGNOFF PASS with 29 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS wdec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures, top run 6
+   :header-rows: 1
+
+   * - Figure
+     - Top run 4
+     - Top run 6
+   * - Setup, SS
+     - +4.5 ps (``book_data[92]``)
+     - +2.2 ps (``code_data[8]``)
+   * - Hold, SS and FF
+     - +9.0 ps
+     - +21.3 ps and +9.1 ps
+   * - Static drop, VDD and VSS
+     - 7.96%, 9.65%
+     - 1.31%, 1.53%
+   * - DRC, M7.W.2 and V6.S.1-2-3
+     - 963 and 12,638 markers
+     - none
+   * - Power at TT, workload
+     - 485 mW
+     - 485 mW
+
+The thinnest path is now the port path from ``code_data[8]`` to its input
+register, 4.1 ps thinner at sign-off than at the router's extraction
+(+6.3 ps). The drop map is doc/images/wdec_ir.png (``make wdec.ir-map``).
+

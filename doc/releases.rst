@@ -1,0 +1,66 @@
+========
+Releases
+========
+
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off of Puckrel-WDEC to chip integration. Its
+layouts are top run 6 and slice route 12, built from commit ``4065262`` of
+this repository, and ``make signoff`` rebuilds them from a clean checkout.
+The later commits of the release change documents, run records and generated
+tables only. ``make handoff`` writes the views listed in the README into
+``build/handoff/``.
+
+Signed off
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``wdec_slice``
+     - slice route 12, build/signoff/slice_run13
+     - SIGNOFF PASS, 28 checks passed
+   * - ``wdec``
+     - top run 6, build/signoff/wdec_run6
+     - SIGNOFF PASS, 29 checks passed
+
+The project's own checks pass on the same layouts: equivalence of both
+levels' last netlists with the RTL, the SLVT share (14.15%), scan shift
+through all 36 chains, the flat clock (insertion 508.5 ps, skew 45.5 ps
+inside a slice and 49.4 ps across the block at SS) and every slice boundary
+group within its budget in all four placed slices at SS and FF. CI passed in
+a fresh clone with 13 steps and no listed miss.
+
+Listed and known
+----------------
+
+``signoff/pending`` is empty for this release. These weaknesses are known
+and written down:
+
+* The SRAM macros have typical-only timing and power views. Every figure that
+  rests on them (SRAM paths at SS and FF, power, current, IR drop) is an
+  estimate.
+* The top's equivalence proof takes an x value of the RTL as any value. The
+  one x that can reach state, the read past the end of the five-entry output
+  FIFO, is shown unreachable by a k-induction proof that CI runs.
+* Mutants that survive the sign-off command's bench set: at the top 3, 16, 95
+  and 109, at the slice 90. Mutant 3 is killed by the bench's ``long_stall``
+  run, which CI runs and which is too long for the command's set. The others
+  are equivalent in every state that the specification allows, with the
+  argument in the mutants record.
+* The slice's global route overflows in the east bank channels (111 tracks at
+  its first pass, 77 at its last), which detailed routing clears with no
+  marker. A soft placement blockage in the channels halved it on slice route
+  10 but not on route 11, so it is not used.
+* The drop analysis draws a hardened block's current at the middle of each of
+  its supply pin shapes, so the slice's M6 supply pins are cut into eight
+  pieces (review row A8).
+* The top's GDS holds the standard cells that the slice uses twice, once from
+  the kit and once from the slice's GDS. The shapes are identical, and DRC and
+  LVS pass on it.
+* The three SPEF files of a level (SS, TT and FF) come from the one set of RC
+  rules that the kit has.

@@ -4,102 +4,111 @@ Puckrel-WDEC is the additive-codebook weight decoder that sits beside one
 matrix-engine cluster. It takes code words from the NoC, rebuilds each group
 of eight BF16 weights as the sum of four codebook vectors times the row's
 scale, and sends 1,024-bit rows to the matrix engine. It is built in ASAP7 at
-709 ps as four mirrored one-lane slices around a spine, 225,128 cells and 40
-SRAM macros.
+709 ps as four mirrored one-lane slices around a spine, about 260,000 cells
+and 40 SRAM macros.
 
-![Top after its ECO, top run 4, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec.png)
+![Top run 6, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec.png)
 
-The slice (`wdec_slice`) is signed off: a whole run of the sign-off command on
-slice route 10 ends in SIGNOFF PASS. The top (`wdec`) is routed on the slice's
-views, and its whole run ends in SIGNOFF FAIL on two checks, static IR drop
-and DRC of the top's supply grid; timing, LVS, clocks, levels and the rest
-pass. The RTL is frozen (see the specification, RTL freeze).
+Both levels are signed off. A whole run of the sign-off command ends in
+SIGNOFF PASS on the slice (`wdec_slice`, slice route 12) and on the top
+(`wdec`, top run 6, with the four slices by their views and their GDS), and
+the project's own checks pass on the same layouts: equivalence at both levels,
+the SLVT share, scan shift through all 36 chains, the flat clock and every
+slice boundary group within its budget in all four placed slices. The RTL is
+frozen (see the specification, RTL freeze). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slice, sign-off at SS | 0 ps | +8.0 ps | sign-off on slice route 10 |
-| Hold, slice, sign-off at FF | 0 ps | +7.4 ps | sign-off on slice route 10 |
-| Setup and hold, top, router's extraction | 0 ps | +5.8 ps SS, +7.7 ps FF | top run 4, ECO |
-| Setup and hold, top, sign-off | 0 ps | +4.5 ps SS, +9.0 ps FF | sign-off on top run 4 |
-| Clock insertion, pin to any register, flat | 650 ps | 512.5 ps SS, 342.6 ps FF | flat clock, top run 4 with slice route 10 |
-| Clock skew inside a slice, flat | 60 ps | 48.4 ps SS, 33.3 ps FF | flat clock, top run 4 |
-| Clock skew across the block, flat | 120 ps | 50.9 ps SS, 35.4 ps FF | flat clock, top run 4 |
-| Slice boundary budgets, flat | see the specification, Budgets | 8 groups over in func SS, all with 91.7 ps or more of slack (listed) | flat boundary, top run 4 |
+| Setup, slice, sign-off at SS | 0 ps | +12.2 ps | sign-off on slice route 12 |
+| Hold, slice, sign-off at SS and FF | 0 ps | +4.9 ps | sign-off on slice route 12 |
+| Setup and hold, top, sign-off, slices by their views | 0 ps | setup +2.2 ps SS (port `code_data[8]`); hold +21.3 ps SS, +9.1 ps FF | sign-off on top run 6 |
+| Setup and hold, top, router's extraction | 0 ps | +6.3 ps SS; +21.5 ps SS, +9.7 ps FF | top run 6, ECO gate |
+| Clock insertion, pin to any register, flat | 650 ps | 508.5 ps SS, 338.8 ps FF | flat clock, top run 6 with slice route 12 |
+| Clock skew inside a slice, flat | 60 ps | 45.5 ps SS, 34.1 ps FF | flat clock, top run 6 |
+| Clock skew across the block, flat | 120 ps | 49.4 ps SS, 36.0 ps FF | flat clock, top run 6 |
+| Slice boundary budgets, flat, four placed slices | each group's split, [doc/budgets.rst](doc/budgets.rst) | every group within both sides at SS and FF; hold through a slice pin +30.4 ps SS, +25.3 ps FF | flat boundary, top run 6 with slice route 12 |
 | Latency, last code word to first row | 21 cycles | 21 cycles | bench, latency run |
 | Sustained rate, uniformly random codes, set loading | 24 weights per cycle (one lane) | 30.00 | bench, workload run |
 | Set load while decoding | none | 3,360 cycles | bench, workload run |
-| Static IR drop, slice | 0.8% | 0.474% VDD, 0.404% VSS | sign-off on slice route 10 |
-| Static IR drop, top | 2.2% | 7.96% VDD, 9.65% VSS (missed, listed) | sign-off on top run 4 |
-| Power, slice, workload at TT | none | 116.2 mW | sign-off on slice route 10 |
-| SLVT share of cells, all levels | 32% | 13.05% | `make signoff-vt`, top run 4 with slice route 10 |
-| Cells, block | about 290,000 | 225,128 (slice 49,650, top 26,528) | synthesis of slice route 10 and top run 4 |
-| Slice utilization at the floorplan | 63% | 62.9% (64.7% routed) | slice route 10 |
-| Die | about 1.1 to 1 | 470.718 x 433.080 um, 1.087 to 1 | top run 4 |
-| Die area at RTL freeze | 204,000 um2 top, 38,900 um2 slice | 203,859 um2 top, 38,805 um2 slice | top run 4, slice route 10 |
-| Channels between slices | 12 um | 11.88 um | top run 4 |
-| Line and branch coverage | 90% | 99.4% and 98.8% (slice run) | sign-off on slice route 10 |
-| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | sign-off mutants runs |
-| Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items (synthesized and routed slice) | sign-off on slice route 10 |
-| Equivalence, slice netlist to RTL | proof | proved (exit 0) | `make signoff-equiv-slice`, slice route 10 |
-| Equivalence, top netlist to RTL | proof | no answer within 900 to 1,500 s (exit 2, listed) | top run 3 and CI |
-| DRC and LVS, slice | no class beyond a stock block's | pass | sign-off on slice route 10 |
-| DRC and LVS, top | no class beyond a stock block's | LVS pass; DRC 963 M7.W.2 and 12,638 V6.S markers in the grid (listed) | sign-off on top run 4 |
-| Scan shift through every chain | 8 chains a slice, 36 in all | slice: 8 of 8 pass; top with four slices: 36 of 36 pass | `make signoff-scan-slice signoff-scan-top` |
+| Static IR drop, slice | 0.8% | 0.34% VDD, 0.38% VSS (estimate: typical-only SRAM power) | sign-off on slice route 12 |
+| Static IR drop, top, slices drawing their own run's power | 2.2% | 1.31% VDD, 1.53% VSS (estimate) | sign-off on top run 6 |
+| Power, block, workload at TT | none | 485 mW, of it 115.8 mW in each slice (estimate) | sign-off on top run 6 and slice route 12 |
+| SLVT share of cells, all levels | 32% | 14.15% | `make signoff-vt`, top run 6 with slice route 12 |
+| Cells, block | about 290,000 | 261,528 routed (slice 55,898, top 37,936) | top run 6 with slice route 12 |
+| Slice utilization at the floorplan | 63% | 62.9% (65% routed) | slice route 12 |
+| Die and its area at RTL freeze | about 1.1 to 1; 204,000 um2 | 470.718 x 433.080 um, 1.087 to 1; 203,859 um2 | top run 6 |
+| Slice area at RTL freeze | 38,900 um2 | 196.344 x 197.640 um, 38,805 um2 | slice route 12 |
+| Channels between slices | 12 um | 11.88 um | top run 6 |
+| Line and branch coverage | 90% | 99.4% and 98.8% (slice run) | sign-off on slice route 12 |
+| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off runs of both levels |
+| Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items at each level | sign-off on slice route 12 and top run 6 |
+| Equivalence of each level's last netlist to RTL | proof | proved at both levels (exit 0) | `make signoff-equiv`, top run 6 and slice route 12 |
+| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; the top's deck on 423 of its 2,112 windows | sign-off on slice route 12 and top run 6 |
+| Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 6 with slice route 12 |
 
 The runs are described in [runs/README.rst](runs/README.rst). The figures come
-from layouts built from commit `53a86d3`; later commits change only documents,
-records and the pending list. The
-sign-off reports are excerpted in [runs/signoff/](runs/signoff).
+from layouts built from commit `4065262`; later commits change only documents,
+records and generated tables. The sign-off reports are excerpted in
+[runs/signoff/](runs/signoff), the flat timing in
+[runs/flat_timing.txt](runs/flat_timing.txt), and the drop map of the top is
+[doc/images/wdec_ir.png](doc/images/wdec_ir.png).
 
 ## Sign-off
 
 | Level | Run | Verdict | Checks |
 |---|---|---|---|
-| `wdec_slice` | slice route 10, build/signoff/slice_run11 | SIGNOFF PASS | 27 passed, 7 not applicable |
-| `wdec` | top run 4, build/signoff/wdec_run4 | SIGNOFF FAIL | 26 passed; ir and drc failed; goals open (listed) |
+| `wdec_slice` | slice route 12, build/signoff/slice_run13 | SIGNOFF PASS | 28 passed, 6 not applicable |
+| `wdec` | top run 6, build/signoff/wdec_run6 | SIGNOFF PASS | 29 passed, 5 not applicable |
 
-The top's misses are in its supply grid. The static drop is 7.96% on VDD and
-9.65% on VSS at the slices against 2.2%, since the M8 and M9 mesh is too
-thin at this power (485 mW), and the deck marks the grid's M6 to M9 via
-stacks (963 on the M7 maximum width, 12,638 on V6 spacing). The pending
-rows were written after this run had started, so the run reads FAIL and not
-OPEN. Both levels record their figures in `runs/signoff.csv`. The excerpts
-are [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
+Both runs recorded their figures in `runs/signoff.csv`. The excerpts are
+[runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
 [runs/signoff/wdec.txt](runs/signoff/wdec.txt), written by
-`scripts/signoff_excerpt.py`.
+`scripts/signoff_excerpt.py`. The top's IR drop counts each slice at the
+power of its own run on the same GDS (485 mW in all).
 
 ## Closed and open
 
 Closed:
 
 - RTL of both levels, frozen. All 12 runs of the top-level bench pass on the
-  RTL in two-state and four-state simulation, and on the synthesized and the
-  routed slice netlist from three random starts and from all ones.
-- The slice from synthesis to GDS, signed off (SIGNOFF PASS).
-- The top from its own synthesis through routing and a scripted ECO on the
-  routed layout, with GDS, on the routed slice's views at SS, TT and FF.
-- Flat clock timing across both levels within every limit.
+  RTL and on the synthesized and routed netlists of both levels, from three
+  random starts and from all ones.
+- Both levels from synthesis to GDS, the top with a scripted ECO on its routed
+  layout, each rebuilt by `make signoff` from a clean checkout. A fresh clone
+  rebuilt top run 6 and slice route 12 to the same figures.
+- The top's supply grid, derived from the current in the specification
+  (Budgets, Power and cells), with its drop map beside this page
+  ([doc/images/wdec_ir.png](doc/images/wdec_ir.png)).
+- Every slice boundary group within its own split in all four placed slices
+  at SS and FF ([doc/budgets.rst](doc/budgets.rst)).
+- Equivalence of both levels' last netlists with the RTL, flat clock, SLVT
+  share and scan shift through all 36 chains.
+- Hand-off views (`make handoff`), pin plan ([doc/pin_plan.rst](doc/pin_plan.rst)),
+  integration notes ([doc/integration.rst](doc/integration.rst)) and release
+  notes ([doc/releases.rst](doc/releases.rst)).
 
-Open, each listed in `signoff/pending` with its figure:
+Known and written down (`signoff/pending` is empty):
 
-- Static IR drop and DRC of the top's supply grid (above, and
-  runs/top_run_4.rst). The next grid keeps wide M8 straps clear of the M6
-  pairs, limits the stacks' columns and widens the M6 pair spacing.
-- Eight slice-boundary groups are over their budget split in func SS, though
-  every path has 91.7 ps or more of slack. The top flow does not yet hold the
-  top side of each path to its budget.
-- The top's equivalence search ends without an answer.
-- The mutants that survive are listed by the sign-off runs (top: 3, 16, 95,
-  109; slice: 90 and one whose proof ran out of time). Mutant 95 is
-  equivalent with the slices in place; 3 needs 2^22 stall cycles; 16 and 109
-  change nothing visible in zero-delay simulation within the specification's
-  reset length.
-- Global routing of the slice starts with an overflow at the bank channels,
-  which detailed routing clears (no marker).
-- The GDS merge writes files that differ from run to run for the same layout
-  (checked on the slice); the levels check passed on the file it was given.
+- The SRAM macros have typical-only views, so SRAM paths, power, current and
+  IR drop are estimates.
+- The top's equivalence takes the RTL's x values as any value; CI proves that
+  the one x that can reach state, a read past the end of the output FIFO,
+  cannot happen.
+- Mutants that the sign-off command's bench set leaves: top 3, 16, 95 and
+  109, slice 90. The bench's `long_stall` run in CI kills 3; the others are
+  equivalent in every state that the specification allows, as
+  [runs/mutants.rst](runs/mutants.rst) argues.
+- The slice's global route overflows in the east bank channels and detailed
+  routing clears it with no marker ([runs/slice_global_route.rst](runs/slice_global_route.rst)).
+- The drop analysis draws a hardened block's current at the middle of each of
+  its supply pin shapes, so the slice's M6 supply pins are cut into eight
+  pieces (design review, row A8).
+- The thinnest path of the top at sign-off is the port path from `code_data[8]`
+  at +2.2 ps (SS).
+
 
 ## Running
 
@@ -107,20 +116,25 @@ Open, each listed in `signoff/pending` with its figure:
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (20 minutes on 15 cores in a fresh clone, with 10 steps passed and the top's listed equivalence miss). It builds
+`make ci` is what `.ci/run` calls (20 minutes on 15 cores in a fresh clone of commit `4065262`, beside two sign-off runs, with 13 steps passed and no listed miss). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
 pins, unrouted nets and router markers) and the floorplan check, each with a
 bad case that must fail, `signoff run --early` on each level's placed DEF,
-equivalence of each level's last netlist, and, beside the flow, the sign-off
-command's lock, design, bench and mutants checks at both levels. A failure
+equivalence of each level's last netlist, the proof of the output FIFO's
+pointer range on which the top's equivalence rests (with its bad case), the
+bench's `long_stall` run, and, beside the flow, the sign-off command's lock,
+design, bench and mutants checks at both levels. A failure
 that `signoff/pending` lists is reported and does not fail CI.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command whole on
 the slice and then the top, and runs the project's own checks with their bad
 cases (`make signoff-checks signoff-checks-bad`: equivalence, SLVT share,
-scan shift through every chain, flat clock and flat boundary timing). Other
+scan shift through every chain, flat clock, flat boundary timing and the
+worst flat paths). `make flat-docs` writes the measured budget tables of
+[doc/budgets.rst](doc/budgets.rst) and the flat timing excerpt, and
+`make wdec.ir-map` the drop map, from those runs. Other
 targets: `make wdec_slice.route`, `make wdec_slice.abstract`, `make wdec.eco`,
 `make wdec.gds`, `make wdec.picture` and `make wdec_slice.picture` (which draw
 the pictures in `doc/images/` from each level's GDS), `make pin-plan` (the
