@@ -11,20 +11,18 @@ in bits 7:0 of the identification register (0x57440101). It delivers at most
 32 weights per cycle, and the bench's workload run sustains 30.00 on
 uniformly random codes while the other codebook set loads.
 
-The figures below come from the layouts named with each: the top as laid out
-in top run 5 (``build/wdec``, after its ECO) with the slice of slice route 11,
-the sign-off run on the top (``build/signoff/wdec_run5``) and the project's
-flat checks of both levels. The slice's own power and static drop come from
-the sign-off run on the slice as routed after slice route 11
-(``build/signoff/slice_run12``), because no run on slice route 11 reached
-those checks. Neither level is signed off (see Open items). Figures marked
-*(estimate)* rest on the slice abstract or on the SRAMs' typical-only views
-(see SRAM views).
+The figures below come from the final layouts: the top as laid out in top
+run 6 (``build/wdec``, after its ECO) with the slice of slice route 12. They
+were read from the sign-off run on the top (``build/signoff/wdec_run6``), the
+sign-off run on the slice (``build/signoff/slice_run13``) and the project's
+flat checks of both levels. Both sign-off runs end in SIGNOFF PASS (see Open
+items for what they leave unchecked). Figures marked *(estimate)* rest on the
+slice abstract or on the SRAMs' typical-only views (see SRAM views).
 
 Outline and abutment
 ====================
 
-The die is 470.718 um wide and 433.080 um high (top run 5). From west to east
+The die is 470.718 um wide and 433.080 um high (top run 6). From west to east
 it holds a west slice, the spine (78.030 um) and an east slice, and from south
 to north the south band, a south slice, an 11.88 um channel, a north slice and
 the north band. The slices reach the east and west edges of the die, and the
@@ -44,40 +42,43 @@ Connect the end of the cluster clock spine to ``clk``, which is on M7 at
 x = 2.512 um on the south edge. ``clk`` is the only clock. It runs at 709 ps
 in the functional mode (``func``) and at 5 ns in scan shift (``shift``).
 
-The port budgets are counted from the mean arrival of the clock at the port
-registers, so this is the figure to balance the matrix engine's registers
-against. The table gives it with the insertion delay and skew across both
-levels. The arrival at the port registers comes from the sign-off run on top
-run 5. The other figures come from the project's flat clock check
-(``make signoff-clock``) on top run 5 with four instances of slice route 11
-and the parasitics of both levels, in which 13 of about 259,500 drivers have
+The port budgets are counted from the mean arrival of the clock at the top's
+11,709 registers, which the constraints take at the register nearest to it.
+This is the figure to balance the matrix engine's registers against. The
+table gives it with the arrival at the port registers and with the insertion
+delay and skew across both levels. The first three rows come from the sign-off
+run on top run 6. The other figures come from the project's flat clock check
+(``make signoff-clock``) on top run 6 with four instances of slice route 12
+and the parasitics of both levels, in which 17 of about 261,600 drivers have
 no parasitics. Shift gives the same figures.
 
 ====================================================  ========  ========  ========
 Clock figure                                          SS        FF        Limit
 ====================================================  ========  ========  ========
-Mean arrival at the 1,494 port registers              460.6 ps  294.8 ps
-Largest offset of a port register from that mean      6.7 ps    6.2 ps    35.45 ps
-Insertion delay, pin to the latest register           509.0 ps  340.7 ps  650 ps
-Arrival at the top's own registers                    447.1 to  280.8 to
-                                                      464.0 ps  297.3 ps
-Skew inside a slice (worst of the four)               48.7 ps   36.7 ps   60 ps
-Skew across the block                                 49.6 ps   37.9 ps   120 ps
-Worst slew in the tree                                100.7 ps  80.9 ps
+Mean arrival at the top's registers                   465.4 ps  296.7 ps
+Arrival at the 1,497 port registers                   449.2 to  287.0 to
+                                                      470.7 ps  299.4 ps
+Largest offset of a port register from that mean      16.2 ps   9.7 ps    35.45 ps
+Insertion delay, pin to the latest register           508.5 ps  338.8 ps  650 ps
+Arrival at the top's own registers                    447.4 to  284.9 to
+                                                      475.4 ps  302.1 ps
+Skew inside a slice (worst of the four)               45.5 ps   34.1 ps   60 ps
+Skew across the block                                 49.4 ps   36.0 ps   120 ps
+Worst slew in the tree                                95.8 ps   75.6 ps
 ====================================================  ========  ========  ========
 
-At TT the mean arrival at the port registers is 354.9 ps. The constraints set
-no transition limit on clock paths. The worst slew in the tree is at the
+At TT the mean arrival is 357.4 ps. The constraints set no transition limit
+on clock paths. The worst slew in the tree is at the
 input of a leaf buffer inside a slice. The sign-off check of clock slew at
-TT measures 33.2 ps at the worst register clock pin of the top against 60 ps.
+TT measures 34.2 ps at the worst register clock pin of the top against 60 ps.
 
 Reset
 =====
 
 ``rst_n`` is active low and you may assert and release it at any phase of
 ``clk``, because it enters a two-flop synchronizer in the spine and nothing
-else. Its path from the pin is bounded to one period (709 ps, met by 646.5 ps
-at SS in the sign-off run on top run 5) and has no hold requirement. Hold it
+else. Its path from the pin is bounded to one period (709 ps, met by 648.8 ps
+at SS in the sign-off run on top run 6) and has no hold requirement. Hold it
 low for at least 8 cycles of ``clk``. The bench applies resets of exactly
 this length.
 
@@ -113,27 +114,29 @@ port is timed with 2,000 ps each way. Every port is registered close to its
 pin except ``weight_ready``.
 
 The table gives the budget and the worst slack with it in the sign-off run on
-top run 5, setup at SS and hold at FF. The worst port slack is +5.2 ps of
-setup at ``code_data[135]`` and +10.6 ps of hold at ``book_valid``.
+top run 6, setup at SS and hold at FF. The worst port slack is +2.2 ps of
+setup at ``code_data[8]``. The worst hold is +11.7 ps at ``scan_in[17]``
+(estimate), and +15.1 ps at ``book_valid`` among the paths that the top times
+through its own cells alone.
 
 ======================================  ==========  ==========  ==========
 Ports                                   Budget      Setup, SS   Hold, FF
 ======================================  ==========  ==========  ==========
-``code_valid``, ``code_last``,          355 ps      +5.2 ps     +14.2 ps
+``code_valid``, ``code_last``,          355 ps      +2.2 ps     +18.8 ps
 ``code_data``
-``code_ready``                          355 ps      +150.1 ps   +70.0 ps
-``book_valid``, ``book_addr``,          355 ps      +6.6 ps     +10.6 ps
+``code_ready``                          355 ps      +149.0 ps   +71.4 ps
+``book_valid``, ``book_addr``,          355 ps      +8.0 ps     +15.1 ps
 ``book_data``
-``book_ready``                          355 ps      +128.7 ps   +70.3 ps
-``reg_req``, ``reg_write``,             320 ps      +33.4 ps    +28.2 ps
+``book_ready``                          355 ps      +119.7 ps   +79.6 ps
+``reg_req``, ``reg_write``,             320 ps      +75.4 ps    +20.7 ps
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``              320 ps      +157.0 ps   +61.6 ps
-``weight_ready``                        250 ps      +20.9 ps    +25.8 ps
-``weight_valid``, ``weight_last``,      250 ps      +72.2 ps    +54.7 ps
+``reg_ack``, ``reg_rdata``              320 ps      +146.3 ps   +59.6 ps
+``weight_ready``                        250 ps      +38.1 ps    +26.3 ps
+``weight_valid``, ``weight_last``,      250 ps      +76.6 ps    +51.9 ps
 ``weight_data``
-``scan_in``, in ``func``                250 ps      +46.7 ps    +11.3 ps
+``scan_in``, in ``func``                250 ps      +42.6 ps    +11.7 ps
                                                     (estimate)  (estimate)
-``scan_out``, in ``func``               250 ps      +97.3 ps    +58.1 ps
+``scan_out``, in ``func``               250 ps      +96.4 ps    +58.0 ps
                                                     (estimate)
 ======================================  ==========  ==========  ==========
 
@@ -184,9 +187,9 @@ M6 to M9      the supply grid's via stacks from M9 down to the M6 straps, with
 M8 and M9     the top's supply grid over the whole die, reserved for it
 ============  ========================================================================
 
-The top's signal wiring in top run 5 measures 40,784 um on M2, 119,052 um on
-M3, 88,287 um on M4, 149,060 um on M5, 40,491 um on M6 and 86,178 um on M7,
-and none on M1, M8 or M9 (sign-off on top run 5). No layer is left free for
+The top's signal wiring in top run 6 measures 41,705 um on M2, 110,062 um on
+M3, 87,865 um on M4, 144,519 um on M5, 38,663 um on M6 and 95,219 um on M7,
+and none on M1, M8 or M9 (sign-off on top run 6). No layer is left free for
 chip wiring over the block. Keep the chip's signal wiring off the outline and
 connect the supply at the bumps below.
 
@@ -203,7 +206,7 @@ Bump plan
 The top is fed at bumps on a 50 um grid for each rail, which the
 specification takes as the chip's supply. Each bump is a 16 um pad, and the
 VSS bumps stand halfway between the VDD bumps in both directions. In top run
-5 the sites are these (``signoff/wdec.toml``, written by ``make wdec.bumps``
+6 the sites are these (``signoff/wdec.toml``, written by ``make wdec.bumps``
 from the floorplan):
 
 ====  =====  ==========================  ==========================
@@ -223,24 +226,23 @@ column. The analysis therefore takes 540 source points on VDD and 432 on VSS.
 Current
 -------
 
-The block draws 483.7 mW at TT on the bench's workload run: 20.6 mW in the
-top's own cells (sign-off on top run 5) and 115.8 mW in each slice (sign-off
-on the slice routed after slice route 11). No single run counts the two
-together, because the run on top run 5 took the slices' power as zero (see
-Static IR drop). At 0.7 V this is 691 mA on each rail on average, or 7.7 mA
-for each VDD site if the sites share it evenly. These are estimates. The
-SRAMs' share comes from their typical-only Liberty (86.1 mW of the 115.8 mW
-of a slice), and the activity comes from a simulation without cell delays,
-so glitch power is left out.
+The block draws 484.6 mW at TT on the bench's workload run (sign-off on top
+run 6). That run counts each slice with the 115.8 mW of the slice's own
+sign-off run on slice route 12 (``build/signoff/slice_run13``), which judged
+the same slice GDS, and the top's own cells draw the other 21.5 mW. At 0.7 V
+this is 692 mA on each rail on average, or 7.7 mA for each VDD site if the
+sites share it evenly. These are estimates. The SRAMs' share
+comes from their typical-only Liberty (86.1 mW of the 115.8 mW of a slice),
+and the activity comes from a simulation without cell delays, so glitch power
+is left out.
 
 Static IR drop
 --------------
 
 The limit of 3% per rail is shared as 2.2% for the top grid and 0.8% for a
-slice grid, because their drops add. The slice grid drops 0.341% on VDD and
-0.383% on VSS (2.4 mV and 2.7 mV, sign-off on the slice routed after slice
-route 11), fed at its M6 supply pins. These are estimates, since they rest on
-the SRAM power above.
+slice grid, because their drops add. The slice grid drops 0.34% on VDD and
+0.38% on VSS (2.4 mV and 2.7 mV, sign-off on slice route 12), fed at its M6
+supply pins. These are estimates, since they rest on the SRAM power above.
 
 The top grid lies on M8 and M9, which no signal uses. M9 columns 2 um wide
 run north to south every 6.25 um for each rail. M8 rows 2 um wide run east
@@ -253,23 +255,22 @@ rows, about 1,100 stacks for each slice and rail. Each slice M6 supply pin is
 cut into eight pieces, so the analysis draws the slice's current along the
 pin and not at its middle.
 
-The sign-off run on top run 5 (``build/signoff/wdec_run5``) measures a worst
-drop of 1.13% on VDD and 1.35% on VSS against 2.2%, in the north band among
-the output registers. That run counts the current of the top's own cells
-alone (20.6 mW). It found no sign-off run of the slice on slice route 11's
-layout, so it took the power of each slice as zero, and the slices' current
-is not in these figures. The drop with the slices' current has been read only
-in a drop trial on top run 5 as routed, with the slice powers of the sign-off
-run on top run 4: 1.40% on VDD and 1.53% on VSS (the run record Top run 5,
-section Supply grid). That trial is not a sign-off check. Every drop figure is an estimate, since
-the slices' current rests on the SRAMs' typical-only power.
+The sign-off run on top run 6 draws the current of the top's own cells and
+of the four slices (see Current), and measures a worst drop of 1.31% on VDD
+(9.1 mV) and 1.53% on VSS (10.7 mV) against 2.2%. Both worst points are in
+the spine at its west edge: on VDD beside ``u_slice_sw`` among the code input
+registers, and on VSS beside ``u_slice_nw`` among the output registers. With
+the slice grid's worst drop added, the sum stays at most 1.65% on VDD and
+1.91% on VSS against 3%. Every drop figure is an estimate, since the slices'
+current rests on the SRAMs' typical-only power.
 
 .. figure:: images/wdec_ir.png
    :alt: Static drop over the top die, scaled to 2.2%
 
-   Static drop of the top in the sign-off run on top run 5, scaled to the
-   top's 2.2%, with the top's own cells drawing current and the slices
-   counted at zero.
+   Static drop of the top in the sign-off run on top run 6, scaled to the
+   top's 2.2%, with the top's own cells and the four slices drawing current.
+   Each slice shows as one square at its middle, with the drop at its worst
+   supply pin.
 
 Scan
 ====
@@ -283,7 +284,7 @@ mode hold both at 0. Both are timed as constants in each mode, so a change of
 ``scan_en`` between shift and capture is not timed.
 
 The lengths below were traced by ``scripts/check_scan_chains.py`` through the
-routed netlists of top run 5 and slice route 11 (``make signoff-scan-slice
+routed netlists of top run 6 and slice route 12 (``make signoff-scan-slice
 signoff-scan-top``), and that check then shifted a random pattern through all
 36 chains in simulation without an error. An inverted chain delivers the
 complement of what was shifted in. The longest chain has 2,928 flip-flops, so
@@ -336,24 +337,21 @@ each codebook bank and 3 mW for each tile SRAM (46 mW in each slice).
 Open items
 ==========
 
-* The top is not signed off. Its whole sign-off run on top run 5 ends in
-  SIGNOFF FAIL on three checks. The checks ir and drc fail only on rows of
-  the pending list under which nothing failed, and those rows have since
-  been removed. The drop as counted is within 2.2% (see Static IR drop), and
-  the DRC deck found no marker beyond the classes that stock blocks break,
-  in the 423 of the die's 2,112 windows that it ran. The check levels fails
-  because no sign-off run of the slice had judged the slice GDS that the top
-  merges.
-* The slice is not signed off on these layouts. The sign-off run on slice
-  route 11 missed hold at FF by 0.2 ps (``drain_read`` to a tile SRAM's chip
-  enable). The run on the slice routed after it
-  (``build/signoff/slice_run12``) passes timing, ir and drc but ends in
-  SIGNOFF FAIL on the sdc check, because the external delays of
-  ``code_valid`` and ``book_valid`` (398 ps) and of ``row_data`` (428 ps)
-  against the mean clock arrival at SS are below the 473 ps that the check
-  accepts at the least.
-* The static drop of the top with the slices' current is not measured by a
-  sign-off run. A run of the top after a passing run of the slice on the same
-  layout counts each slice with that run's power.
+* Both levels are signed off on these layouts. The sign-off run on the top
+  (``build/signoff/wdec_run6``) ends in SIGNOFF PASS on 29 checks, among them
+  ir with the slices' current and levels, which passes because the slice's
+  own run (``build/signoff/slice_run13``, SIGNOFF PASS on 28 checks) judged
+  the slice GDS that the top merges. Its worst slack is +2.2 ps of setup at
+  SS and +9.1 ps of hold at FF.
+* The DRC deck ran on a sample of windows, 423 of the die's 2,112 on the top
+  and 80 of 400 on the slice, and does not judge the marker classes that
+  stock blocks break too (163,808 markers on the top, 45,667 on the slice).
+* The kit has no LVS deck. Both runs traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and the top's run traced the slices
+  to their pins only.
+* The equivalence checks compare with ``scan_en`` and ``test_mode`` at 0 and
+  leave ``scan_out`` out, so scan rests on the scan chain check (see Scan).
+  On the slice, 55 of 51,731 compare points of the RTL check rest on 20,000
+  random cycles and not on a proof.
 * The SRAM figures remain estimates until slow and fast views of the macros
   exist.

@@ -47,12 +47,13 @@ of the slice outline in the slice tables.
 
 .. The sections below are written by scripts/pin_plan.py. Edit the text above this line only.
 
-These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``) from top run 5 and slice
-route 11. It read:
+These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``) from top run 6 and slice
+route 12. It read:
 
-* the top, ``build/wdec/eco/eco.def`` of 2026-12-24 22:17 UTC (sha256 4fdd17ce56ba), which sign-off
-  last read in ``build/signoff/wdec_run5``,
-* the slice, ``build/wdec_slice/route/route.def`` of 2026-12-24 22:33 UTC (sha256 c6f37e9b7cdb),
+* the top, ``build/wdec/eco/eco.def`` of 2026-12-25 00:08 UTC (sha256 04c27e24f361), which sign-off
+  last read in ``build/signoff/wdec_run6``,
+* the slice, ``build/wdec_slice/route/route.def`` of 2026-12-24 23:51 UTC (sha256 6eb2c7f686df),
+  which sign-off last read in ``build/signoff/slice_run13``,
 * the LEFs ``/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef``,
