@@ -62,5 +62,8 @@ and written down:
 * The top's GDS holds the standard cells that the slice uses twice, once from
   the kit and once from the slice's GDS. The shapes are identical, and DRC and
   LVS pass on it.
+* Two further draws of the top's DRC windows (``--seed 2`` and ``--seed 3``)
+  were stopped after about 100 of their 423 windows each, so they have no
+  verdict. The windows that ran hold no marker of the grid's former classes.
 * The three SPEF files of a level (SS, TT and FF) come from the one set of RC
   rules that the kit has.

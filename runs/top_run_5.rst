@@ -290,3 +290,11 @@ The thinnest path is now the port path from ``code_data[8]`` to its input
 register, 4.1 ps thinner at sign-off than at the router's extraction
 (+6.3 ps). The drop map is doc/images/wdec_ir.png (``make wdec.ir-map``).
 
+
+Two more draws of the deck's windows were started on top run 6's GDS
+(``signoff run signoff/wdec.toml --only drc --seed 2`` and ``--seed 3``,
+build/signoff/wdec_drc_seed2 and wdec_drc_seed3, 423 windows each). They ran
+beside other work and were stopped unfinished when this record was written,
+after 100 and 99 windows, so the command gave them no verdict. The windows
+that ran hold no M7.W.2 or V6.S.1-2-3 marker. These two draws remain to be
+run to their end.

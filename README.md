@@ -108,6 +108,9 @@ Known and written down (`signoff/pending` is empty):
   pieces (design review, row A8).
 - The thinnest path of the top at sign-off is the port path from `code_data[8]`
   at +2.2 ps (SS).
+- The top's deck ran on its default 423 of 2,112 windows. Two further draws
+  (`--seed 2` and `--seed 3`) were stopped after about 100 windows each, with
+  no verdict ([runs/top_run_5.rst](runs/top_run_5.rst)).
 
 
 ## Running
