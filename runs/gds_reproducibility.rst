@@ -151,3 +151,9 @@ Not checked
   geometry unchanged, and it was left as it is.
 - The SRAM macros have no layout in the kit, so both levels reference
   ``fakeram_256x128`` and ``fakeram7_64x256`` without writing them, as before.
+
+A fresh clone of commit ``4065262`` built both levels from synthesis to GDS
+(CI's flow, then ``make handoff``) beside the working tree. Its GDS are
+byte-identical to those that the sign-off runs of top run 6 and slice route 12
+judged: sha256 ``7ecb1b85d9d2c8f5…`` for the top and ``5f9d4e55adabcc3d…`` for
+the slice.

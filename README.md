@@ -63,7 +63,9 @@ records and generated tables. The sign-off reports are excerpted in
 | `wdec_slice` | slice route 12, build/signoff/slice_run13 | SIGNOFF PASS | 28 passed, 6 not applicable |
 | `wdec` | top run 6, build/signoff/wdec_run6 | SIGNOFF PASS | 29 passed, 5 not applicable |
 
-Both runs recorded their figures in `runs/signoff.csv`. The excerpts are
+A fresh clone of commit `4065262` rebuilt both levels to GDS byte-identical
+to the files that these runs judged ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)),
+and `make handoff` passed there (28 checks). Both runs recorded their figures in `runs/signoff.csv`. The excerpts are
 [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
 [runs/signoff/wdec.txt](runs/signoff/wdec.txt), written by
 `scripts/signoff_excerpt.py`. The top's IR drop counts each slice at the
