@@ -52,10 +52,13 @@ and written down:
   run, which CI runs and which is too long for the command's set. The others
   are equivalent in every state that the specification allows, with the
   argument in the mutants record.
-* The slice's global route overflows in the east bank channels (111 tracks at
-  its first pass, 77 at its last), which detailed routing clears with no
-  marker. A soft placement blockage in the channels halved it on slice route
-  10 but not on route 11, so it is not used.
+* The slice's global route overflows at the mouths of the east bank channel
+  (111 tracks at its first pass, 93 at its last), which detailed routing
+  clears with no marker. The trials on slice routes 10 to 12 (channel
+  blockages, wider channels, long nets on M5 and M6, routability-driven
+  placement) lowered it to 39 tracks at best and none reached zero, so the
+  slice is unchanged. The cause is the floorplan's channels and middle band,
+  as the global route record explains.
 * The drop analysis draws a hardened block's current at the middle of each of
   its supply pin shapes, so the slice's M6 supply pins are cut into eight
   pieces (review row A8).

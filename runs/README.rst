@@ -272,7 +272,7 @@ slice, so their figures are estimates.
      - +9.0
      - 0
      - +3.8
-     -
+     - 93 (last pass)
      - 0
      - 24,868
      - `Slice routes 11 and 12 <slice_route_11.rst>`_
@@ -285,6 +285,42 @@ slice, so their figures are estimates.
      - 0
      -
      - `Slice routes 11 and 12 <slice_route_11.rst>`_, `excerpt <signoff/wdec_slice.txt>`__
+   * - slice trial A, channels 16.24 um
+     - route
+     - +8.8
+     - 0
+     - +2.2
+     - 87 (last pass)
+     - 0
+     - 24,857
+     - `Slice global route overflow <slice_global_route.rst>`_
+   * - slice trial B, channels closed
+     - route
+     - +8.2
+     - 0
+     - +4.6
+     - 51 (last pass)
+     - 0
+     - 24,905
+     - `Slice global route overflow <slice_global_route.rst>`_
+   * - slice trial C, routability-driven placement
+     - route
+     - +11.5
+     - 0
+     - +5.1
+     - 133 (last pass)
+     - 0
+     - 24,842
+     - `Slice global route overflow <slice_global_route.rst>`_
+   * - slice trial D, B and C
+     - route
+     - +8.4
+     - 0
+     - +1.6
+     - 140 (last pass)
+     - 0
+     - 24,922
+     - `Slice global route overflow <slice_global_route.rst>`_
    * - top run 3, place
      - place
      - +35.9

@@ -170,3 +170,160 @@ floorplan: the incremental passes then reported 105 and 118 tracks, against
 routing (+20.4 and +2.3 ps without). Since it no longer lowered the overflow,
 the blockage was left out, and the overflow stays listed among the README's
 open items with this cause.
+
+In slice route 12
+-----------------
+
+Slice route 12 is the released slice. Its global route reports 111 tracks
+over the adjusted capacity at the first pass, 108 after repair and 93 at the
+last incremental pass, and detailed routing again ends with no marker. Five
+more trials were run on it to find the cause and to measure a fix. Each ran
+the slice's floorplan, place, clock and route stages with 4 threads, in a
+clone of commit 33a6806 with one change, and is judged by the global route's
+figures. Their folders lie under build/g6.
+
+::
+
+   [INFO GRT-9010] 101 gcell edges exceed the adjusted capacity by 111 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (68.4, 82.1) (70.7, 84.4) um: 114% of what detailed routing can fill; 1.3% of the die is above 100%.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2              353527         98886           27.97%             1 /  0 / 10
+   M3              770285        326808           42.43%             0 /  3 / 77
+   M4              700928        234273           33.42%             2 /  0 /  4
+   M5             1066085        291500           27.34%             0 /  1 / 15
+   M6              687372        245293           35.69%             1 /  0 /  5
+
+Of the 111 tracks, 92 are vertical (M3 and M5) and lie within 3 um of the
+two mouths of the east bank channel (x 64.7 to 78.7 um, y 81.5 to 84 um and
+112.3 to 113.5 um), spread over the whole channel width at one or two tracks
+an edge. The rest are horizontal, at the same mouths and in the middle band
+just north of them.
+
+Diagnosis
+~~~~~~~~~
+
+The four channel halves hold about the same logic (1,844 to 2,280 cells,
+density 0.31 to 0.39 over each half), so the logic alone does not explain why
+the east channel overflows and the west one does not. The guides do. Counted
+on M3 and M5 across a line 1 um inside each mouth:
+
+.. list-table:: Nets crossing a channel mouth in the global route of route 12
+   :header-rows: 1
+
+   * - Mouth
+     - Nets
+     - Bank pin nets
+     - Nets of cells in the channel
+     - Clock nets
+   * - east, south
+     - 502
+     - 188
+     - 264
+     - 50
+   * - west, south
+     - 441
+     - 54
+     - 302
+     - 85
+   * - east, north
+     - 486
+     - 198
+     - 221
+     - 67
+   * - west, north
+     - 384
+     - 77
+     - 239
+     - 68
+
+The west channel's bank nets leave on M5 and M6 over the banks, towards the
+crossbar that lies east of them. The east channel's bank nets have their loads
+right at the mouth, so they take the mouth with the channel's own logic and
+clock, which is more than its 14 um carry at the adjusted capacity (about 21
+tracks a gcell column, 10 to 14 on the three columns of the M5 strap pairs).
+
+Trials
+~~~~~~
+
+.. list-table:: Overflow in tracks over the adjusted capacity, and slack at SS
+   :header-rows: 1
+
+   * - Trial (folder)
+     - First pass
+     - After repair
+     - Last pass
+     - Setup WNS after repair ps
+     - Hold after repair ps
+   * - route 12 (the release)
+     - 111
+     - 108
+     - 93
+     - +5.2
+     - +7.7
+   * - channels 16.24 um wide, M5 pitch 5.52 um (A)
+     - 98
+     - 94
+     - 87
+     - +1.1
+     - +1.6
+   * - channels closed to placement (B)
+     - 32
+     - 51
+     - 51
+     - +4.2
+     - +6.9
+   * - nets over 40 um on M5 and M6 only (L40_base)
+     - 92
+     - 89
+     - not run
+     - +4.4
+     - +5.9
+   * - B with nets over 40 um on M5 and M6 only (L40_B)
+     - 38
+     - 42
+     - not run
+     - +7.1
+     - +7.9
+   * - routability-driven placement against the route's adjustments (C)
+     - 157
+     - 166
+     - 133
+     - +1.4
+     - +2.0
+   * - B and C together (D)
+     - 130
+     - 127
+     - 140
+     - +7.4
+     - +5.0
+
+Wider channels (A) give the mouth a sixth more capacity, but the router fills
+it: 276 bank nets then cross the south mouth instead of 188, and the overflow
+stays at the mouths. Closing the channels (B, a placement blockage at a
+density limit of 20%, which the placer keeps as a full blockage) removes the
+mouths' vertical overflow (M3 4 tracks), and leaves 51 tracks, horizontal on
+M2 and M4, in the middle band at x 70 to 90 um, where every net between the
+banks and the east half runs between the two bank rows. Its clock spread at
+SS rose to 99 ps, over the slice's 60 ps skew limit, which was not looked
+into. Long nets on M5 and M6 (L40) took some load off M2 and M4 but
+not enough. Routability-driven placement spread the logic and added 15% of
+wire, which made the overflow worse.
+
+The horizontal overflow of B sits on the gcell columns of the M5 strap pairs,
+whose edges have 12 to 19 tracks against about 21 elsewhere. Removing every
+M2 to M5 stack via in the middle band from x 60 to 95 um (2,109 vias, a
+diagnosis only, B_nostack) gave 48 and 60 tracks, so the stacks are not what
+limits those edges.
+
+What is left
+~~~~~~~~~~~~
+
+No trial reached zero, so the released slice is route 12 with its overflow,
+and no trial was signed off. The cause that stands is the floorplan: the east
+channel's mouths carry the bank nets of their pair, whose loads lie at the
+mouths, and the middle band between the bank rows is the only path on M2 to
+M4 between the banks and the east half. A fix would change the bank
+arrangement (for example channels that open towards the crossbar at both ends,
+or a taller middle band), which changes the slice's outline or its pin plan
+and was not tried. The route stages of A, B, C and D ran to the end, and their detailed routing
+ended with zero router markers, as route 12's did.

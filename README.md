@@ -103,8 +103,11 @@ Known and written down (`signoff/pending` is empty):
   109, slice 90. The bench's `long_stall` run in CI kills 3; the others are
   equivalent in every state that the specification allows, as
   [runs/mutants.rst](runs/mutants.rst) argues.
-- The slice's global route overflows in the east bank channels and detailed
-  routing clears it with no marker ([runs/slice_global_route.rst](runs/slice_global_route.rst)).
+- The slice's global route overflows at the mouths of the east bank channel
+  (111 tracks at the first pass, 93 at the last) and detailed routing clears
+  it with no marker. None of the trials reached zero (39 tracks at best, with
+  the channels closed to placement), so the release keeps slice route 12
+  ([runs/slice_global_route.rst](runs/slice_global_route.rst)).
 - The drop analysis draws a hardened block's current at the middle of each of
   its supply pin shapes, so the slice's M6 supply pins are cut into eight
   pieces (design review, row A8).
