@@ -7,9 +7,10 @@ Release 1.0
 
 Release 1.0 is the first hand-off of Puckrel-WDEC to chip integration. Its
 layouts are top run 6 and slice route 12, built from commit ``4065262`` of
-this repository, and ``make signoff`` rebuilds them from a clean checkout.
-The later commits of the release change documents, run records and generated
-tables only. ``make handoff`` writes the views listed in the README into
+this repository. ``make signoff`` in a clean checkout of commit ``93adf82``
+rebuilt both from synthesis to the same GDS bytes, signed them off and passed
+the project's own checks. The later commits of the release change documents,
+run records, generated tables and report scripts only. ``make handoff`` writes the views listed in the README into
 ``build/handoff/``.
 
 Signed off
@@ -27,6 +28,12 @@ Signed off
    * - ``wdec``
      - top run 6, build/signoff/wdec_run6
      - SIGNOFF PASS, 29 checks passed
+   * - ``wdec_slice``
+     - ``make signoff`` in a clean checkout of ``93adf82``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``wdec``
+     - ``make signoff`` in a clean checkout of ``93adf82``
+     - SIGNOFF PASS, 30 checks passed
 
 The project's own checks pass on the same layouts: equivalence of both
 levels' last netlists with the RTL, the SLVT share (14.15%), scan shift

@@ -321,6 +321,15 @@ slice, so their figures are estimates.
      - 0
      - 24,922
      - `Slice global route overflow <slice_global_route.rst>`_
+   * - make signoff, clean checkout of 93adf82, slice
+     - whole run, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +4.9
+     -
+     - 0
+     -
+     - `GDS reproducibility <gds_reproducibility.rst>`_, `excerpt <signoff/clean_wdec_slice.txt>`__
    * - top run 3, place
      - place
      - +35.9
@@ -394,6 +403,15 @@ slice, so their figures are estimates.
      - 0
      -
      - `Top runs 5 and 6 <top_run_5.rst>`_, `excerpt <signoff/wdec.txt>`__
+   * - make signoff, clean checkout of 93adf82, top
+     - whole run, SIGNOFF PASS
+     - +2.2
+     - 0
+     - +9.1
+     -
+     - 0
+     -
+     - `GDS reproducibility <gds_reproducibility.rst>`_, `excerpt <signoff/clean_wdec.txt>`__
 
 The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
 of a larger netlist than the current one, so it is not comparable with the

@@ -157,3 +157,11 @@ A fresh clone of commit ``4065262`` built both levels from synthesis to GDS
 byte-identical to those that the sign-off runs of top run 6 and slice route 12
 judged: sha256 ``7ecb1b85d9d2c8f5…`` for the top and ``5f9d4e55adabcc3d…`` for
 the slice.
+
+``make signoff`` in a clean checkout of commit ``93adf82`` (a fresh clone
+beside the working tree, with an empty home folder, 92 minutes on 15 cores)
+built both levels again from synthesis and gave the same two files
+(``7ecb1b85d9d2c8f5…`` and ``5f9d4e55adabcc3d…``). The sign-off command then
+judged them in that checkout, with the same figures as build/signoff/wdec_run6
+and build/signoff/slice_run13 except for one slice mutant proof (see the
+mutants record).

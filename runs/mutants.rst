@@ -204,7 +204,10 @@ build/signoff/slice_run11 and build/mut_slice_1 and proved it equivalent in
 build/mut_slice_2, which then drew mutant 110 in its place (the reset value of
 ``stat_conflict`` stuck at 1, caught by the ``registers`` run). Top mutant 101,
 the same change on entry 0 of index queue 3 in slice 2, was proved equivalent
-in every top run.
+in every top run. The slice run of ``make signoff`` in a clean checkout of
+commit 93adf82 left mutant 103 undecided again and counts 18 of 20 control
+mutants. Its draw is that of build/signoff/slice_run13 less mutant 110, which
+slice_run13 drew after it had proved mutant 103 equivalent (19 of 20 there).
 
 Runs
 ====

@@ -50,8 +50,10 @@ typical-only views are estimates.
 | Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 6 with slice route 12 |
 
 The runs are described in [runs/README.rst](runs/README.rst). The figures come
-from layouts built from commit `4065262`; later commits change only documents,
-records and generated tables. The sign-off reports are excerpted in
+from layouts built from commit `4065262`, and built again to the same bytes
+by `make signoff` in a clean checkout of `93adf82`; the commits between them
+and after them change only documents, records, generated tables and report
+scripts. The sign-off reports are excerpted in
 [runs/signoff/](runs/signoff), the flat timing in
 [runs/flat_timing.txt](runs/flat_timing.txt), and the drop map of the top is
 [doc/images/wdec_ir.png](doc/images/wdec_ir.png).
@@ -62,12 +64,21 @@ records and generated tables. The sign-off reports are excerpted in
 |---|---|---|---|
 | `wdec_slice` | slice route 12, build/signoff/slice_run13 | SIGNOFF PASS | 28 passed, 6 not applicable |
 | `wdec` | top run 6, build/signoff/wdec_run6 | SIGNOFF PASS | 29 passed, 5 not applicable |
+| `wdec_slice` | `make signoff` in a clean checkout of `93adf82`, its build/signoff/wdec_slice | SIGNOFF PASS | 29 passed, 5 not applicable |
+| `wdec` | `make signoff` in a clean checkout of `93adf82`, its build/signoff/wdec | SIGNOFF PASS | 30 passed, 4 not applicable |
 
-A fresh clone of commit `4065262` rebuilt both levels to GDS byte-identical
-to the files that these runs judged ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)),
-and `make handoff` passed there (28 checks). Both runs recorded their figures in `runs/signoff.csv`. The excerpts are
+The clean checkout's runs judged GDS byte-identical to those of the first two
+runs ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)), with the
+same figures; the only difference is one slice mutant proof, undecided there
+and proved in slice_run13, which leaves 18 of 20 control mutants caught
+against a bar of 70% ([runs/mutants.rst](runs/mutants.rst)). Its record check
+passes against `runs/signoff.csv`, and its excerpts are
+[runs/signoff/clean_wdec_slice.txt](runs/signoff/clean_wdec_slice.txt) and
+[runs/signoff/clean_wdec.txt](runs/signoff/clean_wdec.txt). A fresh clone of
+commit `4065262` also passed `make handoff` (28 checks). The first two runs
+recorded their figures in `runs/signoff.csv`, and their excerpts are
 [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
-[runs/signoff/wdec.txt](runs/signoff/wdec.txt), written by
+[runs/signoff/wdec.txt](runs/signoff/wdec.txt). Every excerpt is written by
 `scripts/signoff_excerpt.py`. The top's IR drop counts each slice at the
 power of its own run on the same GDS (485 mW in all).
 
@@ -79,8 +90,10 @@ Closed:
   RTL and on the synthesized and routed netlists of both levels, from three
   random starts and from all ones.
 - Both levels from synthesis to GDS, the top with a scripted ECO on its routed
-  layout, each rebuilt by `make signoff` from a clean checkout. A fresh clone
-  rebuilt top run 6 and slice route 12 to the same figures.
+  layout. `make signoff` in a clean checkout of commit `93adf82` rebuilt both
+  from synthesis to the same GDS bytes as top run 6 and slice route 12, ended
+  in SIGNOFF PASS at both levels and passed the project's own checks (exit 0,
+  92 minutes).
 - The top's supply grid, derived from the current in the specification
   (Budgets, Power and cells), with its drop map beside this page
   ([doc/images/wdec_ir.png](doc/images/wdec_ir.png)).
