@@ -40,7 +40,7 @@ levels' last netlists with the RTL, the SLVT share (14.15%), scan shift
 through all 36 chains, the flat clock (insertion 508.5 ps, skew 45.5 ps
 inside a slice and 49.4 ps across the block at SS) and every slice boundary
 group within its budget in all four placed slices at SS and FF. CI passed in
-a fresh clone with 13 steps and no listed miss.
+a fresh clone of commit ``7af0d5c`` with 13 steps and no listed miss.
 
 Listed and known
 ----------------
@@ -72,8 +72,9 @@ and written down:
 * The top's GDS holds the standard cells that the slice uses twice, once from
   the kit and once from the slice's GDS. The shapes are identical, and DRC and
   LVS pass on it.
-* Two further draws of the top's DRC windows (``--seed 2`` and ``--seed 3``)
-  were stopped after about 100 of their 423 windows each, so they have no
-  verdict. The windows that ran hold no marker of the grid's former classes.
+* The top's DRC deck runs on 423 of the die's 2,112 windows a draw. The
+  default draw and two further ones (``--seed 2`` and ``--seed 3``) pass and
+  cover about 784 distinct windows together, so about 63% of the die is not
+  checked by the deck.
 * The three SPEF files of a level (SS, TT and FF) come from the one set of RC
   rules that the kit has.

@@ -403,6 +403,24 @@ slice, so their figures are estimates.
      - 0
      -
      - `Top runs 5 and 6 <top_run_5.rst>`_, `excerpt <signoff/wdec.txt>`__
+   * - top run 6, DRC draw ``--seed 2``
+     - drc only, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Top runs 5 and 6 <top_run_5.rst>`_, `windows <signoff/drc_windows.txt>`__
+   * - top run 6, DRC draw ``--seed 3``
+     - drc only, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Top runs 5 and 6 <top_run_5.rst>`_, `windows <signoff/drc_windows.txt>`__
    * - make signoff, clean checkout of 93adf82, top
      - whole run, SIGNOFF PASS
      - +2.2

@@ -291,10 +291,35 @@ register, 4.1 ps thinner at sign-off than at the router's extraction
 (+6.3 ps). The drop map is doc/images/wdec_ir.png (``make wdec.ir-map``).
 
 
-Two more draws of the deck's windows were started on top run 6's GDS
+Two more draws of the deck's windows ran on top run 6's GDS to their end
 (``signoff run signoff/wdec.toml --only drc --seed 2`` and ``--seed 3``,
-build/signoff/wdec_drc_seed2 and wdec_drc_seed3, 423 windows each). They ran
-beside other work and were stopped unfinished when this record was written,
-after 100 and 99 windows, so the command gave them no verdict. The windows
-that ran hold no M7.W.2 or V6.S.1-2-3 marker. These two draws remain to be
-run to their end.
+build/signoff/wdec_drc_seed2 and wdec_drc_seed3, 423 windows each, with 5
+and 4 cores beside other runs, 78 and 127 minutes). Both pass, with no
+marker of a judged rule and no M7.W.2 or V6.S.1-2-3 marker.
+
+.. list-table:: DRC draws on top run 6
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+     - Markers in stock rules, not judged
+   * - default (build/signoff/wdec_run6)
+     - 423
+     - pass
+     - 163,808
+   * - ``--seed 2``
+     - 423
+     - pass
+     - 170,691
+   * - ``--seed 3``
+     - 423
+     - pass
+     - 160,372
+
+The draws overlap. Located by their shapes, the three ran on about 784
+distinct windows of the die's 2,112 (37%), and the default draw and seed 2
+together on about 618 (``scripts/drc_windows.py``, output in
+runs/signoff/drc_windows.txt). The script places a few windows of each draw
+on a neighbour's grid cell (2, 8 and 6 of 423 share a cell), so these counts
+can be off by that many. About 63% of the die was not checked by the deck.

@@ -46,7 +46,7 @@ typical-only views are estimates.
 | Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off runs of both levels |
 | Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items at each level | sign-off on slice route 12 and top run 6 |
 | Equivalence of each level's last netlist to RTL | proof | proved at both levels (exit 0) | `make signoff-equiv`, top run 6 and slice route 12 |
-| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; the top's deck on 423 of its 2,112 windows | sign-off on slice route 12 and top run 6 |
+| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; the top's deck on 423 of its 2,112 windows, and on about 784 with the draws `--seed 2` and `--seed 3` | sign-off on slice route 12 and top run 6, DRC draws on top run 6 |
 | Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 6 with slice route 12 |
 
 The runs are described in [runs/README.rst](runs/README.rst). The figures come
@@ -126,9 +126,10 @@ Known and written down (`signoff/pending` is empty):
   pieces (design review, row A8).
 - The thinnest path of the top at sign-off is the port path from `code_data[8]`
   at +2.2 ps (SS).
-- The top's deck ran on its default 423 of 2,112 windows. Two further draws
-  (`--seed 2` and `--seed 3`) were stopped after about 100 windows each, with
-  no verdict ([runs/top_run_5.rst](runs/top_run_5.rst)).
+- The top's deck runs on 423 of its 2,112 windows a draw. The default draw
+  and two further draws (`--seed 2` and `--seed 3`) pass on top run 6 and
+  cover about 784 distinct windows together (37% of the die), so the rest of
+  the die is not checked ([runs/top_run_5.rst](runs/top_run_5.rst)).
 
 
 ## Running
@@ -137,7 +138,7 @@ Known and written down (`signoff/pending` is empty):
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (20 minutes on 15 cores in a fresh clone of commit `4065262`, beside two sign-off runs, with 13 steps passed and no listed miss). It builds
+`make ci` is what `.ci/run` calls (20 minutes on 15 cores in a fresh clone of commit `7af0d5c`, beside a DRC run, with 13 steps passed and no listed miss). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
