@@ -71,8 +71,8 @@ The clean checkout's runs judged GDS byte-identical to those of the first two
 runs ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)), with the
 same figures; the only difference is one slice mutant proof, undecided there
 and proved in slice_run13, which leaves 18 of 20 control mutants caught
-against a bar of 70% ([runs/mutants.rst](runs/mutants.rst)). Its record check
-passes against `runs/signoff.csv`, and its excerpts are
+against a bar of 70% ([runs/mutants.rst](runs/mutants.rst)). Their record
+checks pass against `runs/signoff.csv`, and their excerpts are
 [runs/signoff/clean_wdec_slice.txt](runs/signoff/clean_wdec_slice.txt) and
 [runs/signoff/clean_wdec.txt](runs/signoff/clean_wdec.txt). A fresh clone of
 commit `4065262` also passed `make handoff` (28 checks). The first two runs
@@ -113,7 +113,8 @@ Known and written down (`signoff/pending` is empty):
   the one x that can reach state, a read past the end of the output FIFO,
   cannot happen.
 - Mutants that the sign-off command's bench set leaves: top 3, 16, 95 and
-  109, slice 90. The bench's `long_stall` run in CI kills 3; the others are
+  109, slice 90 (and slice 103 in the clean checkout's run, whose proof of
+  it was undecided). The bench's `long_stall` run in CI kills 3; the others are
   equivalent in every state that the specification allows, as
   [runs/mutants.rst](runs/mutants.rst) argues.
 - The slice's global route overflows at the mouths of the east bank channel
