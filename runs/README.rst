@@ -321,6 +321,24 @@ slice, so their figures are estimates.
      - 0
      - 24,922
      - `Slice global route overflow <slice_global_route.rst>`_
+   * - slice trial E, banks 3 and 7 facing east
+     - route
+     - +6.2
+     - 0
+     - +2.6
+     - 163 (last pass)
+     - 0
+     - 24,869
+     - `Slice global route overflow <slice_global_route.rst>`_
+   * - slice trial F, E with channels closed
+     - route
+     - +11.8
+     - 0
+     - +2.3
+     - 80 (last pass)
+     - 0
+     - 24,841
+     - `Slice global route overflow <slice_global_route.rst>`_
    * - make signoff, clean checkout of 93adf82, slice
      - whole run, SIGNOFF PASS
      - +12.2

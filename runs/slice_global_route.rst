@@ -176,11 +176,14 @@ In slice route 12
 
 Slice route 12 is the released slice. Its global route reports 111 tracks
 over the adjusted capacity at the first pass, 108 after repair and 93 at the
-last incremental pass, and detailed routing again ends with no marker. Five
-more trials were run on it to find the cause and to measure a fix. Each ran
-the slice's floorplan, place, clock and route stages with 4 threads, in a
-clone of commit 33a6806 with one change, and is judged by the global route's
-figures. Their folders lie under build/g6.
+last incremental pass, and detailed routing again ends with no marker. Eight
+more trials were run on it to find the cause and to measure a fix. Six of
+them (A to F) ran the slice's floorplan, place, clock and route stages with 4
+threads, each in a clone of commit 33a6806 (or a later one with the same
+layout scripts) with its change. The two L40 trials ran only the route
+stage's global route, with a changed route script, on the clock databases of
+route 12 and of B. Every trial is judged by the global route's figures.
+Their folders lie under build/g6.
 
 ::
 
@@ -296,6 +299,18 @@ Trials
      - 140
      - +7.4
      - +5.0
+   * - banks 3 and 7 facing east, out of the channel (E)
+     - 127
+     - 126
+     - 163
+     - +4.1
+     - +5.3
+   * - E with the channels closed (F)
+     - 79
+     - 73
+     - 80
+     - +4.9
+     - +4.7
 
 Wider channels (A) give the mouth a sixth more capacity, but the router fills
 it: 276 bank nets then cross the south mouth instead of 188, and the overflow
@@ -307,7 +322,11 @@ banks and the east half runs between the two bank rows. Its clock spread at
 SS rose to 99 ps, over the slice's 60 ps skew limit, which was not looked
 into. Long nets on M5 and M6 (L40) took some load off M2 and M4 but
 not enough. Routability-driven placement spread the logic and added 15% of
-wire, which made the overflow worse.
+wire, which made the overflow worse. Turning the east pair's second bank to
+face the open logic east of the banks (E) halves the bank nets in the east
+channel, but the placer fills the channel's rows with logic again and the
+overflow moves to the new pin edge at x 95 um and stays at the mouths;
+closing the channels as well (F) ends at 73 tracks after repair.
 
 The horizontal overflow of B sits on the gcell columns of the M5 strap pairs,
 whose edges have 12 to 19 tracks against about 21 elsewhere. Removing every
@@ -325,5 +344,5 @@ mouths, and the middle band between the bank rows is the only path on M2 to
 M4 between the banks and the east half. A fix would change the bank
 arrangement (for example channels that open towards the crossbar at both ends,
 or a taller middle band), which changes the slice's outline or its pin plan
-and was not tried. The route stages of A, B, C and D ran to the end, and their detailed routing
+and was not tried. The route stages of A to F ran to the end, and their detailed routing
 ended with zero router markers, as route 12's did.
