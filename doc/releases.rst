@@ -62,8 +62,8 @@ and written down:
 * The slice's global route overflows at the mouths of the east bank channel
   (111 tracks at its first pass, 93 at its last), which detailed routing
   clears with no marker. The trials on slice routes 10 to 12 (channel
-  blockages, wider channels, long nets on M5 and M6, routability-driven
-  placement) lowered it to 39 tracks at best and none reached zero, so the
+  blockages, wider channels, banks turned out of a channel, long nets on M5
+  and M6, routability-driven placement) lowered it to 39 tracks at best and none reached zero, so the
   slice is unchanged. The cause is the floorplan's channels and middle band,
   as the global route record explains.
 * The drop analysis draws a hardened block's current at the middle of each of
