@@ -24,7 +24,9 @@ ABSTRACT_FROM_wdec_slice := route
 FINAL_wdec_slice := route
 # Scripts that every stage reads, and those of the floorplan
 SETUP_wdec_slice := flow/wdec_slice/setup.tcl
-FLOORPLAN_wdec_slice := flow/wdec_slice/floorplan.tcl flow/wdec_slice/grid.tcl
+FLOORPLAN_wdec_slice := flow/wdec_slice/floorplan.tcl flow/wdec_slice/grid.tcl $(wildcard flow/wdec_slice/banks_*.tcl)
+# The bank arrangement and its sizes, taken from the environment by the floorplan
+FLOORPLAN_SETTINGS_wdec_slice = $(SLICE_BANKS) $(SLICE_BANK_CHANNEL) $(SLICE_BANK_BAND) $(SLICE_CROSSBAR_WIDTH)
 
 # Top (its sources and constraints are set in flow/wdec/level.mk)
 -include flow/wdec/level.mk
@@ -63,7 +65,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 $(1).synth: $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/floorplan/inputs.sha256: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
-	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(VIEWS_$(1)) $(FLOW_LIBRARY) $(SETUP_$(1)) $(FLOORPLAN_$(1)) $(MODES_$(1)),$(1) floorplan $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/synth/inputs.sha256 $(VIEWS_$(1)) $(FLOW_LIBRARY) $(SETUP_$(1)) $(FLOORPLAN_$(1)) $(MODES_$(1)),$(1) floorplan $(PLATFORM) $(FLOORPLAN_SETTINGS_$(1)))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
 	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)

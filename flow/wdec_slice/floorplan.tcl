@@ -40,14 +40,9 @@ proc macros_of {master} {
 set banks [macros_of fakeram_256x128]
 set tiles [macros_of fakeram7_64x256]
 
-# Place the banks in two rows of four in the west half, flush with the west, south and north edges
-# Each row holds two face-to-face pairs whose pin edges share a 14 um channel, and the pairs meet back to back
-# The south row is flipped, so that both rows have their read data at the middle, where the crossbar lies
+# Bank sizes
 set bank_width 16.72
 set bank_height 84.0
-set pin_channel 14.0
-set pair_width [expr {2 * $bank_width + $pin_channel}]
-set bank_orientations {{R180 MX} {MY R0}}
 
 # Keep macro pins on the 48 nm M4 tracks: origins on the track pitch, or half a pitch off when flipped
 set pin_grid 0.048
@@ -55,16 +50,11 @@ proc below_on_track {value orientation} {
   set offset [expr {$orientation in {MX R180} ? 0.024 : 0.0}]
   expr {floor(($value - $offset) / $::pin_grid) * $::pin_grid + $offset}
 }
-foreach bank $banks {
-  regexp {g_bank\\?\[(\d+)\\?\]} $bank -> index
-  set row [expr {$index / 4}]
-  set pair [expr {($index % 4) / 2}]
-  set side_of_pair [expr {$index % 2}]
-  set x [expr {$core_left + $pair * $pair_width + $side_of_pair * ($bank_width + $pin_channel)}]
-  set orientation [lindex $bank_orientations $row $side_of_pair]
-  set bottom [expr {$row == 0 ? $core_bottom + $pin_grid : $core_top - $bank_height}]
-  place_macro -macro_name $bank -location [list $x [below_on_track $bottom $orientation]] -orientation $orientation
-}
+
+# Place the banks in the chosen arrangement
+set bank_plan [expr {[info exists ::env(SLICE_BANKS)] ? $::env(SLICE_BANKS) : "pairs"}]
+puts "floorplan: bank arrangement $bank_plan"
+source $::root/flow/wdec_slice/banks_$bank_plan.tcl
 
 # Place the tile SRAMs in the northeast, stacked, pins facing west, clear of the east edge
 # They are flipped, so that address and enable sit at the south end of each, near the drain pins

@@ -1,0 +1,26 @@
+# Slice banks around a crossbar between the bank columns
+
+# Place the banks in four columns of two, the west two facing east and the east two facing west
+# The inner columns face a wide channel between them that holds the crossbar, and the outer ones face channels of their own
+# Read data sits at the middle of each column, as in the face-to-face pairs
+set pin_channel [expr {[info exists ::env(SLICE_BANK_CHANNEL)] ? $::env(SLICE_BANK_CHANNEL) : 6.0}]
+set crossbar_width [expr {[info exists ::env(SLICE_CROSSBAR_WIDTH)] ? $::env(SLICE_CROSSBAR_WIDTH) : 36.0}]
+set edge_band [expr {[info exists ::env(SLICE_BANK_BAND)] ? $::env(SLICE_BANK_BAND) : 0.0}]
+set column_x [list $core_left \
+  [expr {$core_left + $bank_width + $pin_channel}] \
+  [expr {$core_left + 2 * $bank_width + $pin_channel + $crossbar_width}] \
+  [expr {$core_left + 3 * $bank_width + 2 * $pin_channel + $crossbar_width}]]
+
+# Orientations by row and facing: pins east, then pins west
+set bank_orientations {{R180 MX} {MY R0}}
+
+foreach bank $banks {
+  regexp {g_bank\\?\[(\d+)\\?\]} $bank -> index
+  set row [expr {$index / 4}]
+  set column [expr {$index % 4}]
+  set facing_west [expr {$column >= 2}]
+  set orientation [lindex $bank_orientations $row $facing_west]
+  set bottom [expr {$row == 0 ? $core_bottom + $edge_band + $pin_grid : $core_top - $edge_band - $bank_height}]
+  place_macro -macro_name $bank -location [list [lindex $column_x $column] [below_on_track $bottom $orientation]] \
+    -orientation $orientation
+}
