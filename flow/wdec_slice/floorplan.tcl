@@ -61,7 +61,7 @@ source $::root/flow/wdec_slice/banks_$bank_plan.tcl
 # A gap separates them, because the lowest pin of the north one lies 0.17 um from its edge, and the router found no legal way into it against the other's blockage
 set tile_width 33.25
 set tile_height 46.8
-set tile_gap 2.16
+set tile_gap [expr {[info exists ::env(SLICE_TILE_GAP)] ? $::env(SLICE_TILE_GAP) : 2.16}]
 set east_clearance 20.0
 set tile_x [expr {$core_right - $east_clearance - $tile_width}]
 foreach tile $tiles index {0 1} {
