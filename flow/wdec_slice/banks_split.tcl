@@ -24,3 +24,12 @@ foreach bank $banks {
   place_macro -macro_name $bank -location [list [lindex $column_x $column] [below_on_track $bottom $orientation]] \
     -orientation $orientation
 }
+
+# Keep the logic out of the middle band behind the east columns, for trials, so that it stays free for the wires that
+# leave the crossbar eastwards
+if {[info exists ::env(SLICE_BAND_BLOCKAGE)] && $::env(SLICE_BAND_BLOCKAGE)} {
+  set blockage_west [expr {[lindex $column_x 2] + 1.62}]
+  set blockage_east [expr {[lindex $column_x 3] + $bank_width - 1.62}]
+  create_blockage -region [list $blockage_west [expr {$core_bottom + $edge_band + $bank_height}] \
+    $blockage_east [expr {$core_top - $edge_band - $bank_height}]]
+}
