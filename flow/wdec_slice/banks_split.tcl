@@ -4,7 +4,7 @@
 # The inner columns face a wide channel between them that holds the crossbar, and the outer ones face channels of their own
 # Read data sits at the middle of each column, as in the face-to-face pairs
 set pin_channel [expr {[info exists ::env(SLICE_BANK_CHANNEL)] ? $::env(SLICE_BANK_CHANNEL) : 6.0}]
-set crossbar_width [expr {[info exists ::env(SLICE_CROSSBAR_WIDTH)] ? $::env(SLICE_CROSSBAR_WIDTH) : 36.0}]
+set crossbar_width [expr {[info exists ::env(SLICE_CROSSBAR_WIDTH)] ? $::env(SLICE_CROSSBAR_WIDTH) : 38.0}]
 set edge_band [expr {[info exists ::env(SLICE_BANK_BAND)] ? $::env(SLICE_BANK_BAND) : 0.0}]
 set column_x [list $core_left \
   [expr {$core_left + $bank_width + $pin_channel}] \

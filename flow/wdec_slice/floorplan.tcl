@@ -52,16 +52,17 @@ proc below_on_track {value orientation} {
 }
 
 # Place the banks in the chosen arrangement
-set bank_plan [expr {[info exists ::env(SLICE_BANKS)] ? $::env(SLICE_BANKS) : "pairs"}]
+set bank_plan [expr {[info exists ::env(SLICE_BANKS)] ? $::env(SLICE_BANKS) : "split"}]
 puts "floorplan: bank arrangement $bank_plan"
 source $::root/flow/wdec_slice/banks_$bank_plan.tcl
 
 # Place the tile SRAMs in the northeast, stacked, pins facing west, clear of the east edge
 # They are flipped, so that address and enable sit at the south end of each, near the drain pins
 # A gap separates them, because the lowest pin of the north one lies 0.17 um from its edge, and the router found no legal way into it against the other's blockage
+# The gap is 4.32 um, so that the read data at the north end of the south one has room to leave eastwards
 set tile_width 33.25
 set tile_height 46.8
-set tile_gap [expr {[info exists ::env(SLICE_TILE_GAP)] ? $::env(SLICE_TILE_GAP) : 2.16}]
+set tile_gap [expr {[info exists ::env(SLICE_TILE_GAP)] ? $::env(SLICE_TILE_GAP) : 4.32}]
 set east_clearance 20.0
 set tile_x [expr {$core_right - $east_clearance - $tile_width}]
 foreach tile $tiles index {0 1} {

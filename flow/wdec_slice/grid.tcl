@@ -25,9 +25,8 @@ for {set piece 1} {$piece < $pin_pieces} {incr piece} {
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# Put three strap pairs over the rows of each bank pin channel
-# At the stock pitch of 5.4 um one strap of a pair fell beside the rows next to a bank and got no vias, so its cells drew current over the M2 rails.
-# Nine pitches of 5.28 um (110 M5 tracks) match a bank pair to within a site, so every channel gets its straps at the same place.
+# Put the M5 strap pairs on a 5.28 um pitch, so that each 6 um bank channel holds one pair over its rows
+# At the stock pitch of 5.4 um a strap could fall beside the rows next to a bank and get no vias, and its cells then drew current over the M2 rails.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 2.544
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
