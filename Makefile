@@ -26,7 +26,7 @@ FINAL_wdec_slice := route
 SETUP_wdec_slice := flow/wdec_slice/setup.tcl
 FLOORPLAN_wdec_slice := flow/wdec_slice/floorplan.tcl flow/wdec_slice/grid.tcl $(wildcard flow/wdec_slice/banks_*.tcl)
 # The bank arrangement and the macro sizes, taken from the environment by the floorplan
-FLOORPLAN_SETTINGS_wdec_slice = $(SLICE_BANKS) $(SLICE_BANK_CHANNEL) $(SLICE_BANK_BAND) $(SLICE_CROSSBAR_WIDTH) $(SLICE_TILE_GAP) $(SLICE_BAND_BLOCKAGE)
+FLOORPLAN_SETTINGS_wdec_slice = $(SLICE_BANKS) $(SLICE_BANK_CHANNEL) $(SLICE_BANK_BAND) $(SLICE_CROSSBAR_WIDTH) $(SLICE_TILE_GAP) $(SLICE_TILE_ORIENTATION) $(SLICE_BAND_BLOCKAGE)
 
 # Top (its sources and constraints are set in flow/wdec/level.mk)
 -include flow/wdec/level.mk

@@ -114,16 +114,47 @@ the clock at mid-edge, status and drain control, and the 256-bit row output.
 Because the mirror is about the vertical axis, this order is the same in both
 orientations.
 
-The eight banks stand in two rows of four in the west half (in R0), flush
-with the west, south and north edges. Each row is two face-to-face pairs whose
-pin edges share a 14 um channel for address, write data, read data and hold
-buffers. The south row is flipped (R180 and MX), so both rows have their read
-data at the middle, where the crossbar lies. The lookup registers and the
-gather buffer lie between and east of the bank rows, and the adder tree and
-multipliers east of them. The two tile SRAMs are stacked in the northeast,
-2.16 um apart, with their pins facing west. They are flipped (MX), so their
-address and enable pins sit at their south ends, near the drain pins. The
-spine edge is kept free of macros for the pin plan.
+The eight banks (16.72 x 84 um each) stand in four columns of two in the west
+117 um of the core (in R0), flush with the west, south and north edges, which leaves a 28.5 um
+middle band between the two rows. The two inner columns face each other across
+a 38 um crossbar channel, and each outer column faces a 6 um pin channel of its
+own, against the back of the inner column beside it. The south row is flipped,
+so both rows have their read data at the middle.
+
+======================  ====================  ==========  ==============  ===========
+Column                  x in R0 (um)          Pins face   Orientation     Banks
+======================  ====================  ==========  ==============  ===========
+West outer              0.54 to 17.26         east        R180 and MY     0 and 4
+West inner              23.26 to 39.98        east        R180 and MY     1 and 5
+East inner              77.98 to 94.70        west        MX and R0       2 and 6
+East outer              100.70 to 117.42      west        MX and R0       3 and 7
+======================  ====================  ==========  ==============  ===========
+
+The arrangement follows the banks' data flow. Each bank has 128 read-data
+bits, which go to all eight lookup registers of the crossbar and on to the
+gather buffers, 128 write-data bits, which all eight banks share, and ten
+address and control bits from the bank scheduler. All of them are on M4 along
+one long edge, read data on the 37 um nearest the middle band. M1 to M4 stop
+at a bank, so a pin edge can only be left along its channel on M2 to M4, or on
+M5 and M6 over the banks. In release 1.0 the banks stood as two face-to-face
+pairs in each row. All 2,136 bank pins then opened into two 14 um channels
+that led out only at their mouths on the middle band, and the read data of
+the east pair crossed those mouths towards the crossbar, so the global route
+overflowed there (108 tracks after repair in slice route 12). Here four of the
+banks open straight onto the crossbar channel, which holds the lookup
+registers and most of the gather next to their read data, and each outer
+channel carries the pins of one column only. The lookup results leave the
+crossbar channel eastwards, through the middle band and on M6 over the east
+columns, to the adder trees and multipliers in the east part of the core.
+The trial arrangements and their figures are recorded with the slice's runs.
+
+The two tile SRAMs (33.25 x 46.8 um each) are stacked in the northeast, 4.32 um
+apart, with their
+pins facing west and 20 um clear of the spine edge. They are flipped (MX), so
+their address and enable pins sit at their south ends, near the drain pins,
+and their read data at their north ends. The gap lets the read data of the
+south one leave eastwards. The spine edge is kept free of macros for the pin
+plan.
 
 The slice grid has rails on M1 and M2, straps on M5 and M6 and supply pins on
 M6, and each SRAM carries its own grid on M4 to M6.

@@ -63,11 +63,12 @@ source $::root/flow/wdec_slice/banks_$bank_plan.tcl
 set tile_width 33.25
 set tile_height 46.8
 set tile_gap [expr {[info exists ::env(SLICE_TILE_GAP)] ? $::env(SLICE_TILE_GAP) : 4.32}]
+set tile_orientation [expr {[info exists ::env(SLICE_TILE_ORIENTATION)] ? $::env(SLICE_TILE_ORIENTATION) : "MX"}]
 set east_clearance 20.0
 set tile_x [expr {$core_right - $east_clearance - $tile_width}]
 foreach tile $tiles index {0 1} {
-  set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height - $index * $tile_gap}] MX]
-  place_macro -macro_name $tile -location [list $tile_x $y] -orientation MX
+  set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height - $index * $tile_gap}] $tile_orientation]
+  place_macro -macro_name $tile -location [list $tile_x $y] -orientation $tile_orientation
 }
 
 foreach name [concat $banks $tiles] {
