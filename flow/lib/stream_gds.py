@@ -1,6 +1,7 @@
 """GDS of a routed level, from its DEF and the kit's cell layouts."""
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -41,6 +42,35 @@ def masters_of(def_file):
     return masters
 
 
+def shapes_of(layout, cell):
+    """Return the cell's shapes as a count of each shape on each layer and datatype."""
+    shapes = {}
+    for index in layout.layer_indexes():
+        counts = collections.Counter(str(shape.text) if shape.is_text() else str(shape.polygon)
+                                     for shape in cell.shapes(index).each())
+        if counts:
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = counts
+    return shapes
+
+
+def repeated_cells(layout, gds_file):
+    """Return the cells of a block's GDS that the layout already holds, and stop where their shapes differ."""
+    block = db.Layout()
+    block.read(gds_file)
+    if block.dbu != layout.dbu:
+        raise SystemExit(f"stream: {gds_file} has a database unit of {block.dbu} um, the layout {layout.dbu} um")
+    repeated = []
+    for cell in block.each_cell():
+        own = layout.cell(cell.name)
+        if own is None or own.is_ghost_cell() or cell.is_ghost_cell():
+            continue
+        if cell.child_instances() or own.child_instances() or shapes_of(block, cell) != shapes_of(layout, own):
+            raise SystemExit(f"stream: {gds_file} defines {cell.name} otherwise than the kit or the DEF")
+        repeated.append(cell.name)
+    return repeated
+
+
 def header_fault(gds_file):
     """Return what is wrong with the library header of a written GDS, or None."""
     with open(gds_file, "rb") as stream:
@@ -70,11 +100,11 @@ def main():
     # The DEF reader looks for relative LEF paths in the DEF's folder, so pass every path whole
     lefs += sorted(macro_lefs) + [os.path.abspath(lef) for lef in arguments.lef]
     cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-    cell_layouts += [os.path.abspath(gds) for gds in arguments.gds]
-    missing = [path for path in lefs + cell_layouts if not os.path.isfile(path)]
+    block_layouts = [os.path.abspath(gds) for gds in arguments.gds]
+    missing = [path for path in lefs + cell_layouts + block_layouts if not os.path.isfile(path)]
     if missing:
         raise SystemExit(f"stream: missing inputs: {' '.join(missing)}")
-    print(f"stream: {len(lefs)} LEF files, {len(cell_layouts)} GDS files, {len(masters)} masters")
+    print(f"stream: {len(lefs)} LEF files, {len(cell_layouts) + len(block_layouts)} GDS files, {len(masters)} masters")
 
     # Read the DEF with the platform's layer map, every cell an empty placeholder
     technology = db.Technology.create_technology("stream")
@@ -89,9 +119,18 @@ def main():
     if top is None:
         raise SystemExit(f"stream: the DEF has no cell {arguments.top}")
 
-    # Fill the placeholders from the cell layouts
+    # Fill the placeholders from the kit's cell layouts
     for file in cell_layouts:
         layout.read(file)
+
+    # Merge each hardened block without its copies of the kit's cells and the DEF's vias.
+    # A plain read adds a block's cells to those of the same name, so every shape of them would be written twice.
+    keep_existing = db.LoadLayoutOptions()
+    keep_existing.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for file in block_layouts:
+        repeated = repeated_cells(layout, file)
+        layout.read(file, keep_existing)
+        print(f"stream: {os.path.basename(file)} merged, {len(repeated)} of its cells skipped as equal to those read")
 
     # Copy the top's pin shapes to the drawn datatype, which the rule deck reads
     copied = 0
@@ -128,7 +167,8 @@ def main():
     if fault:
         os.remove(arguments.output)
         raise SystemExit(f"stream: {arguments.output} {fault}, removed")
-    print(f"stream: wrote {arguments.output} with {layout.cells()} cells")
+    written = 1 + sum(1 for index in top.called_cells() if not layout.cell(index).is_ghost_cell())
+    print(f"stream: wrote {arguments.output} with {written} cells")
 
 
 if __name__ == "__main__":
