@@ -13,10 +13,12 @@ RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
 
 .PHONY: signoff-checks signoff-checks-bad signoff-equiv signoff-equiv-slice signoff-equiv-top signoff-equiv-bad signoff-vt signoff-vt-bad \
   signoff-scan signoff-scan-slice signoff-scan-top signoff-scan-bad signoff-clock signoff-clock-slice \
-  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs
+  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs signoff-gds-cells signoff-gds-cells-bad
 
-signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary signoff-flat-paths
-signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad signoff-parasitics-bad
+signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary signoff-flat-paths \
+  signoff-gds-cells
+signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad signoff-parasitics-bad \
+  signoff-gds-cells-bad
 
 # Copy the final netlists without physical-only cells, and their parasitics
 signoff-inputs:
@@ -187,3 +189,36 @@ flat-docs:
 	$(PYTHON) scripts/flat_excerpt.py --boundary-log $(SIGNOFF_CHECKS)/flat/boundary_make.log --run "$(FLAT_DOC_RUN)" \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/paths_session_wdec_$(mode)_$(corner).txt)) \
 	  > runs/flat_timing.txt
+
+# Standard cells of each level's GDS against the kit's cell layouts, with each structure defined once
+SLICE_GDS := $(BUILD)/wdec_slice/final/wdec_slice.gds
+TOP_GDS := $(BUILD)/wdec/final/wdec.gds
+GDS_CELLS = $(PYTHON) scripts/check_gds_cells.py --platform $(PLATFORM) \
+  $$(echo 'source flow/lib/kit.tcl; foreach macro $$::kit_macros { puts "--black-box $$macro" }' | PLATFORM=$(PLATFORM) tclsh)
+
+signoff-gds-cells:
+	@status=0; \
+	$(GDS_CELLS) --gds $(SLICE_GDS) --top wdec_slice || status=1; \
+	$(GDS_CELLS) --gds $(TOP_GDS) --top wdec --block wdec_slice || status=1; \
+	exit $$status
+
+# The check must fail the top with the kit's cells read twice, as the 1.0 merge did through the slice's GDS,
+# and a slice GDS with one standard cell written twice or left out
+GDS_BAD := $(SIGNOFF_CHECKS)/gds_cells_bad
+# $(1): case, $(2): bad GDS and its top, $(3): line that the failure must print
+GDS_CELLS_BAD = { $(GDS_CELLS) --gds $(2) > $(GDS_BAD)/$(1).log 2>&1; \
+  if [ $$? -ne 0 ] && grep -q "$(3)" $(GDS_BAD)/$(1).log; then grep "^FAIL" $(GDS_BAD)/$(1).log; \
+    echo "PASS gds_cells_bad $(1): failed, as it must"; \
+  else echo "FAIL gds_cells_bad $(1): the bad case was not caught, see $(GDS_BAD)/$(1).log"; status=1; fi; }
+
+signoff-gds-cells-bad:
+	@mkdir -p $(GDS_BAD)
+	$(PYTHON) tests/cases/gds_cells_bad.py --gds $(TOP_GDS) --kit-again $(PLATFORM) --output $(GDS_BAD)/wdec_kit_again.gds
+	$(PYTHON) tests/cases/gds_cells_bad.py --gds $(SLICE_GDS) --twice --output $(GDS_BAD)/wdec_slice_twice.gds
+	$(PYTHON) tests/cases/gds_cells_bad.py --gds $(SLICE_GDS) --drop --output $(GDS_BAD)/wdec_slice_drop.gds
+	@status=0; \
+	$(call GDS_CELLS_BAD,kit_again,$(GDS_BAD)/wdec_kit_again.gds --top wdec --block wdec_slice,^FAIL gds_cells wdec standard_cells); \
+	$(call GDS_CELLS_BAD,twice,$(GDS_BAD)/wdec_slice_twice.gds --top wdec_slice,^FAIL gds_cells wdec_slice structures); \
+	$(call GDS_CELLS_BAD,drop,$(GDS_BAD)/wdec_slice_drop.gds --top wdec_slice,^FAIL gds_cells wdec_slice missing); \
+	rm -f $(GDS_BAD)/*.gds; \
+	exit $$status
