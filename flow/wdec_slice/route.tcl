@@ -77,6 +77,11 @@ if {[check_antennas -report_file $output/reports/antenna_global.rpt] > 0} {
   repair_antennas -jumper_only
 }
 
+# Place decaps before the detailed route, so that the router sees their M1 shapes
+# They take about half of the free row space, in groups with a buffer's width free on each side, because the repair on routed wires needs free sites
+source $root/flow/lib/decap.tcl
+place_decaps 40 0.6 5
+
 # Route in detail on M2 to M6, with M1 for pin access only
 set route_layers {-bottom_routing_layer M2 -top_routing_layer M6}
 detailed_route {*}$route_layers -output_drc $output/reports/route_drc.rpt -verbose 1
@@ -93,11 +98,12 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rules -exact] \
   -route_args [concat $route_layers [list -output_drc $output/reports/repair_drc.rpt]]
 
-# Fill the rows with plain fillers of every threshold voltage
-# Decap cells are left out, because they carry M1 shapes that can meet the routed pin access
+# Fill the rest of the rows with plain fillers of every threshold voltage
+# Decap cells are left out here, because their M1 shapes could meet the routed pin access
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+report_decaps route
 
 # Check wiring, antennas and rules
 set faults [flow_hook check_wiring]
