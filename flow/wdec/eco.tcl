@@ -70,9 +70,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_touch [get_cells $sequential]
 puts "eco: [llength $sequential] registers and clock gates kept at their size"
 
+# Remove the fillers by master, since remove_fillers would take the decaps too
+# The decaps stay locked where the router saw them, so the legalizer keeps them clear of the routed wires
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Shrink the hold cells on missing paths first, because hold repair sized them at an earlier stage, then repair
 # setup between incremental global routes, and hold only where it fails, since hold cells are slow at SS
-remove_fillers
 global_route -start_incremental
 unset_dont_use $::kit_hold_cells
 shrink_hold_cells 5.0 $hold_margin
@@ -119,6 +126,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $outpu
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+source $root/flow/lib/decap.tcl
+report_decaps eco
 set faults [flow_hook check_wiring]
 if {$faults eq ""} {
   set faults "not counted"

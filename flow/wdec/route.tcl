@@ -30,6 +30,11 @@ check_placement
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
+# Place decaps before the detailed route, so that the router sees their M1 shapes
+# They take about half of the free row space and leave the rest to the ECO
+source $root/flow/lib/decap.tcl
+place_decaps 40 0.6 5
+
 # Route in detail, with M1 for pin access only
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $output/reports/route_drc.rpt -verbose 1
 
@@ -37,6 +42,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $outpu
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+report_decaps route
 set faults [flow_hook check_wiring]
 if {$faults eq ""} {
   set faults "not counted"
