@@ -305,3 +305,119 @@ run has been made on a netlist yet.
        where the cells draw it.
      - sign-off ir at both levels
      - see the README's targets table
+
+Release 1.1
+===========
+
+Release 1.1 answers a hand-off review of release 1.0, which read its
+floorplans, records and GDS (rows H1 to H5). The revised slice floorplan was
+then reviewed as the first plan was, by one reviewer who got only the
+requirements and the revised floorplan section of the specification (rows V1
+to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - H1
+     - Slice route 12 starts detailed routing with 108 tracks of global-route
+       overflow after repair, at the mouths of the east bank-pair channel, so
+       the block leaves no routing room for a later metal ECO. Changes inside
+       that arrangement lowered it but none reached zero.
+     - medium
+     - The banks stand around the crossbar (split arrangement), judged
+       against two other new arrangements and 14 sizes at route 12's layer
+       adjustments: 11 tracks after repair, none over the raw capacity. Zero
+       was not reached, and the rest is listed with its cause.
+     - runs: slice bank arrangement
+     - 11 tracks, listed
+   * - H2
+     - Neither level places decap cells. The kit's decaps are of the fillers'
+       class, so the top's ECO, which removes that class before it
+       legalizes, would also remove decaps placed at routing.
+     - medium
+     - Decaps are placed before the detailed route at both levels, locked,
+       and the ECO removes fillers by name only. The final databases hold
+       33,420 decaps in each slice and 81,219 in the top.
+     - runs: decap cells; the count in each level's last stage
+     - placed, routed clean
+   * - H3
+     - The top's GDS defines every standard cell of the slice twice: the
+       merge read the kit's cells and then the slice's GDS, which defines the
+       same cells again, so each cell held every shape twice.
+     - low
+     - The merge skips a block's cells that the kit already defines, after
+       checking that they are equal. A check compares every standard cell of
+       each level's GDS with the kit's, and fails on the 1.0 GDS.
+     - runs: GDS cells defined once; the check in make signoff
+     - pass
+   * - H4
+     - The DRC deck runs on a fifth of a die's windows a draw. Three draws of
+       the top covered 784 of 2,112 windows, and the slice was drawn once.
+     - medium
+     - Seeds 2 to 5 are drawn at each level on the release layouts, in the
+       release's clean checkout, and counted by scripts/drc_windows.py.
+     - runs: DRC draws of release 1.1
+     - see the release notes
+   * - H5
+     - The thinnest sign-off margins of 1.0 are the top's port path from
+       ``code_data[8]`` (+2.2 ps setup, SS) and the slice's hold (+4.9 ps,
+       FF), and a new layout could thin them.
+     - low
+     - Both are read again on the release runs and recorded beside 1.0's.
+     - runs: margins of release 1.1
+     - see the release notes
+   * - V1
+     - The 4.32 um gap between the tile SRAMs holds about 277 horizontal
+       tracks, and the read data of the south tile SRAM (256 bits) and the
+       north one's address pins both use it, so the reviewer counted it 95
+       to 100% full.
+     - high
+     - The read data does not have to pass the gap, because M5 and M6 over
+       the tile SRAMs are free for signals between their straps, which the
+       specification now states. The reviewer's fix, both tile SRAMs facing
+       east, was laid out: 15 tracks after repair against 11, hold 1.6 ps
+       after routing against 6.5 ps, so the SRAMs keep facing west.
+     - runs: slice bank arrangement (trials with the tile SRAMs facing east);
+       route 13's global route, 2 tracks at the gap
+     - not adopted, measured
+   * - V2
+     - The north tile SRAM's read data (256 bits) sits at its north end, in
+       the corner, and its only way east is M6 over the macro, which the
+       plan did not state to be free.
+     - high
+     - As V1: M5 and M6 over every SRAM are free between the straps of its
+       grid and the slice's M6 straps, and the specification says so.
+     - route 13's detailed route, no marker
+     - pass
+   * - V3
+     - No run backs the revised arrangement: its utilization after routing
+       was cited from slice route 10 and no overflow was given.
+     - medium
+     - The specification cites route 13's floorplan, utilization after
+       routing and global-route overflow.
+     - runs: slice bank arrangement
+     - fixed
+   * - V4
+     - The plan said that a pin channel is left on M2 to M4. M2 and M4 run
+       horizontally, so a vertical channel can only be followed on M3, and
+       266 nets of an outer column would fill 91% of a 6 um channel.
+     - low
+     - The specification states that an outer column's nets go up to M5 in
+       its channel and cross the inner column on M6, so the channel carries
+       no through routes.
+     - route 13's global route (no overflow in the outer channels)
+     - fixed
+   * - V5
+     - The plan gave 2,136 bank pins, but 128 + 128 + 10 pins a bank give
+       2,128.
+     - low
+     - The specification counts 267 pins a bank with the clock.
+     - none needed
+     - fixed

@@ -104,9 +104,9 @@ Slice
 -----
 
 The slice core is sized for 63% utilization of its cells after the scan swap
-and its macros (24,152 um2 at the floorplan, 62.9% of 38,381 um2). After
-the clock tree, repair and routing the cells and macros fill 64.7% of the
-core.
+and its macros (24,180 um2 at the floorplan of slice route 13, 63.0% of
+38,381 um2). After the clock tree, repair and routing the cells and macros
+fill 64.9% of the core, decap and filler cells not counted.
 
 Every slice pin is on the slice's spine edge (east in R0, west in MY), on M4.
 From south to north that edge holds scan and reset, codebook writes, codes,
@@ -130,23 +130,32 @@ East inner              77.98 to 94.70        west        MX and R0       2 and 
 East outer              100.70 to 117.42      west        MX and R0       3 and 7
 ======================  ====================  ==========  ==============  ===========
 
-The arrangement follows the banks' data flow. Each bank has 128 read-data
-bits, which go to all eight lookup registers of the crossbar and on to the
-gather buffers, 128 write-data bits, which all eight banks share, and ten
-address and control bits from the bank scheduler. All of them are on M4 along
-one long edge, read data on the 37 um nearest the middle band. M1 to M4 stop
-at a bank, so a pin edge can only be left along its channel on M2 to M4, or on
-M5 and M6 over the banks. In release 1.0 the banks stood as two face-to-face
-pairs in each row. All 2,136 bank pins then opened into two 14 um channels
-that led out only at their mouths on the middle band, and the read data of
-the east pair crossed those mouths towards the crossbar, so the global route
-overflowed there (108 tracks after repair in slice route 12). Here four of the
-banks open straight onto the crossbar channel, which holds the lookup
-registers and most of the gather next to their read data, and each outer
-channel carries the pins of one column only. The lookup results leave the
-crossbar channel eastwards, through the middle band and on M6 over the east
-columns, to the adder trees and multipliers in the east part of the core.
-The trial arrangements and their figures are recorded with the slice's runs.
+The arrangement follows the banks' data flow. Each bank has 267 signal pins
+on M4 along one long edge: 128 read-data bits, which go to all eight lookup
+registers of the crossbar and on to the gather buffers, 128 write-data bits,
+which all eight banks share, eight address bits, write and chip enables from
+the bank scheduler, and the clock. The read data takes the 37 um of the edge
+nearest the middle band. M1 to M4 stop at a bank, and M2 and M4 run
+horizontally, so a pin channel can only be followed on M3, and a bank's nets
+otherwise go up to M5 in its channel and across on M6 over the banks. In
+release 1.0 the banks stood as two face-to-face pairs in each row. All 2,136
+bank pins then opened into two 14 um channels that led out on M2 to M4 only at
+their mouths on the middle band, and the read data of the east pair crossed
+those mouths towards the crossbar, so the global route overflowed there (108
+tracks after repair in slice route 12). Here four of the banks open straight
+onto the crossbar channel, which holds the lookup registers and most of the
+gather next to their read data. An outer column's nets go up to M5 in its own
+channel and cross the inner column on M6, so the outer channels carry no
+through routes. The lookup results leave the crossbar channel eastwards,
+through the middle band and on M6 over the east columns, to the adder trees
+and multipliers in the east part of the core. M5 and M6 over every SRAM are
+free for signals between the straps of its grid (M5 every 5.4 um) and the
+slice's M6 straps (every 5.4 um).
+Slice route 13 has this arrangement. Its global route overflows the adjusted
+capacity by 11 tracks after repair, one track on each of 11 edges, nine where
+the crossbar channel meets the middle band and two at the tile SRAMs' gap, and
+none over the raw capacity. The trial arrangements and their figures are recorded
+with the slice's runs.
 
 The two tile SRAMs (33.25 x 46.8 um each) are stacked in the northeast, 4.32 um
 apart, with their
@@ -747,6 +756,19 @@ slice's current at its centre line, which gave 4.0% on VDD and 5.6% on VSS
 with this grid in a trial. Each slice M6 pin is therefore cut into eight
 pieces of about 24 um, which the slice's M5 straps join, and the trial then
 read 1.28% and 1.41%.
+
+Both levels place the kit's decap cells (DECAPx1 to DECAPx10, RVT) after the
+repair on the global route and before the detailed route, so that the router
+sees their M1 shapes. Each free row segment is cut into pieces of at most 40
+sites, and decaps fill up to 60% of the middle of each piece, with at least 5
+sites free at each end. This takes about half of the free row space and leaves
+the rest for the repair on routed wires and the top's ECO, which keeps the
+decaps in place and refills only the fillers. A slice holds 33,420 decaps
+(5,498 um2, 47.3% of its free row space) and the top 81,219 (19,189 um2,
+55.1%) in slice route 13 and top run 7. The amount follows from the space
+that the repair needs, not from a drop analysis, since no dynamic drop
+analysis was run. The decaps count as physical cells, outside the utilization
+and the SLVT share.
 
 Synthesis uses RVT, LVT and SLVT cells, and SLVT cells must be at most 32% of
 all cells.
