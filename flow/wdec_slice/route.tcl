@@ -11,8 +11,10 @@ set_extraction_rules_file $rules
 
 # Delay each SRAM clock pin that the tree reaches well before every register
 # The tree builder balances the SRAMs against the registers only coarsely, and one bank 20 ps early takes the spread over the slice's 60 ps
+# A lead of 11.6 ps, a tile SRAM's in slice route 13, became a lag, since the buffer adds 27 ps at FF and more at SS,
+# and the SRAM's write data kept 3.7 ps of hold at sign-off, so a pin is delayed only where it leads by more than 16.5 ps
 estimate_parasitics -placement
-set early_limit 10.0
+set early_limit 16.5
 set arrivals {}
 dict for {pin time} [dict get [::clock_arrival::sinks clk] ss] {
   dict set arrivals [get_full_name $pin] $time
