@@ -4,10 +4,12 @@
 # placement keeps each spine register beside its slice's pins. These are layout constraints only: sign-off times the
 # whole path through the slice's views, and the flat boundary check measures both sides.
 # A budget into a slice ends at the slice pin, whose view adds its own setup there (negative where the slice clock
-# arrives after the mean), so the limit takes in the smallest setup of the group in the slow view.
+# arrives after the mean), so each pin's limit takes in that pin's setup in the slow view.
 # A further 10 ps is kept for the crossing net's wire inside the slice, which flat timing counts to the top side.
-# A budget out of a slice runs through the slice pin from the slice's clock pin, so it takes in the group's smallest
+# A budget out of a slice runs through the slice pin from the slice's clock pin, so each pin's limit takes in that pin's
 # clock to output in the slow view. A path delay from the pin would start paths there and cut the hold paths through it.
+# The limits are set pin by pin: with the group's fastest pin for all, the slowest row data pins of slice route 13
+# (88 ps slower) were held to 172 ps on the top side instead of 260 ps, and the repair spent the top's margin on them.
 
 set budgets_inside 10.0
 set budgets_into {
@@ -19,7 +21,7 @@ set budgets_out_of {
   code_credit 320 book_credit 320 tile_full 320 stat_conflict 320 row_valid 320 row_data 260
 }
 
-# Find each port's smallest setup and smallest clock to output in the slice's slow view
+# Find each pin's smallest setup and smallest clock to output in the slice's slow view
 proc slice_port_arcs {liberty} {
   set arcs {}
   set port ""
@@ -27,7 +29,7 @@ proc slice_port_arcs {liberty} {
   set in_table 0
   set channel [open $liberty]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*pin\("?([^")\[]+)} $line -> name]} {
+    if {[regexp {^\s*pin\("?([^")]+)} $line -> name]} {
       set port $name
       set kind ""
       set in_table 0
@@ -67,15 +69,20 @@ set ::budget_pins_out_of {}
 foreach {port budget} $budgets_into {
   set pins [get_pins -of_objects $slices -filter "lib_pin_name =~ $port*"]
   lappend ::budget_pins_into $pins
-  set setup [expr {[dict exists $port_arcs [list setup $port]] ? [dict get $port_arcs [list setup $port]] : 0.0}]
-  set_max_delay [expr {$budget + $setup - $budgets_inside}] -ignore_clock_latency -to $pins
+  foreach pin $pins {
+    set key [list setup [get_property $pin lib_pin_name]]
+    set setup [expr {[dict exists $port_arcs $key] ? [dict get $port_arcs $key] : 0.0}]
+    set_max_delay [expr {$budget + $setup - $budgets_inside}] -ignore_clock_latency -to $pin
+  }
   incr count [llength $pins]
 }
 foreach {port budget} $budgets_out_of {
   set pins [get_pins -of_objects $slices -filter "lib_pin_name =~ $port*"]
   lappend ::budget_pins_out_of $pins
-  set clock_to_output [dict get $port_arcs [list output $port]]
-  set_max_delay [expr {$budget + $clock_to_output}] -ignore_clock_latency -through $pins
+  foreach pin $pins {
+    set clock_to_output [dict get $port_arcs [list output [get_property $pin lib_pin_name]]]
+    set_max_delay [expr {$budget + $clock_to_output}] -ignore_clock_latency -through $pin
+  }
   incr count [llength $pins]
 }
 puts "budgets: top side of $count slice pins held to their budgets"
