@@ -76,13 +76,13 @@ def main():
         for group, number in level.items():
             totals[group] += number * factor
 
-    # Judge the share over standard cells, fillers and taps aside
+    # Judge the share over standard cells, fillers, decaps and taps aside
     cells = totals["R"] + totals["L"] + totals["SL"]
     share = 100.0 * totals["SL"] / cells
     with_physical = 100.0 * totals["SL"] / (cells + totals["physical"])
     verdict = "PASS" if share <= args.limit and status == 0 else "FAIL"
     print(f"{verdict} vt_share: SLVT {totals['SL']} of {cells} cells over the top and {copies} slices, "
-          f"{share:.2f}% against {args.limit:.0f}% (with fillers and taps counted: {with_physical:.2f}%){args.run}")
+          f"{share:.2f}% against {args.limit:.0f}% (with fillers, decaps and taps counted: {with_physical:.2f}%){args.run}")
     return 0 if verdict == "PASS" else 1
 
 
