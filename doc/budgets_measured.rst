@@ -1,4 +1,4 @@
-.. Written by scripts/budget_table.py from the flat boundary check of top run 6 with slice route 12.
+.. Written by scripts/budget_table.py from the flat boundary check of top run 7 with slice route 13.
 
 .. list-table:: Top side / slice side in ps, func SS (PASS)
    :header-rows: 1
@@ -9,85 +9,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 165.0 / 153.7
-     - 188.3 / 158.4
-     - 196.8 / 159.5
-     - 186.8 / 155.1
+     - 162.1 / 160.5
+     - 160.3 / 167.5
+     - 168.9 / 164.4
+     - 159.4 / 169.4
    * - ``book_credit``
-     - 71.3 / 133.0
-     - 150.6 / 123.7
-     - 71.5 / 131.5
-     - 127.3 / 149.5
+     - 144.6 / 115.6
+     - 168.2 / 122.9
+     - 124.9 / 116.4
+     - 170.2 / 117.7
    * - ``book_data``
-     - 179.6 / 163.3
-     - 181.5 / 174.1
-     - 197.3 / 165.1
-     - 194.4 / 163.1
+     - 176.0 / 174.6
+     - 192.2 / 176.5
+     - 186.7 / 173.2
+     - 195.2 / 172.7
    * - ``book_valid``
-     - 127.0 / 130.9
-     - 116.5 / 130.5
-     - 130.1 / 129.5
-     - 123.9 / 133.8
+     - 124.8 / 127.4
+     - 107.1 / 130.6
+     - 123.0 / 128.0
+     - 115.7 / 129.0
    * - ``code_credit``
-     - 69.4 / 133.6
-     - 159.3 / 151.4
-     - 67.0 / 128.7
-     - 121.7 / 140.4
+     - 63.7 / 115.7
+     - 107.5 / 130.2
+     - 61.4 / 112.4
+     - 107.3 / 142.4
    * - ``code_index``
-     - 150.9 / 145.1
-     - 204.2 / 162.5
-     - 164.2 / 147.6
-     - 226.0 / 159.6
+     - 161.0 / 148.9
+     - 223.5 / 155.6
+     - 154.8 / 146.0
+     - 218.0 / 152.0
    * - ``code_last``
-     - 123.8 / 138.8
-     - 173.9 / 149.4
-     - 131.2 / 141.2
-     - 172.7 / 148.3
+     - 128.5 / 125.7
+     - 159.7 / 128.5
+     - 140.9 / 126.7
+     - 166.5 / 129.5
    * - ``code_scale``
-     - 181.5 / 157.3
-     - 198.4 / 148.3
-     - 190.9 / 156.4
-     - 214.5 / 149.3
+     - 182.8 / 154.2
+     - 218.1 / 146.8
+     - 193.7 / 155.2
+     - 215.0 / 147.4
    * - ``code_set``
-     - 132.9 / 137.8
-     - 177.0 / 138.6
-     - 132.6 / 137.4
-     - 179.3 / 140.2
+     - 135.0 / 139.7
+     - 165.9 / 140.4
+     - 161.5 / 145.5
+     - 171.5 / 144.1
    * - ``code_valid``
-     - 115.5 / 154.0
-     - 106.8 / 156.8
-     - 121.3 / 153.2
-     - 110.2 / 154.6
+     - 119.3 / 197.9
+     - 115.1 / 200.6
+     - 123.9 / 197.8
+     - 100.2 / 200.1
    * - ``drain_buffer``
-     - 114.8 / 255.1
-     - 108.6 / 250.0
-     - 91.0 / 251.1
-     - 110.0 / 252.6
+     - 106.3 / 254.2
+     - 120.1 / 248.9
+     - 97.9 / 250.9
+     - 89.9 / 255.3
    * - ``drain_read``
-     - 100.6 / 245.9
-     - 94.0 / 249.6
-     - 85.0 / 245.9
-     - 108.7 / 245.9
+     - 99.5 / 232.1
+     - 93.8 / 234.4
+     - 84.7 / 234.4
+     - 84.0 / 231.3
    * - ``drain_release``
-     - 152.2 / 143.6
-     - 138.2 / 146.4
-     - 169.0 / 147.4
-     - 121.5 / 136.9
+     - 142.1 / 141.4
+     - 127.0 / 140.7
+     - 132.5 / 141.0
+     - 128.5 / 134.8
    * - ``drain_row``
-     - 95.1 / 247.3
-     - 108.1 / 250.3
-     - 104.1 / 252.1
-     - 108.9 / 252.2
+     - 123.0 / 241.1
+     - 131.6 / 247.1
+     - 112.1 / 247.5
+     - 128.2 / 243.4
    * - ``row_data``
-     - 154.3 / 221.3
-     - 129.4 / 216.7
-     - 138.6 / 219.9
-     - 151.1 / 212.8
+     - 157.3 / 222.7
+     - 147.3 / 230.6
+     - 153.1 / 226.5
+     - 137.5 / 217.1
    * - ``rst_n``
-     - 153.4 / 121.6
-     - 177.0 / 125.7
-     - 166.1 / 125.7
-     - 148.6 / 122.0
+     - 129.1 / 116.2
+     - 151.4 / 119.3
+     - 135.4 / 117.7
+     - 134.2 / 118.6
    * - ``scan_in``
      - no path
      - no path
@@ -99,15 +99,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 157.2 / 114.7
-     - 157.6 / 120.4
-     - 66.3 / 135.3
-     - 142.3 / 115.8
+     - 84.4 / 118.3
+     - 123.4 / 112.5
+     - 49.2 / 96.1
+     - 93.1 / 115.5
    * - ``tile_full``
-     - 77.0 / 150.9
-     - 121.2 / 150.5
-     - 86.9 / 142.7
-     - 120.9 / 160.4
+     - 70.1 / 148.2
+     - 104.0 / 156.6
+     - 99.9 / 137.3
+     - 114.9 / 154.4
 
 .. list-table:: Top side / slice side in ps, func FF (PASS)
    :header-rows: 1
@@ -118,85 +118,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 75.1 / 75.2
-     - 86.4 / 76.4
-     - 91.8 / 76.6
-     - 86.9 / 77.3
+     - 75.1 / 76.4
+     - 75.6 / 77.9
+     - 77.8 / 78.9
+     - 75.9 / 79.2
    * - ``book_credit``
-     - 36.3 / 68.6
-     - 91.6 / 64.4
-     - 36.4 / 67.8
-     - 74.8 / 77.6
+     - 66.2 / 58.1
+     - 103.3 / 62.1
+     - 59.4 / 58.5
+     - 100.1 / 59.7
    * - ``book_data``
-     - 86.2 / 78.5
-     - 100.9 / 82.2
-     - 88.6 / 81.1
-     - 95.3 / 79.9
+     - 81.5 / 82.6
+     - 118.4 / 82.7
+     - 88.0 / 83.7
+     - 117.2 / 81.0
    * - ``book_valid``
-     - 58.9 / 67.1
-     - 59.3 / 67.1
-     - 61.1 / 66.5
-     - 62.7 / 68.5
+     - 57.3 / 64.6
+     - 53.3 / 67.0
+     - 56.3 / 64.9
+     - 57.8 / 65.6
    * - ``code_credit``
-     - 33.1 / 66.6
-     - 85.6 / 74.9
-     - 34.2 / 64.1
-     - 74.5 / 69.8
+     - 31.6 / 63.4
+     - 61.3 / 73.3
+     - 30.3 / 61.5
+     - 62.3 / 81.1
    * - ``code_index``
-     - 68.4 / 70.6
-     - 135.1 / 85.2
-     - 74.1 / 72.0
-     - 125.3 / 79.9
+     - 71.9 / 72.9
+     - 121.6 / 79.9
+     - 69.6 / 70.6
+     - 132.7 / 75.9
    * - ``code_last``
-     - 56.7 / 68.9
-     - 80.7 / 72.8
-     - 59.6 / 69.7
-     - 80.3 / 72.5
+     - 57.9 / 63.1
+     - 75.9 / 66.0
+     - 62.9 / 63.7
+     - 79.2 / 66.8
    * - ``code_scale``
-     - 83.8 / 74.1
-     - 99.3 / 72.9
-     - 88.0 / 73.7
-     - 103.6 / 74.5
+     - 84.2 / 73.6
+     - 107.0 / 71.3
+     - 90.1 / 74.0
+     - 109.1 / 71.6
    * - ``code_set``
-     - 60.7 / 68.3
-     - 85.7 / 69.6
-     - 60.3 / 68.2
-     - 87.6 / 70.3
+     - 61.3 / 67.3
+     - 79.8 / 69.1
+     - 76.2 / 67.4
+     - 82.3 / 69.9
    * - ``code_valid``
-     - 53.5 / 74.7
-     - 54.5 / 76.2
-     - 56.1 / 74.4
-     - 56.7 / 75.3
+     - 54.6 / 96.7
+     - 58.0 / 97.9
+     - 56.6 / 96.6
+     - 54.5 / 97.8
    * - ``drain_buffer``
-     - 59.2 / 159.6
-     - 54.1 / 156.6
-     - 49.3 / 157.4
-     - 55.0 / 157.8
+     - 53.7 / 156.7
+     - 56.4 / 154.7
+     - 50.4 / 155.7
+     - 46.3 / 157.2
    * - ``drain_read``
-     - 50.7 / 151.7
-     - 47.1 / 153.6
-     - 43.2 / 151.5
-     - 50.3 / 151.3
+     - 49.8 / 147.7
+     - 46.7 / 148.8
+     - 45.0 / 148.9
+     - 42.3 / 147.3
    * - ``drain_release``
-     - 68.7 / 70.8
-     - 63.0 / 71.6
-     - 76.6 / 72.0
-     - 55.2 / 68.1
+     - 63.6 / 66.4
+     - 57.2 / 66.2
+     - 60.1 / 66.3
+     - 57.9 / 63.9
    * - ``drain_row``
-     - 51.4 / 154.9
-     - 53.3 / 155.8
-     - 52.9 / 156.7
-     - 53.6 / 156.7
+     - 58.0 / 154.4
+     - 60.3 / 155.2
+     - 55.3 / 155.8
+     - 61.0 / 157.3
    * - ``row_data``
-     - 112.2 / 122.5
-     - 62.2 / 111.6
-     - 79.7 / 116.4
-     - 73.4 / 115.3
+     - 90.4 / 123.4
+     - 79.7 / 113.8
+     - 85.4 / 118.8
+     - 70.6 / 111.6
    * - ``rst_n``
-     - 69.4 / 59.5
-     - 88.9 / 60.7
-     - 75.3 / 61.1
-     - 67.4 / 59.6
+     - 58.8 / 62.9
+     - 68.4 / 64.2
+     - 61.4 / 63.5
+     - 61.1 / 63.9
    * - ``scan_in``
      - no path
      - no path
@@ -208,15 +208,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 77.2 / 58.9
-     - 91.2 / 61.9
-     - 32.5 / 69.4
-     - 82.8 / 59.6
+     - 43.5 / 68.3
+     - 68.7 / 62.7
+     - 26.7 / 53.1
+     - 55.5 / 65.6
    * - ``tile_full``
-     - 39.2 / 83.2
-     - 72.6 / 81.6
-     - 44.3 / 78.4
-     - 69.2 / 87.4
+     - 37.5 / 81.1
+     - 59.9 / 86.6
+     - 50.3 / 74.4
+     - 65.4 / 90.5
 
 .. list-table:: Top side / slice side in ps, shift SS (PASS)
    :header-rows: 1
@@ -227,105 +227,105 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 165.0 / 153.7
-     - 188.3 / 158.4
-     - 196.8 / 159.5
-     - 186.8 / 155.1
+     - 162.1 / 160.5
+     - 160.3 / 167.5
+     - 168.9 / 164.4
+     - 159.4 / 169.4
    * - ``book_credit``
-     - 71.3 / 133.0
-     - 150.6 / 123.7
-     - 71.5 / 131.5
-     - 127.3 / 149.5
+     - 144.6 / 115.6
+     - 168.2 / 122.9
+     - 124.9 / 116.4
+     - 170.2 / 117.7
    * - ``book_data``
-     - 179.6 / 163.3
-     - 181.5 / 174.1
-     - 197.3 / 165.1
-     - 194.4 / 163.1
+     - 176.0 / 174.6
+     - 192.2 / 176.5
+     - 186.7 / 173.2
+     - 195.2 / 172.7
    * - ``book_valid``
-     - 127.0 / 130.9
-     - 116.5 / 130.5
-     - 130.1 / 129.5
-     - 123.9 / 133.8
+     - 124.8 / 127.4
+     - 107.1 / 130.6
+     - 123.0 / 128.0
+     - 115.7 / 129.0
    * - ``code_credit``
-     - 69.4 / 133.6
-     - 159.3 / 151.4
-     - 67.0 / 128.7
-     - 121.7 / 140.4
+     - 63.7 / 115.7
+     - 107.5 / 130.2
+     - 61.4 / 112.4
+     - 107.3 / 142.4
    * - ``code_index``
-     - 150.9 / 145.1
-     - 204.2 / 162.5
-     - 164.2 / 147.6
-     - 226.0 / 159.6
+     - 161.0 / 148.9
+     - 223.5 / 155.6
+     - 154.8 / 146.0
+     - 218.0 / 152.0
    * - ``code_last``
-     - 123.8 / 138.8
-     - 173.9 / 149.4
-     - 131.2 / 141.2
-     - 172.7 / 148.3
+     - 128.5 / 125.7
+     - 159.7 / 128.5
+     - 140.9 / 126.7
+     - 166.5 / 129.5
    * - ``code_scale``
-     - 181.5 / 157.3
-     - 198.4 / 148.3
-     - 190.9 / 156.4
-     - 214.5 / 149.3
+     - 182.8 / 154.2
+     - 218.1 / 146.8
+     - 193.7 / 155.2
+     - 215.0 / 147.4
    * - ``code_set``
-     - 132.9 / 137.8
-     - 177.0 / 138.6
-     - 132.6 / 137.4
-     - 179.3 / 140.2
+     - 135.0 / 139.7
+     - 165.9 / 140.4
+     - 161.5 / 145.5
+     - 171.5 / 144.1
    * - ``code_valid``
-     - 115.5 / 154.0
-     - 106.8 / 156.8
-     - 121.3 / 153.2
-     - 110.2 / 154.6
+     - 119.3 / 197.9
+     - 115.1 / 200.6
+     - 123.9 / 197.8
+     - 100.2 / 200.1
    * - ``drain_buffer``
-     - 114.8 / 255.1
-     - 108.6 / 250.0
-     - 91.0 / 251.1
-     - 110.0 / 252.6
+     - 106.3 / 254.2
+     - 120.1 / 248.9
+     - 97.9 / 250.9
+     - 89.9 / 255.3
    * - ``drain_read``
-     - 100.6 / 245.9
-     - 94.0 / 249.6
-     - 85.0 / 245.9
-     - 108.7 / 245.9
+     - 99.5 / 232.1
+     - 93.8 / 234.4
+     - 84.7 / 234.4
+     - 84.0 / 231.3
    * - ``drain_release``
-     - 152.2 / 143.6
-     - 138.2 / 146.4
-     - 169.0 / 147.4
-     - 121.5 / 136.9
+     - 142.1 / 141.4
+     - 127.0 / 140.7
+     - 132.5 / 141.0
+     - 128.5 / 134.8
    * - ``drain_row``
-     - 95.1 / 247.3
-     - 108.1 / 250.3
-     - 104.1 / 252.1
-     - 108.9 / 252.2
+     - 123.0 / 241.1
+     - 131.6 / 247.1
+     - 112.1 / 247.5
+     - 128.2 / 243.4
    * - ``row_data``
-     - 154.3 / 221.3
-     - 129.4 / 216.7
-     - 138.6 / 219.9
-     - 151.1 / 212.8
+     - 157.3 / 222.7
+     - 147.3 / 230.6
+     - 153.1 / 226.5
+     - 137.5 / 217.1
    * - ``rst_n``
-     - 153.4 / 121.6
-     - 177.0 / 125.7
-     - 166.1 / 125.7
-     - 148.6 / 122.0
+     - 129.1 / 116.2
+     - 151.4 / 119.3
+     - 135.4 / 117.7
+     - 134.2 / 118.6
    * - ``scan_in``
-     - 109.0 / 150.8
-     - 128.0 / 149.4
-     - 106.0 / 147.8
-     - 156.0 / 139.4
+     - 138.0 / 163.8
+     - 163.0 / 154.4
+     - 134.0 / 147.4
+     - 172.0 / 155.3
    * - ``scan_out``
-     - 2068.8 / 154.8
-     - 2240.9 / 185.8
-     - 2070.9 / 160.3
-     - 2195.8 / 194.9
+     - 2052.1 / 150.2
+     - 2162.5 / 173.9
+     - 2049.4 / 150.2
+     - 2167.3 / 186.2
    * - ``stat_conflict``
-     - 157.2 / 114.7
-     - 157.6 / 120.4
-     - 66.3 / 135.3
-     - 142.3 / 115.8
+     - 84.4 / 118.3
+     - 123.4 / 112.5
+     - 49.2 / 96.1
+     - 93.1 / 115.5
    * - ``tile_full``
-     - 77.0 / 150.9
-     - 121.2 / 150.5
-     - 86.9 / 142.7
-     - 120.9 / 160.4
+     - 70.1 / 148.2
+     - 104.0 / 156.6
+     - 99.9 / 137.3
+     - 114.9 / 154.4
 
 .. list-table:: Top side / slice side in ps, shift FF (PASS)
    :header-rows: 1
@@ -336,103 +336,103 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 75.1 / 75.2
-     - 86.4 / 76.4
-     - 91.8 / 76.6
-     - 86.9 / 77.3
+     - 75.1 / 76.4
+     - 75.6 / 77.9
+     - 77.8 / 78.9
+     - 75.9 / 79.2
    * - ``book_credit``
-     - 36.3 / 68.6
-     - 91.6 / 64.4
-     - 36.4 / 67.8
-     - 74.8 / 77.6
+     - 66.2 / 58.1
+     - 103.3 / 62.1
+     - 59.4 / 58.5
+     - 100.1 / 59.7
    * - ``book_data``
-     - 86.2 / 78.5
-     - 100.9 / 82.2
-     - 88.6 / 81.1
-     - 95.3 / 79.9
+     - 81.5 / 82.6
+     - 118.4 / 82.7
+     - 88.0 / 83.7
+     - 117.2 / 81.0
    * - ``book_valid``
-     - 58.9 / 67.1
-     - 59.3 / 67.1
-     - 61.1 / 66.5
-     - 62.7 / 68.5
+     - 57.3 / 64.6
+     - 53.3 / 67.0
+     - 56.3 / 64.9
+     - 57.8 / 65.6
    * - ``code_credit``
-     - 33.1 / 66.6
-     - 85.6 / 74.9
-     - 34.2 / 64.1
-     - 74.5 / 69.8
+     - 31.6 / 63.4
+     - 61.3 / 73.3
+     - 30.3 / 61.5
+     - 62.3 / 81.1
    * - ``code_index``
-     - 68.4 / 70.6
-     - 135.1 / 85.2
-     - 74.1 / 72.0
-     - 125.3 / 79.9
+     - 71.9 / 72.9
+     - 121.6 / 79.9
+     - 69.6 / 70.6
+     - 132.7 / 75.9
    * - ``code_last``
-     - 56.7 / 68.9
-     - 80.7 / 72.8
-     - 59.6 / 69.7
-     - 80.3 / 72.5
+     - 57.9 / 63.1
+     - 75.9 / 66.0
+     - 62.9 / 63.7
+     - 79.2 / 66.8
    * - ``code_scale``
-     - 83.8 / 74.1
-     - 99.3 / 72.9
-     - 88.0 / 73.7
-     - 103.6 / 74.5
+     - 84.2 / 73.6
+     - 107.0 / 71.3
+     - 90.1 / 74.0
+     - 109.1 / 71.6
    * - ``code_set``
-     - 60.7 / 68.3
-     - 85.7 / 69.6
-     - 60.3 / 68.2
-     - 87.6 / 70.3
+     - 61.3 / 67.3
+     - 79.8 / 69.1
+     - 76.2 / 67.4
+     - 82.3 / 69.9
    * - ``code_valid``
-     - 53.5 / 74.7
-     - 54.5 / 76.2
-     - 56.1 / 74.4
-     - 56.7 / 75.3
+     - 54.6 / 96.7
+     - 58.0 / 97.9
+     - 56.6 / 96.6
+     - 54.5 / 97.8
    * - ``drain_buffer``
-     - 59.2 / 159.6
-     - 54.1 / 156.6
-     - 49.3 / 157.4
-     - 55.0 / 157.8
+     - 53.7 / 156.7
+     - 56.4 / 154.7
+     - 50.4 / 155.7
+     - 46.3 / 157.2
    * - ``drain_read``
-     - 50.7 / 151.7
-     - 47.1 / 153.6
-     - 43.2 / 151.5
-     - 50.3 / 151.3
+     - 49.8 / 147.7
+     - 46.7 / 148.8
+     - 45.0 / 148.9
+     - 42.3 / 147.3
    * - ``drain_release``
-     - 68.7 / 70.8
-     - 63.0 / 71.6
-     - 76.6 / 72.0
-     - 55.2 / 68.1
+     - 63.6 / 66.4
+     - 57.2 / 66.2
+     - 60.1 / 66.3
+     - 57.9 / 63.9
    * - ``drain_row``
-     - 51.4 / 154.9
-     - 53.3 / 155.8
-     - 52.9 / 156.7
-     - 53.6 / 156.7
+     - 58.0 / 154.4
+     - 60.3 / 155.2
+     - 55.3 / 155.8
+     - 61.0 / 157.3
    * - ``row_data``
-     - 112.2 / 122.5
-     - 62.2 / 111.6
-     - 79.7 / 116.4
-     - 73.4 / 115.3
+     - 90.4 / 123.4
+     - 79.7 / 113.8
+     - 85.4 / 118.8
+     - 70.6 / 111.6
    * - ``rst_n``
-     - 69.4 / 59.5
-     - 88.9 / 60.7
-     - 75.3 / 61.1
-     - 67.4 / 59.6
+     - 58.8 / 62.9
+     - 68.4 / 64.2
+     - 61.4 / 63.5
+     - 61.1 / 63.9
    * - ``scan_in``
-     - 58.0 / 70.3
-     - 98.0 / 74.6
-     - 56.0 / 69.3
-     - 112.0 / 71.3
+     - 71.0 / 82.9
+     - 110.0 / 79.4
+     - 68.0 / 73.9
+     - 113.0 / 85.9
    * - ``scan_out``
-     - 2028.9 / 89.6
-     - 2148.0 / 121.0
-     - 2029.6 / 90.1
-     - 2112.1 / 112.3
+     - 2023.9 / 92.9
+     - 2101.5 / 109.5
+     - 2023.9 / 92.8
+     - 2104.9 / 120.7
    * - ``stat_conflict``
-     - 77.2 / 58.9
-     - 91.2 / 61.9
-     - 32.5 / 69.4
-     - 82.8 / 59.6
+     - 43.5 / 68.3
+     - 68.7 / 62.7
+     - 26.7 / 53.1
+     - 55.5 / 65.6
    * - ``tile_full``
-     - 39.2 / 83.2
-     - 72.6 / 81.6
-     - 44.3 / 78.4
-     - 69.2 / 87.4
+     - 37.5 / 81.1
+     - 59.9 / 86.6
+     - 50.3 / 74.4
+     - 65.4 / 90.5
 
