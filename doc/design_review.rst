@@ -333,10 +333,10 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
      - medium
      - The banks stand around the crossbar (split arrangement), judged
        against two other new arrangements and 14 sizes at route 12's layer
-       adjustments: 11 tracks after repair, none over the raw capacity. Zero
+       adjustments: 14 tracks after repair, none over the raw capacity. Zero
        was not reached, and the rest is listed with its cause.
      - runs: slice bank arrangement
-     - 11 tracks, listed
+     - 14 tracks, listed
    * - H2
      - Neither level places decap cells. The kit's decaps are of the fillers'
        class, so the top's ECO, which removes that class before it
@@ -344,7 +344,7 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
      - medium
      - Decaps are placed before the detailed route at both levels, locked,
        and the ECO removes fillers by name only. The final databases hold
-       33,420 decaps in each slice and 81,219 in the top.
+       33,457 decaps in each slice and 80,924 in the top.
      - runs: decap cells; the count in each level's last stage
      - placed, routed clean
    * - H3
@@ -385,7 +385,7 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
        east, was laid out: 15 tracks after repair against 11, hold 1.6 ps
        after routing against 6.5 ps, so the SRAMs keep facing west.
      - runs: slice bank arrangement (trials with the tile SRAMs facing east);
-       route 13's global route, 2 tracks at the gap
+       route 13's global route, 4 tracks at the tile SRAMs
      - not adopted, measured
    * - V2
      - The north tile SRAM's read data (256 bits) sits at its north end, in

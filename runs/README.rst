@@ -267,7 +267,7 @@ slice, so their figures are estimates.
      -
      -
      - `Slice routes 11 and 12 <slice_route_11.rst>`_
-   * - slice route 12 (current)
+   * - slice route 12 (release 1.0)
      - route
      - +9.0
      - 0
@@ -403,7 +403,7 @@ slice, so their figures are estimates.
      - 0
      -
      - `Top runs 5 and 6 <top_run_5.rst>`_
-   * - top run 6, ECO (current)
+   * - top run 6, ECO (release 1.0)
      - ECO on the routed layout
      - +6.3
      - 0
@@ -448,6 +448,60 @@ slice, so their figures are estimates.
      - 0
      -
      - `GDS reproducibility <gds_reproducibility.rst>`_, `excerpt <signoff/clean_wdec.txt>`__
+   * - slice trial, banks as open pairs
+     - route
+     - +8.4
+     - 0
+     - +3.7
+     - 70 (after repair)
+     - 0
+     - 24,892
+     - `Slice bank arrangement <slice_bank_arrangement.rst>`_
+   * - slice trial, banks in one row
+     - global route, stopped (setup)
+     - -30.5
+     - -67.7
+     - +1.2
+     - 109 (after repair)
+     -
+     - 24,903
+     - `Slice bank arrangement <slice_bank_arrangement.rst>`_
+   * - slice trial, banks split around the crossbar
+     - route
+     - +3.0
+     - 0
+     - +3.6
+     - 21 (after repair)
+     - 0
+     - 24,967
+     - `Slice bank arrangement <slice_bank_arrangement.rst>`_
+   * - slice route 12 with decaps (1.0 floorplan)
+     - route
+     - +8.7
+     - 0
+     - +3.8
+     -
+     - 0
+     - 24,868
+     - `Decap cells <decap.rst>`_
+   * - slice route 13 (release 1.1)
+     - route
+     - +12.9
+     - 0
+     - +5.7
+     - 14 (after repair)
+     - 0
+     - 24,932
+     - `Slice bank arrangement <slice_bank_arrangement.rst>`_
+   * - top run 7, ECO (release 1.1)
+     - ECO on the routed layout
+     - +5.2
+     - 0
+     - +10.2
+     -
+     - 0
+     - 162,170
+     - `Release 1.1 runs <release_1_1.rst>`_
 
 The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
 of a larger netlist than the current one, so it is not comparable with the

@@ -17,8 +17,8 @@ by variables (``SLICE_BANKS``, ``SLICE_BANK_CHANNEL``, ``SLICE_BANK_BAND``,
 ``SLICE_CROSSBAR_WIDTH``, ``SLICE_TILE_GAP``, ``SLICE_TILE_ORIENTATION``;
 flow/wdec_slice/banks_*.tcl), run through the slice's floorplan, place, clock
 and route stages with 4 threads on the synthesized netlist of route 12.
-Route 13 ran the same scripts with 8 threads and gave the same global route
-figures as its trial. The route stage's own global route (first pass, after
+The chosen trial, run again with 8 threads, gave the same global route
+figures as with 4. The route stage's own global route (first pass, after
 the repair, last incremental pass) gives the overflow; a second run of that
 part with the router's verbose report, on the same clock database, gives the
 split by layer and the wire length. Every trial used route 12's layer
@@ -162,10 +162,10 @@ below changed one or two sizes each against those two places.
      - +3.2
      - +5.0 / +3.1
      - 835,074
-   * - **tile gap 4.32 um, crossbar 38 um (route 13)**
-     - **11 / 11 / 16**
+   * - **tile gap 4.32 um, crossbar 38 um (route 13's sizes)**
+     - **11 / 11 / 15**
      - **+4.0**
-     - **+11.8 / +6.5**
+     - **+11.8 / +6.4**
      - **812,627**
    * - tile gap 4.32 um, crossbar 38 um, outer channels 7 um
      - 15 / 15 / -
@@ -216,29 +216,36 @@ best setup and hold after routing and the shortest wire of all trials.
 Route 13
 --------
 
+Route 13 has the trial's sizes. Its route stage gets an SRAM clock pin's delay
+buffer only where the pin leads the registers by more than 16.5 ps (the trial
+delayed a tile SRAM that led by 11.6 ps, see the margins record), so its
+clock stage is the trial's and its global route differs from it by a few
+tracks. It ran with 8 threads.
+
 ::
 
-   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
-   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.   (after repair)
+   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
+   [INFO GRT-9010] 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.   (after repair)
    [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.   (last pass)
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              354636         94707           26.71%             1 /  0 /  1
-   M3              772660        329864           42.69%             0 /  1 /  8
-   M4              702371        229976           32.74%             1 /  0 /  2
-   M5             1068661        283561           26.53%             0 /  0 /  0
-   M6              687520        217503           31.64%             0 /  0 /  0
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion   (after repair)
+   M2              354745         94896           26.75%             1 /  0 /  1
+   M3              772660        329912           42.70%             0 /  1 /  9
+   M4              702371        229861           32.73%             0 /  0 /  0
+   M5             1068661        283684           26.55%             0 /  1 /  4
+   M6              687520        217945           31.70%             0 /  0 /  0
 
-The 11 tracks after repair are one track on each of 11 edges. Seven are
-vertical, on M3, in the crossbar channel (x 50 to 71 um) at the two edges of
-the middle band (y 82 to 85 um and 108 to 115 um), where the read data of the
-inner columns and the lookup results cross between the rows, and two are
-horizontal in the middle band at x 71 to 77 um, where the lookup results leave
-the channel eastwards. The other two sit at the tile SRAMs' gap (x 141 to
-151 um, y 145 to 148 um). Against the raw
-capacity there is none. The detailed router ended with no marker, no wiring
-fault and no antenna violation. Route 13 reads +11.8 ps of setup at SS and
-+6.5 ps of hold at FF with the router's extraction (route 12: +9.0 and
-+3.8 ps), and its clock spread at SS is 41.2 ps (45.5 ps).
+The 14 tracks after repair are one track on each of 14 edges. Nine are
+vertical in the crossbar channel (x 48 to 67 um) at the north edge of the
+middle band (y 107 to 115 um), where the read data of the north row's inner
+columns and the lookup results cross between the rows, one is in the east
+outer channel (x 98 um, y 51 um), and four lie at the tile SRAMs' west pin
+edge and gap (x 135 to 151 um, y 142 to 148 um). Against the raw capacity
+there is none. The global route's wire length after repair is 813,123 um
+(route 12: 841,717 um). The detailed router ended with no marker, no wiring
+fault and no antenna violation. Route 13 reads +12.9 ps of setup at SS and
++5.7 ps of hold at FF with the router's extraction (route 12: +9.0 and
++3.8 ps), and its clock spread at SS is 33.9 ps after the clock stage and
+44.3 ps after routing (route 12: 32.4 and 45.5 ps).
 
 What is left
 ------------
@@ -246,8 +253,8 @@ What is left
 The global route of the release slice does not start from zero overflow. What
 limits it is the crossbar channel's crossing of the middle band, where the
 read data of the inner columns and the lookup results going east meet, and
-the read data of the south tile SRAM at the gap. Within the split arrangement
-the remaining 10 to 20 tracks follow the placement from trial to trial, and no
-size removed them. Route 13 is adopted because it routes with no marker and
-signs off (the sign-off table in the README names the runs), with a tenth of
-route 12's overflow.
+the read data of the tile SRAMs at their pin edge. Within the split
+arrangement the remaining 10 to 20 tracks follow the placement from trial to
+trial, and no size removed them. Route 13 is adopted because it routes with
+no marker and signs off (the sign-off table in the README names the runs),
+with an eighth of route 12's overflow.
