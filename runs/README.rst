@@ -484,6 +484,42 @@ slice, so their figures are estimates.
      - 0
      - 24,868
      - `Decap cells <decap.rst>`_
+   * - slice route 13, first build (tile SRAM clock delayed)
+     - route
+     - +11.8
+     - 0
+     - +6.5
+     - 11 (after repair)
+     - 0
+     - 24,915
+     - `Release 1.1 runs <release_1_1.rst>`_
+   * - sign-off on the first build of slice route 13
+     - whole run, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +3.7
+     -
+     - 0
+     -
+     - `Release 1.1 runs <release_1_1.rst>`_
+   * - top run 7 on the first slice build
+     - ECO on the routed layout
+     - +2.7
+     - 0
+     - +10.4
+     -
+     - 0
+     - 162,122
+     - `Release 1.1 runs <release_1_1.rst>`_
+   * - top run 7 with budgets from each group's fastest pin
+     - ECO on the routed layout
+     - +0.3
+     - 0
+     - +3.5
+     -
+     - 0
+     - 162,117
+     - `Release 1.1 runs <release_1_1.rst>`_
    * - slice route 13 (release 1.1)
      - route
      - +12.9
