@@ -152,9 +152,9 @@ and multipliers in the east part of the core. M5 and M6 over every SRAM are
 free for signals between the straps of its grid (M5 every 5.4 um) and the
 slice's M6 straps (every 5.4 um).
 Slice route 13 has this arrangement. Its global route overflows the adjusted
-capacity by 11 tracks after repair, one track on each of 11 edges, nine where
-the crossbar channel meets the middle band and two at the tile SRAMs' gap, and
-none over the raw capacity. The trial arrangements and their figures are recorded
+capacity by 14 tracks after repair, one track on each of 14 edges, nine where
+the crossbar channel meets the middle band, one in an outer channel and four
+at the tile SRAMs' pin edge, and none over the raw capacity. The trial arrangements and their figures are recorded
 with the slice's runs.
 
 The two tile SRAMs (33.25 x 46.8 um each) are stacked in the northeast, 4.32 um
@@ -763,8 +763,8 @@ sees their M1 shapes. Each free row segment is cut into pieces of at most 40
 sites, and decaps fill up to 60% of the middle of each piece, with at least 5
 sites free at each end. This takes about half of the free row space and leaves
 the rest for the repair on routed wires and the top's ECO, which keeps the
-decaps in place and refills only the fillers. A slice holds 33,420 decaps
-(5,498 um2, 47.3% of its free row space) and the top 81,219 (19,189 um2,
+decaps in place and refills only the fillers. A slice holds 33,457 decaps
+(5,501 um2, 47.4% of its free row space) and the top 80,924 (19,170 um2,
 55.1%) in slice route 13 and top run 7. The amount follows from the space
 that the repair needs, not from a drop analysis, since no dynamic drop
 analysis was run. The decaps count as physical cells, outside the utilization
