@@ -3,32 +3,32 @@ wdec,bench_cycles,6221
 wdec,bench_set_load_cycles,3360
 wdec,bench_tile_latency_cycles,21
 wdec,bench_weights_per_cycle,30
-wdec,cell_area_um2,6692.06
+wdec,cell_area_um2,6765.51
 wdec,core_area_um2,203350
 wdec,die_area_um2,203859
 wdec,excepted_endpoints,4
 wdec,exceptions,8
-wdec,hold_slack_ns,0.009056
+wdec,hold_slack_ns,0.010063
 wdec,max_delays_ns,0.709
 wdec,period_ns,0.709
-wdec,power_mw,484.59
-wdec,setup_slack_ns,0.002154
+wdec,power_mw,484.932
+wdec,setup_slack_ns,0.009384
 wdec,synth_cells,26524
 wdec,timed_endpoints,50984
-wdec,wire_length_um,518033
+wdec,wire_length_um,522086
 wdec_slice,bench_cycles,6221
 wdec_slice,bench_set_load_cycles,3360
 wdec_slice,bench_tile_latency_cycles,21
 wdec_slice,bench_weights_per_cycle,30
-wdec_slice,cell_area_um2,10355.9
+wdec_slice,cell_area_um2,10378.1
 wdec_slice,core_area_um2,38381.1
 wdec_slice,die_area_um2,38805.4
 wdec_slice,excepted_endpoints,0
 wdec_slice,exceptions,4
-wdec_slice,hold_slack_ns,0.004914
+wdec_slice,hold_slack_ns,0.005019
 wdec_slice,period_ns,0.709
-wdec_slice,power_mw,115.772
-wdec_slice,setup_slack_ns,0.012216
+wdec_slice,power_mw,115.891
+wdec_slice,setup_slack_ns,0.014873
 wdec_slice,synth_cells,49521
 wdec_slice,timed_endpoints,70594
-wdec_slice,wire_length_um,690707
+wdec_slice,wire_length_um,665083
