@@ -47,13 +47,13 @@ of the slice outline in the slice tables.
 
 .. The sections below are written by scripts/pin_plan.py. Edit the text above this line only.
 
-These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``) from top run 6 and slice
-route 12. It read:
+These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``) from top run 7 and slice
+route 13. It read:
 
-* the top, ``build/wdec/eco/eco.def`` of 2026-12-25 00:08 UTC (sha256 04c27e24f361), which sign-off
-  last read in ``build/signoff/wdec_run6``,
-* the slice, ``build/wdec_slice/route/route.def`` of 2026-12-24 23:51 UTC (sha256 6eb2c7f686df),
-  which sign-off last read in ``build/signoff/slice_run13``,
+* the top, ``build/wdec/eco/eco.def`` of 2026-12-25 09:40 UTC (sha256 b058076c5746), which sign-off
+  last read in ``build/signoff/wdec_run7``,
+* the slice, ``build/wdec_slice/route/route.def`` of 2026-12-25 09:30 UTC (sha256 155f4e22873a),
+  which sign-off last read in ``build/signoff/slice_run15``,
 * the LEFs ``/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef``,
@@ -190,7 +190,7 @@ Pins                           Group             Dir     Layer  Bits  First y um
 ``row_data[0]`` to ``[255]``   row output        output  M4     256   105.612     195.900    0.336 to 0.384
 =============================  ================  ======  =====  ====  ==========  =========  ==============
 
-The abstract has 296 pin shapes of ``VDD`` on M6 and 296 pin shapes of ``VSS`` on M6, and it
+The abstract has 295 pin shapes of ``VDD`` on M6 and 296 pin shapes of ``VSS`` on M6, and it
 obstructs M1, M2, M3, M4, M5 and M6 over the whole outline. Every signal pin of the abstract matches
 the routed slice in layer and shape.
 
