@@ -363,7 +363,7 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
      - medium
      - Seeds 2 to 5 are drawn at each level on the release layouts, in the
        release's clean checkout, and counted by scripts/drc_windows.py.
-     - runs: DRC draws of release 1.1
+     - runs: release 1.1 runs (DRC draws)
      - see the release notes
    * - H5
      - The thinnest sign-off margins of 1.0 are the top's port path from
@@ -371,8 +371,11 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
        FF), and a new layout could thin them.
      - low
      - Both are read again on the release runs and recorded beside 1.0's.
-     - runs: margins of release 1.1
-     - see the release notes
+       The first builds thinned both, and their causes were fixed in the
+       flow (an SRAM clock delay that overshot, layout budgets taken from
+       each group's fastest pin).
+     - runs: release 1.1 runs
+     - top +9.4 ps, slice hold +5.0 ps
    * - V1
      - The 4.32 um gap between the tile SRAMs holds about 277 horizontal
        tracks, and the read data of the south tile SRAM (256 bits) and the

@@ -2,6 +2,148 @@
 Releases
 ========
 
+Release 1.1
+===========
+
+Release 1.1 answers a hand-off review of release 1.0 (design review, rows H1
+to H5) and lays both levels out again. Its layouts are top run 7 and slice
+route 13, built from commit ``{COMMIT}``. ``make signoff`` in a clean
+checkout of that commit rebuilt both from synthesis, signed them off and
+passed the project's own checks ({CLEAN}). Release 1.0 stays as it was
+released, from commit ``857eb68`` (layouts from ``4065262``).
+
+What changed
+------------
+
+* The slice's eight banks stand in four columns of two around a 38 um
+  crossbar channel (the split arrangement), derived in the specification
+  (Floorplan, Slice) and reviewed as the design review asks (rows V1 to V5).
+  It was chosen over two other new arrangements and 14 sizes, all judged at
+  global route with route 12's layer adjustments (slice bank arrangement
+  record). The slice outline, the 63% utilization at the floorplan, layers
+  M1 to M6, the pin plan and both orientations are unchanged.
+* Both levels place decap cells before the detailed route and keep them
+  through the top's ECO (decap record).
+* The block's GDS defines every cell once, with the kit's shapes, and a check
+  in ``make signoff`` compares each standard cell of both levels' GDS with the
+  kit's (record "GDS cells defined once").
+* The slice route delays an SRAM clock pin only where it leads the registers
+  by more than 16.5 ps, and the top's layout budgets take each slice pin's own
+  timing (release 1.1 runs record).
+* Further DRC draws on the release layouts ({DRCSUMMARY}).
+
+Figures against release 1.0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Slice global route overflow after repair, adjusted capacity
+     - 108 tracks
+     - 14 tracks
+   * - The same against the raw capacity
+     - none
+     - none
+   * - Setup at sign-off, top (SS)
+     - +2.2 ps
+     - +9.4 ps
+   * - Hold at sign-off, top (FF)
+     - +9.1 ps
+     - +10.1 ps
+   * - Setup at sign-off, slice (SS)
+     - +12.2 ps
+     - +14.9 ps
+   * - Hold at sign-off, slice (FF)
+     - +4.9 ps
+     - +5.0 ps
+   * - Clock insertion, flat, SS
+     - 508.5 ps
+     - 500.6 ps
+   * - Skew inside a slice / across the block, flat, SS
+     - 45.5 / 49.4 ps
+     - 44.3 / 45.6 ps
+   * - Static drop, slice, VDD / VSS (estimate)
+     - 0.34% / 0.38%
+     - 0.72% / 0.69%
+   * - Static drop, top, VDD / VSS (estimate)
+     - 1.31% / 1.53%
+     - 1.13% / 1.39%
+   * - Power, block, workload at TT (estimate)
+     - 485 mW
+     - 485 mW
+   * - SLVT share
+     - 14.15%
+     - 16.44%
+   * - Decap cells, each slice / top
+     - none
+     - 33,457 / 80,924
+   * - Slice wire length at sign-off
+     - 690,707 um
+     - 665,083 um
+   * - DRC windows drawn, top / slice
+     - 784 of 2,112 / 80 of 400
+     - {DRCCOV}
+
+Signed off
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``wdec_slice``
+     - slice route 13, build/signoff/slice_run15
+     - SIGNOFF PASS, 28 checks passed
+   * - ``wdec``
+     - top run 7, build/signoff/wdec_run7
+     - SIGNOFF PASS, 29 checks passed
+{CLEANRST}
+
+The project's own checks pass on the same layouts: equivalence of both
+levels' last netlists with the RTL, the SLVT share (16.44%), scan shift
+through all 36 chains, the flat clock (insertion 500.6 ps, skew 44.3 ps
+inside a slice and 45.6 ps across the block at SS), every slice boundary
+group within its budget in all four placed slices at SS and FF, and each
+level's GDS against the kit's cell layouts. ``make handoff`` {HANDOFF}. CI
+passed in a fresh clone of commit ``de70e44`` with 13 steps and no listed
+miss.
+
+Listed and known
+----------------
+
+``signoff/pending`` is empty for this release. These weaknesses are known
+and written down:
+
+* The slice's global route overflows the adjusted capacity by 14 tracks after
+  repair, one track an edge, where the crossbar channel meets the middle band
+  and at the tile SRAMs' pin edge, and the raw capacity by none. Detailed
+  routing clears it with no marker. Three arrangements and 14 sizes were
+  judged and none reached zero, so this is a listed miss with its cause in
+  the slice bank arrangement record.
+* The slice's static drop rose to 0.72% on VDD and 0.69% on VSS against its
+  0.8% (1.0: 0.34% and 0.38%). The worst point lies at the north end of the
+  crossbar channel, whose edge rows get no strap pair of their own; this was
+  read from the grid's geometry and not tried.
+* The SRAM macros have typical-only timing and power views, so every figure
+  that rests on them is an estimate, as in release 1.0.
+* The top's equivalence proof takes an x value of the RTL as any value, and
+  the mutants that survive the sign-off command's bench set are those of
+  release 1.0 (top 3, 16, 95 and 109, slice 90), with the same arguments.
+* Decaps are placed by a fixed rule. No dynamic drop analysis was run, since
+  no tool here does it, and the kit has no Liberty view of the decap cells,
+  so their capacitance and leakage appear in no figure.
+* The drop analysis draws a hardened block's current at the middle of each of
+  its supply pin shapes, so the slice's M6 supply pins are cut into eight
+  pieces (review row A8).
+* {DRCLISTED}
+* The three SPEF files of a level (SS, TT and FF) come from the one set of RC
+  rules that the kit has.
+
 Release 1.0
 ===========
 

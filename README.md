@@ -4,14 +4,14 @@ Puckrel-WDEC is the additive-codebook weight decoder that sits beside one
 matrix-engine cluster. It takes code words from the NoC, rebuilds each group
 of eight BF16 weights as the sum of four codebook vectors times the row's
 scale, and sends 1,024-bit rows to the matrix engine. It is built in ASAP7 at
-709 ps as four mirrored one-lane slices around a spine, about 260,000 cells
+709 ps as four mirrored one-lane slices around a spine, about 263,000 cells
 and 40 SRAM macros.
 
-![Top run 6, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec.png)
+![Top run 7, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec.png)
 
-Both levels are signed off. A whole run of the sign-off command ends in
-SIGNOFF PASS on the slice (`wdec_slice`, slice route 12) and on the top
-(`wdec`, top run 6, with the four slices by their views and their GDS), and
+Both levels are signed off (release 1.1). A whole run of the sign-off command
+ends in SIGNOFF PASS on the slice (`wdec_slice`, slice route 13) and on the
+top (`wdec`, top run 7, with the four slices by their views and their GDS), and
 the project's own checks pass on the same layouts: equivalence at both levels,
 the SLVT share, scan shift through all 36 chains, the flat clock and every
 slice boundary group within its budget in all four placed slices. The RTL is
@@ -22,39 +22,39 @@ typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slice, sign-off at SS | 0 ps | +12.2 ps | sign-off on slice route 12 |
-| Hold, slice, sign-off at SS and FF | 0 ps | +4.9 ps | sign-off on slice route 12 |
-| Setup and hold, top, sign-off, slices by their views | 0 ps | setup +2.2 ps SS (port `code_data[8]`); hold +21.3 ps SS, +9.1 ps FF | sign-off on top run 6 |
-| Setup and hold, top, router's extraction | 0 ps | +6.3 ps SS; +21.5 ps SS, +9.7 ps FF | top run 6, ECO gate |
-| Clock insertion, pin to any register, flat | 650 ps | 508.5 ps SS, 338.8 ps FF | flat clock, top run 6 with slice route 12 |
-| Clock skew inside a slice, flat | 60 ps | 45.5 ps SS, 34.1 ps FF | flat clock, top run 6 |
-| Clock skew across the block, flat | 120 ps | 49.4 ps SS, 36.0 ps FF | flat clock, top run 6 |
-| Slice boundary budgets, flat, four placed slices | each group's split, [doc/budgets.rst](doc/budgets.rst) | every group within both sides at SS and FF; hold through a slice pin +30.4 ps SS, +25.3 ps FF | flat boundary, top run 6 with slice route 12 |
+| Setup, slice, sign-off at SS | 0 ps | +14.9 ps | sign-off on slice route 13 |
+| Hold, slice, sign-off at SS and FF | 0 ps | +5.0 ps | sign-off on slice route 13 |
+| Setup and hold, top, sign-off, slices by their views | 0 ps | setup +9.4 ps SS (port `code_data[164]`); hold +10.2 ps SS, +10.1 ps FF | sign-off on top run 7 |
+| Setup and hold, top, router's extraction | 0 ps | +5.2 ps SS; +18.4 ps SS, +10.2 ps FF | top run 7, ECO gate |
+| Clock insertion, pin to any register, flat | 650 ps | 500.6 ps SS, 334.4 ps FF | flat clock, top run 7 with slice route 13 |
+| Clock skew inside a slice, flat | 60 ps | 44.3 ps SS, 33.4 ps FF | flat clock, top run 7 |
+| Clock skew across the block, flat | 120 ps | 45.6 ps SS, 36.4 ps FF | flat clock, top run 7 |
+| Slice boundary budgets, flat, four placed slices | each group's split, [doc/budgets.rst](doc/budgets.rst) | every group within both sides at SS and FF; hold through a slice pin +27.6 ps SS, +25.4 ps FF | flat boundary, top run 7 with slice route 13 |
 | Latency, last code word to first row | 21 cycles | 21 cycles | bench, latency run |
 | Sustained rate, uniformly random codes, set loading | 24 weights per cycle (one lane) | 30.00 | bench, workload run |
 | Set load while decoding | none | 3,360 cycles | bench, workload run |
-| Static IR drop, slice | 0.8% | 0.34% VDD, 0.38% VSS (estimate: typical-only SRAM power) | sign-off on slice route 12 |
-| Static IR drop, top, slices drawing their own run's power | 2.2% | 1.31% VDD, 1.53% VSS (estimate) | sign-off on top run 6 |
-| Power, block, workload at TT | none | 485 mW, of it 115.8 mW in each slice (estimate) | sign-off on top run 6 and slice route 12 |
-| SLVT share of cells, all levels | 32% | 14.15% | `make signoff-vt`, top run 6 with slice route 12 |
-| Cells, block | about 290,000 | 261,528 routed (slice 55,898, top 37,936) | top run 6 with slice route 12 |
-| Slice utilization at the floorplan | 63% | 62.9% (65% routed) | slice route 12 |
-| Die and its area at RTL freeze | about 1.1 to 1; 204,000 um2 | 470.718 x 433.080 um, 1.087 to 1; 203,859 um2 | top run 6 |
-| Slice area at RTL freeze | 38,900 um2 | 196.344 x 197.640 um, 38,805 um2 | slice route 12 |
-| Channels between slices | 12 um | 11.88 um | top run 6 |
-| Line and branch coverage | 90% | 99.4% and 98.8% (slice run) | sign-off on slice route 12 |
+| Static IR drop, slice | 0.8% | 0.72% VDD, 0.69% VSS (estimate: typical-only SRAM power) | sign-off on slice route 13 |
+| Static IR drop, top, slices drawing their own run's power | 2.2% | 1.13% VDD, 1.39% VSS (estimate) | sign-off on top run 7 |
+| Power, block, workload at TT | none | 485 mW, of it 115.9 mW in each slice (estimate) | sign-off on top run 7 and slice route 13 |
+| SLVT share of cells, all levels | 32% | 16.44% | `make signoff-vt`, top run 7 with slice route 13 |
+| Cells, block | about 290,000 | 263,244 standard cells routed, decaps and fillers aside | top run 7 with slice route 13 |
+| Slice utilization at the floorplan | 63% | 63.0% (65% routed) | slice route 13 |
+| Slice global route overflow after repair | none | 14 tracks over the adjusted capacity, none over the raw capacity | slice route 13 |
+| Die and its area at RTL freeze | about 1.1 to 1; 204,000 um2 | 470.718 x 433.080 um, 1.087 to 1; 203,859 um2 | top run 7 |
+| Slice area at RTL freeze | 38,900 um2 | 196.344 x 197.640 um, 38,805 um2 | slice route 13 |
+| Channels between slices | 12 um | 11.88 um | top run 7 |
+| Line and branch coverage | 90% | 99.4% and 98.8% (slice run) | sign-off on slice route 13 |
 | Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off runs of both levels |
-| Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items at each level | sign-off on slice route 12 and top run 6 |
-| Equivalence of each level's last netlist to RTL | proof | proved at both levels (exit 0) | `make signoff-equiv`, top run 6 and slice route 12 |
-| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; the top's deck on 423 of its 2,112 windows, and on about 784 with the draws `--seed 2` and `--seed 3` | sign-off on slice route 12 and top run 6, DRC draws on top run 6 |
-| Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 6 with slice route 12 |
+| Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items at each level | sign-off on slice route 13 and top run 7 |
+| Equivalence of each level's last netlist to RTL | proof | proved at both levels (exit 0) | `make signoff-equiv`, top run 7 and slice route 13 |
+| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; {DRCROW} | sign-off on slice route 13 and top run 7, DRC draws |
+| Standard cells of each level's GDS against the kit's | each cell once, the kit's shapes | pass at both levels | `make signoff-gds-cells` |
+| Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 7 with slice route 13 |
 
-The runs are described in [runs/README.rst](runs/README.rst). The figures come
-from layouts built from commit `4065262`, and built again to the same bytes
-by `make signoff` in a clean checkout of `93adf82`; the commits between them
-and after them change only documents, records, generated tables and report
-scripts. The sign-off reports are excerpted in
-[runs/signoff/](runs/signoff), the flat timing in
+The runs are described in [runs/README.rst](runs/README.rst), and the
+changes of release 1.1 in [doc/releases.rst](doc/releases.rst). The figures
+come from layouts built from commit `6f5d027`, {CLEANSENTENCE} The sign-off
+reports are excerpted in [runs/signoff/](runs/signoff), the flat timing in
 [runs/flat_timing.txt](runs/flat_timing.txt), and the drop map of the top is
 [doc/images/wdec_ir.png](doc/images/wdec_ir.png).
 
@@ -62,25 +62,15 @@ scripts. The sign-off reports are excerpted in
 
 | Level | Run | Verdict | Checks |
 |---|---|---|---|
-| `wdec_slice` | slice route 12, build/signoff/slice_run13 | SIGNOFF PASS | 28 passed, 6 not applicable |
-| `wdec` | top run 6, build/signoff/wdec_run6 | SIGNOFF PASS | 29 passed, 5 not applicable |
-| `wdec_slice` | `make signoff` in a clean checkout of `93adf82`, its build/signoff/wdec_slice | SIGNOFF PASS | 29 passed, 5 not applicable |
-| `wdec` | `make signoff` in a clean checkout of `93adf82`, its build/signoff/wdec | SIGNOFF PASS | 30 passed, 4 not applicable |
+| `wdec_slice` | slice route 13, build/signoff/slice_run15 | SIGNOFF PASS | 28 passed, 6 not applicable |
+| `wdec` | top run 7, build/signoff/wdec_run7 | SIGNOFF PASS | 29 passed, 5 not applicable |
+{CLEANROWS}
 
-The clean checkout's runs judged GDS byte-identical to those of the first two
-runs ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)), with the
-same figures; the only difference is one slice mutant proof, undecided there
-and proved in slice_run13, which leaves 18 of 20 control mutants caught
-against a bar of 70% ([runs/mutants.rst](runs/mutants.rst)). Their record
-checks pass against `runs/signoff.csv`, and their excerpts are
-[runs/signoff/clean_wdec_slice.txt](runs/signoff/clean_wdec_slice.txt) and
-[runs/signoff/clean_wdec.txt](runs/signoff/clean_wdec.txt). A fresh clone of
-commit `4065262` also passed `make handoff` (28 checks). The first two runs
-recorded their figures in `runs/signoff.csv`, and their excerpts are
-[runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
-[runs/signoff/wdec.txt](runs/signoff/wdec.txt). Every excerpt is written by
-`scripts/signoff_excerpt.py`. The top's IR drop counts each slice at the
-power of its own run on the same GDS (485 mW in all).
+The first two runs recorded their figures in `runs/signoff.csv`, and their
+excerpts are [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
+[runs/signoff/wdec.txt](runs/signoff/wdec.txt). {CLEANEXCERPT}Every excerpt
+is written by `scripts/signoff_excerpt.py`. The top's IR drop counts each
+slice at the power of its own run on the same GDS (485 mW in all).
 
 ## Closed and open
 
@@ -90,10 +80,15 @@ Closed:
   RTL and on the synthesized and routed netlists of both levels, from three
   random starts and from all ones.
 - Both levels from synthesis to GDS, the top with a scripted ECO on its routed
-  layout. `make signoff` in a clean checkout of commit `93adf82` rebuilt both
-  from synthesis to the same GDS bytes as top run 6 and slice route 12, ended
-  in SIGNOFF PASS at both levels and passed the project's own checks (exit 0,
-  92 minutes).
+  layout. {CLEANCLOSED}
+- The slice's banks stand around the crossbar, derived in the specification
+  (Floorplan, Slice) from the data flow and chosen over two other new
+  arrangements at global route ([runs/slice_bank_arrangement.rst](runs/slice_bank_arrangement.rst)).
+- Decap cells at both levels, placed before the detailed route and kept
+  through the top's ECO: 33,457 in each slice and 80,924 in the top
+  ([runs/decap.rst](runs/decap.rst)).
+- The block GDS defines each cell once, with the kit's shapes, which
+  `make signoff` checks at both levels ([runs/gds_cells.rst](runs/gds_cells.rst)).
 - The top's supply grid, derived from the current in the specification
   (Budgets, Power and cells), with its drop map beside this page
   ([doc/images/wdec_ir.png](doc/images/wdec_ir.png)).
@@ -113,25 +108,24 @@ Known and written down (`signoff/pending` is empty):
   the one x that can reach state, a read past the end of the output FIFO,
   cannot happen.
 - Mutants that the sign-off command's bench set leaves: top 3, 16, 95 and
-  109, slice 90 (and slice 103 in the clean checkout's run, whose proof of
-  it was undecided). The bench's `long_stall` run in CI kills 3; the others are
+  109, slice 90. The bench's `long_stall` run in CI kills 3; the others are
   equivalent in every state that the specification allows, as
   [runs/mutants.rst](runs/mutants.rst) argues.
-- The slice's global route overflows at the mouths of the east bank channel
-  (111 tracks at the first pass, 93 at the last) and detailed routing clears
-  it with no marker. None of the trials reached zero (39 tracks at best, with
-  the channels closed to placement), so the release keeps slice route 12
-  ([runs/slice_global_route.rst](runs/slice_global_route.rst)).
+- The slice's global route still overflows the adjusted capacity by 14 tracks
+  after repair (108 in release 1.0), one track an edge where the crossbar
+  channel meets the middle band and at the tile SRAMs' pin edge, and by none
+  of the raw capacity. Detailed routing clears it with no marker. No
+  arrangement or size tried reached zero, so this stays a listed miss
+  ([runs/slice_bank_arrangement.rst](runs/slice_bank_arrangement.rst)).
+- The slice's static drop doubled to 0.72% (VDD) against its 0.8%, worst at
+  the north end of the crossbar channel, where the grid's strap pairs at the
+  channel's edges fall beside the rows ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The drop analysis draws a hardened block's current at the middle of each of
   its supply pin shapes, so the slice's M6 supply pins are cut into eight
   pieces (design review, row A8).
-- The thinnest path of the top at sign-off is the port path from `code_data[8]`
-  at +2.2 ps (SS).
-- The top's deck runs on 423 of its 2,112 windows a draw. The default draw
-  and two further draws (`--seed 2` and `--seed 3`) pass on top run 6 and
-  cover about 784 distinct windows together (37% of the die), so the rest of
-  the die is not checked ([runs/top_run_5.rst](runs/top_run_5.rst)).
-
+- Decaps are placed by a fixed rule; no dynamic drop analysis was run, since
+  no tool here does it, and the kit has no Liberty view of the decap cells.
+- {DRCKNOWN}
 
 ## Running
 
@@ -139,7 +133,7 @@ Known and written down (`signoff/pending` is empty):
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (20 minutes on 15 cores in a fresh clone of commit `7af0d5c`, beside a DRC run, with 13 steps passed and no listed miss). It builds
+`make ci` is what `.ci/run` calls (15 minutes on 15 cores in a fresh clone of commit `de70e44`, beside a sign-off run, with 13 steps passed and no listed miss). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
@@ -154,8 +148,8 @@ that `signoff/pending` lists is reported and does not fail CI.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command whole on
 the slice and then the top, and runs the project's own checks with their bad
 cases (`make signoff-checks signoff-checks-bad`: equivalence, SLVT share,
-scan shift through every chain, flat clock, flat boundary timing and the
-worst flat paths). `make flat-docs` writes the measured budget tables of
+scan shift through every chain, flat clock, flat boundary timing, the worst
+flat paths, and each level's GDS against the kit's cell layouts). `make flat-docs` writes the measured budget tables of
 [doc/budgets.rst](doc/budgets.rst) and the flat timing excerpt, and
 `make wdec.ir-map` the drop map, from those runs. Other
 targets: `make wdec_slice.route`, `make wdec_slice.abstract`, `make wdec.eco`,
@@ -190,7 +184,7 @@ layouts. `make handoff-bad` shows each load check failing on a bad view. The rec
 - Synthesis, layout, simulation and equivalence tools: see
   [tools/README.rst](tools/README.rst).
 - GNU make, Python 3, OpenROAD (the floorplan check), Yosys (cell models for
-  the scan check), KLayout's Python module (GDS merge and pictures) and the
+  the scan check), KLayout's Python module (GDS merge, the GDS cell check and pictures) and the
   ASAP7 platform (`PLATFORM`).
 
 ## Repository
