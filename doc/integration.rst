@@ -11,18 +11,18 @@ in bits 7:0 of the identification register (0x57440101). It delivers at most
 32 weights per cycle, and the bench's workload run sustains 30.00 on
 uniformly random codes while the other codebook set loads.
 
-The figures below come from the final layouts: the top as laid out in top
-run 6 (``build/wdec``, after its ECO) with the slice of slice route 12. They
-were read from the sign-off run on the top (``build/signoff/wdec_run6``), the
-sign-off run on the slice (``build/signoff/slice_run13``) and the project's
-flat checks of both levels. Both sign-off runs end in SIGNOFF PASS (see Open
+The figures below come from the layouts of release 1.1: the top as laid out
+in top run 7 (``build/wdec``, after its ECO) with the slice of slice route 13.
+They were read from the sign-off run on the top (``build/signoff/wdec_run7``),
+the sign-off run on the slice (``build/signoff/slice_run15``) and the
+project's flat checks of both levels. Both sign-off runs end in SIGNOFF PASS (see Open
 items for what they leave unchecked). Figures marked *(estimate)* rest on the
 slice abstract or on the SRAMs' typical-only views (see SRAM views).
 
 Outline and abutment
 ====================
 
-The die is 470.718 um wide and 433.080 um high (top run 6). From west to east
+The die is 470.718 um wide and 433.080 um high (top run 7). From west to east
 it holds a west slice, the spine (78.030 um) and an east slice, and from south
 to north the south band, a south slice, an 11.88 um channel, a north slice and
 the north band. The slices reach the east and west edges of the die, and the
@@ -33,7 +33,8 @@ No pin stands on the east or west edge, so you can abut other clusters there
 without a connection. The ports stand on the south edge (551 ports, ``clk``
 included) and on the north edge (1,027 ports). The Puckrel-WDEC pin plan
 gives every port's layer and position, and how one slice pin plan serves both
-slice orientations.
+slice orientations. Release 1.1 keeps the die, the slice outline and the pin
+plan of release 1.0, so the abutment and every pin position are unchanged.
 
 Clock
 =====
@@ -47,9 +48,9 @@ The port budgets are counted from the mean arrival of the clock at the top's
 This is the figure to balance the matrix engine's registers against. The
 table gives it with the arrival at the port registers and with the insertion
 delay and skew across both levels. The first three rows come from the sign-off
-run on top run 6. The other figures come from the project's flat clock check
-(``make signoff-clock``) on top run 6 with four instances of slice route 12
-and the parasitics of both levels, in which 17 of about 261,600 drivers have
+run on top run 7. The other figures come from the project's flat clock check
+(``make signoff-clock``) on top run 7 with four instances of slice route 13
+and the parasitics of both levels, in which 9 of about 263,300 drivers have
 no parasitics. Shift gives the same figures.
 
 ====================================================  ========  ========  ========
@@ -59,12 +60,12 @@ Mean arrival at the top's registers                   465.4 ps  296.7 ps
 Arrival at the 1,497 port registers                   449.2 to  287.0 to
                                                       470.7 ps  299.4 ps
 Largest offset of a port register from that mean      16.2 ps   9.7 ps    35.45 ps
-Insertion delay, pin to the latest register           508.5 ps  338.8 ps  650 ps
-Arrival at the top's own registers                    447.4 to  284.9 to
-                                                      475.4 ps  302.1 ps
-Skew inside a slice (worst of the four)               45.5 ps   34.1 ps   60 ps
-Skew across the block                                 49.4 ps   36.0 ps   120 ps
-Worst slew in the tree                                95.8 ps   75.6 ps
+Insertion delay, pin to the latest register           500.6 ps  334.4 ps  650 ps
+Arrival at the top's own registers                    442.2 to  275.5 to
+                                                      458.8 ps  291.4 ps
+Skew inside a slice (worst of the four)               44.3 ps   33.4 ps   60 ps
+Skew across the block                                 45.6 ps   36.4 ps   120 ps
+Worst slew in the tree                                80.4 ps   70.5 ps
 ====================================================  ========  ========  ========
 
 At TT the mean arrival is 357.4 ps. The constraints set no transition limit
@@ -236,13 +237,32 @@ comes from their typical-only Liberty (86.1 mW of the 115.8 mW of a slice),
 and the activity comes from a simulation without cell delays, so glitch power
 is left out.
 
+Decap cells
+-----------
+
+Each slice holds 33,457 decap cells (5,500.9 um2, 47.4% of its free row
+space) and the top holds 80,924 (19,170.1 um2, 55.1%), in slice route 13 and
+top run 7. They are placed by a fixed rule before the detailed route and then
+locked. Every free row segment is cut into pieces of at most 40 sites, and
+decaps fill up to 60% of the middle of each piece, with 5 sites left free at
+each end. The amount follows from this rule and not from a drop analysis.
+
+No dynamic drop analysis was run, because none of the flow's tools does one.
+The kit has no Liberty view of the decap cells, so their capacitance and
+leakage appear in none of the figures on this page.
+
 Static IR drop
 --------------
 
 The limit of 3% per rail is shared as 2.2% for the top grid and 0.8% for a
-slice grid, because their drops add. The slice grid drops 0.34% on VDD and
-0.38% on VSS (2.4 mV and 2.7 mV, sign-off on slice route 12), fed at its M6
-supply pins. These are estimates, since they rest on the SRAM power above.
+slice grid, because their drops add. The slice grid drops 0.72% on VDD and
+0.69% on VSS (5.05 mV and 4.84 mV, sign-off on slice route 13), fed at its M6
+supply pins. On both rails the worst point is the clock buffer
+``clkbuf_leaf_73_clk`` at (41.688, 196.83) um in the slice, at the north end
+of the crossbar channel between the bank columns. This is about twice the
+drop of slice route 12 in release 1.0 (0.34% and 0.38%), and it leaves
+0.08% of the slice's share on VDD. These are estimates, since they rest on
+the SRAM power above.
 
 The top grid lies on M8 and M9, which no signal uses. M9 columns 2 um wide
 run north to south every 6.25 um for each rail. M8 rows 2 um wide run east
@@ -284,7 +304,7 @@ mode hold both at 0. Both are timed as constants in each mode, so a change of
 ``scan_en`` between shift and capture is not timed.
 
 The lengths below were traced by ``scripts/check_scan_chains.py`` through the
-routed netlists of top run 6 and slice route 12 (``make signoff-scan-slice
+routed netlists of top run 7 and slice route 13 (``make signoff-scan-slice
 signoff-scan-top``), and that check then shifted a random pattern through all
 36 chains in simulation without an error. An inverted chain delivers the
 complement of what was shifted in. The longest chain has 2,928 flip-flops, so
@@ -293,14 +313,14 @@ a full load takes 2,928 shift cycles (14.6 us at 5 ns).
 =============  =====================  =====  ========
 Chains         Through                Flops  Polarity
 =============  =====================  =====  ========
-0, 8, 16, 24   chain 0 of each slice  2,083  inverted
-1, 9, 17, 25   chain 1 of each slice  2,098  direct
-2, 10, 18, 26  chain 2 of each slice  2,048  direct
-3, 11, 19, 27  chain 3 of each slice  2,077  inverted
-4, 12, 20, 28  chain 4 of each slice  2,080  direct
-5, 13, 21, 29  chain 5 of each slice  2,084  direct
-6, 14, 22, 30  chain 6 of each slice  2,068  direct
-7, 15, 23, 31  chain 7 of each slice  2,073  inverted
+0, 8, 16, 24   chain 0 of each slice  2,089  inverted
+1, 9, 17, 25   chain 1 of each slice  2,079  inverted
+2, 10, 18, 26  chain 2 of each slice  2,075  inverted
+3, 11, 19, 27  chain 3 of each slice  2,070  direct
+4, 12, 20, 28  chain 4 of each slice  2,076  direct
+5, 13, 21, 29  chain 5 of each slice  2,077  inverted
+6, 14, 22, 30  chain 6 of each slice  2,076  direct
+7, 15, 23, 31  chain 7 of each slice  2,069  inverted
 32, 33, 34     top                    2,927  inverted
 35             top                    2,928  direct
 =============  =====================  =====  ========
@@ -351,7 +371,7 @@ Open items
   to their pins only.
 * The equivalence checks compare with ``scan_en`` and ``test_mode`` at 0 and
   leave ``scan_out`` out, so scan rests on the scan chain check (see Scan).
-  On the slice, 55 of 51,731 compare points of the RTL check rest on 20,000
+  On the slice, 54 of 51,731 compare points of the RTL check rest on 20,000
   random cycles and not on a proof.
 * The SRAM figures remain estimates until slow and fast views of the macros
   exist.

@@ -7,9 +7,7 @@ Release 1.1
 
 Release 1.1 answers a hand-off review of release 1.0 (design review, rows H1
 to H5) and lays both levels out again. Its layouts are top run 7 and slice
-route 13, built from commit ``{COMMIT}``. ``make signoff`` in a clean
-checkout of that commit rebuilt both from synthesis, signed them off and
-passed the project's own checks ({CLEAN}). Release 1.0 stays as it was
+route 13, built from commit ``de70e44``. Release 1.0 stays as it was
 released, from commit ``857eb68`` (layouts from ``4065262``).
 
 What changed
@@ -30,7 +28,6 @@ What changed
 * The slice route delays an SRAM clock pin only where it leads the registers
   by more than 16.5 ps, and the top's layout budgets take each slice pin's own
   timing (release 1.1 runs record).
-* Further DRC draws on the release layouts ({DRCSUMMARY}).
 
 Figures against release 1.0
 ---------------------------
@@ -85,7 +82,7 @@ Figures against release 1.0
      - 665,083 um
    * - DRC windows drawn, top / slice
      - 784 of 2,112 / 80 of 400
-     - {DRCCOV}
+     - 423 of 2,112 / 80 of 400 (default draws)
 
 Signed off
 ----------
@@ -102,14 +99,13 @@ Signed off
    * - ``wdec``
      - top run 7, build/signoff/wdec_run7
      - SIGNOFF PASS, 29 checks passed
-{CLEANRST}
 
 The project's own checks pass on the same layouts: equivalence of both
 levels' last netlists with the RTL, the SLVT share (16.44%), scan shift
 through all 36 chains, the flat clock (insertion 500.6 ps, skew 44.3 ps
 inside a slice and 45.6 ps across the block at SS), every slice boundary
 group within its budget in all four placed slices at SS and FF, and each
-level's GDS against the kit's cell layouts. ``make handoff`` {HANDOFF}. CI
+level's GDS against the kit's cell layouts. CI
 passed in a fresh clone of commit ``de70e44`` with 13 steps and no listed
 miss.
 
@@ -140,7 +136,8 @@ and written down:
 * The drop analysis draws a hardened block's current at the middle of each of
   its supply pin shapes, so the slice's M6 supply pins are cut into eight
   pieces (review row A8).
-* {DRCLISTED}
+* The DRC deck runs on a fifth of each die's windows a draw, and the default
+  draws cover 423 of the top's 2,112 windows and 80 of the slice's 400.
 * The three SPEF files of a level (SS, TT and FF) come from the one set of RC
   rules that the kit has.
 

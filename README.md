@@ -47,13 +47,13 @@ typical-only views are estimates.
 | Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off runs of both levels |
 | Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items at each level | sign-off on slice route 13 and top run 7 |
 | Equivalence of each level's last netlist to RTL | proof | proved at both levels (exit 0) | `make signoff-equiv`, top run 7 and slice route 13 |
-| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; {DRCROW} | sign-off on slice route 13 and top run 7, DRC draws |
+| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; the decks on 423 of the top's 2,112 windows and 80 of the slice's 400 (default draws) | sign-off on slice route 13 and top run 7, DRC draws |
 | Standard cells of each level's GDS against the kit's | each cell once, the kit's shapes | pass at both levels | `make signoff-gds-cells` |
 | Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 7 with slice route 13 |
 
 The runs are described in [runs/README.rst](runs/README.rst), and the
 changes of release 1.1 in [doc/releases.rst](doc/releases.rst). The figures
-come from layouts built from commit `6f5d027`, {CLEANSENTENCE} The sign-off
+come from layouts built from commit `6f5d027`, in the working tree at commit `de70e44`; the later commits change documents, records, the sign-off record and one check's label. The sign-off
 reports are excerpted in [runs/signoff/](runs/signoff), the flat timing in
 [runs/flat_timing.txt](runs/flat_timing.txt), and the drop map of the top is
 [doc/images/wdec_ir.png](doc/images/wdec_ir.png).
@@ -64,11 +64,10 @@ reports are excerpted in [runs/signoff/](runs/signoff), the flat timing in
 |---|---|---|---|
 | `wdec_slice` | slice route 13, build/signoff/slice_run15 | SIGNOFF PASS | 28 passed, 6 not applicable |
 | `wdec` | top run 7, build/signoff/wdec_run7 | SIGNOFF PASS | 29 passed, 5 not applicable |
-{CLEANROWS}
 
 The first two runs recorded their figures in `runs/signoff.csv`, and their
 excerpts are [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
-[runs/signoff/wdec.txt](runs/signoff/wdec.txt). {CLEANEXCERPT}Every excerpt
+[runs/signoff/wdec.txt](runs/signoff/wdec.txt). Every excerpt
 is written by `scripts/signoff_excerpt.py`. The top's IR drop counts each
 slice at the power of its own run on the same GDS (485 mW in all).
 
@@ -80,7 +79,7 @@ Closed:
   RTL and on the synthesized and routed netlists of both levels, from three
   random starts and from all ones.
 - Both levels from synthesis to GDS, the top with a scripted ECO on its routed
-  layout. {CLEANCLOSED}
+  layout. Whole sign-off runs at both levels pass on them.
 - The slice's banks stand around the crossbar, derived in the specification
   (Floorplan, Slice) from the data flow and chosen over two other new
   arrangements at global route ([runs/slice_bank_arrangement.rst](runs/slice_bank_arrangement.rst)).
@@ -125,7 +124,7 @@ Known and written down (`signoff/pending` is empty):
   pieces (design review, row A8).
 - Decaps are placed by a fixed rule; no dynamic drop analysis was run, since
   no tool here does it, and the kit has no Liberty view of the decap cells.
-- {DRCKNOWN}
+- The DRC deck runs on a fifth of each die's windows a draw; the default draws cover 423 of the top's 2,112 windows and 80 of the slice's 400, so most of each die is not checked by the deck.
 
 ## Running
 
