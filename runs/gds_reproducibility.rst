@@ -165,3 +165,15 @@ built both levels again from synthesis and gave the same two files
 judged them in that checkout, with the same figures as build/signoff/wdec_run6
 and build/signoff/slice_run13 except for one slice mutant proof (see the
 mutants record).
+
+Release 1.1
+===========
+
+The doubled standard cells are gone since the merge skips a block's cells
+that the kit already defines (GDS cells defined once). The release layouts
+were built in the working tree (top run 7 and slice route 13, judged by
+build/signoff/wdec_run7 and build/signoff/slice_run15), and ``make signoff``
+in a clean checkout of commit ``6f5d027`` (a fresh clone beside the working
+tree, with an empty home folder) built both levels again from synthesis to
+the same bytes: sha256 ``9c025ca1925da98e…`` for the top and
+``279318dc8d6cbaa8…`` for the slice.
