@@ -15,9 +15,10 @@ The figures below come from the layouts of release 1.1: the top as laid out
 in top run 7 (``build/wdec``, after its ECO) with the slice of slice route 13.
 They were read from the sign-off run on the top (``build/signoff/wdec_run7``),
 the sign-off run on the slice (``build/signoff/slice_run15``) and the
-project's flat checks of both levels. Both sign-off runs end in SIGNOFF PASS (see Open
-items for what they leave unchecked). Figures marked *(estimate)* rest on the
-slice abstract or on the SRAMs' typical-only views (see SRAM views).
+project's flat checks of both levels. Both sign-off runs end in SIGNOFF PASS
+(see Open items for what they leave unchecked). Figures marked *(estimate)*
+rest on the slice abstract or on the SRAMs' typical-only views (see SRAM
+views).
 
 Outline and abutment
 ====================
@@ -56,10 +57,9 @@ no parasitics. Shift gives the same figures.
 ====================================================  ========  ========  ========
 Clock figure                                          SS        FF        Limit
 ====================================================  ========  ========  ========
-Mean arrival at the top's registers                   465.4 ps  296.7 ps
-Arrival at the 1,497 port registers                   449.2 to  287.0 to
-                                                      470.7 ps  299.4 ps
-Largest offset of a port register from that mean      16.2 ps   9.7 ps    35.45 ps
+Mean arrival at the top's registers                   454.6 ps  288.7 ps
+Arrival at the port register furthest from that mean  445.0 ps  279.8 ps
+Largest offset of the 1,495 port registers from it    9.5 ps    8.9 ps    35.45 ps
 Insertion delay, pin to the latest register           500.6 ps  334.4 ps  650 ps
 Arrival at the top's own registers                    442.2 to  275.5 to
                                                       458.8 ps  291.4 ps
@@ -68,18 +68,18 @@ Skew across the block                                 45.6 ps   36.4 ps   120 ps
 Worst slew in the tree                                80.4 ps   70.5 ps
 ====================================================  ========  ========  ========
 
-At TT the mean arrival is 357.4 ps. The constraints set no transition limit
+At TT the mean arrival is 348.4 ps. The constraints set no transition limit
 on clock paths. The worst slew in the tree is at the
 input of a leaf buffer inside a slice. The sign-off check of clock slew at
-TT measures 34.2 ps at the worst register clock pin of the top against 60 ps.
+TT measures 33.2 ps at the worst register clock pin of the top against 60 ps.
 
 Reset
 =====
 
 ``rst_n`` is active low and you may assert and release it at any phase of
 ``clk``, because it enters a two-flop synchronizer in the spine and nothing
-else. Its path from the pin is bounded to one period (709 ps, met by 648.8 ps
-at SS in the sign-off run on top run 6) and has no hold requirement. Hold it
+else. Its path from the pin is bounded to one period (709 ps, met by 646.5 ps
+at SS in the sign-off run on top run 7) and has no hold requirement. Hold it
 low for at least 8 cycles of ``clk``. The bench applies resets of exactly
 this length.
 
@@ -115,34 +115,35 @@ port is timed with 2,000 ps each way. Every port is registered close to its
 pin except ``weight_ready``.
 
 The table gives the budget and the worst slack with it in the sign-off run on
-top run 6, setup at SS and hold at FF. The worst port slack is +2.2 ps of
-setup at ``code_data[8]``. The worst hold is +11.7 ps at ``scan_in[17]``
-(estimate), and +15.1 ps at ``book_valid`` among the paths that the top times
-through its own cells alone.
+top run 7, setup at SS and hold at FF. The worst port slack is +9.4 ps of
+setup at ``code_data[164]``. The worst hold is +14.0 ps at ``code_data[92]``,
+and every worst hold path in the table runs through the top's own cells
+alone.
 
 ======================================  ==========  ==========  ==========
 Ports                                   Budget      Setup, SS   Hold, FF
 ======================================  ==========  ==========  ==========
-``code_valid``, ``code_last``,          355 ps      +2.2 ps     +18.8 ps
+``code_valid``, ``code_last``,          355 ps      +9.4 ps     +14.0 ps
 ``code_data``
-``code_ready``                          355 ps      +149.0 ps   +71.4 ps
-``book_valid``, ``book_addr``,          355 ps      +8.0 ps     +15.1 ps
+``code_ready``                          355 ps      +112.5 ps   +78.9 ps
+``book_valid``, ``book_addr``,          355 ps      +16.6 ps    +16.2 ps
 ``book_data``
-``book_ready``                          355 ps      +119.7 ps   +79.6 ps
-``reg_req``, ``reg_write``,             320 ps      +75.4 ps    +20.7 ps
+``book_ready``                          355 ps      +140.1 ps   +67.0 ps
+``reg_req``, ``reg_write``,             320 ps      +84.7 ps    +23.3 ps
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``              320 ps      +146.3 ps   +59.6 ps
-``weight_ready``                        250 ps      +38.1 ps    +26.3 ps
-``weight_valid``, ``weight_last``,      250 ps      +76.6 ps    +51.9 ps
+``reg_ack``, ``reg_rdata``              320 ps      +148.5 ps   +61.5 ps
+``weight_ready``                        250 ps      +48.0 ps    +31.2 ps
+``weight_valid``, ``weight_last``,      250 ps      +97.8 ps    +56.8 ps
 ``weight_data``
-``scan_in``, in ``func``                250 ps      +42.6 ps    +11.7 ps
-                                                    (estimate)  (estimate)
-``scan_out``, in ``func``               250 ps      +96.4 ps    +58.0 ps
+``scan_in``, in ``func``                250 ps      +55.3 ps    +14.7 ps
+                                                    (estimate)
+``scan_out``, in ``func``               250 ps      +99.2 ps    +65.0 ps
                                                     (estimate)
 ======================================  ==========  ==========  ==========
 
-The scan rows marked as estimates have their worst path ending or starting
-at a slice pin, which the sign-off run times with the slice's Liberty views.
+The scan setup figures are estimates, because their worst path ends or
+starts at a slice pin, which the sign-off run times with the slice's Liberty
+views.
 
 The ready rule
 --------------
@@ -188,9 +189,9 @@ M6 to M9      the supply grid's via stacks from M9 down to the M6 straps, with
 M8 and M9     the top's supply grid over the whole die, reserved for it
 ============  ========================================================================
 
-The top's signal wiring in top run 6 measures 41,705 um on M2, 110,062 um on
-M3, 87,865 um on M4, 144,519 um on M5, 38,663 um on M6 and 95,219 um on M7,
-and none on M1, M8 or M9 (sign-off on top run 6). No layer is left free for
+The top's signal wiring in top run 7 measures 41,296 um on M2, 108,532 um on
+M3, 88,333 um on M4, 152,989 um on M5, 40,880 um on M6 and 90,056 um on M7,
+and none on M1, M8 or M9 (sign-off on top run 7). No layer is left free for
 chip wiring over the block. Keep the chip's signal wiring off the outline and
 connect the supply at the bumps below.
 
@@ -207,7 +208,7 @@ Bump plan
 The top is fed at bumps on a 50 um grid for each rail, which the
 specification takes as the chip's supply. Each bump is a 16 um pad, and the
 VSS bumps stand halfway between the VDD bumps in both directions. In top run
-6 the sites are these (``signoff/wdec.toml``, written by ``make wdec.bumps``
+7 the sites are these (``signoff/wdec.toml``, written by ``make wdec.bumps``
 from the floorplan):
 
 ====  =====  ==========================  ==========================
@@ -227,13 +228,13 @@ column. The analysis therefore takes 540 source points on VDD and 432 on VSS.
 Current
 -------
 
-The block draws 484.6 mW at TT on the bench's workload run (sign-off on top
-run 6). That run counts each slice with the 115.8 mW of the slice's own
-sign-off run on slice route 12 (``build/signoff/slice_run13``), which judged
-the same slice GDS, and the top's own cells draw the other 21.5 mW. At 0.7 V
-this is 692 mA on each rail on average, or 7.7 mA for each VDD site if the
+The block draws 484.9 mW at TT on the bench's workload run (sign-off on top
+run 7). That run counts each slice with the 115.9 mW of the slice's own
+sign-off run on slice route 13 (``build/signoff/slice_run15``), which judged
+the same slice GDS, and the top's own cells draw the other 21.4 mW. At 0.7 V
+this is 693 mA on each rail on average, or 7.7 mA for each VDD site if the
 sites share it evenly. These are estimates. The SRAMs' share
-comes from their typical-only Liberty (86.1 mW of the 115.8 mW of a slice),
+comes from their typical-only Liberty (86.1 mW of the 115.9 mW of a slice),
 and the activity comes from a simulation without cell delays, so glitch power
 is left out.
 
@@ -257,9 +258,10 @@ Static IR drop
 The limit of 3% per rail is shared as 2.2% for the top grid and 0.8% for a
 slice grid, because their drops add. The slice grid drops 0.72% on VDD and
 0.69% on VSS (5.05 mV and 4.84 mV, sign-off on slice route 13), fed at its M6
-supply pins. On both rails the worst point is the clock buffer
-``clkbuf_leaf_73_clk`` at (41.688, 196.83) um in the slice, at the north end
-of the crossbar channel between the bank columns. This is about twice the
+supply pins. On both rails the worst point is at the clock buffer
+``clkbuf_leaf_73_clk`` (41.688, 196.83 um in the slice on VDD and 41.688,
+196.56 um on VSS), at the north end of the crossbar channel between the bank
+columns. This is about twice the
 drop of slice route 12 in release 1.0 (0.34% and 0.38%), and it leaves
 0.08% of the slice's share on VDD. These are estimates, since they rest on
 the SRAM power above.
@@ -275,19 +277,21 @@ rows, about 1,100 stacks for each slice and rail. Each slice M6 supply pin is
 cut into eight pieces, so the analysis draws the slice's current along the
 pin and not at its middle.
 
-The sign-off run on top run 6 draws the current of the top's own cells and
-of the four slices (see Current), and measures a worst drop of 1.31% on VDD
-(9.1 mV) and 1.53% on VSS (10.7 mV) against 2.2%. Both worst points are in
-the spine at its west edge: on VDD beside ``u_slice_sw`` among the code input
-registers, and on VSS beside ``u_slice_nw`` among the output registers. With
-the slice grid's worst drop added, the sum stays at most 1.65% on VDD and
-1.91% on VSS against 3%. Every drop figure is an estimate, since the slices'
+The sign-off run on top run 7 draws the current of the top's own cells and
+of the four slices (see Current), and measures a worst drop of 1.13% on VDD
+(7.9 mV) and 1.39% on VSS (9.8 mV) against 2.2%. Both worst points are in
+the north band at the north edge of the die. On VDD it is the output buffer
+of ``weight_data[927]`` (``output6464``) at (298.647, 431.73) um, above
+``u_slice_ne``, and on VSS the clock buffer ``clkbuf_leaf_282_clk`` at
+(209.385, 431.46) um, at the north end of the spine. With the slice grid's
+worst drop added, the sum stays at most 1.86% on VDD and 2.09% on VSS
+against 3%. Every drop figure is an estimate, since the slices'
 current rests on the SRAMs' typical-only power.
 
 .. figure:: images/wdec_ir.png
    :alt: Static drop over the top die, scaled to 2.2%
 
-   Static drop of the top in the sign-off run on top run 6, scaled to the
+   Static drop of the top in the sign-off run on top run 7, scaled to the
    top's 2.2%, with the top's own cells and the four slices drawing current.
    Each slice shows as one square at its middle, with the drop at its worst
    supply pin.
@@ -358,14 +362,14 @@ Open items
 ==========
 
 * Both levels are signed off on these layouts. The sign-off run on the top
-  (``build/signoff/wdec_run6``) ends in SIGNOFF PASS on 29 checks, among them
+  (``build/signoff/wdec_run7``) ends in SIGNOFF PASS on 29 checks, among them
   ir with the slices' current and levels, which passes because the slice's
-  own run (``build/signoff/slice_run13``, SIGNOFF PASS on 28 checks) judged
-  the slice GDS that the top merges. Its worst slack is +2.2 ps of setup at
-  SS and +9.1 ps of hold at FF.
+  own run (``build/signoff/slice_run15``, SIGNOFF PASS on 28 checks) judged
+  the slice GDS that the top merges. Its worst slack is +9.4 ps of setup at
+  SS and +10.1 ps of hold at FF.
 * The DRC deck ran on a sample of windows, 423 of the die's 2,112 on the top
   and 80 of 400 on the slice, and does not judge the marker classes that
-  stock blocks break too (163,808 markers on the top, 45,667 on the slice).
+  stock blocks break too (158,906 markers on the top, 42,116 on the slice).
 * The kit has no LVS deck. Both runs traced the GDS's metal and vias to the
   cells' pins and extracted no device, and the top's run traced the slices
   to their pins only.
