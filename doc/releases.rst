@@ -7,7 +7,11 @@ Release 1.1
 
 Release 1.1 answers a hand-off review of release 1.0 (design review, rows H1
 to H5) and lays both levels out again. Its layouts are top run 7 and slice
-route 13, built from commit ``de70e44``. Release 1.0 stays as it was
+route 13, built from commit ``de70e44``. ``make signoff`` in a clean
+checkout of commit ``6f5d027`` rebuilt both from synthesis to the same GDS
+bytes (top ``9c025ca1…``, slice ``279318dc…``), signed them off and passed
+the project's own checks (exit 0, 78 minutes). The commits after it change
+documents and records only. Release 1.0 stays as it was
 released, from commit ``857eb68`` (layouts from ``4065262``).
 
 What changed
@@ -99,13 +103,20 @@ Signed off
    * - ``wdec``
      - top run 7, build/signoff/wdec_run7
      - SIGNOFF PASS, 29 checks passed
+   * - ``wdec_slice``
+     - ``make signoff`` in a clean checkout of ``6f5d027``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``wdec``
+     - ``make signoff`` in a clean checkout of ``6f5d027``
+     - SIGNOFF PASS, 30 checks passed
 
 The project's own checks pass on the same layouts: equivalence of both
 levels' last netlists with the RTL, the SLVT share (16.44%), scan shift
 through all 36 chains, the flat clock (insertion 500.6 ps, skew 44.3 ps
 inside a slice and 45.6 ps across the block at SS), every slice boundary
 group within its budget in all four placed slices at SS and FF, and each
-level's GDS against the kit's cell layouts. CI
+level's GDS against the kit's cell layouts. ``make handoff`` passes on them
+(28 checks). CI
 passed in a fresh clone of commit ``de70e44`` with 13 steps and no listed
 miss.
 

@@ -53,7 +53,10 @@ typical-only views are estimates.
 
 The runs are described in [runs/README.rst](runs/README.rst), and the
 changes of release 1.1 in [doc/releases.rst](doc/releases.rst). The figures
-come from layouts built from commit `6f5d027`, in the working tree at commit `de70e44`; the later commits change documents, records, the sign-off record and one check's label. The sign-off
+come from layouts built in the working tree at commit `de70e44` and built
+again to the same bytes by `make signoff` in a clean checkout of `6f5d027`;
+the commits between them change only the sign-off record, documents, records
+and one check's label, and those after them only documents and records. The sign-off
 reports are excerpted in [runs/signoff/](runs/signoff), the flat timing in
 [runs/flat_timing.txt](runs/flat_timing.txt), and the drop map of the top is
 [doc/images/wdec_ir.png](doc/images/wdec_ir.png).
@@ -64,10 +67,17 @@ reports are excerpted in [runs/signoff/](runs/signoff), the flat timing in
 |---|---|---|---|
 | `wdec_slice` | slice route 13, build/signoff/slice_run15 | SIGNOFF PASS | 28 passed, 6 not applicable |
 | `wdec` | top run 7, build/signoff/wdec_run7 | SIGNOFF PASS | 29 passed, 5 not applicable |
+| `wdec_slice` | `make signoff` in a clean checkout of `6f5d027`, its build/signoff/wdec_slice | SIGNOFF PASS | 29 passed, 5 not applicable |
+| `wdec` | `make signoff` in a clean checkout of `6f5d027`, its build/signoff/wdec | SIGNOFF PASS | 30 passed, 4 not applicable |
 
 The first two runs recorded their figures in `runs/signoff.csv`, and their
 excerpts are [runs/signoff/wdec_slice.txt](runs/signoff/wdec_slice.txt) and
-[runs/signoff/wdec.txt](runs/signoff/wdec.txt). Every excerpt
+[runs/signoff/wdec.txt](runs/signoff/wdec.txt). The clean checkout's runs
+judged GDS byte-identical to theirs
+([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)) with the same
+figures, and their record checks pass against `runs/signoff.csv`; their
+excerpts are [runs/signoff/clean_wdec_slice.txt](runs/signoff/clean_wdec_slice.txt)
+and [runs/signoff/clean_wdec.txt](runs/signoff/clean_wdec.txt). Every excerpt
 is written by `scripts/signoff_excerpt.py`. The top's IR drop counts each
 slice at the power of its own run on the same GDS (485 mW in all).
 
@@ -79,7 +89,11 @@ Closed:
   RTL and on the synthesized and routed netlists of both levels, from three
   random starts and from all ones.
 - Both levels from synthesis to GDS, the top with a scripted ECO on its routed
-  layout. Whole sign-off runs at both levels pass on them.
+  layout. `make signoff` in a clean checkout of commit `6f5d027` rebuilt both
+  from synthesis to the same GDS bytes as top run 7 and slice route 13, ended
+  in SIGNOFF PASS at both levels and passed the project's own checks with
+  their bad cases (exit 0, 78 minutes). `make handoff` passes on them (28
+  checks).
 - The slice's banks stand around the crossbar, derived in the specification
   (Floorplan, Slice) from the data flow and chosen over two other new
   arrangements at global route ([runs/slice_bank_arrangement.rst](runs/slice_bank_arrangement.rst)).
