@@ -538,6 +538,42 @@ slice, so their figures are estimates.
      - 0
      - 162,170
      - `Release 1.1 runs <release_1_1.rst>`_
+   * - sign-off on slice route 13
+     - whole run, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +5.0
+     -
+     - 0
+     -
+     - `Release 1.1 runs <release_1_1.rst>`_, `excerpt <signoff/wdec_slice.txt>`__
+   * - sign-off on top run 7
+     - whole run, SIGNOFF PASS
+     - +9.4
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - `Release 1.1 runs <release_1_1.rst>`_, `excerpt <signoff/wdec.txt>`__
+   * - make signoff, clean checkout of 6f5d027, slice
+     - whole run, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +5.0
+     -
+     - 0
+     -
+     - `GDS reproducibility <gds_reproducibility.rst>`_, `excerpt <signoff/clean_wdec_slice.txt>`__
+   * - make signoff, clean checkout of 6f5d027, top
+     - whole run, SIGNOFF PASS
+     - +9.4
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - `GDS reproducibility <gds_reproducibility.rst>`_, `excerpt <signoff/clean_wdec.txt>`__
 
 The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
 of a larger netlist than the current one, so it is not comparable with the
