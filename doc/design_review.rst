@@ -364,7 +364,7 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
      - Seeds 2 to 5 are drawn at each level on the release layouts, in the
        release's clean checkout, and counted by scripts/drc_windows.py.
      - runs: release 1.1 runs (DRC draws)
-     - see the release notes
+     - pass; top 1,003 of 2,112, slice 197 of 400
    * - H5
      - The thinnest sign-off margins of 1.0 are the top's port path from
        ``code_data[8]`` (+2.2 ps setup, SS) and the slice's hold (+4.9 ps,

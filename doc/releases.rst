@@ -32,6 +32,9 @@ What changed
 * The slice route delays an SRAM clock pin only where it leads the registers
   by more than 16.5 ps, and the top's layout budgets take each slice pin's own
   timing (release 1.1 runs record).
+* Four further DRC draws at each level (``--seed 2`` to ``--seed 5``) on the
+  release layouts, in the clean checkout after its ``make signoff``, all
+  passing (release 1.1 runs record).
 
 Figures against release 1.0
 ---------------------------
@@ -86,7 +89,7 @@ Figures against release 1.0
      - 665,083 um
    * - DRC windows drawn, top / slice
      - 784 of 2,112 / 80 of 400
-     - 423 of 2,112 / 80 of 400 (default draws)
+     - 1,003 of 2,112 / 197 of 400
 
 Signed off
 ----------
@@ -147,8 +150,10 @@ and written down:
 * The drop analysis draws a hardened block's current at the middle of each of
   its supply pin shapes, so the slice's M6 supply pins are cut into eight
   pieces (review row A8).
-* The DRC deck runs on a fifth of each die's windows a draw, and the default
-  draws cover 423 of the top's 2,112 windows and 80 of the slice's 400.
+* The DRC deck runs on a fifth of each die's windows a draw. The default draw
+  and the draws ``--seed 2`` to ``--seed 5`` pass at both levels and cover
+  1,003 of the top's 2,112 windows and 197 of the slice's 400, so about half
+  of each die is not checked by the deck.
 * The three SPEF files of a level (SS, TT and FF) come from the one set of RC
   rules that the kit has.
 

@@ -574,6 +574,24 @@ slice, so their figures are estimates.
      - 0
      -
      - `GDS reproducibility <gds_reproducibility.rst>`_, `excerpt <signoff/clean_wdec.txt>`__
+   * - slice route 13, DRC draws ``--seed 2`` to ``--seed 5``, clean checkout
+     - drc only, pass (each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.1 runs <release_1_1.rst>`_, `windows <signoff/drc_windows_1_1_slice.txt>`__
+   * - top run 7, DRC draws ``--seed 2`` to ``--seed 5``, clean checkout
+     - drc only, pass (each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.1 runs <release_1_1.rst>`_, `windows <signoff/drc_windows_1_1_top.txt>`__
 
 The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
 of a larger netlist than the current one, so it is not comparable with the

@@ -104,6 +104,75 @@ an estimate, like every figure that rests on the SRAMs' typical-only power.
 
 The SLVT share rose from 14.15% to 16.44% against 32%.
 
+DRC draws
+---------
+
+The kit's deck runs on a fifth of a die's windows in each draw, and each
+rebuild voids the draws made on a layout. The further draws therefore ran on
+the release layouts only, in the clean checkout of commit ``6f5d027`` after
+its ``make signoff`` (exit 0), each with its own folder:
+``signoff run signoff/LEVEL.toml --only drc --seed N --out build/signoff/NAME_drc_seedN``,
+two at a time. ``scripts/drc_windows.py`` counted the distinct windows that
+the default draw of ``make signoff`` and the further draws ran on, from their
+window clips (runs/signoff/drc_windows_1_1_slice.txt and
+runs/signoff/drc_windows_1_1_top.txt).
+
+.. list-table:: DRC draws on the release layouts
+   :header-rows: 1
+
+   * - Level and draw
+     - Verdict
+     - Windows
+     - Distinct windows so far
+   * - slice, default draw (``make signoff``)
+     - pass
+     - 80
+     - 80 of 400
+   * - slice, ``--seed 2``
+     - pass, 634 s
+     - 80
+     - 130
+   * - slice, ``--seed 3``
+     - pass, 618 s
+     - 80
+     - 160
+   * - slice, ``--seed 4``
+     - pass, 819 s
+     - 80
+     - 182
+   * - slice, ``--seed 5``
+     - pass, 820 s
+     - 80
+     - 197 of 400 (49%)
+   * - top, default draw (``make signoff``)
+     - pass
+     - 423
+     - 419 of 2,112
+   * - top, ``--seed 2``
+     - pass, 2,152 s
+     - 423
+     - 616
+   * - top, ``--seed 3``
+     - pass, 2,144 s
+     - 423
+     - 783
+   * - top, ``--seed 4``
+     - pass, 1,994 s
+     - 423
+     - 890
+   * - top, ``--seed 5``
+     - pass, 1,977 s
+     - 423
+     - 1,003 of 2,112 (47%)
+
+Every draw that passed found no judged marker. The markers that the deck
+finds in the rules that stock blocks break too (about 43,000 in a slice draw
+and 158,000 to 170,000 in a top draw) are not judged, as in every sign-off
+run; no draw found a marker of M7.W.2 or V6.S, the rules that the top grid's
+stacks once broke. The draws leave 203 of the slice's 400 windows and 1,109
+of the top's 2,112 unchecked by the deck. More draws can follow as cores
+allow; each top draw took about 33 to 36 minutes beside another one.
+
 What was not run
 ----------------
 

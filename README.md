@@ -47,7 +47,7 @@ typical-only views are estimates.
 | Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off runs of both levels |
 | Gate-level bench, 12 runs, 3 random starts and all ones | every run | 24 of 24 items at each level | sign-off on slice route 13 and top run 7 |
 | Equivalence of each level's last netlist to RTL | proof | proved at both levels (exit 0) | `make signoff-equiv`, top run 7 and slice route 13 |
-| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; the decks on 423 of the top's 2,112 windows and 80 of the slice's 400 (default draws) | sign-off on slice route 13 and top run 7, DRC draws |
+| DRC and LVS, both levels | no class beyond a stock block's | pass at both levels; with the draws `--seed 2` to `--seed 5`, the deck ran on 1,003 of the top's 2,112 windows and 197 of the slice's 400 | sign-off on slice route 13 and top run 7, DRC draws |
 | Standard cells of each level's GDS against the kit's | each cell once, the kit's shapes | pass at both levels | `make signoff-gds-cells` |
 | Scan shift through every chain | 8 chains a slice, 36 in all | 36 of 36 pass (8 of 8 on the slice alone) | `make signoff-scan`, top run 7 with slice route 13 |
 
@@ -138,7 +138,11 @@ Known and written down (`signoff/pending` is empty):
   pieces (design review, row A8).
 - Decaps are placed by a fixed rule; no dynamic drop analysis was run, since
   no tool here does it, and the kit has no Liberty view of the decap cells.
-- The DRC deck runs on a fifth of each die's windows a draw; the default draws cover 423 of the top's 2,112 windows and 80 of the slice's 400, so most of each die is not checked by the deck.
+- The DRC deck runs on a fifth of each die's windows a draw. The default draw
+  and the draws `--seed 2` to `--seed 5` pass at both levels on the release
+  layouts and cover 1,003 of the top's 2,112 windows (47%) and 197 of the
+  slice's 400 (49%), so about half of each die is not checked by the deck
+  ([runs/release_1_1.rst](runs/release_1_1.rst)).
 
 ## Running
 
