@@ -29,7 +29,15 @@ if {[info exists env(FLOW_BLACKBOX)]} {
     lappend blackboxes -blackbox $module
   }
 }
-read_rtl -top $level {*}$blackboxes {*}$env(FLOW_RTL)
+# A derivative level names its top module and its defines
+set top [expr {[info exists env(FLOW_TOP)] && $env(FLOW_TOP) ne "" ? $env(FLOW_TOP) : $level}]
+set defines {}
+if {[info exists env(FLOW_DEFINES)]} {
+  foreach define $env(FLOW_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$blackboxes {*}$env(FLOW_RTL)
 read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 
 synthesize
