@@ -1,11 +1,17 @@
 // Decoder parameters
 
 package wdec_pkg;
+  // One lane per slice unless the level's design file defines WDEC_LANES (the two-lane derivative sets it to 2)
+`ifdef WDEC_LANES
+  localparam int LANES = `WDEC_LANES;
+`else
   localparam int LANES = 1;
+`endif
   localparam int CODEBOOKS = 4;
   localparam int BANKS = 8;
   localparam int DESTS = LANES * CODEBOOKS;
-  localparam int GATHER_DEPTH = (LANES == 2) ? 24 : 16;
+  // 16 groups at either lane count: head-group priority keeps the two-lane rate above 48 weights per cycle
+  localparam int GATHER_DEPTH = 16;
   localparam int TAG_BITS = $clog2(GATHER_DEPTH);
   localparam int BANK_QUEUE_DEPTH = 16;
   localparam int LOOKAHEAD = 8;
