@@ -31,6 +31,10 @@ FLOORPLAN_SETTINGS_wdec_slice = $(SLICE_BANKS) $(SLICE_BANK_CHANNEL) $(SLICE_BAN
 # Top (its sources and constraints are set in flow/wdec/level.mk)
 -include flow/wdec/level.mk
 
+# Two-lane derivative of both levels, built in folders of its own from the same RTL and scripts
+-include flow/wdec_slice_two_lane/level.mk
+-include flow/wdec_two_lane/level.mk
+
 export PLATFORM
 export FLOW_ROOT := $(CURDIR)
 export FLOW_THREADS := $(THREADS)
@@ -48,16 +52,20 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) changed"; fi
 endef
 
+# The script of a stage: the level's own, else that of the level it derives from
+# $(1): level, $(2): stage
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(or $(SCRIPTS_$(1)),$(1))/$(2).tcl)
+
 # Rules of one level
 # $(1): level
 define level_rules
 
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
-	$$(call write_key,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/lib/kit.tcl,$(1) $(KEEP_$(1)) $(BLACKBOX_$(1)) $(PLATFORM))
+	$$(call write_key,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/lib/kit.tcl,$(1) $(KEEP_$(1)) $(BLACKBOX_$(1)) $(PLATFORM)$(if $(TOP_$(1)), $(TOP_$(1)) $(DEFINES_$(1))))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@echo "synthesis of $(1)"
-	cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_OUTPUT=$(BUILD)/$(1)/synth FLOW_RTL="$(RTL_$(1))" \
+	cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_TOP=$(TOP_$(1)) FLOW_DEFINES="$(DEFINES_$(1))" FLOW_OUTPUT=$(BUILD)/$(1)/synth FLOW_RTL="$(RTL_$(1))" \
 	  FLOW_SDC=$(SDC_$(1)) FLOW_KEEP="$(KEEP_$(1))" FLOW_BLACKBOX="$(BLACKBOX_$(1))" $(SYNTH_RUN) > $(BUILD)/$(1)/synth/log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth/log; exit 1; }
 	@grep -E "FLOW-040|Chip area|cells" $(BUILD)/$(1)/synth/log | tail -5
@@ -71,32 +79,32 @@ $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha256
 	$$(call run_layout,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v)
 
 $(BUILD)/$(1)/place/inputs.sha256: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/floorplan/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/place.tcl $(MODES_$(1)),$(1) place $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/floorplan/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) $(call stage_script,$(1),place) $(MODES_$(1)),$(1) place $(PLATFORM))
 
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha256
 	$$(call run_layout,$(1),place,$(BUILD)/$(1)/floorplan/floorplan.odb)
 
 $(BUILD)/$(1)/clock/inputs.sha256: $(BUILD)/$(1)/place/place.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/place/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/clock.tcl $(MODES_$(1)),$(1) clock $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/place/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) $(call stage_script,$(1),clock) $(MODES_$(1)),$(1) clock $(PLATFORM))
 
 $(BUILD)/$(1)/clock/clock.odb: $(BUILD)/$(1)/clock/inputs.sha256
 	$$(call run_layout,$(1),clock,$(BUILD)/$(1)/place/place.odb)
 
 $(BUILD)/$(1)/route/inputs.sha256: $(BUILD)/$(1)/clock/clock.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/clock/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/route.tcl $(MODES_$(1)),$(1) route $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/clock/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) $(call stage_script,$(1),route) $(MODES_$(1)),$(1) route $(PLATFORM))
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha256
 	$$(call run_layout,$(1),route,$(BUILD)/$(1)/clock/clock.odb)
 
 $(BUILD)/$(1)/eco/inputs.sha256: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/route/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) flow/$(1)/eco.tcl $(MODES_$(1)),$(1) eco $(PLATFORM))
+	$$(call write_key,$(BUILD)/$(1)/route/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) $(call stage_script,$(1),eco) $(MODES_$(1)),$(1) eco $(PLATFORM))
 
 $(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha256
 	$$(call run_layout,$(1),eco,$(BUILD)/$(1)/route/route.odb)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_$(1))/$(FINAL_$(1)).odb flow/lib/stream_gds.py
 	@mkdir -p $$(@D)
-	$(PYTHON) flow/lib/stream_gds.py --platform $(PLATFORM) --def $(BUILD)/$(1)/$(FINAL_$(1))/$(FINAL_$(1)).def --top $(1) \
+	$(PYTHON) flow/lib/stream_gds.py --platform $(PLATFORM) --def $(BUILD)/$(1)/$(FINAL_$(1))/$(FINAL_$(1)).def --top $(or $(TOP_$(1)),$(1)) \
 	  $(foreach file,$(GDS_EXTRA_$(1)),--gds $(file)) $(foreach file,$(LEF_EXTRA_$(1)),--lef $(file)) \
 	  --output $$@ > $$(@D)/stream.log 2>&1 || { tail -20 $$(@D)/stream.log; exit 1; }
 	@tail -1 $$(@D)/stream.log
@@ -122,31 +130,37 @@ define run_layout
 	@echo "$(2) of $(1)"
 	@rm -f $(BUILD)/$(1)/$(2)/$(2).odb
 	@mkdir -p $(BUILD)/$(1)/$(2)/reports
-	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(SCRIPTS_$(1)) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) FLOW_HOOKS=$(PNR_HOOKS) \
 	  $(call PNR_RUN,$(BUILD)/$(1)/$(2)) > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/log; exit 1; }
 	@test -f $(BUILD)/$(1)/$(2)/$(2).odb
 	@grep -h "^stage:" $(BUILD)/$(1)/$(2)/log || true
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS) $(DERIVATIVE_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Slice abstract for the top, one session for each corner
-$(BUILD)/wdec_slice/abstract/inputs.sha256: $(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/$(ABSTRACT_FROM_wdec_slice).odb FORCE
-	$(call write_key,$(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/inputs.sha256 $(FLOW_LIBRARY) flow/wdec_slice/setup.tcl flow/wdec_slice/abstract.tcl $(SDC_wdec_slice),abstract $(PLATFORM))
+# $(1): slice level
+define abstract_rules
 
-$(BUILD)/wdec_slice/abstract/wdec_slice.lef: $(BUILD)/wdec_slice/abstract/inputs.sha256
-	@mkdir -p $(@D)/reports
-	@rm -f $@
+$(BUILD)/$(1)/abstract/inputs.sha256: $(BUILD)/$(1)/$(ABSTRACT_FROM_$(1))/$(ABSTRACT_FROM_$(1)).odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/$(ABSTRACT_FROM_$(1))/inputs.sha256 $(FLOW_LIBRARY) $(SETUP_$(1)) $(call stage_script,$(1),abstract) $(SDC_$(1)),abstract $(PLATFORM))
+
+$(BUILD)/$(1)/abstract/wdec_slice.lef: $(BUILD)/$(1)/abstract/inputs.sha256
+	@mkdir -p $$(@D)/reports
+	@rm -f $$@
 	for corner in ss tt ff; do \
-	  mkdir -p $(@D)/$$corner; \
-	  FLOW_LEVEL=wdec_slice FLOW_STAGE=abstract FLOW_CORNERS=$$corner \
-	  FLOW_INPUT=$(BUILD)/wdec_slice/$(ABSTRACT_FROM_wdec_slice)/$(ABSTRACT_FROM_wdec_slice).odb FLOW_OUTPUT=$(@D) \
-	  FLOW_HOOKS=$(PNR_HOOKS) $(call PNR_RUN,$(@D)/$$corner) > /dev/null 2>&1 || { tail -30 $(@D)/$$corner/log; exit 1; }; \
+	  mkdir -p $$(@D)/$$$$corner; \
+	  FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(SCRIPTS_$(1)) FLOW_STAGE=abstract FLOW_CORNERS=$$$$corner \
+	  FLOW_INPUT=$(BUILD)/$(1)/$(ABSTRACT_FROM_$(1))/$(ABSTRACT_FROM_$(1)).odb FLOW_OUTPUT=$$(@D) \
+	  FLOW_HOOKS=$(PNR_HOOKS) $(call PNR_RUN,$$(@D)/$$$$corner) > /dev/null 2>&1 || { tail -30 $$(@D)/$$$$corner/log; exit 1; }; \
 	done
-	@test -f $@
+	@test -f $$@
 
-wdec_slice.abstract: $(BUILD)/wdec_slice/abstract/wdec_slice.lef
+$(1).abstract: $(BUILD)/$(1)/abstract/wdec_slice.lef
+
+endef
+$(foreach level,wdec_slice $(filter wdec_slice_%,$(DERIVATIVE_LEVELS)),$(eval $(call abstract_rules,$(level))))
 
 # Pictures for the documents, drawn from each level's GDS without fill cells and the supply grid
 DOC_BUILD ?= $(BUILD)/doc

@@ -10,10 +10,14 @@ if {$stage eq "slice_outline"} {
 # Slice views: the abstract of the placed slice, or the outline of its floorplan until that exists
 # Load the typical corner too, because sign-off checks hold there and the slice abstract has a typical view
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss tt ff"}]
-set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$root/build/wdec_slice/abstract"}]
+# A derivative's settings name the slice level that it is built around
+if {![info exists ::slice_level]} {
+  set ::slice_level wdec_slice
+}
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$root/build/$::slice_level/abstract"}]
 set slice_lef $slice_views/wdec_slice.lef
 if {![file exists $slice_lef]} {
-  set slice_lef $root/build/wdec/slice_outline/wdec_slice.lef
+  set slice_lef $root/build/$level/slice_outline/wdec_slice.lef
   puts "setup: no slice abstract yet, so the slice is the outline of its floorplan, $slice_lef"
 }
 set slice_liberty {}

@@ -5,15 +5,28 @@ SLICE_ABSTRACT_LEF := $(SLICE_VIEWS)/wdec_slice.lef
 SLICE_OUTLINE_LEF := $(BUILD)/wdec/slice_outline/wdec_slice.lef
 TOP_SLICE_LEF = $(if $(wildcard $(SLICE_ABSTRACT_LEF)),$(SLICE_ABSTRACT_LEF),$(SLICE_OUTLINE_LEF))
 
-# Slice outline from the slice's floorplan, which the top uses until the abstract exists
-$(SLICE_OUTLINE_LEF): $(BUILD)/wdec_slice/floorplan/floorplan.odb flow/wdec/slice_outline.tcl flow/wdec/setup.tcl
-	@echo "slice outline for the top"
-	@mkdir -p $(@D)/reports
-	FLOW_LEVEL=wdec FLOW_STAGE=slice_outline FLOW_INPUT=$< FLOW_OUTPUT=$(@D) FLOW_HOOKS=$(PNR_HOOKS) \
-	  $(call PNR_RUN,$(@D)) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	@test -f $@
+# Slice outline from the slice's floorplan, which a top uses until the slice's abstract exists
+# $(1): top level, $(2): its slice level
+define slice_outline_rules
 
-wdec.slice_outline: $(SLICE_OUTLINE_LEF)
+$(BUILD)/$(1)/slice_outline/wdec_slice.lef: $(BUILD)/$(2)/floorplan/floorplan.odb flow/wdec/slice_outline.tcl flow/wdec/setup.tcl
+	@echo "slice outline for $(1)"
+	@mkdir -p $$(@D)/reports
+	FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(SCRIPTS_$(1)) FLOW_STAGE=slice_outline FLOW_INPUT=$$< FLOW_OUTPUT=$$(@D) FLOW_HOOKS=$(PNR_HOOKS) \
+	  $(call PNR_RUN,$$(@D)) > /dev/null 2>&1 || { tail -20 $$(@D)/log; exit 1; }
+	@test -f $$@
+
+$(1).slice_outline: $(BUILD)/$(1)/slice_outline/wdec_slice.lef
+
+endef
+$(eval $(call slice_outline_rules,wdec,wdec_slice))
+
+# The two-lane top takes the two-lane slice's outline until that slice has an abstract
+ifneq ($(filter wdec_two_lane,$(DERIVATIVE_LEVELS)),)
+$(eval $(call slice_outline_rules,wdec_two_lane,wdec_slice_two_lane))
+TWO_LANE_TOP_SLICE_LEF = $(if $(wildcard $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef),$(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef,$(BUILD)/wdec_two_lane/slice_outline/wdec_slice.lef)
+$(BUILD)/wdec_two_lane/floorplan/floorplan.odb: | $(TWO_LANE_TOP_SLICE_LEF)
+endif
 
 # Floorplan the top only once the slice has an outline or an abstract
 $(BUILD)/wdec/floorplan/floorplan.odb: | $(TOP_SLICE_LEF)

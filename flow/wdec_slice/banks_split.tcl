@@ -6,6 +6,15 @@
 set pin_channel [expr {[info exists ::env(SLICE_BANK_CHANNEL)] ? $::env(SLICE_BANK_CHANNEL) : 6.0}]
 set crossbar_width [expr {[info exists ::env(SLICE_CROSSBAR_WIDTH)] ? $::env(SLICE_CROSSBAR_WIDTH) : 38.0}]
 set edge_band [expr {[info exists ::env(SLICE_BANK_BAND)] ? $::env(SLICE_BANK_BAND) : 0.0}]
+
+# Size the crossbar channel from the strap pitch where the level's settings ask for it, so that a strap pair stands
+# just inside each row edge of the channel and no pair falls into a bank halo
+if {[info exists ::slice_crossbar_pitches]} {
+  set crossbar_width [expr {2 * $::slice_macro_halo + 2 * $::slice_strap_inset + $::slice_strap_pair \
+    + $::slice_crossbar_pitches * $::slice_strap_pitch}]
+  set ::slice_strap_anchor [expr {$core_left + 2 * $bank_width + $pin_channel + $::slice_macro_halo + $::slice_strap_inset}]
+  puts [format "floorplan: crossbar channel %.3f um, %d strap pitches" $crossbar_width $::slice_crossbar_pitches]
+}
 set column_x [list $core_left \
   [expr {$core_left + $bank_width + $pin_channel}] \
   [expr {$core_left + 2 * $bank_width + $pin_channel + $crossbar_width}] \

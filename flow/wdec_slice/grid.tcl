@@ -27,7 +27,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Put the M5 strap pairs on a 5.28 um pitch, so that each 6 um bank channel holds one pair over its rows
 # At the stock pitch of 5.4 um a strap could fall beside the rows next to a bank and get no vias, and its cells then drew current over the M2 rails.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 2.544
+set m5_offset 2.544
+if {[info exists ::slice_strap_anchor]} {
+  set m5_offset [expr {fmod($::slice_strap_anchor + 0.06 - [ord::dbu_to_microns [$grid_core xMin]], 5.28)}]
+  puts [format "floorplan: M5 strap pairs from %.3f um, one %.3f um inside the crossbar channel's west rows" \
+    $m5_offset $::slice_strap_inset]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,8 @@
+# Two-lane slice settings, read before the slice's setup
+
+# Crossbar channel of nine M5 strap pitches, with a strap pair 0.2 um inside the rows at each edge
+set ::slice_crossbar_pitches [expr {[info exists ::env(SLICE_CROSSBAR_PITCHES)] ? $::env(SLICE_CROSSBAR_PITCHES) : 9}]
+set ::slice_macro_halo 1.08
+set ::slice_strap_inset 0.2
+set ::slice_strap_pair 0.312
+set ::slice_strap_pitch 5.28

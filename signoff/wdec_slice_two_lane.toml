@@ -1,0 +1,86 @@
+# Puckrel-WDEC two-lane slice partition
+include = "signoff/wdec_slice_two_lane.limits.toml"
+design = "designs/wdec_slice_two_lane.json"
+patience = 3
+
+[files]
+synth = "build/wdec_slice_two_lane/synth/wdec_slice_two_lane.v"
+def = "build/wdec_slice_two_lane/route/route.def"
+gds = "build/wdec_slice_two_lane/final/wdec_slice_two_lane.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, and the RTL ties the scan outputs low"
+
+# Boundary budgets that the top gives the slice (specification, Budgets, Slice boundary): after the 21 ps of
+# uncertainty the slice takes 200 ps of a registered path, 290 ps at the two clock-gate enables, 260 ps of the row
+# data and 310 ps of the unregistered drain read pins; the rest lies outside it
+[[timing.port]]
+name = "drain_read"
+modes = ["func"]
+input_ns = [0.0, 0.378]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "drain_buffer"
+modes = ["func"]
+input_ns = [0.0, 0.378]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "drain_row*"
+modes = ["func"]
+input_ns = [0.0, 0.378]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "code_valid"
+modes = ["func"]
+input_ns = [0.0, 0.398]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "book_valid"
+modes = ["func"]
+input_ns = [0.0, 0.398]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "row_data*"
+modes = ["func"]
+output_ns = [0.0, 0.428]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.488]
+output_ns = [0.0, 0.488]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wdec_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdec_slice_shift.sdc"]
