@@ -38,10 +38,10 @@ step() {
   return 1
 }
 
-# Bench and mutants at both levels, beside the flow; each run of the sign-off command has its own folder
+# Bench and mutants at every level, beside the flow; each run of the sign-off command has its own folder
 function_checks() {
   local status=0
-  for level in wdec_slice wdec; do
+  for level in wdec_slice wdec wdec_slice_two_lane wdec_two_lane; do
     signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_${level}_function \
       > build/ci/function_$level.out 2>&1 || status=1
     tail -4 build/ci/function_$level.out
@@ -68,6 +68,15 @@ step floorplan_bad make wdec.check-floorplan-bad
 # Constraints and taps of each level's placed layout
 step early_wdec_slice signoff run signoff/wdec_slice.toml --early build/wdec_slice/place/place.def --out build/signoff/ci_wdec_slice_early
 step early_wdec signoff run signoff/wdec.toml --early build/wdec/place/place.def --out build/signoff/ci_wdec_early
+
+# Two-lane derivative as far as its flow goes: both levels through the clock tree, the slice's views from its tree,
+# the top's floorplan and scan targets, and the constraints and taps of each placed level
+step flow_two_lane make wdec_two_lane.clock THREADS=8
+step floorplan_two_lane make wdec_two_lane.check-floorplan
+step early_wdec_slice_two_lane signoff run signoff/wdec_slice_two_lane.toml --early build/wdec_slice_two_lane/place/place.def \
+  --out build/signoff/ci_wdec_slice_two_lane_early
+step early_wdec_two_lane signoff run signoff/wdec_two_lane.toml --early build/wdec_two_lane/place/place.def \
+  --out build/signoff/ci_wdec_two_lane_early
 
 # Range of the output FIFO's pointers, on which the top's equivalence rests, and the proof's bad case
 step fifo_pointer make fifo-pointer-proof

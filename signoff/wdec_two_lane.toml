@@ -84,7 +84,7 @@ sdc = ["constraints/wdec_func.sdc"]
 name = "shift"
 sdc = ["constraints/wdec_shift.sdc"]
 
-# Bumps of the chip's supply, 50 um apart for each rail; rerun scripts/bump_sources.tcl (make wdec.bumps) when the die changes
+# Bumps of the chip's supply, 50 um apart for each rail; rerun scripts/bump_sources.tcl (make wdec_two_lane.bumps) when the die changes
 [power]
 # Written by scripts/bump_sources.tcl from floorplan.def
 sources.VDD = [
@@ -97,6 +97,7 @@ sources.VDD = [
   ["M9", 8.125, 306.500], ["M9", 8.125, 312.500], ["M9", 8.125, 318.500], ["M9", 14.375, 306.500], ["M9", 14.375, 312.500], ["M9", 14.375, 318.500],
   ["M9", 8.125, 356.500], ["M9", 8.125, 362.500], ["M9", 8.125, 368.500], ["M9", 14.375, 356.500], ["M9", 14.375, 362.500], ["M9", 14.375, 368.500],
   ["M9", 8.125, 406.500], ["M9", 8.125, 412.500], ["M9", 8.125, 418.500], ["M9", 14.375, 406.500], ["M9", 14.375, 412.500], ["M9", 14.375, 418.500],
+  ["M9", 8.125, 456.500], ["M9", 8.125, 462.500], ["M9", 8.125, 468.500], ["M9", 14.375, 456.500], ["M9", 14.375, 462.500], ["M9", 14.375, 468.500],
   ["M9", 58.125, 6.500], ["M9", 58.125, 12.500], ["M9", 58.125, 18.500], ["M9", 64.375, 6.500], ["M9", 64.375, 12.500], ["M9", 64.375, 18.500],
   ["M9", 58.125, 56.500], ["M9", 58.125, 62.500], ["M9", 58.125, 68.500], ["M9", 64.375, 56.500], ["M9", 64.375, 62.500], ["M9", 64.375, 68.500],
   ["M9", 58.125, 106.500], ["M9", 58.125, 112.500], ["M9", 58.125, 118.500], ["M9", 64.375, 106.500], ["M9", 64.375, 112.500], ["M9", 64.375, 118.500],
@@ -106,6 +107,7 @@ sources.VDD = [
   ["M9", 58.125, 306.500], ["M9", 58.125, 312.500], ["M9", 58.125, 318.500], ["M9", 64.375, 306.500], ["M9", 64.375, 312.500], ["M9", 64.375, 318.500],
   ["M9", 58.125, 356.500], ["M9", 58.125, 362.500], ["M9", 58.125, 368.500], ["M9", 64.375, 356.500], ["M9", 64.375, 362.500], ["M9", 64.375, 368.500],
   ["M9", 58.125, 406.500], ["M9", 58.125, 412.500], ["M9", 58.125, 418.500], ["M9", 64.375, 406.500], ["M9", 64.375, 412.500], ["M9", 64.375, 418.500],
+  ["M9", 58.125, 456.500], ["M9", 58.125, 462.500], ["M9", 58.125, 468.500], ["M9", 64.375, 456.500], ["M9", 64.375, 462.500], ["M9", 64.375, 468.500],
   ["M9", 108.125, 6.500], ["M9", 108.125, 12.500], ["M9", 108.125, 18.500], ["M9", 114.375, 6.500], ["M9", 114.375, 12.500], ["M9", 114.375, 18.500],
   ["M9", 108.125, 56.500], ["M9", 108.125, 62.500], ["M9", 108.125, 68.500], ["M9", 114.375, 56.500], ["M9", 114.375, 62.500], ["M9", 114.375, 68.500],
   ["M9", 108.125, 106.500], ["M9", 108.125, 112.500], ["M9", 108.125, 118.500], ["M9", 114.375, 106.500], ["M9", 114.375, 112.500], ["M9", 114.375, 118.500],
@@ -115,6 +117,7 @@ sources.VDD = [
   ["M9", 108.125, 306.500], ["M9", 108.125, 312.500], ["M9", 108.125, 318.500], ["M9", 114.375, 306.500], ["M9", 114.375, 312.500], ["M9", 114.375, 318.500],
   ["M9", 108.125, 356.500], ["M9", 108.125, 362.500], ["M9", 108.125, 368.500], ["M9", 114.375, 356.500], ["M9", 114.375, 362.500], ["M9", 114.375, 368.500],
   ["M9", 108.125, 406.500], ["M9", 108.125, 412.500], ["M9", 108.125, 418.500], ["M9", 114.375, 406.500], ["M9", 114.375, 412.500], ["M9", 114.375, 418.500],
+  ["M9", 108.125, 456.500], ["M9", 108.125, 462.500], ["M9", 108.125, 468.500], ["M9", 114.375, 456.500], ["M9", 114.375, 462.500], ["M9", 114.375, 468.500],
   ["M9", 158.125, 6.500], ["M9", 158.125, 12.500], ["M9", 158.125, 18.500], ["M9", 164.375, 6.500], ["M9", 164.375, 12.500], ["M9", 164.375, 18.500],
   ["M9", 158.125, 56.500], ["M9", 158.125, 62.500], ["M9", 158.125, 68.500], ["M9", 164.375, 56.500], ["M9", 164.375, 62.500], ["M9", 164.375, 68.500],
   ["M9", 158.125, 106.500], ["M9", 158.125, 112.500], ["M9", 158.125, 118.500], ["M9", 164.375, 106.500], ["M9", 164.375, 112.500], ["M9", 164.375, 118.500],
@@ -124,6 +127,7 @@ sources.VDD = [
   ["M9", 158.125, 306.500], ["M9", 158.125, 312.500], ["M9", 158.125, 318.500], ["M9", 164.375, 306.500], ["M9", 164.375, 312.500], ["M9", 164.375, 318.500],
   ["M9", 158.125, 356.500], ["M9", 158.125, 362.500], ["M9", 158.125, 368.500], ["M9", 164.375, 356.500], ["M9", 164.375, 362.500], ["M9", 164.375, 368.500],
   ["M9", 158.125, 406.500], ["M9", 158.125, 412.500], ["M9", 158.125, 418.500], ["M9", 164.375, 406.500], ["M9", 164.375, 412.500], ["M9", 164.375, 418.500],
+  ["M9", 158.125, 456.500], ["M9", 158.125, 462.500], ["M9", 158.125, 468.500], ["M9", 164.375, 456.500], ["M9", 164.375, 462.500], ["M9", 164.375, 468.500],
   ["M9", 208.125, 6.500], ["M9", 208.125, 12.500], ["M9", 208.125, 18.500], ["M9", 214.375, 6.500], ["M9", 214.375, 12.500], ["M9", 214.375, 18.500],
   ["M9", 208.125, 56.500], ["M9", 208.125, 62.500], ["M9", 208.125, 68.500], ["M9", 214.375, 56.500], ["M9", 214.375, 62.500], ["M9", 214.375, 68.500],
   ["M9", 208.125, 106.500], ["M9", 208.125, 112.500], ["M9", 208.125, 118.500], ["M9", 214.375, 106.500], ["M9", 214.375, 112.500], ["M9", 214.375, 118.500],
@@ -133,6 +137,7 @@ sources.VDD = [
   ["M9", 208.125, 306.500], ["M9", 208.125, 312.500], ["M9", 208.125, 318.500], ["M9", 214.375, 306.500], ["M9", 214.375, 312.500], ["M9", 214.375, 318.500],
   ["M9", 208.125, 356.500], ["M9", 208.125, 362.500], ["M9", 208.125, 368.500], ["M9", 214.375, 356.500], ["M9", 214.375, 362.500], ["M9", 214.375, 368.500],
   ["M9", 208.125, 406.500], ["M9", 208.125, 412.500], ["M9", 208.125, 418.500], ["M9", 214.375, 406.500], ["M9", 214.375, 412.500], ["M9", 214.375, 418.500],
+  ["M9", 208.125, 456.500], ["M9", 208.125, 462.500], ["M9", 208.125, 468.500], ["M9", 214.375, 456.500], ["M9", 214.375, 462.500], ["M9", 214.375, 468.500],
   ["M9", 258.125, 6.500], ["M9", 258.125, 12.500], ["M9", 258.125, 18.500], ["M9", 264.375, 6.500], ["M9", 264.375, 12.500], ["M9", 264.375, 18.500],
   ["M9", 258.125, 56.500], ["M9", 258.125, 62.500], ["M9", 258.125, 68.500], ["M9", 264.375, 56.500], ["M9", 264.375, 62.500], ["M9", 264.375, 68.500],
   ["M9", 258.125, 106.500], ["M9", 258.125, 112.500], ["M9", 258.125, 118.500], ["M9", 264.375, 106.500], ["M9", 264.375, 112.500], ["M9", 264.375, 118.500],
@@ -142,6 +147,7 @@ sources.VDD = [
   ["M9", 258.125, 306.500], ["M9", 258.125, 312.500], ["M9", 258.125, 318.500], ["M9", 264.375, 306.500], ["M9", 264.375, 312.500], ["M9", 264.375, 318.500],
   ["M9", 258.125, 356.500], ["M9", 258.125, 362.500], ["M9", 258.125, 368.500], ["M9", 264.375, 356.500], ["M9", 264.375, 362.500], ["M9", 264.375, 368.500],
   ["M9", 258.125, 406.500], ["M9", 258.125, 412.500], ["M9", 258.125, 418.500], ["M9", 264.375, 406.500], ["M9", 264.375, 412.500], ["M9", 264.375, 418.500],
+  ["M9", 258.125, 456.500], ["M9", 258.125, 462.500], ["M9", 258.125, 468.500], ["M9", 264.375, 456.500], ["M9", 264.375, 462.500], ["M9", 264.375, 468.500],
   ["M9", 308.125, 6.500], ["M9", 308.125, 12.500], ["M9", 308.125, 18.500], ["M9", 314.375, 6.500], ["M9", 314.375, 12.500], ["M9", 314.375, 18.500],
   ["M9", 308.125, 56.500], ["M9", 308.125, 62.500], ["M9", 308.125, 68.500], ["M9", 314.375, 56.500], ["M9", 314.375, 62.500], ["M9", 314.375, 68.500],
   ["M9", 308.125, 106.500], ["M9", 308.125, 112.500], ["M9", 308.125, 118.500], ["M9", 314.375, 106.500], ["M9", 314.375, 112.500], ["M9", 314.375, 118.500],
@@ -151,6 +157,7 @@ sources.VDD = [
   ["M9", 308.125, 306.500], ["M9", 308.125, 312.500], ["M9", 308.125, 318.500], ["M9", 314.375, 306.500], ["M9", 314.375, 312.500], ["M9", 314.375, 318.500],
   ["M9", 308.125, 356.500], ["M9", 308.125, 362.500], ["M9", 308.125, 368.500], ["M9", 314.375, 356.500], ["M9", 314.375, 362.500], ["M9", 314.375, 368.500],
   ["M9", 308.125, 406.500], ["M9", 308.125, 412.500], ["M9", 308.125, 418.500], ["M9", 314.375, 406.500], ["M9", 314.375, 412.500], ["M9", 314.375, 418.500],
+  ["M9", 308.125, 456.500], ["M9", 308.125, 462.500], ["M9", 308.125, 468.500], ["M9", 314.375, 456.500], ["M9", 314.375, 462.500], ["M9", 314.375, 468.500],
   ["M9", 358.125, 6.500], ["M9", 358.125, 12.500], ["M9", 358.125, 18.500], ["M9", 364.375, 6.500], ["M9", 364.375, 12.500], ["M9", 364.375, 18.500],
   ["M9", 358.125, 56.500], ["M9", 358.125, 62.500], ["M9", 358.125, 68.500], ["M9", 364.375, 56.500], ["M9", 364.375, 62.500], ["M9", 364.375, 68.500],
   ["M9", 358.125, 106.500], ["M9", 358.125, 112.500], ["M9", 358.125, 118.500], ["M9", 364.375, 106.500], ["M9", 364.375, 112.500], ["M9", 364.375, 118.500],
@@ -160,6 +167,7 @@ sources.VDD = [
   ["M9", 358.125, 306.500], ["M9", 358.125, 312.500], ["M9", 358.125, 318.500], ["M9", 364.375, 306.500], ["M9", 364.375, 312.500], ["M9", 364.375, 318.500],
   ["M9", 358.125, 356.500], ["M9", 358.125, 362.500], ["M9", 358.125, 368.500], ["M9", 364.375, 356.500], ["M9", 364.375, 362.500], ["M9", 364.375, 368.500],
   ["M9", 358.125, 406.500], ["M9", 358.125, 412.500], ["M9", 358.125, 418.500], ["M9", 364.375, 406.500], ["M9", 364.375, 412.500], ["M9", 364.375, 418.500],
+  ["M9", 358.125, 456.500], ["M9", 358.125, 462.500], ["M9", 358.125, 468.500], ["M9", 364.375, 456.500], ["M9", 364.375, 462.500], ["M9", 364.375, 468.500],
   ["M9", 408.125, 6.500], ["M9", 408.125, 12.500], ["M9", 408.125, 18.500], ["M9", 414.375, 6.500], ["M9", 414.375, 12.500], ["M9", 414.375, 18.500],
   ["M9", 408.125, 56.500], ["M9", 408.125, 62.500], ["M9", 408.125, 68.500], ["M9", 414.375, 56.500], ["M9", 414.375, 62.500], ["M9", 414.375, 68.500],
   ["M9", 408.125, 106.500], ["M9", 408.125, 112.500], ["M9", 408.125, 118.500], ["M9", 414.375, 106.500], ["M9", 414.375, 112.500], ["M9", 414.375, 118.500],
@@ -169,6 +177,7 @@ sources.VDD = [
   ["M9", 408.125, 306.500], ["M9", 408.125, 312.500], ["M9", 408.125, 318.500], ["M9", 414.375, 306.500], ["M9", 414.375, 312.500], ["M9", 414.375, 318.500],
   ["M9", 408.125, 356.500], ["M9", 408.125, 362.500], ["M9", 408.125, 368.500], ["M9", 414.375, 356.500], ["M9", 414.375, 362.500], ["M9", 414.375, 368.500],
   ["M9", 408.125, 406.500], ["M9", 408.125, 412.500], ["M9", 408.125, 418.500], ["M9", 414.375, 406.500], ["M9", 414.375, 412.500], ["M9", 414.375, 418.500],
+  ["M9", 408.125, 456.500], ["M9", 408.125, 462.500], ["M9", 408.125, 468.500], ["M9", 414.375, 456.500], ["M9", 414.375, 462.500], ["M9", 414.375, 468.500],
   ["M9", 458.125, 6.500], ["M9", 458.125, 12.500], ["M9", 458.125, 18.500], ["M9", 464.375, 6.500], ["M9", 464.375, 12.500], ["M9", 464.375, 18.500],
   ["M9", 458.125, 56.500], ["M9", 458.125, 62.500], ["M9", 458.125, 68.500], ["M9", 464.375, 56.500], ["M9", 464.375, 62.500], ["M9", 464.375, 68.500],
   ["M9", 458.125, 106.500], ["M9", 458.125, 112.500], ["M9", 458.125, 118.500], ["M9", 464.375, 106.500], ["M9", 464.375, 112.500], ["M9", 464.375, 118.500],
@@ -178,6 +187,17 @@ sources.VDD = [
   ["M9", 458.125, 306.500], ["M9", 458.125, 312.500], ["M9", 458.125, 318.500], ["M9", 464.375, 306.500], ["M9", 464.375, 312.500], ["M9", 464.375, 318.500],
   ["M9", 458.125, 356.500], ["M9", 458.125, 362.500], ["M9", 458.125, 368.500], ["M9", 464.375, 356.500], ["M9", 464.375, 362.500], ["M9", 464.375, 368.500],
   ["M9", 458.125, 406.500], ["M9", 458.125, 412.500], ["M9", 458.125, 418.500], ["M9", 464.375, 406.500], ["M9", 464.375, 412.500], ["M9", 464.375, 418.500],
+  ["M9", 458.125, 456.500], ["M9", 458.125, 462.500], ["M9", 458.125, 468.500], ["M9", 464.375, 456.500], ["M9", 464.375, 462.500], ["M9", 464.375, 468.500],
+  ["M9", 508.125, 6.500], ["M9", 508.125, 12.500], ["M9", 508.125, 18.500], ["M9", 514.375, 6.500], ["M9", 514.375, 12.500], ["M9", 514.375, 18.500],
+  ["M9", 508.125, 56.500], ["M9", 508.125, 62.500], ["M9", 508.125, 68.500], ["M9", 514.375, 56.500], ["M9", 514.375, 62.500], ["M9", 514.375, 68.500],
+  ["M9", 508.125, 106.500], ["M9", 508.125, 112.500], ["M9", 508.125, 118.500], ["M9", 514.375, 106.500], ["M9", 514.375, 112.500], ["M9", 514.375, 118.500],
+  ["M9", 508.125, 156.500], ["M9", 508.125, 162.500], ["M9", 508.125, 168.500], ["M9", 514.375, 156.500], ["M9", 514.375, 162.500], ["M9", 514.375, 168.500],
+  ["M9", 508.125, 206.500], ["M9", 508.125, 212.500], ["M9", 508.125, 218.500], ["M9", 514.375, 206.500], ["M9", 514.375, 212.500], ["M9", 514.375, 218.500],
+  ["M9", 508.125, 256.500], ["M9", 508.125, 262.500], ["M9", 508.125, 268.500], ["M9", 514.375, 256.500], ["M9", 514.375, 262.500], ["M9", 514.375, 268.500],
+  ["M9", 508.125, 306.500], ["M9", 508.125, 312.500], ["M9", 508.125, 318.500], ["M9", 514.375, 306.500], ["M9", 514.375, 312.500], ["M9", 514.375, 318.500],
+  ["M9", 508.125, 356.500], ["M9", 508.125, 362.500], ["M9", 508.125, 368.500], ["M9", 514.375, 356.500], ["M9", 514.375, 362.500], ["M9", 514.375, 368.500],
+  ["M9", 508.125, 406.500], ["M9", 508.125, 412.500], ["M9", 508.125, 418.500], ["M9", 514.375, 406.500], ["M9", 514.375, 412.500], ["M9", 514.375, 418.500],
+  ["M9", 508.125, 456.500], ["M9", 508.125, 462.500], ["M9", 508.125, 468.500], ["M9", 514.375, 456.500], ["M9", 514.375, 462.500], ["M9", 514.375, 468.500],
 ]
 sources.VSS = [
   ["M9", 36.250, 31.500], ["M9", 36.250, 37.500], ["M9", 36.250, 43.500], ["M9", 42.500, 31.500], ["M9", 42.500, 37.500], ["M9", 42.500, 43.500],
@@ -188,6 +208,7 @@ sources.VSS = [
   ["M9", 36.250, 281.500], ["M9", 36.250, 287.500], ["M9", 36.250, 293.500], ["M9", 42.500, 281.500], ["M9", 42.500, 287.500], ["M9", 42.500, 293.500],
   ["M9", 36.250, 331.500], ["M9", 36.250, 337.500], ["M9", 36.250, 343.500], ["M9", 42.500, 331.500], ["M9", 42.500, 337.500], ["M9", 42.500, 343.500],
   ["M9", 36.250, 381.500], ["M9", 36.250, 387.500], ["M9", 36.250, 393.500], ["M9", 42.500, 381.500], ["M9", 42.500, 387.500], ["M9", 42.500, 393.500],
+  ["M9", 36.250, 431.500], ["M9", 36.250, 437.500], ["M9", 36.250, 443.500], ["M9", 42.500, 431.500], ["M9", 42.500, 437.500], ["M9", 42.500, 443.500],
   ["M9", 86.250, 31.500], ["M9", 86.250, 37.500], ["M9", 86.250, 43.500], ["M9", 92.500, 31.500], ["M9", 92.500, 37.500], ["M9", 92.500, 43.500],
   ["M9", 86.250, 81.500], ["M9", 86.250, 87.500], ["M9", 86.250, 93.500], ["M9", 92.500, 81.500], ["M9", 92.500, 87.500], ["M9", 92.500, 93.500],
   ["M9", 86.250, 131.500], ["M9", 86.250, 137.500], ["M9", 86.250, 143.500], ["M9", 92.500, 131.500], ["M9", 92.500, 137.500], ["M9", 92.500, 143.500],
@@ -196,6 +217,7 @@ sources.VSS = [
   ["M9", 86.250, 281.500], ["M9", 86.250, 287.500], ["M9", 86.250, 293.500], ["M9", 92.500, 281.500], ["M9", 92.500, 287.500], ["M9", 92.500, 293.500],
   ["M9", 86.250, 331.500], ["M9", 86.250, 337.500], ["M9", 86.250, 343.500], ["M9", 92.500, 331.500], ["M9", 92.500, 337.500], ["M9", 92.500, 343.500],
   ["M9", 86.250, 381.500], ["M9", 86.250, 387.500], ["M9", 86.250, 393.500], ["M9", 92.500, 381.500], ["M9", 92.500, 387.500], ["M9", 92.500, 393.500],
+  ["M9", 86.250, 431.500], ["M9", 86.250, 437.500], ["M9", 86.250, 443.500], ["M9", 92.500, 431.500], ["M9", 92.500, 437.500], ["M9", 92.500, 443.500],
   ["M9", 136.250, 31.500], ["M9", 136.250, 37.500], ["M9", 136.250, 43.500], ["M9", 142.500, 31.500], ["M9", 142.500, 37.500], ["M9", 142.500, 43.500],
   ["M9", 136.250, 81.500], ["M9", 136.250, 87.500], ["M9", 136.250, 93.500], ["M9", 142.500, 81.500], ["M9", 142.500, 87.500], ["M9", 142.500, 93.500],
   ["M9", 136.250, 131.500], ["M9", 136.250, 137.500], ["M9", 136.250, 143.500], ["M9", 142.500, 131.500], ["M9", 142.500, 137.500], ["M9", 142.500, 143.500],
@@ -204,6 +226,7 @@ sources.VSS = [
   ["M9", 136.250, 281.500], ["M9", 136.250, 287.500], ["M9", 136.250, 293.500], ["M9", 142.500, 281.500], ["M9", 142.500, 287.500], ["M9", 142.500, 293.500],
   ["M9", 136.250, 331.500], ["M9", 136.250, 337.500], ["M9", 136.250, 343.500], ["M9", 142.500, 331.500], ["M9", 142.500, 337.500], ["M9", 142.500, 343.500],
   ["M9", 136.250, 381.500], ["M9", 136.250, 387.500], ["M9", 136.250, 393.500], ["M9", 142.500, 381.500], ["M9", 142.500, 387.500], ["M9", 142.500, 393.500],
+  ["M9", 136.250, 431.500], ["M9", 136.250, 437.500], ["M9", 136.250, 443.500], ["M9", 142.500, 431.500], ["M9", 142.500, 437.500], ["M9", 142.500, 443.500],
   ["M9", 186.250, 31.500], ["M9", 186.250, 37.500], ["M9", 186.250, 43.500], ["M9", 192.500, 31.500], ["M9", 192.500, 37.500], ["M9", 192.500, 43.500],
   ["M9", 186.250, 81.500], ["M9", 186.250, 87.500], ["M9", 186.250, 93.500], ["M9", 192.500, 81.500], ["M9", 192.500, 87.500], ["M9", 192.500, 93.500],
   ["M9", 186.250, 131.500], ["M9", 186.250, 137.500], ["M9", 186.250, 143.500], ["M9", 192.500, 131.500], ["M9", 192.500, 137.500], ["M9", 192.500, 143.500],
@@ -212,6 +235,7 @@ sources.VSS = [
   ["M9", 186.250, 281.500], ["M9", 186.250, 287.500], ["M9", 186.250, 293.500], ["M9", 192.500, 281.500], ["M9", 192.500, 287.500], ["M9", 192.500, 293.500],
   ["M9", 186.250, 331.500], ["M9", 186.250, 337.500], ["M9", 186.250, 343.500], ["M9", 192.500, 331.500], ["M9", 192.500, 337.500], ["M9", 192.500, 343.500],
   ["M9", 186.250, 381.500], ["M9", 186.250, 387.500], ["M9", 186.250, 393.500], ["M9", 192.500, 381.500], ["M9", 192.500, 387.500], ["M9", 192.500, 393.500],
+  ["M9", 186.250, 431.500], ["M9", 186.250, 437.500], ["M9", 186.250, 443.500], ["M9", 192.500, 431.500], ["M9", 192.500, 437.500], ["M9", 192.500, 443.500],
   ["M9", 236.250, 31.500], ["M9", 236.250, 37.500], ["M9", 236.250, 43.500], ["M9", 242.500, 31.500], ["M9", 242.500, 37.500], ["M9", 242.500, 43.500],
   ["M9", 236.250, 81.500], ["M9", 236.250, 87.500], ["M9", 236.250, 93.500], ["M9", 242.500, 81.500], ["M9", 242.500, 87.500], ["M9", 242.500, 93.500],
   ["M9", 236.250, 131.500], ["M9", 236.250, 137.500], ["M9", 236.250, 143.500], ["M9", 242.500, 131.500], ["M9", 242.500, 137.500], ["M9", 242.500, 143.500],
@@ -220,6 +244,7 @@ sources.VSS = [
   ["M9", 236.250, 281.500], ["M9", 236.250, 287.500], ["M9", 236.250, 293.500], ["M9", 242.500, 281.500], ["M9", 242.500, 287.500], ["M9", 242.500, 293.500],
   ["M9", 236.250, 331.500], ["M9", 236.250, 337.500], ["M9", 236.250, 343.500], ["M9", 242.500, 331.500], ["M9", 242.500, 337.500], ["M9", 242.500, 343.500],
   ["M9", 236.250, 381.500], ["M9", 236.250, 387.500], ["M9", 236.250, 393.500], ["M9", 242.500, 381.500], ["M9", 242.500, 387.500], ["M9", 242.500, 393.500],
+  ["M9", 236.250, 431.500], ["M9", 236.250, 437.500], ["M9", 236.250, 443.500], ["M9", 242.500, 431.500], ["M9", 242.500, 437.500], ["M9", 242.500, 443.500],
   ["M9", 286.250, 31.500], ["M9", 286.250, 37.500], ["M9", 286.250, 43.500], ["M9", 292.500, 31.500], ["M9", 292.500, 37.500], ["M9", 292.500, 43.500],
   ["M9", 286.250, 81.500], ["M9", 286.250, 87.500], ["M9", 286.250, 93.500], ["M9", 292.500, 81.500], ["M9", 292.500, 87.500], ["M9", 292.500, 93.500],
   ["M9", 286.250, 131.500], ["M9", 286.250, 137.500], ["M9", 286.250, 143.500], ["M9", 292.500, 131.500], ["M9", 292.500, 137.500], ["M9", 292.500, 143.500],
@@ -228,6 +253,7 @@ sources.VSS = [
   ["M9", 286.250, 281.500], ["M9", 286.250, 287.500], ["M9", 286.250, 293.500], ["M9", 292.500, 281.500], ["M9", 292.500, 287.500], ["M9", 292.500, 293.500],
   ["M9", 286.250, 331.500], ["M9", 286.250, 337.500], ["M9", 286.250, 343.500], ["M9", 292.500, 331.500], ["M9", 292.500, 337.500], ["M9", 292.500, 343.500],
   ["M9", 286.250, 381.500], ["M9", 286.250, 387.500], ["M9", 286.250, 393.500], ["M9", 292.500, 381.500], ["M9", 292.500, 387.500], ["M9", 292.500, 393.500],
+  ["M9", 286.250, 431.500], ["M9", 286.250, 437.500], ["M9", 286.250, 443.500], ["M9", 292.500, 431.500], ["M9", 292.500, 437.500], ["M9", 292.500, 443.500],
   ["M9", 336.250, 31.500], ["M9", 336.250, 37.500], ["M9", 336.250, 43.500], ["M9", 342.500, 31.500], ["M9", 342.500, 37.500], ["M9", 342.500, 43.500],
   ["M9", 336.250, 81.500], ["M9", 336.250, 87.500], ["M9", 336.250, 93.500], ["M9", 342.500, 81.500], ["M9", 342.500, 87.500], ["M9", 342.500, 93.500],
   ["M9", 336.250, 131.500], ["M9", 336.250, 137.500], ["M9", 336.250, 143.500], ["M9", 342.500, 131.500], ["M9", 342.500, 137.500], ["M9", 342.500, 143.500],
@@ -236,6 +262,7 @@ sources.VSS = [
   ["M9", 336.250, 281.500], ["M9", 336.250, 287.500], ["M9", 336.250, 293.500], ["M9", 342.500, 281.500], ["M9", 342.500, 287.500], ["M9", 342.500, 293.500],
   ["M9", 336.250, 331.500], ["M9", 336.250, 337.500], ["M9", 336.250, 343.500], ["M9", 342.500, 331.500], ["M9", 342.500, 337.500], ["M9", 342.500, 343.500],
   ["M9", 336.250, 381.500], ["M9", 336.250, 387.500], ["M9", 336.250, 393.500], ["M9", 342.500, 381.500], ["M9", 342.500, 387.500], ["M9", 342.500, 393.500],
+  ["M9", 336.250, 431.500], ["M9", 336.250, 437.500], ["M9", 336.250, 443.500], ["M9", 342.500, 431.500], ["M9", 342.500, 437.500], ["M9", 342.500, 443.500],
   ["M9", 386.250, 31.500], ["M9", 386.250, 37.500], ["M9", 386.250, 43.500], ["M9", 392.500, 31.500], ["M9", 392.500, 37.500], ["M9", 392.500, 43.500],
   ["M9", 386.250, 81.500], ["M9", 386.250, 87.500], ["M9", 386.250, 93.500], ["M9", 392.500, 81.500], ["M9", 392.500, 87.500], ["M9", 392.500, 93.500],
   ["M9", 386.250, 131.500], ["M9", 386.250, 137.500], ["M9", 386.250, 143.500], ["M9", 392.500, 131.500], ["M9", 392.500, 137.500], ["M9", 392.500, 143.500],
@@ -244,6 +271,7 @@ sources.VSS = [
   ["M9", 386.250, 281.500], ["M9", 386.250, 287.500], ["M9", 386.250, 293.500], ["M9", 392.500, 281.500], ["M9", 392.500, 287.500], ["M9", 392.500, 293.500],
   ["M9", 386.250, 331.500], ["M9", 386.250, 337.500], ["M9", 386.250, 343.500], ["M9", 392.500, 331.500], ["M9", 392.500, 337.500], ["M9", 392.500, 343.500],
   ["M9", 386.250, 381.500], ["M9", 386.250, 387.500], ["M9", 386.250, 393.500], ["M9", 392.500, 381.500], ["M9", 392.500, 387.500], ["M9", 392.500, 393.500],
+  ["M9", 386.250, 431.500], ["M9", 386.250, 437.500], ["M9", 386.250, 443.500], ["M9", 392.500, 431.500], ["M9", 392.500, 437.500], ["M9", 392.500, 443.500],
   ["M9", 436.250, 31.500], ["M9", 436.250, 37.500], ["M9", 436.250, 43.500], ["M9", 442.500, 31.500], ["M9", 442.500, 37.500], ["M9", 442.500, 43.500],
   ["M9", 436.250, 81.500], ["M9", 436.250, 87.500], ["M9", 436.250, 93.500], ["M9", 442.500, 81.500], ["M9", 442.500, 87.500], ["M9", 442.500, 93.500],
   ["M9", 436.250, 131.500], ["M9", 436.250, 137.500], ["M9", 436.250, 143.500], ["M9", 442.500, 131.500], ["M9", 442.500, 137.500], ["M9", 442.500, 143.500],
@@ -252,4 +280,14 @@ sources.VSS = [
   ["M9", 436.250, 281.500], ["M9", 436.250, 287.500], ["M9", 436.250, 293.500], ["M9", 442.500, 281.500], ["M9", 442.500, 287.500], ["M9", 442.500, 293.500],
   ["M9", 436.250, 331.500], ["M9", 436.250, 337.500], ["M9", 436.250, 343.500], ["M9", 442.500, 331.500], ["M9", 442.500, 337.500], ["M9", 442.500, 343.500],
   ["M9", 436.250, 381.500], ["M9", 436.250, 387.500], ["M9", 436.250, 393.500], ["M9", 442.500, 381.500], ["M9", 442.500, 387.500], ["M9", 442.500, 393.500],
+  ["M9", 436.250, 431.500], ["M9", 436.250, 437.500], ["M9", 436.250, 443.500], ["M9", 442.500, 431.500], ["M9", 442.500, 437.500], ["M9", 442.500, 443.500],
+  ["M9", 486.250, 31.500], ["M9", 486.250, 37.500], ["M9", 486.250, 43.500], ["M9", 492.500, 31.500], ["M9", 492.500, 37.500], ["M9", 492.500, 43.500],
+  ["M9", 486.250, 81.500], ["M9", 486.250, 87.500], ["M9", 486.250, 93.500], ["M9", 492.500, 81.500], ["M9", 492.500, 87.500], ["M9", 492.500, 93.500],
+  ["M9", 486.250, 131.500], ["M9", 486.250, 137.500], ["M9", 486.250, 143.500], ["M9", 492.500, 131.500], ["M9", 492.500, 137.500], ["M9", 492.500, 143.500],
+  ["M9", 486.250, 181.500], ["M9", 486.250, 187.500], ["M9", 486.250, 193.500], ["M9", 492.500, 181.500], ["M9", 492.500, 187.500], ["M9", 492.500, 193.500],
+  ["M9", 486.250, 231.500], ["M9", 486.250, 237.500], ["M9", 486.250, 243.500], ["M9", 492.500, 231.500], ["M9", 492.500, 237.500], ["M9", 492.500, 243.500],
+  ["M9", 486.250, 281.500], ["M9", 486.250, 287.500], ["M9", 486.250, 293.500], ["M9", 492.500, 281.500], ["M9", 492.500, 287.500], ["M9", 492.500, 293.500],
+  ["M9", 486.250, 331.500], ["M9", 486.250, 337.500], ["M9", 486.250, 343.500], ["M9", 492.500, 331.500], ["M9", 492.500, 337.500], ["M9", 492.500, 343.500],
+  ["M9", 486.250, 381.500], ["M9", 486.250, 387.500], ["M9", 486.250, 393.500], ["M9", 492.500, 381.500], ["M9", 492.500, 387.500], ["M9", 492.500, 393.500],
+  ["M9", 486.250, 431.500], ["M9", 486.250, 437.500], ["M9", 486.250, 443.500], ["M9", 492.500, 431.500], ["M9", 492.500, 437.500], ["M9", 492.500, 443.500],
 ]

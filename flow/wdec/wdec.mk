@@ -26,6 +26,21 @@ ifneq ($(filter wdec_two_lane,$(DERIVATIVE_LEVELS)),)
 $(eval $(call slice_outline_rules,wdec_two_lane,wdec_slice_two_lane))
 TWO_LANE_TOP_SLICE_LEF = $(if $(wildcard $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef),$(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef,$(BUILD)/wdec_two_lane/slice_outline/wdec_slice.lef)
 $(BUILD)/wdec_two_lane/floorplan/floorplan.odb: | $(TWO_LANE_TOP_SLICE_LEF)
+
+# Write the bump sites of the two-lane top's mesh for signoff/wdec_two_lane.toml
+.PHONY: wdec_two_lane.bumps
+wdec_two_lane.bumps: $(BUILD)/wdec_two_lane/floorplan/floorplan.odb
+	FLOORPLAN_DEF=$(BUILD)/wdec_two_lane/floorplan/floorplan.def SLICE_LEF=$(TWO_LANE_TOP_SLICE_LEF) \
+	  BUMP_OUTPUT=$(BUILD)/wdec_two_lane/floorplan/reports/bump_sources.toml \
+	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl
+	@echo "bump sites in $(BUILD)/wdec_two_lane/floorplan/reports/bump_sources.toml"
+
+# Check the placed two-lane top against the same floorplan and scan targets
+.PHONY: wdec_two_lane.check-floorplan
+wdec_two_lane.check-floorplan: $(BUILD)/wdec_two_lane/place/place.odb
+	@FLOORPLAN_DEF=$(BUILD)/wdec_two_lane/place/place.def SLICE_LEF=$(TWO_LANE_TOP_SLICE_LEF) FLOORPLAN_EDIT= \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/wdec_two_lane/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD)/wdec_two_lane/check_floorplan.log; exit $$status
 endif
 
 # Floorplan the top only once the slice has an outline or an abstract

@@ -42,3 +42,14 @@ if {[info exists ::env(SLICE_BAND_BLOCKAGE)] && $::env(SLICE_BAND_BLOCKAGE)} {
   create_blockage -region [list $blockage_west [expr {$core_bottom + $edge_band + $bank_height}] \
     $blockage_east [expr {$core_top - $edge_band - $bank_height}]]
 }
+
+# Keep the placer's first pass out of the middle band behind the inner east column or both east columns, where the
+# level's settings or a trial ask for it, so that the wires leaving the crossbar eastwards find free tracks there
+set band_soft [expr {[info exists ::env(SLICE_BAND_SOFT)] ? $::env(SLICE_BAND_SOFT) : \
+  ([info exists ::slice_band_soft] ? $::slice_band_soft : "")}]
+if {$band_soft ne ""} {
+  set blockage_east [expr {[lindex $column_x [expr {$band_soft eq "inner" ? 2 : 3}]] + $bank_width}]
+  create_blockage -soft -region [list [lindex $column_x 2] [expr {$core_bottom + $edge_band + $bank_height}] \
+    $blockage_east [expr {$core_top - $edge_band - $bank_height}]]
+  puts "floorplan: soft blockage over the middle band behind [expr {$band_soft eq "inner" ? "the inner east column" : "both east columns"}]"
+}

@@ -13,4 +13,4 @@ ABSTRACT_FROM_wdec_slice_two_lane := clock
 FINAL_wdec_slice_two_lane := route
 SETUP_wdec_slice_two_lane = $(SETUP_wdec_slice) flow/wdec_slice_two_lane/settings.tcl
 FLOORPLAN_wdec_slice_two_lane = $(FLOORPLAN_wdec_slice) $(wildcard flow/wdec_slice_two_lane/floorplan.tcl)
-FLOORPLAN_SETTINGS_wdec_slice_two_lane = $(FLOORPLAN_SETTINGS_wdec_slice) $(SLICE_CROSSBAR_PITCHES)
+FLOORPLAN_SETTINGS_wdec_slice_two_lane = $(FLOORPLAN_SETTINGS_wdec_slice) $(SLICE_CROSSBAR_PITCHES) $(SLICE_BAND_SOFT)

@@ -6,3 +6,6 @@ set ::slice_macro_halo 1.08
 set ::slice_strap_inset 0.2
 set ::slice_strap_pair 0.312
 set ::slice_strap_pitch 5.28
+
+# Keep the middle band behind both east columns free of logic at global placement, for the crossbar's eastward wires
+set ::slice_band_soft both
