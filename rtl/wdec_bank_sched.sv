@@ -12,6 +12,10 @@ module wdec_bank_sched
   input  logic                                   issue_valid,
   input  logic [15:0]                            issue_scale,
   input  logic                                   issue_last,
+`ifdef WDEC_LANES
+  input  logic                                   release_valid,
+  input  logic                                   release_buffer,
+`endif
   output logic                                   retire,
   input  logic                                   book_head_valid,
   input  logic [10:0]                            book_head_addr,
@@ -522,6 +526,10 @@ module wdec_bank_sched
     .issue_valid  (issue_valid),
     .issue_scale  (issue_scale),
     .issue_last   (issue_last),
+`ifdef WDEC_LANES
+    .release_valid  (release_valid),
+    .release_buffer (release_buffer),
+`endif
     .retire       (retire),
     .row_valid    (row_valid),
     .row_last     (row_last),

@@ -12,6 +12,10 @@ module wdec_gather
   input  logic                                   issue_valid,
   input  logic [15:0]                            issue_scale,
   input  logic                                   issue_last,
+`ifdef WDEC_LANES
+  input  logic                                   release_valid,
+  input  logic                                   release_buffer,
+`endif
   output logic                                   retire,
   output logic                                   row_valid,
   output logic                                   row_last,
@@ -37,6 +41,7 @@ module wdec_gather
   logic [TAG_BITS-1:0]           next_head_slot;
   logic [TAG_BITS-1:0]           issue_slot;
   logic                          next_valid;
+  logic                          row_load;
   logic                          next_last;
   logic [15:0]                   next_scale;
   logic [DESTS-1:0]              bypass;
@@ -145,12 +150,56 @@ module wdec_gather
     end
   end
 
+  // Hold a tile's first row until the drain has released the tile buffer that the tile fills
+  // The release ports exist only when the level sets the lane count, because a port added to
+  // a kept unit changes the one-lane netlist even when it is unused.
+`ifdef WDEC_LANES
+  if (LANES == 2) begin : g_release_hold
+    logic       tile_first;
+    logic       fill_buffer;
+    logic [1:0] claimed;
+    logic       next_first;
+    logic       next_buffer;
+
+    // Follow the tile and the buffer of the head row after this edge
+    assign next_first = row_valid ? row_last : tile_first;
+    assign next_buffer = fill_buffer ^ (row_valid & row_last);
+    assign row_load = next_valid & ~(next_first & claimed[next_buffer]);
+
+    // Claim a buffer with the first row of its tile, until the drain releases it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_first <= 1'b1;
+        fill_buffer <= 1'b0;
+        claimed <= '0;
+      end
+      else begin
+        tile_first <= next_first;
+        fill_buffer <= next_buffer;
+        for (int buffer = 0; buffer < 2; buffer++) begin
+          if (row_valid & tile_first & (fill_buffer == 1'(buffer))) begin
+            claimed[buffer] <= 1'b1;
+          end
+          else if (release_valid & (release_buffer == 1'(buffer))) begin
+            claimed[buffer] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+  else begin : g_no_hold
+    assign row_load = next_valid;
+  end
+`else
+  assign row_load = next_valid;
+`endif
+
   // Register the head row, loading it only when it is complete
   wdec_clock_gate u_row_gate (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .enable    (next_valid),
+    .enable    (row_load),
     .gated_clk (row_clk)
   );
 
@@ -178,7 +227,7 @@ module wdec_gather
       filled <= '0;
     end
     else begin
-      row_valid <= next_valid;
+      row_valid <= row_load;
       head <= next_head;
       head_slot <= next_head_slot;
       for (int slot = 0; slot < SLOTS; slot++) begin

@@ -10,8 +10,9 @@ package wdec_pkg;
   localparam int CODEBOOKS = 4;
   localparam int BANKS = 8;
   localparam int DESTS = LANES * CODEBOOKS;
-  // 16 groups at either lane count: head-group priority keeps the two-lane rate above 48 weights per cycle
-  localparam int GATHER_DEPTH = 16;
+  // 16 groups at one lane and 20 at two: a group holds its slot for about four cycles after its last bank read,
+  // so two lanes need the extra slots to stay above 48 weights per cycle
+  localparam int GATHER_DEPTH = (LANES == 2) ? 20 : 16;
   localparam int TAG_BITS = $clog2(GATHER_DEPTH);
   localparam int BANK_QUEUE_DEPTH = 16;
   localparam int LOOKAHEAD = 8;

@@ -237,6 +237,10 @@ module wdec_slice
     .issue_valid     (issue_valid),
     .issue_scale     (issue_scale),
     .issue_last      (issue_last),
+`ifdef WDEC_LANES
+    .release_valid   (release_valid),
+    .release_buffer  (release_buffer),
+`endif
     .retire          (retire),
     .book_head_valid (book_head_valid),
     .book_head_addr  (book_head[BOOK_WORD_BITS-1:VECTOR_BITS]),

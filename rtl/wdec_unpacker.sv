@@ -45,7 +45,6 @@ module wdec_unpacker
 
   // Admit a row slot
   assign queues_ready = &(~index_full);
-  assign buffer_free = ~tile_start | ~claimed[fill_buffer];
   assign issue = code_valid & queues_ready & (~first_slot | (slots_free & buffer_free));
   assign code_pop = issue & last_slot;
 
@@ -72,10 +71,13 @@ module wdec_unpacker
     assign first_slot = ~phase;
     assign last_slot = phase;
     assign lane_group = phase;
+    assign buffer_free = ~tile_start | ~claimed[fill_buffer];
   end
   else begin : g_two_lanes
+    // Leave the tile buffer to the gather, which holds a tile's first row until its buffer is released
     assign first_slot = 1'b1;
     assign last_slot = 1'b1;
+    assign buffer_free = 1'b1;
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       assign lane_group[lane] = 1'(lane);
     end
@@ -180,7 +182,7 @@ module wdec_unpacker
     else $error("wdec_unpacker: more row slots than the gather window");
 
   property release_only_claimed;
-    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) release_valid |-> claimed[release_buffer];
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (LANES == 1) && release_valid |-> claimed[release_buffer];
   endproperty
   assert property (release_only_claimed)
     else $error("wdec_unpacker: release of a tile buffer that holds no tile");
