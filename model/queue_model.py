@@ -1,64 +1,122 @@
 #!/usr/bin/env python3
 """Queue model of one slice's bank scheduling"""
 import argparse
+import collections
 import random
 
+# Loop timing of the RTL
+RTL_TIMING = {
+    "return_latency": 3,        # pick register, SRAM read, lookup register
+    "free_delay": 2,            # head row register, then the unpacker's registered slot count
+    "head_delay": 2,            # head search registered twice before it sets the diagonal
+    "hold_granted": True,       # a granted entry stays masked in its window for one more cycle
+    "registered_full": True,    # index queue full flags are registered
+    "write_gap": 1,             # the book FIFO pops in the cycle after a write
+    "paired_slots": True,       # at one lane a code word's two slots are admitted together
+    "rotate_from_last": True,   # with no head lookup found the diagonal steps on from its last value
+}
 
-def simulate(policy, gather_depth, book_load, cycles, seed,
-             lookahead=8, bank_depth=16, index_depth=4, lanes=2):
+# Earlier zero-latency timing: a pick is seen by the next cycle's retire, which frees its slot at once
+IDEAL_TIMING = {
+    "return_latency": 1,
+    "free_delay": 0,
+    "head_delay": 0,
+    "hold_granted": False,
+    "registered_full": False,
+    "write_gap": 0,
+    "paired_slots": False,
+    "rotate_from_last": False,
+}
+
+
+def simulate(policy, gather_depth, book_load, cycles, seed, lanes=2, timing=RTL_TIMING,
+             lookahead=8, bank_depth=16, index_depth=4):
     rng = random.Random(seed)
     dests = lanes * 4
     index_queues = [[] for _ in range(dests)]
     bank_queues = [[] for _ in range(8)]
-    returned = [dict() for _ in range(lanes)]
-    next_tag = 0
-    retire_tag = 0
-    rows_retired = 0
+    held = [None] * 8
+    arrivals = collections.defaultdict(list)
+    filled = collections.Counter()
+    issued = 0
+    loaded = 0
+    freed = 0
+    free_cycles = collections.deque()
+    word_slots = 2 if lanes == 1 and timing["paired_slots"] else 1
+    phase = 0
+    searches = collections.deque([None] * timing["head_delay"])
+    priority = 7
     book_queue = []
     book_wait = 0
+    next_write = 0
     writes_done = 0
     window_start = cycles // 5
-    head_diagonal = None
-    rows_at_start = 0
+    loaded_at_start = 0
     writes_at_start = 0
 
     for cycle in range(cycles):
         if cycle == window_start:
-            rows_at_start = rows_retired
+            loaded_at_start = loaded
             writes_at_start = writes_done
 
-        # retire the oldest row slot when every lane has all four vectors
-        if all(returned[lane].get(retire_tag) == 4 for lane in range(lanes)):
-            for lane in range(lanes):
-                del returned[lane][retire_tag]
-            retire_tag += 1
-            rows_retired += 1
+        # deliver vectors picked return_latency cycles ago
+        for lane, group in arrivals.pop(cycle, ()):
+            filled[lane, group] += 1
 
-        # a waiting codebook write takes its bank when the queue is empty or after two cycles
+        # each bank's window; an entry granted last cycle is masked but still takes a position
+        windows = [[entry for entry in bank_queues[bank][:lookahead] if entry != held[bank]]
+                   for bank in range(8)]
+
+        # find the head group's first waiting lookup, and take the one found head_delay cycles ago
+        found = None
+        for dest in range(dests):
+            banks = [bank for bank in range(8) if (dest, loaded) in windows[bank]]
+            if banks:
+                found = (banks[0] + dest) % 8
+                break
+        searches.append(found)
+        head_diagonal = searches.popleft()
+
+        # load the head group into the row register when all its vectors are in
+        if all(filled[lane, loaded] == 4 for lane in range(lanes)):
+            for lane in range(lanes):
+                del filled[lane, loaded]
+            loaded += 1
+            free_cycles.append(cycle + timing["free_delay"])
+        while free_cycles and free_cycles[0] <= cycle:
+            free_cycles.popleft()
+            freed += 1
+
+        # a waiting codebook write takes its bank when the bank has no request or after two cycles
         if book_load and len(book_queue) < 8:
             book_queue.append(rng.randrange(8))
         write_bank = None
-        if book_queue:
-            if not bank_queues[book_queue[0]] or book_wait >= 2:
+        if book_queue and cycle >= next_write:
+            if not windows[book_queue[0]] or book_wait >= 2:
                 write_bank = book_queue.pop(0)
                 book_wait = 0
                 writes_done += 1
+                next_write = cycle + 1 + timing["write_gap"]
             else:
                 book_wait += 1
 
-        # request matrix over each bank's first entries: oldest entry per destination
+        # oldest entry per bank and destination
         oldest = {}
         for bank in range(8):
-            for position, entry in enumerate(bank_queues[bank][:lookahead]):
-                oldest.setdefault((bank, entry[0]), position)
+            for entry in windows[bank]:
+                oldest.setdefault((bank, entry[0]), entry)
 
+        # allocate banks to lookup registers
         picks = []
         if policy.startswith("wavefront"):
-            bank_free = [bank != write_bank for bank in range(8)]
-            dest_free = [True] * dests
-            priority = cycle % 8
             if policy == "wavefront_head" and head_diagonal is not None:
                 priority = head_diagonal
+            elif timing["rotate_from_last"]:
+                priority = (priority + 1) % 8
+            else:
+                priority = cycle % 8
+            bank_free = [bank != write_bank for bank in range(8)]
+            dest_free = [True] * dests
             for diagonal in range(8):
                 for bank in range(8):
                     dest = (priority + diagonal - bank) % 8
@@ -71,47 +129,50 @@ def simulate(policy, gather_depth, book_load, cycles, seed,
             for bank in range(8):
                 if bank == write_bank:
                     continue
-                for position, entry in enumerate(bank_queues[bank][:lookahead]):
+                for entry in windows[bank]:
                     if entry[0] not in used:
                         used.add(entry[0])
-                        picks.append((bank, position))
+                        picks.append((bank, entry))
                         break
 
-        for bank, position in picks:
-            dest, tag = bank_queues[bank].pop(position)
-            lane = dest // 4
-            returned[lane][tag] = returned[lane].get(tag, 0) + 1
+        for bank, (dest, group) in picks:
+            arrivals[cycle + timing["return_latency"]].append((dest // 4, group))
+
+        # remove last cycle's grants and hold this cycle's for one more cycle
+        for bank in range(8):
+            if held[bank] is not None:
+                bank_queues[bank].remove(held[bank])
+                held[bank] = None
+        for bank, entry in picks:
+            if timing["hold_granted"]:
+                held[bank] = entry
+            else:
+                bank_queues[bank].remove(entry)
 
         # move index queue heads into bank queues, at most two per bank per cycle
+        full = [len(queue) >= index_depth for queue in index_queues]
         written = [0] * 8
         for dest in range(dests):
             if index_queues[dest]:
-                tag, bank = index_queues[dest][0]
+                group, bank = index_queues[dest][0]
                 if written[bank] < 2 and len(bank_queues[bank]) < bank_depth:
-                    bank_queues[bank].append((dest, tag))
+                    bank_queues[bank].append((dest, group))
                     written[bank] += 1
                     index_queues[dest].pop(0)
+        if not timing["registered_full"]:
+            full = [len(queue) >= index_depth for queue in index_queues]
 
-        # register the diagonal of the oldest row's first waiting lookup
-        head_diagonal = None
-        for dest in range(dests):
-            banks = [bank for bank in range(8) if (dest, retire_tag) in bank_queues[bank]]
-            if banks:
-                head_diagonal = (banks[0] + dest) % 8
-                break
-
-        # unpacker: one code word when every index queue has room and a row slot is free
-        room = all(len(queue) < index_depth for queue in index_queues)
-        if room and next_tag - retire_tag < gather_depth:
-            for lane in range(lanes):
-                returned[lane][next_tag] = 0
+        # issue a row slot, checking the slots of a whole code word at its first
+        slots_needed = word_slots if phase == 0 else 0
+        if not any(full) and issued - freed + slots_needed <= gather_depth:
             for dest in range(dests):
-                index_queues[dest].append((next_tag, rng.randrange(8)))
-            next_tag += 1
+                index_queues[dest].append((issued, rng.randrange(8)))
+            issued += 1
+            phase = (phase + 1) % word_slots
 
-    window = cycles - window_start
-    weights_per_cycle = (rows_retired - rows_at_start) / window * lanes * 8 * 4
-    writes_per_cycle = (writes_done - writes_at_start) / window
+    span = cycles - window_start
+    weights_per_cycle = (loaded - loaded_at_start) / span * lanes * 8 * 4
+    writes_per_cycle = (writes_done - writes_at_start) / span
     return weights_per_cycle, writes_per_cycle
 
 
@@ -119,13 +180,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--ideal", action="store_true")
     args = parser.parse_args()
-    print("policy          gather  book load  weights/cycle  writes/cycle")
-    cases = (("greedy", 16), ("wavefront", 16), ("wavefront", 24), ("wavefront_head", 16))
-    for policy, gather_depth in cases:
-        for book_load in (False, True):
-            weights, writes = simulate(policy, gather_depth, book_load, args.cycles, args.seed)
-            print(f"{policy:<15} {gather_depth:>6}  {str(book_load):>9}  {weights:13.1f}  {writes:12.3f}")
+    timing = IDEAL_TIMING if args.ideal else RTL_TIMING
+    name = "ideal" if args.ideal else "RTL"
+    print(f"{name} loop timing, seed {args.seed}, {args.cycles} cycles, one slice scaled to the block")
+    print("lanes  policy          gather  book load  weights/cycle  writes/cycle")
+    cases = (("greedy", 16), ("wavefront", 16), ("wavefront", 24),
+             ("wavefront_head", 16), ("wavefront_head", 20), ("wavefront_head", 24))
+    for lanes in (1, 2):
+        for policy, gather_depth in cases:
+            for book_load in (False, True):
+                weights, writes = simulate(policy, gather_depth, book_load, args.cycles, args.seed, lanes, timing)
+                print(f"{lanes:>5}  {policy:<15} {gather_depth:>6}  {str(book_load):>9}  {weights:13.1f}  {writes:12.3f}")
+    print("Not modelled: tile buffers (claimed by the unpacker at one lane, held at the gather at two), "
+          "the other slices and the code port.")
 
 
 if __name__ == "__main__":
