@@ -55,8 +55,10 @@ and 49,650 cells with one lane and a 16-group window. Four two-lane slices
 come to about 370,000 cells before the top, against the planned 290,000 and
 against about 110,000 cells that one level of sign-off can hold. Four
 one-lane slices come to about 199,000 cells, which is nearest the plan, so
-``LANES`` is 1. The gather window follows the lane count
-(``GATHER_DEPTH`` is 24 for two lanes and 16 for one).
+``LANES`` is 1 in the release. The gather window is 16 groups
+at one lane (``GATHER_DEPTH``, Bank scheduling). The two-lane derivative,
+with ``LANES`` set to 2 by its design files, has a section of its own at the
+end of this specification, with its window of 20 groups.
 
 One lane halves the rates. The block peaks at 32 weights per cycle, and the
 sustained rate that this specification requires becomes 24 weights per cycle,
@@ -399,7 +401,8 @@ Tiles alternate between the two tile SRAMs of a slice. Tile *k* fills buffer
 last row into buffer *b*, and clears it when the spine's drain of that buffer
 ends (``drain_release``). A slice takes the first code word of a tile only
 when the buffer that it will fill is not full, so the datapath never stalls
-behind the output. The spine starts draining buffer *b* when all four slices
+behind the output. With two lanes the gather holds the tile's first row
+instead (Two-lane derivative). The spine starts draining buffer *b* when all four slices
 show ``tile_full[b]`` and *b* is the next buffer in order.
 
 Output stage
@@ -448,11 +451,14 @@ Set load while decoding                3,360 cycles           about 2,550
 Set load alone                         2,032 cycles           not modelled
 =====================================  =====================  ===============
 
-The queue model figures come from ``model/queue_model.py`` with one lane
-(``simulate`` with ``lanes=1``), 20,000 cycles, seed 1, the first fifth
-excluded. Seed 2 gives 30.5 and 30.6. The model does not model the code
-port's framing or the pipeline behind the return crossbar, so it is an
-estimate. Its load time is 1,024 writes at its 0.402 writes per cycle.
+The queue model figures come from ``model/queue_model.py --ideal`` at one
+lane, 20,000 cycles, seed 1, the first fifth excluded. Seed 2 gives 30.5 and
+30.6. This ideal timing leaves out the pipeline between a bank pick and the
+gather, so it is an estimate, and its load time is 1,024 writes at its 0.402
+writes per cycle. With the RTL's loop timing, the model's default, it gives
+29.6 weights per cycle without a load and 29.3 with the other set loading,
+and 0.306 writes per cycle, which is about 3,350 cycles for a set. Neither
+models the code port's framing or the tile buffers.
 
 A load at the full port rate would leave at most 7 of 8 bank slots for reads,
 so writes are limited by the credits of the 8-entry book FIFO and by the bank
@@ -487,8 +493,9 @@ not yet retired. Each cycle the scheduler searches for the lowest lookup
 register *d* whose lookup of the head group waits in the window of a bank
 *b*, and registers the result. Two edges after a search that found one, the
 priority diagonal is (*b* + *d*) mod 8. When none waits, the diagonal
-advances by one. The queue model (``model/queue_model.py``, two lanes, seed
-1) gives these figures for the choices that were weighed.
+advances by one. The queue model (``model/queue_model.py --ideal``, two
+lanes, seed 1) gives these figures for the choices that were weighed, in the
+ideal timing in which the choice was made.
 
 =========================================  ==========  =============
 Allocation                                 No load     Other set loads
@@ -498,9 +505,12 @@ Wavefront, rotating, gather 24             51.3        50.5
 Wavefront, head-group priority, gather 16  51.2        50.2
 =========================================  ==========  =============
 
-Head-group priority keeps the 16-group window above the two-lane target, so
-the window of 24 groups, which cost about 39,000 cells per slice, was not
-kept.
+Head-group priority keeps the 16-group window above the two-lane target in
+this timing, so the window of 24 groups, which cost about 39,000 cells per
+slice, was not kept. With the RTL's loop timing (the model's default) a group
+keeps its slot about four cycles longer, and head-group priority gives 48.6
+and 47.5 weights per cycle at 16 groups and 50.1 and 49.3 at 20 groups. The
+two-lane derivative therefore has 20 groups (Two-lane derivative).
 
 A codebook write waiting at the head of the book FIFO takes its bank when that
 bank's request queue is empty or when the write has waited 2 cycles. The bank
@@ -806,3 +816,176 @@ Block                  225,128   94,746
 
 The block is 22% below the plan's 290,000 cells with one lane per slice. The
 lane count and its reason are in the review table (row A1).
+
+Two-lane derivative
+===================
+
+The two-lane derivative builds the same RTL with two decode lanes in each
+slice. Its levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``, have design
+files that define ``WDEC_LANES=2``, which the package reads as ``LANES``. No
+instance overrides a parameter. Modules, instances, the clock, the modes, the
+ports, the boundary budgets and the bench's figures keep the release's names,
+and every target of this specification holds as it does for the release. Only
+the rates double: the block peaks at 64 weights per cycle and must sustain 48
+on uniformly random codes while the other set loads. The derivative is built
+in folders of its own, and its changes to the RTL leave the release's
+netlists byte-identical.
+
+Gather window and tile buffer claim
+-----------------------------------
+
+At two lanes a gather slot holds one group of each lane, and the window is 20
+slots (16 at one lane). The tile buffer that a tile fills is claimed by the
+gather, which holds the tile's first row at its head until the drain has
+released that buffer. At one lane the unpacker claims it with the tile's
+first code word (Pipeline and latency).
+
+Both follow from the workload run. With 16 slots and the unpacker's claim the
+run gave 45.84 weights per cycle at two lanes, against 48 required, and with
+24 slots 46.22. Two things cost the rate. A group keeps its slot for about
+four cycles after its last bank read (pick register, SRAM read, lookup
+register, head register and the registered free-slot count), which the first
+queue model left out, so about three of 16 slots were idle. And the unpacker
+claimed a tile buffer with a tile's first code word, about 20 cycles before
+the tile's rows reach the tile SRAM, so it stalled 109 to 166 cycles in 2,048
+waiting for a release, and a wider window only reached that stall sooner.
+With the claim in the gather and 20 slots the run gives 49.34 weights per
+cycle (48.50 to 49.34 over eight seeds), and the latency stays at 20 cycles.
+The 20 slots cost about 4,400 flip-flops per slice.
+
+The release ports from the drain to the gather exist only where a design
+file defines ``WDEC_LANES``, because a port added to a kept unit changes the
+one-lane netlist even when it is unused.
+
+At two lanes the lanes take the two groups of the last code word at the same
+edge, so the second group no longer waits a cycle and the latency count of
+Pipeline and latency drops by one edge to 20 cycles. This leaves one edge
+below the limit of 21. A register stage after the bank read, if the return
+crossbar needs one, would take that edge, and no second stage can be added.
+
+Synthesis
+---------
+
+The first synthesis of the two-lane RTL had the 16-group window. The counts
+below are those of it and of the RTL with 20 slots and the gather's claim,
+from which the outline is sized (slow corner, macros included in the area).
+
+=============================  ===========  ==========  ===========  ==========
+Level                          Cells        Area um2    One lane     Area um2
+=============================  ===========  ==========  ===========  ==========
+Slice, 16 slots (first)        85,319       28,420      49,531       22,457
+Slice, 20 slots                91,711       30,042
+Top, without slices            26,659       4,861       26,528       4,862
+Block, 20 slots                393,503      125,029     224,652      94,690
+=============================  ===========  ==========  ===========  ==========
+
+The slice lies below the roughly 110,000 synthesized cells that one level of
+sign-off holds on this machine, and below the 92,428 cells of the 24-group
+window (Lane count), which were an upper bound. The second lane doubles the
+units that follow the lane count: the gather buffer, the return crossbar,
+the bank scheduler's own logic and the row arithmetic (two adder trees and
+two scale multipliers).
+
+Slice outline
+-------------
+
+The outline follows the release's rule. The cells after the scan swap and the
+macros take 32,698 um2 at the floorplan. At 63% this needs 51,902 um2, a
+square of 227.8 um, which rounds up to 228.096 um (eight-site steps) by
+228.960 um (eight-row steps). With the 0.54 um margin the slice outline is
+229.176 x 230.040 um (52,720 um2), 33 um wider and taller than the release's.
+
+Slice floorplan
+---------------
+
+The slice keeps the release's split arrangement: four columns of two banks,
+the two inner columns facing a crossbar channel, the outer columns facing
+6 um channels of their own, the rows flush with the south and north core
+edges. The taller core gives a 60.96 um middle band.
+
+The crossbar channel is sized in M5 strap pitches. Its rows hold nine pitches
+of 5.28 um between a strap pair 0.2 um inside the rows at each edge, which
+makes the channel 50.392 um wide (two 1.08 um halos, two 0.2 um insets, the
+0.312 um pair and nine pitches), and the slice's M5 pairs are placed from that
+edge (offset 3.820 um). Every pin channel then has a strap pair inside its
+rows at each edge, and no pair falls into a bank halo, where it would have no
+via to the rows.
+
+======================  =====================  ==========  ==============  ===========
+Column                  x in R0 (um)           Pins face   Orientation     Banks
+======================  =====================  ==========  ==============  ===========
+West outer              0.54 to 17.26          east        R180 and MY     0 and 4
+West inner              23.26 to 39.98         east        R180 and MY     1 and 5
+East inner              90.372 to 107.092      west        MX and R0       2 and 6
+East outer              113.092 to 129.812     west        MX and R0       3 and 7
+======================  =====================  ==========  ==============  ===========
+
+The eight lookups of two lanes receive every bank's 128 read-data bits in the
+cycle of the read. At the placement of this floorplan the worst path from a
+bank's read data to a lookup register has 112.7 ps of slack at SS with ideal
+clocks (bank 0 to lookup 3), so the return crossbar needs no register stage.
+The bank's read delay comes from its typical-only view, so this is an
+estimate.
+
+The lookup results leave the crossbar channel eastwards to the adder trees
+and multipliers. In the trials these wires crowded the middle band behind
+the east columns, where the placer also put gather and adder-tree cells. A
+soft placement blockage over the band behind both east columns (39.4 um wide)
+keeps it free of logic at global placement, and the wires then cross there
+and on M6 over the east banks. The trials and their figures are recorded with
+the derivative's runs.
+
+The tile SRAMs stand in the northeast as in the release, 20 um clear of the
+spine edge, flipped so that their address and enable pins face the drain
+pins. The spine edge keeps the release's pin groups and order, spread over
+the taller edge with the clock at its middle, so one pin plan serves both
+orientations.
+
+Top floorplan
+-------------
+
+The top die follows from the slice outline by the release's rule.
+
+=======================  =====================  ==============================
+Outline                  Size                   Derived from
+=======================  =====================  ==============================
+Slice core               228.096 x 228.960 um   63% utilization at the floorplan
+Slice outline            229.176 x 230.040 um   core and a 0.54 um margin
+Top die                  536.382 x 497.880 um   two slices, spine, channel, bands
+=======================  =====================  ==============================
+
+The spine (78.03 um), the south band (10.8 um), the channel (11.88 um) and the
+north band (15.12 um) keep the release's widths. The die is 267,053 um2 and
+1.077 wide to 1 high. The north pins stand within 156 um and the south pins
+within 100 um around the spine centre at x = 268.191 um, and the clock pin
+is at the southwest corner. The top's supply grid keeps the release's
+pitches, and the bumps are placed on the same 50 um grid for each rail over
+the larger die: 110 VDD and 100 VSS bumps.
+
+Clock
+-----
+
+The clock trunk runs from the southwest corner along the south band to the
+spine and up the spine, as in the release. Each slice clock pin stands at
+the middle of the taller spine edge, so the trunk is about 49 um longer to
+the south slices (352 um) and about 81 um longer to the north ones (673 um).
+The trial trees of both levels give these arrivals at SS (estimates, since
+the SRAM views are typical-only and the wires are placement estimates).
+
+======================================  ==========  ==========
+Figure (ps)                             Release     Two lanes
+======================================  ==========  ==========
+Top, clock pin to slice clock pin       274 to 279  330 to 332
+Slice, clock pin to its registers       up to 242   up to 285
+Slice tree in its timing view           291         343
+Insertion, top pin and slice view       565 to 570  673 to 675
+Insertion, top pin and slice tree       up to 521   up to 617
+======================================  ==========  ==========
+
+The figure from the slice's timing view takes the worst entry of its clock
+tree table, which includes slews that the trunk does not give. In the
+release the first figure was 570 ps and the signed-off flat insertion 500.6
+ps. The trial puts the derivative at about 617 ps, within the 650 ps limit
+but above the plan's 550 to 570 ps, so the flat clock check on the routed
+layouts decides, and the trunk and the slice tree are the first places to
+look for time.

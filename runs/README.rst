@@ -592,7 +592,172 @@ slice, so their figures are estimates.
      - 0
      -
      - `Release 1.1 runs <release_1_1.rst>`_, `windows <signoff/drc_windows_1_1_top.txt>`__
+   * - two-lane slice synthesis 1 (16-group window)
+     - synthesis
+     - -64 (estimate)
+     -
+     -
+     -
+     -
+     - 28,420
+     - `Two-lane first synthesis <two_lane_synthesis.rst>`_
+   * - two-lane top synthesis 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,861
+     - `Two-lane first synthesis <two_lane_synthesis.rst>`_
+   * - two-lane slice trial 1, crossbar 9 pitches
+     - global route
+     - -7.4
+     -
+     - +1.7
+     - 93 / 89
+     -
+     - 32,214
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 2, hard band blockage
+     - place, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 3, crossbar 10 pitches
+     - global route
+     - -29.1
+     - -30.5
+     - +5.5
+     - 342 / 306
+     -
+     - 32,248
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 4, crossbar 8 pitches
+     - global route
+     - +6.0
+     - 0
+     - +5.0
+     - 67 / 67
+     -
+     - 32,104
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 5, crossbar 7 pitches
+     - global route
+     - +4.6
+     - 0
+     - +5.4
+     - 85 / 78
+     -
+     - 32,175
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 6, 9 pitches, soft band behind the inner east column
+     - global route
+     - +1.6
+     - 0
+     - +5.3
+     - 41 / 42
+     -
+     - 32,316
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 7, 8 pitches, soft band behind the inner east column
+     - global route
+     - -29.1
+     - -29.1
+     - +6.3
+     - 105 / 89
+     -
+     - 32,268
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice trial 8, 9 pitches, soft band behind both east columns (adopted)
+     - global route
+     - +0.1
+     - 0
+     - -11.3
+     - 19 / 38
+     -
+     - 32,257
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice place and clock, 16 slots (0e2b22b)
+     - clock
+     - -0.0
+     - -0.0
+     - -15.6
+     -
+     -
+     - 32,231
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane top place and clock, 16 slots (0e2b22b)
+     - clock
+     - +0.4
+     - 0
+     - +10.0
+     -
+     -
+     - 205,573
+     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
+   * - two-lane top global route, 16 slots (0e2b22b)
+     - global route
+     - +1.0
+     - 0
+     - -17.4
+     - 0
+     -
+     - 205,832
+     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
+   * - two-lane slice synthesis 2 (20 slots, gather holds the tile's first row)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 30,042
+     - `Two-lane first synthesis <two_lane_synthesis.rst>`_, `Two-lane throughput <two_lane_throughput.rst>`_
+   * - two-lane slice, 20 slots, 8 pitches
+     - global route
+     - -20.3
+     - -68.2
+     - +3.4
+     - 114 / 122
+     -
+     - 34,522
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice place and clock, 20 slots (d6990aa)
+     - clock
+     - 0.0
+     - 0
+     - -16.0
+     - 57 / 64
+     -
+     - 34,351
+     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
+   * - two-lane top place and clock, 20 slots (d6990aa)
+     - clock
+     - +0.2
+     - 0
+     - -20.8
+     -
+     -
+     - 217,675
+     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
+   * - two-lane top global route, 20 slots (d6990aa)
+     - global route
+     - -6.4
+     - -18.3
+     - +6.6
+     - 0
+     -
+     - 217,893
+     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
 
-The slice area of the two-lane runs (synthesis 1 to the clock trials) is that
-of a larger netlist than the current one, so it is not comparable with the
-one-lane runs. The top's area counts the four slices as macros.
+The slice area of the early two-lane runs (slice synthesis 1 to the clock
+trials) is that of a larger netlist than the current one, so it is not
+comparable with the one-lane runs. The runs named two-lane are those of the
+two-lane derivative's own levels, with 16 or 20 gather slots as named. Overflow is in
+tracks over the adjusted capacity, first pass and after repair; for a clock
+stage it is that of the global route on its database. The top's area counts the four slices as macros.

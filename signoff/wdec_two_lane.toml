@@ -209,6 +209,7 @@ sources.VSS = [
   ["M9", 36.250, 331.500], ["M9", 36.250, 337.500], ["M9", 36.250, 343.500], ["M9", 42.500, 331.500], ["M9", 42.500, 337.500], ["M9", 42.500, 343.500],
   ["M9", 36.250, 381.500], ["M9", 36.250, 387.500], ["M9", 36.250, 393.500], ["M9", 42.500, 381.500], ["M9", 42.500, 387.500], ["M9", 42.500, 393.500],
   ["M9", 36.250, 431.500], ["M9", 36.250, 437.500], ["M9", 36.250, 443.500], ["M9", 42.500, 431.500], ["M9", 42.500, 437.500], ["M9", 42.500, 443.500],
+  ["M9", 36.250, 481.500], ["M9", 36.250, 487.500], ["M9", 36.250, 493.500], ["M9", 42.500, 481.500], ["M9", 42.500, 487.500], ["M9", 42.500, 493.500],
   ["M9", 86.250, 31.500], ["M9", 86.250, 37.500], ["M9", 86.250, 43.500], ["M9", 92.500, 31.500], ["M9", 92.500, 37.500], ["M9", 92.500, 43.500],
   ["M9", 86.250, 81.500], ["M9", 86.250, 87.500], ["M9", 86.250, 93.500], ["M9", 92.500, 81.500], ["M9", 92.500, 87.500], ["M9", 92.500, 93.500],
   ["M9", 86.250, 131.500], ["M9", 86.250, 137.500], ["M9", 86.250, 143.500], ["M9", 92.500, 131.500], ["M9", 92.500, 137.500], ["M9", 92.500, 143.500],
@@ -218,6 +219,7 @@ sources.VSS = [
   ["M9", 86.250, 331.500], ["M9", 86.250, 337.500], ["M9", 86.250, 343.500], ["M9", 92.500, 331.500], ["M9", 92.500, 337.500], ["M9", 92.500, 343.500],
   ["M9", 86.250, 381.500], ["M9", 86.250, 387.500], ["M9", 86.250, 393.500], ["M9", 92.500, 381.500], ["M9", 92.500, 387.500], ["M9", 92.500, 393.500],
   ["M9", 86.250, 431.500], ["M9", 86.250, 437.500], ["M9", 86.250, 443.500], ["M9", 92.500, 431.500], ["M9", 92.500, 437.500], ["M9", 92.500, 443.500],
+  ["M9", 86.250, 481.500], ["M9", 86.250, 487.500], ["M9", 86.250, 493.500], ["M9", 92.500, 481.500], ["M9", 92.500, 487.500], ["M9", 92.500, 493.500],
   ["M9", 136.250, 31.500], ["M9", 136.250, 37.500], ["M9", 136.250, 43.500], ["M9", 142.500, 31.500], ["M9", 142.500, 37.500], ["M9", 142.500, 43.500],
   ["M9", 136.250, 81.500], ["M9", 136.250, 87.500], ["M9", 136.250, 93.500], ["M9", 142.500, 81.500], ["M9", 142.500, 87.500], ["M9", 142.500, 93.500],
   ["M9", 136.250, 131.500], ["M9", 136.250, 137.500], ["M9", 136.250, 143.500], ["M9", 142.500, 131.500], ["M9", 142.500, 137.500], ["M9", 142.500, 143.500],
@@ -227,6 +229,7 @@ sources.VSS = [
   ["M9", 136.250, 331.500], ["M9", 136.250, 337.500], ["M9", 136.250, 343.500], ["M9", 142.500, 331.500], ["M9", 142.500, 337.500], ["M9", 142.500, 343.500],
   ["M9", 136.250, 381.500], ["M9", 136.250, 387.500], ["M9", 136.250, 393.500], ["M9", 142.500, 381.500], ["M9", 142.500, 387.500], ["M9", 142.500, 393.500],
   ["M9", 136.250, 431.500], ["M9", 136.250, 437.500], ["M9", 136.250, 443.500], ["M9", 142.500, 431.500], ["M9", 142.500, 437.500], ["M9", 142.500, 443.500],
+  ["M9", 136.250, 481.500], ["M9", 136.250, 487.500], ["M9", 136.250, 493.500], ["M9", 142.500, 481.500], ["M9", 142.500, 487.500], ["M9", 142.500, 493.500],
   ["M9", 186.250, 31.500], ["M9", 186.250, 37.500], ["M9", 186.250, 43.500], ["M9", 192.500, 31.500], ["M9", 192.500, 37.500], ["M9", 192.500, 43.500],
   ["M9", 186.250, 81.500], ["M9", 186.250, 87.500], ["M9", 186.250, 93.500], ["M9", 192.500, 81.500], ["M9", 192.500, 87.500], ["M9", 192.500, 93.500],
   ["M9", 186.250, 131.500], ["M9", 186.250, 137.500], ["M9", 186.250, 143.500], ["M9", 192.500, 131.500], ["M9", 192.500, 137.500], ["M9", 192.500, 143.500],
@@ -236,6 +239,7 @@ sources.VSS = [
   ["M9", 186.250, 331.500], ["M9", 186.250, 337.500], ["M9", 186.250, 343.500], ["M9", 192.500, 331.500], ["M9", 192.500, 337.500], ["M9", 192.500, 343.500],
   ["M9", 186.250, 381.500], ["M9", 186.250, 387.500], ["M9", 186.250, 393.500], ["M9", 192.500, 381.500], ["M9", 192.500, 387.500], ["M9", 192.500, 393.500],
   ["M9", 186.250, 431.500], ["M9", 186.250, 437.500], ["M9", 186.250, 443.500], ["M9", 192.500, 431.500], ["M9", 192.500, 437.500], ["M9", 192.500, 443.500],
+  ["M9", 186.250, 481.500], ["M9", 186.250, 487.500], ["M9", 186.250, 493.500], ["M9", 192.500, 481.500], ["M9", 192.500, 487.500], ["M9", 192.500, 493.500],
   ["M9", 236.250, 31.500], ["M9", 236.250, 37.500], ["M9", 236.250, 43.500], ["M9", 242.500, 31.500], ["M9", 242.500, 37.500], ["M9", 242.500, 43.500],
   ["M9", 236.250, 81.500], ["M9", 236.250, 87.500], ["M9", 236.250, 93.500], ["M9", 242.500, 81.500], ["M9", 242.500, 87.500], ["M9", 242.500, 93.500],
   ["M9", 236.250, 131.500], ["M9", 236.250, 137.500], ["M9", 236.250, 143.500], ["M9", 242.500, 131.500], ["M9", 242.500, 137.500], ["M9", 242.500, 143.500],
@@ -245,6 +249,7 @@ sources.VSS = [
   ["M9", 236.250, 331.500], ["M9", 236.250, 337.500], ["M9", 236.250, 343.500], ["M9", 242.500, 331.500], ["M9", 242.500, 337.500], ["M9", 242.500, 343.500],
   ["M9", 236.250, 381.500], ["M9", 236.250, 387.500], ["M9", 236.250, 393.500], ["M9", 242.500, 381.500], ["M9", 242.500, 387.500], ["M9", 242.500, 393.500],
   ["M9", 236.250, 431.500], ["M9", 236.250, 437.500], ["M9", 236.250, 443.500], ["M9", 242.500, 431.500], ["M9", 242.500, 437.500], ["M9", 242.500, 443.500],
+  ["M9", 236.250, 481.500], ["M9", 236.250, 487.500], ["M9", 236.250, 493.500], ["M9", 242.500, 481.500], ["M9", 242.500, 487.500], ["M9", 242.500, 493.500],
   ["M9", 286.250, 31.500], ["M9", 286.250, 37.500], ["M9", 286.250, 43.500], ["M9", 292.500, 31.500], ["M9", 292.500, 37.500], ["M9", 292.500, 43.500],
   ["M9", 286.250, 81.500], ["M9", 286.250, 87.500], ["M9", 286.250, 93.500], ["M9", 292.500, 81.500], ["M9", 292.500, 87.500], ["M9", 292.500, 93.500],
   ["M9", 286.250, 131.500], ["M9", 286.250, 137.500], ["M9", 286.250, 143.500], ["M9", 292.500, 131.500], ["M9", 292.500, 137.500], ["M9", 292.500, 143.500],
@@ -254,6 +259,7 @@ sources.VSS = [
   ["M9", 286.250, 331.500], ["M9", 286.250, 337.500], ["M9", 286.250, 343.500], ["M9", 292.500, 331.500], ["M9", 292.500, 337.500], ["M9", 292.500, 343.500],
   ["M9", 286.250, 381.500], ["M9", 286.250, 387.500], ["M9", 286.250, 393.500], ["M9", 292.500, 381.500], ["M9", 292.500, 387.500], ["M9", 292.500, 393.500],
   ["M9", 286.250, 431.500], ["M9", 286.250, 437.500], ["M9", 286.250, 443.500], ["M9", 292.500, 431.500], ["M9", 292.500, 437.500], ["M9", 292.500, 443.500],
+  ["M9", 286.250, 481.500], ["M9", 286.250, 487.500], ["M9", 286.250, 493.500], ["M9", 292.500, 481.500], ["M9", 292.500, 487.500], ["M9", 292.500, 493.500],
   ["M9", 336.250, 31.500], ["M9", 336.250, 37.500], ["M9", 336.250, 43.500], ["M9", 342.500, 31.500], ["M9", 342.500, 37.500], ["M9", 342.500, 43.500],
   ["M9", 336.250, 81.500], ["M9", 336.250, 87.500], ["M9", 336.250, 93.500], ["M9", 342.500, 81.500], ["M9", 342.500, 87.500], ["M9", 342.500, 93.500],
   ["M9", 336.250, 131.500], ["M9", 336.250, 137.500], ["M9", 336.250, 143.500], ["M9", 342.500, 131.500], ["M9", 342.500, 137.500], ["M9", 342.500, 143.500],
@@ -263,6 +269,7 @@ sources.VSS = [
   ["M9", 336.250, 331.500], ["M9", 336.250, 337.500], ["M9", 336.250, 343.500], ["M9", 342.500, 331.500], ["M9", 342.500, 337.500], ["M9", 342.500, 343.500],
   ["M9", 336.250, 381.500], ["M9", 336.250, 387.500], ["M9", 336.250, 393.500], ["M9", 342.500, 381.500], ["M9", 342.500, 387.500], ["M9", 342.500, 393.500],
   ["M9", 336.250, 431.500], ["M9", 336.250, 437.500], ["M9", 336.250, 443.500], ["M9", 342.500, 431.500], ["M9", 342.500, 437.500], ["M9", 342.500, 443.500],
+  ["M9", 336.250, 481.500], ["M9", 336.250, 487.500], ["M9", 336.250, 493.500], ["M9", 342.500, 481.500], ["M9", 342.500, 487.500], ["M9", 342.500, 493.500],
   ["M9", 386.250, 31.500], ["M9", 386.250, 37.500], ["M9", 386.250, 43.500], ["M9", 392.500, 31.500], ["M9", 392.500, 37.500], ["M9", 392.500, 43.500],
   ["M9", 386.250, 81.500], ["M9", 386.250, 87.500], ["M9", 386.250, 93.500], ["M9", 392.500, 81.500], ["M9", 392.500, 87.500], ["M9", 392.500, 93.500],
   ["M9", 386.250, 131.500], ["M9", 386.250, 137.500], ["M9", 386.250, 143.500], ["M9", 392.500, 131.500], ["M9", 392.500, 137.500], ["M9", 392.500, 143.500],
@@ -272,6 +279,7 @@ sources.VSS = [
   ["M9", 386.250, 331.500], ["M9", 386.250, 337.500], ["M9", 386.250, 343.500], ["M9", 392.500, 331.500], ["M9", 392.500, 337.500], ["M9", 392.500, 343.500],
   ["M9", 386.250, 381.500], ["M9", 386.250, 387.500], ["M9", 386.250, 393.500], ["M9", 392.500, 381.500], ["M9", 392.500, 387.500], ["M9", 392.500, 393.500],
   ["M9", 386.250, 431.500], ["M9", 386.250, 437.500], ["M9", 386.250, 443.500], ["M9", 392.500, 431.500], ["M9", 392.500, 437.500], ["M9", 392.500, 443.500],
+  ["M9", 386.250, 481.500], ["M9", 386.250, 487.500], ["M9", 386.250, 493.500], ["M9", 392.500, 481.500], ["M9", 392.500, 487.500], ["M9", 392.500, 493.500],
   ["M9", 436.250, 31.500], ["M9", 436.250, 37.500], ["M9", 436.250, 43.500], ["M9", 442.500, 31.500], ["M9", 442.500, 37.500], ["M9", 442.500, 43.500],
   ["M9", 436.250, 81.500], ["M9", 436.250, 87.500], ["M9", 436.250, 93.500], ["M9", 442.500, 81.500], ["M9", 442.500, 87.500], ["M9", 442.500, 93.500],
   ["M9", 436.250, 131.500], ["M9", 436.250, 137.500], ["M9", 436.250, 143.500], ["M9", 442.500, 131.500], ["M9", 442.500, 137.500], ["M9", 442.500, 143.500],
@@ -281,6 +289,7 @@ sources.VSS = [
   ["M9", 436.250, 331.500], ["M9", 436.250, 337.500], ["M9", 436.250, 343.500], ["M9", 442.500, 331.500], ["M9", 442.500, 337.500], ["M9", 442.500, 343.500],
   ["M9", 436.250, 381.500], ["M9", 436.250, 387.500], ["M9", 436.250, 393.500], ["M9", 442.500, 381.500], ["M9", 442.500, 387.500], ["M9", 442.500, 393.500],
   ["M9", 436.250, 431.500], ["M9", 436.250, 437.500], ["M9", 436.250, 443.500], ["M9", 442.500, 431.500], ["M9", 442.500, 437.500], ["M9", 442.500, 443.500],
+  ["M9", 436.250, 481.500], ["M9", 436.250, 487.500], ["M9", 436.250, 493.500], ["M9", 442.500, 481.500], ["M9", 442.500, 487.500], ["M9", 442.500, 493.500],
   ["M9", 486.250, 31.500], ["M9", 486.250, 37.500], ["M9", 486.250, 43.500], ["M9", 492.500, 31.500], ["M9", 492.500, 37.500], ["M9", 492.500, 43.500],
   ["M9", 486.250, 81.500], ["M9", 486.250, 87.500], ["M9", 486.250, 93.500], ["M9", 492.500, 81.500], ["M9", 492.500, 87.500], ["M9", 492.500, 93.500],
   ["M9", 486.250, 131.500], ["M9", 486.250, 137.500], ["M9", 486.250, 143.500], ["M9", 492.500, 131.500], ["M9", 492.500, 137.500], ["M9", 492.500, 143.500],
@@ -290,4 +299,5 @@ sources.VSS = [
   ["M9", 486.250, 331.500], ["M9", 486.250, 337.500], ["M9", 486.250, 343.500], ["M9", 492.500, 331.500], ["M9", 492.500, 337.500], ["M9", 492.500, 343.500],
   ["M9", 486.250, 381.500], ["M9", 486.250, 387.500], ["M9", 486.250, 393.500], ["M9", 492.500, 381.500], ["M9", 492.500, 387.500], ["M9", 492.500, 393.500],
   ["M9", 486.250, 431.500], ["M9", 486.250, 437.500], ["M9", 486.250, 443.500], ["M9", 492.500, 431.500], ["M9", 492.500, 437.500], ["M9", 492.500, 443.500],
+  ["M9", 486.250, 481.500], ["M9", 486.250, 487.500], ["M9", 486.250, 493.500], ["M9", 492.500, 481.500], ["M9", 492.500, 487.500], ["M9", 492.500, 493.500],
 ]
