@@ -143,6 +143,8 @@ module wdec_tb;
   int             count_groups = 0;
   int             count_stalls = 0;
   longint         last_progress = 0;
+  int             code_words_taken = 0;
+  longint         code_word_edge = -1;
 
   // Output checks
   bit             row_was_stalled = 1'b0;
@@ -249,6 +251,8 @@ module wdec_tb;
       return;
     end
 
+    code_words_taken++;
+    code_word_edge = cycle;
     expected.data = model.decode_row(frame_set, data, frame_scales[frame_row]);
     for (int group = 0; group < 8; group++) begin
       expected.defined[group] = model.group_defined(frame_set, data, group);
@@ -804,8 +808,9 @@ module wdec_tb;
     wait_drained();
     tick(64);
 
-    $display("latency: one 64-row tile, one code word every %0d cycles", wdec_pkg::LANES == 1 ? 2 : 1);
-    code_interval = wdec_pkg::LANES == 1 ? 2 : 1;
+    $display("latency: one 64-row tile, one code word every %0d cycles with %0d lanes", CYCLES_PER_CODE_WORD,
+             wdec_pkg::LANES);
+    code_interval = CYCLES_PER_CODE_WORD;
     send_tile(1'b1, TILE_ROWS, CODES_SPREAD);
     wait_drained();
     code_interval = 1;
@@ -813,6 +818,12 @@ module wdec_tb;
       fail("latency of the tile was not measured");
     end
     figure = latency_cycles;
+    if (figure > LATENCY_LIMIT) begin
+      fail($sformatf("tile latency %0d cycles, over the limit of %0d", figure, LATENCY_LIMIT));
+    end else if (figure != LATENCY_EXPECTED) begin
+      fail($sformatf("tile latency %0d cycles, the pipeline table gives %0d with %0d lanes", figure, LATENCY_EXPECTED,
+                     wdec_pkg::LANES));
+    end
 
     tick(64);
     send_tile(1'b1, 1, CODES_SPREAD);
@@ -888,8 +899,75 @@ module wdec_tb;
         wait_drained();
       end
     end
+    $display("backpressure: tile reads stopped two edges after weight_ready falls");
+    for (int rows = 1; rows <= OUTPUT_FIFO_ROWS; rows++) begin
+      check_ready_pulse(rows, rows);
+      if (rows > 1) begin
+        check_ready_pulse(rows, rows - 1);
+      end
+    end
     ready_mode = READY_ALWAYS;
     $display("backpressure: %0d stall cycles seen at the output", stall_cycles);
+  endtask
+
+  // Stop: a waiting tile of a few rows and weight_ready high at a few edges only. A read needs weight_ready
+  // high two edges before it, so a pulse of k edges starting at edge u allows reads at edges u + 2 to
+  // u + k + 1 and no others. With k equal to the rows, the whole tile is read and offered after edge
+  // u + rows + 4 even with weight_ready low. With one edge fewer, the last row stays unread and no row may
+  // be offered until weight_ready is high again.
+  task automatic check_ready_pulse(input int rows, input int high_edges);
+    longint pulse_edge;
+    longint offer_edge;
+    longint expected_edge;
+    longint resume_edge;
+    int low_edges;
+
+    ready_mode = READY_LOW;
+    send_tile(1'b0, rows, CODES_LIMITED, 8);
+    while (code_queue.size() != 0 || code_valid) begin
+      tick();
+    end
+    tick(2 * LATENCY_LIMIT);
+    if (weight_valid !== 1'b0) begin
+      fail($sformatf("%0d-row tile offered before weight_ready was ever high", rows));
+    end
+
+    low_edges = 16;
+    ready_script.delete();
+    repeat (high_edges) begin
+      ready_script.push_back(1'b1);
+    end
+    repeat (low_edges) begin
+      ready_script.push_back(1'b0);
+    end
+    // Take the first value of the script at the next edge, so that it is sampled at the edge after
+    ready_mode = READY_SCRIPT;
+    pulse_edge = cycle + 2;
+    resume_edge = pulse_edge + high_edges + low_edges;
+    expected_edge = high_edges >= rows ? pulse_edge + rows - 1 + READY_TO_READ_EDGES + READ_TO_VALID_EDGES : resume_edge;
+    offer_edge = -1;
+    while (offer_edge < 0 && cycle < resume_edge) begin
+      tick();
+      if (weight_valid === 1'b1) begin
+        offer_edge = cycle;
+      end
+    end
+    if (offer_edge >= 0) begin
+      $display("backpressure: %0d-row tile, weight_ready high at %0d edges from edge %0d, offered after edge %0d",
+               rows, high_edges, pulse_edge, offer_edge);
+    end else begin
+      $display("backpressure: %0d-row tile, weight_ready high at %0d edges from edge %0d, not offered before edge %0d",
+               rows, high_edges, pulse_edge, resume_edge);
+    end
+    if (high_edges >= rows && offer_edge != expected_edge) begin
+      fail($sformatf("%0d-row tile, weight_ready high at %0d edges from edge %0d: offered after edge %0d, expected %0d",
+                     rows, high_edges, pulse_edge, offer_edge, expected_edge));
+    end
+    if (high_edges < rows && offer_edge >= 0) begin
+      fail($sformatf("%0d-row tile, weight_ready high at %0d edges from edge %0d: offered after edge %0d with %s",
+                     rows, high_edges, pulse_edge, offer_edge, "weight_ready low, so a row was read after the stop"));
+    end
+    wait_drained();
   endtask
 
   function automatic void send_pattern(input logic set, input int pattern, input int rows);
@@ -978,6 +1056,73 @@ module wdec_tb;
     wait_drained();
     reg_read(REG_CONFLICT_CYCLES, conflicts);
     $display("collisions: %0d bank conflict cycles counted", conflicts);
+
+    measure_peak();
+  endtask
+
+  // Peak: tiles whose lookups never meet on a bank, taken while the slices' queues are full. The output
+  // stops until both tile buffers hold a tile and the third tile fills the code FIFOs, then restarts. From
+  // then on the third tile's words are taken only as fast as the lanes decode them. The window skips the
+  // first words after the restart, while the credits come back, and ends at the tile's last code word.
+  task automatic measure_peak();
+    code_word_queue_t code_words;
+    logic [31:0] conflicts_before;
+    logic [31:0] conflicts_after;
+    int stalled;
+    int words_before;
+    int window_words;
+    longint window_start;
+    longint window_cycles;
+    real weights_per_cycle;
+    real threshold;
+
+    $display("collisions: peak rate, each lookup register of a slice in a bank of its own");
+    ready_mode = READY_LOW;
+    for (int tile = 0; tile < 3; tile++) begin
+      code_words.delete();
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        code_words.push_back(stimulus::peak_code_word(4));
+      end
+      send_code_words(1'b0, code_words);
+    end
+    stalled = 0;
+    while (stalled < 32) begin
+      tick();
+      stalled = (code_valid && !code_ready) ? stalled + 1 : 0;
+    end
+    reg_read(REG_CONFLICT_CYCLES, conflicts_before);
+    $display("collisions: code port stalled with both tile buffers full and %0d words queued", code_queue.size());
+
+    ready_mode = READY_ALWAYS;
+    words_before = code_words_taken;
+    while (code_words_taken < words_before + PEAK_SKIP_WORDS) begin
+      tick();
+    end
+    window_words = code_words_taken;
+    window_start = code_word_edge;
+    while (code_queue.size() != 0 || code_valid) begin
+      tick();
+    end
+    window_words = code_words_taken - window_words;
+    window_cycles = code_word_edge - window_start;
+    wait_drained();
+    reg_read(REG_CONFLICT_CYCLES, conflicts_after);
+
+    weights_per_cycle = real'(window_words * WEIGHTS_PER_ROW) / real'(window_cycles);
+    threshold = PEAK_WEIGHTS_PER_CYCLE - PEAK_TOLERANCE;
+    $display("collisions: %0d code words taken in %0d cycles with full queues, %0d conflict cycles counted",
+             window_words, window_cycles, conflicts_after - conflicts_before);
+    $display("FIGURE peak_weights_per_cycle %0.2f", weights_per_cycle);
+    if (window_words < PEAK_WINDOW_WORDS) begin
+      fail($sformatf("peak window of %0d code words, expected at least %0d", window_words, PEAK_WINDOW_WORDS));
+    end
+    if (weights_per_cycle < threshold) begin
+      fail($sformatf("peak %0.2f weights per cycle, below %0.2f for %0d lanes", weights_per_cycle, threshold,
+                     wdec_pkg::LANES));
+    end
+    if (conflicts_after != conflicts_before) begin
+      fail($sformatf("%0d conflict cycles on lookups that never meet on a bank", conflicts_after - conflicts_before));
+    end
   endtask
 
   // Scales: one scale per row, with special and extreme scales, on both sets
@@ -985,6 +1130,7 @@ module wdec_tb;
     scale_queue_t scales;
     code_word_queue_t code_words;
     logic [15:0] specials[12];
+    logic [15:0] fills[5];
 
     $display("scales: loading both sets");
     load_set(1'b0, 4, 30);
@@ -1032,7 +1178,52 @@ module wdec_tb;
     wait_books_taken();
     send_tile(1'b0, 32, CODES_LIMITED, 1, 0);
     wait_drained();
+
+    // Give each operand position in turn an infinity against the opposite infinity, and an infinity against
+    // the largest values of the other sign, which outweigh it if it is taken for a finite value
+    $display("scales: infinities against each other and against the largest values");
+    fills = '{BF16_POSITIVE_INFINITY, BF16_NEGATIVE_INFINITY, 16'hFF7F, BF16_MAX, BF16_ONE};
+    for (int book = 0; book < 4; book++) begin
+      foreach (fills[entry]) begin
+        push_write({1'b1, 2'(book), 8'(entry)}, {8{fills[entry]}});
+      end
+    end
+    wait_books_taken();
+    code_words.delete();
+    for (int row = 0; row < 16; row++) begin
+      code_words.push_back(infinity_code_word(row));
+    end
+    send_code_words(1'b1, code_words, 0);
+    wait_drained();
   endtask
+
+  // Build a code word over entries 0 to 4 of every codebook (+Inf, -Inf, -max, +max and 1.0 in every
+  // element). Group g of row r takes case (r + g) mod 16, whose operand position is the case mod 4.
+  function automatic logic [255:0] infinity_code_word(input int row);
+    logic [255:0] result;
+    int kind;
+    int position;
+    logic [7:0] entries[4];
+
+    for (int group = 0; group < 8; group++) begin
+      kind = ((row + group) % 16) / 4;
+      position = (row + group) % 4;
+      case (kind)
+        0: entries = '{8'd4, 8'd4, 8'd4, 8'd4};
+        1: entries = '{8'd4, 8'd4, 8'd4, 8'd4};
+        2: entries = '{8'd2, 8'd2, 8'd2, 8'd2};
+        default: entries = '{8'd3, 8'd3, 8'd3, 8'd3};
+      endcase
+      entries[position] = (kind == 0 || kind == 2) ? 8'd0 : 8'd1;
+      if (kind < 2) begin
+        entries[(position + 1) % 4] = kind == 0 ? 8'd1 : 8'd0;
+      end
+      for (int book = 0; book < 4; book++) begin
+        result[32*group+8*book+:8] = entries[book];
+      end
+    end
+    return result;
+  endfunction
 
   // Build a code word that keeps bank 2 of slice 0 busy and leaves banks 2 and 5 of the other slices idle.
   // With target set, slice 0 also looks up the bank 5 entries of codebook 1 in turn.

@@ -19,6 +19,32 @@ package wdec_tb_pkg;
   localparam int TILE_ROWS = 64;
   localparam int WEIGHTS_PER_ROW = 64;
 
+  // Latency limit from a tile's last code word to its first row, and the count of the pipeline table.
+  // A second lane takes the last word's second group in the same cycle as the first, one edge earlier.
+  localparam int LATENCY_LIMIT = 21;
+  localparam int LATENCY_EXPECTED = LATENCY_LIMIT + 1 - wdec_pkg::LANES;
+
+  // Cycles in which one slice takes one code word
+  localparam int CYCLES_PER_CODE_WORD = 2 / wdec_pkg::LANES;
+
+  // Peak rate: every lane of the four slices retires one group of eight weights per cycle
+  localparam real PEAK_WEIGHTS_PER_CYCLE = 32.0 * wdec_pkg::LANES;
+
+  // The collisions run's window takes 20 code words in exactly 20 cycles with two lanes and 40 words in
+  // 80 cycles with one, because the gather window of two lanes holds more of the tile before the port stalls.
+  // One lost cycle in it costs 3.05 weights per cycle with two lanes and 0.40 with one, so the tolerance
+  // stays below both.
+  localparam real PEAK_TOLERANCE = 0.25;
+  localparam int PEAK_SKIP_WORDS = 4;
+  localparam int PEAK_WINDOW_WORDS = 16;
+
+  // Edges from a weight_ready sample to the tile SRAM read it allows, and from that read to weight_valid
+  localparam int READY_TO_READ_EDGES = 2;
+  localparam int READ_TO_VALID_EDGES = 3;
+
+  // Rows of the output FIFO
+  localparam int OUTPUT_FIFO_ROWS = 5;
+
   // Register map
   localparam logic [7:0] REG_IDENTIFICATION = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h04;
@@ -187,6 +213,21 @@ package wdec_tb_pkg;
         for (int lane = 0; lane < 2; lane++) begin
           for (int book = 0; book < 4; book++) begin
             result[64*slice+32*lane+8*book+:8] = entry_index((4 * lane + book + rotation) % 8, below(rows_per_bank));
+          end
+        end
+      end
+      return result;
+    endfunction
+
+    // Build a code word that sends lookup k of group g in slice s to bank (4g + k + s) mod 8 in every word.
+    // Every bank then serves one lookup register, and no two lookups of a cycle meet on a bank.
+    static function logic [255:0] peak_code_word(input int rows_per_bank);
+      logic [255:0] result;
+
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int group = 0; group < 2; group++) begin
+          for (int book = 0; book < 4; book++) begin
+            result[64*slice+32*group+8*book+:8] = entry_index((4 * group + book + slice) % 8, below(rows_per_bank));
           end
         end
       end
