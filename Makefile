@@ -211,9 +211,12 @@ clean-%:
 LAYOUT_GATE = $(PYTHON) scripts/check_layout_gate.py --level $(1) --report $(BUILD)/$(1)/$(FINAL_$(1))/reports/$(FINAL_$(1))_gate.rpt \
   --log $(BUILD)/$(1)/$(FINAL_$(1))/log --unmatched-ids "$(UNMATCHED_CONSTRAINT_IDS)"
 
-.PHONY: layout-gate layout-gate-bad
+.PHONY: layout-gate layout-gate-bad layout-gate-two-lane
 layout-gate:
 	@status=0; $(foreach level,$(LEVELS),$(call LAYOUT_GATE,$(level)) || status=1;) exit $$status
+
+layout-gate-two-lane:
+	@status=0; $(foreach level,$(DERIVATIVE_LEVELS),$(call LAYOUT_GATE,$(level)) || status=1;) exit $$status
 
 # The gate must fail a report with negative slack and unrouted nets
 layout-gate-bad:

@@ -69,9 +69,10 @@ step floorplan_bad make wdec.check-floorplan-bad
 step early_wdec_slice signoff run signoff/wdec_slice.toml --early build/wdec_slice/place/place.def --out build/signoff/ci_wdec_slice_early
 step early_wdec signoff run signoff/wdec.toml --early build/wdec/place/place.def --out build/signoff/ci_wdec_early
 
-# Two-lane derivative as far as its flow goes: both levels through the clock tree, the slice's views from its tree,
-# the top's floorplan and scan targets, and the constraints and taps of each placed level
-step flow_two_lane make wdec_two_lane.clock THREADS=8
+# Two-lane derivative as far as its flow goes: both levels through the detailed route and the top's ECO, the gate on
+# each level's last stage, the top's floorplan and scan targets, and the constraints and taps of each placed level
+step flow_two_lane make wdec_two_lane.final THREADS=8
+step layout_gate_two_lane make layout-gate-two-lane
 step floorplan_two_lane make wdec_two_lane.check-floorplan
 step early_wdec_slice_two_lane signoff run signoff/wdec_slice_two_lane.toml --early build/wdec_slice_two_lane/place/place.def \
   --out build/signoff/ci_wdec_slice_two_lane_early

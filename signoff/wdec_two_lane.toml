@@ -26,6 +26,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "wdec_slice"
 lef = "$slice_views/wdec_slice.lef"
 gds = "build/wdec_slice_two_lane/final/wdec_slice_two_lane.gds"
+report = "build/signoff/wdec_slice_two_lane/report.json"
 lib = { slow = "$slice_views/wdec_slice_ss.lib", typical = "$slice_views/wdec_slice_tt.lib", fast = "$slice_views/wdec_slice_ff.lib" }
 
 # Only the error register takes written data, in bits 2:0; the other registers ignore what is written

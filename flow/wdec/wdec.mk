@@ -27,6 +27,9 @@ $(eval $(call slice_outline_rules,wdec_two_lane,wdec_slice_two_lane))
 TWO_LANE_TOP_SLICE_LEF = $(if $(wildcard $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef),$(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef,$(BUILD)/wdec_two_lane/slice_outline/wdec_slice.lef)
 $(BUILD)/wdec_two_lane/floorplan/floorplan.odb: | $(TWO_LANE_TOP_SLICE_LEF)
 
+# The two-lane top's GDS takes in the two-lane slice's
+$(BUILD)/wdec_two_lane/final/wdec_two_lane.gds: $(GDS_EXTRA_wdec_two_lane)
+
 # Write the bump sites of the two-lane top's mesh for signoff/wdec_two_lane.toml
 .PHONY: wdec_two_lane.bumps
 wdec_two_lane.bumps: $(BUILD)/wdec_two_lane/floorplan/floorplan.odb

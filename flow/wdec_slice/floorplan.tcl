@@ -66,9 +66,28 @@ set tile_gap [expr {[info exists ::env(SLICE_TILE_GAP)] ? $::env(SLICE_TILE_GAP)
 set tile_orientation [expr {[info exists ::env(SLICE_TILE_ORIENTATION)] ? $::env(SLICE_TILE_ORIENTATION) : "MX"}]
 set east_clearance 20.0
 set tile_x [expr {$core_right - $east_clearance - $tile_width}]
-foreach tile $tiles index {0 1} {
-  set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height - $index * $tile_gap}] $tile_orientation]
-  place_macro -macro_name $tile -location [list $tile_x $y] -orientation $tile_orientation
+set tile_plan [expr {[info exists ::env(SLICE_TILE_PLAN)] ? $::env(SLICE_TILE_PLAN) : \
+  ([info exists ::slice_tile_plan] ? $::slice_tile_plan : "northeast")}]
+if {$tile_plan in {facing facing_top}} {
+  # Stand the two tile SRAMs either side of a gap at the height of the drain pins, address ends facing the gap, so
+  # that the unregistered drain read reaches both over the shortest wires. The gap lies just above the clock pin, or
+  # with the stack flush with the north core edge, where the drain pins then move to
+  set gap_offset [expr {[info exists ::env(SLICE_TILE_GAP_OFFSET)] ? $::env(SLICE_TILE_GAP_OFFSET) : \
+    ([info exists ::slice_tile_gap_offset] ? $::slice_tile_gap_offset : 4.0)}]
+  set gap_centre [expr {$die_height / 2 + $gap_offset}]
+  if {$tile_plan eq "facing_top"} {
+    set gap_centre [expr {$core_top - $tile_height - $tile_gap / 2 - $pin_grid}]
+  }
+  place_macro -macro_name [lindex $tiles 0] -orientation MX \
+    -location [list $tile_x [below_on_track [expr {$gap_centre + $tile_gap / 2}] MX]]
+  place_macro -macro_name [lindex $tiles 1] -orientation R0 \
+    -location [list $tile_x [below_on_track [expr {$gap_centre - $tile_gap / 2 - $tile_height}] R0]]
+  puts [format "floorplan: tile SRAMs face a %.2f um gap centred at y = %.2f um" $tile_gap $gap_centre]
+} else {
+  foreach tile $tiles index {0 1} {
+    set y [below_on_track [expr {$core_top - ($index + 1) * $tile_height - $index * $tile_gap}] $tile_orientation]
+    place_macro -macro_name $tile -location [list $tile_x $y] -orientation $tile_orientation
+  }
 }
 
 foreach name [concat $banks $tiles] {
@@ -91,6 +110,18 @@ set south_groups [list \
 set north_groups [list \
   [concat [ports_of tile_full*] stat_conflict drain_release drain_read drain_buffer [ports_of drain_row*]] \
   [concat row_valid [ports_of row_data*]]]
+
+# Split the row output around status and drain control, so that the drain pins stand at the tile SRAMs' gap
+if {$tile_plan eq "facing_top"} {
+  lassign $north_groups drain_group row_group
+  set north_low [expr {$middle + $clock_gap}]
+  set north_high [expr {$core_top - 1.0}]
+  set pin_count [expr {[llength $drain_group] + [llength $row_group]}]
+  set below [expr {round(($gap_centre - $north_low) / ($north_high - $north_low) * $pin_count - [llength $drain_group] / 2.0)}]
+  set below [expr {max(0, min($below, [llength $row_group]))}]
+  set north_groups [list [lrange $row_group 0 [expr {$below - 1}]] $drain_group [lrange $row_group $below end]]
+  puts "floorplan: $below row output pins below the drain pins"
+}
 
 proc place_pin_groups {groups y_low y_high} {
   set total [llength [concat {*}$groups]]

@@ -8,9 +8,9 @@ RTL_wdec_slice_two_lane = $(RTL_wdec_slice)
 SDC_wdec_slice_two_lane = $(SDC_wdec_slice)
 MODES_wdec_slice_two_lane = $(MODES_wdec_slice)
 KEEP_wdec_slice_two_lane = $(KEEP_wdec_slice)
-# The top takes the slice's views from its clock tree until the slice is routed
-ABSTRACT_FROM_wdec_slice_two_lane := clock
+ABSTRACT_FROM_wdec_slice_two_lane := route
 FINAL_wdec_slice_two_lane := route
 SETUP_wdec_slice_two_lane = $(SETUP_wdec_slice) flow/wdec_slice_two_lane/settings.tcl
 FLOORPLAN_wdec_slice_two_lane = $(FLOORPLAN_wdec_slice) $(wildcard flow/wdec_slice_two_lane/floorplan.tcl)
 FLOORPLAN_SETTINGS_wdec_slice_two_lane = $(FLOORPLAN_SETTINGS_wdec_slice) $(SLICE_CROSSBAR_PITCHES) $(SLICE_BAND_SOFT)
+FLOORPLAN_SETTINGS_wdec_slice_two_lane += $(SLICE_TILE_PLAN)

@@ -9,3 +9,7 @@ set ::slice_strap_pitch 5.28
 
 # Keep the middle band behind both east columns free of logic at global placement, for the crossbar's eastward wires
 set ::slice_band_soft both
+
+# Stand the tile SRAMs in the northeast either side of a gap, address ends facing it, and the drain pins at the gap,
+# so that the unregistered drain read meets both setup and hold
+set ::slice_tile_plan facing_top
