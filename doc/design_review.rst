@@ -424,3 +424,79 @@ to V5). The results name the runs of release 1.1 (slice route 13, top run 7).
      - The specification counts 267 pins a bank with the clock.
      - none needed
      - fixed
+
+Two-lane derivative
+===================
+
+The plan for the two-lane derivative was reviewed by one reviewer who got
+the requirements, the plan with its two-lane section and the released
+project to read (rows D1 to D5). The results name the derivative's runs of
+its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - D1
+     - The gather window at two lanes was unsettled: the package set 24
+       groups for two lanes, while Bank scheduling had chosen 16 groups with
+       head-group priority. The outline had been sized from the 24-group
+       count (92,428 cells), so a slice sized from it would sit near 57%
+       instead of 63%.
+     - high
+     - The package was set to 16 groups at both lane counts before the first
+       synthesis (85,319 cells). The workload run then gave 45.84 weights per
+       cycle, and 46.22 with 24 groups. A group holds its slot about four
+       cycles after its last bank read, and the unpacker's tile buffer claim
+       stalled it, so at two lanes the gather now holds a tile's first row
+       until its buffer is released and has 20 groups (91,711 cells), from
+       which the outline is sized. The queue model has the RTL's timing.
+       Lane count and the derivative's section say so, and the one-lane
+       netlists are byte-identical.
+     - runs: two-lane first synthesis and two-lane throughput; the bench's
+       workload run at two lanes
+     - 45.84 at 16 groups; 49.34 with 20
+   * - D2
+     - The plan's latency table counts 19 edges, the specification 21 at
+       one lane, so a designer reading the plan would see two spare edges.
+     - medium
+     - The derivative's section takes the specification's count, 20 at two
+       lanes, which leaves one edge, so at most one register stage may follow
+       the bank read. None was needed: the crossbar path has 120.8 ps of
+       slack at placement.
+     - the bench's latency run at two lanes; runs: two-lane placement
+     - 20 cycles
+   * - D3
+     - The slice's cell key is a planned size and the size check allows
+       1.5 times it, so a slice past what one level of sign-off holds would
+       pass that check and fail the run.
+     - low
+     - The specification states the synthesis counts (85,319 cells at 16
+       groups, 91,711 at 20) beside the roughly 110,000 cells that one level
+       of sign-off holds.
+     - runs: two-lane first synthesis
+     - fixed
+   * - D4
+     - The die and trunk figures were low: a 229.08 um slice gives a die of
+       536.2 x 496.0 um, and the trunk grows by about 80 um to each slice
+       clock pin.
+     - low
+     - The derivative's section derives the die from the synthesis at 20
+       groups (536.382 x 497.880 um) and the trunk from the pin places (about
+       49 um longer to the south slices and 81 um to the north ones).
+     - runs: two-lane placement and clock trials; the flat clock check on
+       routed layouts
+     - trial estimate about 635 ps
+   * - D5
+     - Older sections of the plan contradict the specification (scale words,
+       drain read budget), so a bench written from the plan would be wrong.
+     - low
+     - The bench and the model follow the specification at both lane counts.
+     - the bench's twelve runs at two lanes; runs: two-lane bench runs
+     - 12 of 12 pass

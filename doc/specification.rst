@@ -922,8 +922,8 @@ East outer              113.092 to 129.812     west        MX and R0       3 and
 
 The eight lookups of two lanes receive every bank's 128 read-data bits in the
 cycle of the read. At the placement of this floorplan the worst path from a
-bank's read data to a lookup register has 112.7 ps of slack at SS with ideal
-clocks (bank 0 to lookup 3), so the return crossbar needs no register stage.
+bank's read data to a lookup register has 120.8 ps of slack at SS with ideal
+clocks (bank 0 to lookup 0), so the return crossbar needs no register stage.
 The bank's read delay comes from its typical-only view, so this is an
 estimate.
 
@@ -935,11 +935,17 @@ keeps it free of logic at global placement, and the wires then cross there
 and on M6 over the east banks. The trials and their figures are recorded with
 the derivative's runs.
 
-The tile SRAMs stand in the northeast as in the release, 20 um clear of the
-spine edge, flipped so that their address and enable pins face the drain
-pins. The spine edge keeps the release's pin groups and order, spread over
-the taller edge with the clock at its middle, so one pin plan serves both
-orientations.
+The drain read reaches the tile SRAMs from the spine without a slice
+register, so its slice side must fit between the SRAM's 50 ps setup at SS
+and its 50 ps hold at FF, over a path that is about 2.3 times slower at SS
+than at FF. The tile SRAMs therefore stand in the northeast, 20 um clear of
+the spine edge, 4.32 um apart, with their address and enable ends facing the
+gap between them: the north one flipped (MX), the south one in R0. Status and
+drain control move up the spine edge to that gap (y = 180.5 um in R0), with
+147 of the 257 row output pins below them and 110 above. Otherwise the spine
+edge keeps the release's pin groups and order, spread over the taller edge
+with the clock at its middle. The order is the same in both orientations, so
+one pin plan serves all four slices.
 
 Top floorplan
 -------------
@@ -970,22 +976,23 @@ spine and up the spine, as in the release. Each slice clock pin stands at
 the middle of the taller spine edge, so the trunk is about 49 um longer to
 the south slices (352 um) and about 81 um longer to the north ones (673 um).
 The trial trees of both levels give these arrivals at SS (estimates, since
-the SRAM views are typical-only and the wires are placement estimates).
+the SRAM views are typical-only; the slice tree is given after routing, the
+top's at its clock stage, with the slice's views from its routed layout).
 
 ======================================  ==========  ==========
 Figure (ps)                             Release     Two lanes
 ======================================  ==========  ==========
-Top, clock pin to slice clock pin       274 to 279  330 to 332
-Slice, clock pin to its registers       up to 242   up to 285
-Slice tree in its timing view           291         343
-Insertion, top pin and slice view       565 to 570  673 to 675
-Insertion, top pin and slice tree       up to 521   up to 617
+Top, clock pin to slice clock pin       274 to 279  329 to 338
+Slice, clock pin to its registers       up to 240   up to 296
+Slice tree in its timing view           291         353
+Insertion, top pin and slice view       565 to 570  682 to 691
+Insertion, top pin and slice tree       up to 519   up to 635
 ======================================  ==========  ==========
 
 The figure from the slice's timing view takes the worst entry of its clock
 tree table, which includes slews that the trunk does not give. In the
 release the first figure was 570 ps and the signed-off flat insertion 500.6
-ps. The trial puts the derivative at about 617 ps, within the 650 ps limit
+ps. The trial puts the derivative at about 635 ps, within the 650 ps limit
 but above the plan's 550 to 570 ps, so the flat clock check on the routed
 layouts decides, and the trunk and the slice tree are the first places to
 look for time.

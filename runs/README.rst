@@ -727,16 +727,16 @@ slice, so their figures are estimates.
      -
      - 34,522
      - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
-   * - two-lane slice place and clock, 20 slots (d6990aa)
-     - clock
-     - 0.0
-     - 0
-     - -16.0
+   * - two-lane slice route, 20 slots, release tile plan (d6990aa)
+     - route
+     - -5.1
+     - -29.0
+     - -9.8
      - 57 / 64
      -
-     - 34,351
-     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
-   * - two-lane top place and clock, 20 slots (d6990aa)
+     - 34,440
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane top place and clock, 20 slots, release tile plan (d6990aa)
      - clock
      - +0.2
      - 0
@@ -744,8 +744,8 @@ slice, so their figures are estimates.
      -
      -
      - 217,675
-     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
-   * - two-lane top global route, 20 slots (d6990aa)
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane top global route, 20 slots, release tile plan (d6990aa)
      - global route
      - -6.4
      - -18.3
@@ -753,6 +753,33 @@ slice, so their figures are estimates.
      - 0
      -
      - 217,893
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice route, tile SRAMs facing above the clock pin
+     - route
+     - +3.3
+     - 0
+     - +2.4
+     - 1,542 / 1,502
+     - 0
+     - 34,525
+     - `Two-lane slice floorplan trials <two_lane_floorplan.rst>`_
+   * - two-lane slice route, tile SRAMs facing in the northeast (6d7018c)
+     - route
+     - -1.7
+     - -2.7
+     - +1.4
+     - 70 / 59
+     - 0
+     - 34,680
+     - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
+   * - two-lane top ECO (6d7018c)
+     - eco
+     - +5.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 217,855
      - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock

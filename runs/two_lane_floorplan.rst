@@ -140,6 +140,64 @@ M3 in the crossbar channel (24 tracks), none over the raw capacity. This is
 more than the 19 / 38 of trial 8 on the smaller netlist, and more than
 release 1.1's 12 / 14, and it goes to the first full pass as a known item.
 
+Tile SRAMs and drain pins
+-------------------------
+
+The adopted floorplan with the release's tile SRAM plan (both SRAMs stacked
+in the northeast, flipped, address ends to the south, the drain pins just
+above the clock pin) routed with no marker, but its drain read missed hold by 9.8 ps at FF at the north tile SRAM's
+enable pin, about 65 um from the drain pins, with setup slack of a few
+picoseconds on the same pins (a timing session on the route's extraction read
+-9.1 ps of setup at that SRAM's address). The stage's worst setup, -5.1 ps,
+was at the code input pins. The drain read reaches the tile SRAMs without a
+register, so its slice side must fit between the SRAM's 50 ps setup at SS
+and 50 ps hold at FF over a path that is 2.3 times slower at SS than at FF.
+Two plans that bring both SRAMs' address ends to the drain pins were routed,
+each through the whole route stage at 4 threads.
+
+.. list-table:: Tile SRAM plans, route stage (overflow over the adjusted capacity: first pass / after repair / last pass)
+   :header-rows: 1
+
+   * - Plan
+     - Overflow
+     - Setup ps
+     - Hold ps
+     - Clock spread SS ps
+     - Markers
+   * - northeast stack, drain pins above the clock pin (release plan)
+     - 57 / 64 / 57
+     - -5.1
+     - -9.8
+     - 42.7
+     - 0
+   * - SRAMs facing a gap at the drain pins above the clock pin
+     - 1,542 / 1,502 / 1,359
+     - +3.3
+     - +2.4
+     - 63.6
+     - 0
+   * - SRAMs facing a gap in the northeast, drain pins moved to the gap (adopted)
+     - 70 / 59 / 76
+     - -1.7
+     - +1.4
+     - 47.4
+     - 0
+
+The top around the first plan's slice (views from its clock stage) had
++0.2 ps of setup and -20.8 ps of hold after its tree and -6.4 ps and +6.6 ps
+after the repair on its global routes, its misses at the same drain pins.
+
+The second plan met the drain read, but the SRAM stack then stood in the
+east part of the middle band, across the crossbar's eastward wires, and the
+overflow grew twentyfold; the gather's gated clock branches also came out
+late after routing, and the slice's clock spread passed its 60 ps. The third
+keeps the stack in the northeast, turns the south SRAM (R0) so that both
+address ends face the gap between them, and moves status and drain control
+up the spine edge to the gap, with 147 of the 257 row output pins below them
+and the rest above. This changes the slice's pin order, which is the same in
+both orientations. Its drain read is within 2 ps of both limits, which the
+first full pass has to settle.
+
 Grid
 ----
 
