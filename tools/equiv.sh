@@ -1,8 +1,8 @@
 #!/bin/bash
 # Equivalence of a level's last netlist with its RTL
 #   tools/equiv.sh LEVEL NETLIST FOLDER
-# Environment: FLOW_RTL, FLOW_SDC, FLOW_KEEP, PLATFORM; optional FLOW_BLACKBOX, EQUIV_RESET (active-low reset port),
-# EQUIV_RESET_CYCLES, EQUIV_THREADS, EQUIV_WALL_S
+# Environment: FLOW_RTL, FLOW_SDC, FLOW_KEEP, PLATFORM; optional FLOW_TOP and FLOW_DEFINES (a derivative level's top
+# module and defines), FLOW_BLACKBOX, EQUIV_RESET (active-low reset port), EQUIV_RESET_CYCLES, EQUIV_THREADS, EQUIV_WALL_S
 set -u
 level=$1
 netlist=$2
@@ -11,6 +11,9 @@ root=$(pwd)
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL_S:-2400}
 boxes=${FLOW_BLACKBOX:-}
+top=${FLOW_TOP:-}
+top=${top:-$level}
+defines=${FLOW_DEFINES:-}
 
 # Work in the real folder, since the checker refuses paths through links, with every input one folder below
 mkdir -p "$folder"
@@ -18,6 +21,9 @@ work=$(realpath "$folder")
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in/lib" "$work/in/synth"
 echo "equiv $level: netlist $netlist, folder $work"
+if [ "$top" != "$level" ] || [ -n "$defines" ]; then
+  echo "equiv $level: top module $top, defines ${defines:-none}"
+fi
 
 # Copy the slow corner's cell views, unpacked, and the SRAM views
 libs=$(cd "$root" && PLATFORM=$PLATFORM tclsh <<'TCL'
@@ -41,7 +47,7 @@ done
 # Synthesize again with the inner stages written
 echo "equiv $level: synthesis with stages"
 FLOW_LEVEL=$level FLOW_OUTPUT=$work/in/synth FLOW_ROOT=$root FLOW_THREADS=$threads \
-  EQUIV_STAGES=$work/in/stages FLOW_BLACKBOX="$boxes" \
+  EQUIV_STAGES=$work/in/stages FLOW_BLACKBOX="$boxes" FLOW_TOP="$top" FLOW_DEFINES="$defines" \
   gatesyn tools/equiv_synth.tcl > "$work/synth.log" 2>&1 \
   || { tail -20 "$work/synth.log"; echo "FAIL equiv_$level: synthesis with stages did not run"; exit 1; }
 
@@ -49,7 +55,9 @@ FLOW_LEVEL=$level FLOW_OUTPUT=$work/in/synth FLOW_ROOT=$root FLOW_THREADS=$threa
 echo "equiv $level: reference"
 box_flags=""
 for module in $boxes; do box_flags="$box_flags --blackbox $module"; done
-gatesyn ref --top "$level" $ref_libs $box_flags --remove-port scan_out --findings "$work/in/ref.findings" \
+define_flags=""
+for define in $defines; do define_flags="$define_flags -D $define"; done
+gatesyn ref --top "$top" $ref_libs $box_flags $define_flags --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $FLOW_RTL > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; echo "FAIL equiv_$level: reference not written"; exit 1; }
 test -f "$work/in/ref.v.boxes" || : > "$work/in/ref.v.boxes"
@@ -76,8 +84,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
