@@ -179,6 +179,20 @@ wdec.picture: $(BUILD)/wdec/final/wdec.gds flow/lib/picture.py
 	  || { tail -20 $(DOC_BUILD)/wdec_picture.log; exit 1; }
 	@tail -1 $(DOC_BUILD)/wdec_picture.log
 
+# Pictures of the two-lane derivative, drawn the same way
+.PHONY: wdec_slice_two_lane.picture wdec_two_lane.picture
+wdec_slice_two_lane.picture: $(BUILD)/wdec_slice_two_lane/final/wdec_slice_two_lane.gds flow/lib/picture.py
+	@mkdir -p doc/images $(DOC_BUILD)
+	$(PICTURE) --gds $< --output doc/images/wdec_slice_two_lane.png --width 600 > $(DOC_BUILD)/wdec_slice_two_lane_picture.log 2>&1 \
+	  || { tail -20 $(DOC_BUILD)/wdec_slice_two_lane_picture.log; exit 1; }
+	@tail -1 $(DOC_BUILD)/wdec_slice_two_lane_picture.log
+
+wdec_two_lane.picture: $(BUILD)/wdec_two_lane/final/wdec_two_lane.gds flow/lib/picture.py
+	@mkdir -p doc/images $(DOC_BUILD)
+	$(PICTURE) --gds $< --output doc/images/wdec_two_lane.png --width 800 --labels --own-wires > $(DOC_BUILD)/wdec_two_lane_picture.log 2>&1 \
+	  || { tail -20 $(DOC_BUILD)/wdec_two_lane_picture.log; exit 1; }
+	@tail -1 $(DOC_BUILD)/wdec_two_lane_picture.log
+
 # Drop map of the top from a sign-off run's voltage files, over the die frozen with the RTL, scaled to the top's 2.2%
 IR_RUN ?= $(BUILD)/signoff/wdec
 .PHONY: wdec.ir-map
@@ -236,6 +250,7 @@ signoff: wdec.gds
 # Top-only targets and the project's own checks
 -include flow/wdec/wdec.mk
 include scripts/signoff.mk
+include scripts/signoff_two_lane.mk
 include scripts/handoff.mk
 include tests/bench/bench.mk
 include tests/formal/formal.mk

@@ -1,10 +1,13 @@
 # Project checks beside the sign-off command
 
 SIGNOFF_CHECKS := $(BUILD)/signoff_checks
-SLICE_FINAL := $(BUILD)/wdec_slice/$(FINAL_wdec_slice)
+# Levels whose layouts are checked; a derivative names its own on the command line
+CHECK_SLICE_LEVEL := wdec_slice
+CHECK_TOP_LEVEL := wdec
+SLICE_FINAL := $(BUILD)/$(CHECK_SLICE_LEVEL)/$(FINAL_$(CHECK_SLICE_LEVEL))
 # The top's last stage: routed if it has parasitics, else the clock stage
-TOP_STAGE ?= $(FINAL_wdec)
-TOP_FINAL := $(BUILD)/wdec/$(TOP_STAGE)
+TOP_STAGE ?= $(FINAL_$(CHECK_TOP_LEVEL))
+TOP_FINAL := $(BUILD)/$(CHECK_TOP_LEVEL)/$(TOP_STAGE)
 TOP_SPEF := $(TOP_FINAL)/$(TOP_STAGE).spef
 CHECK_THREADS ?= 4
 FLAT_CORNERS := ss ff
@@ -23,7 +26,7 @@ signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-cl
 # Copy the final netlists without physical-only cells, and their parasitics
 signoff-inputs:
 	@mkdir -p $(SIGNOFF_CHECKS)/inputs
-	@for stage in $(SLICE_FINAL)/$(FINAL_wdec_slice) $(TOP_FINAL)/$(TOP_STAGE); do \
+	@for stage in $(SLICE_FINAL)/$(FINAL_$(CHECK_SLICE_LEVEL)) $(TOP_FINAL)/$(TOP_STAGE); do \
 	  if [ $$stage.spef -ot $$stage.v ]; then echo "FAIL signoff_inputs: $$stage.spef is older than $$stage.v"; exit 1; fi; \
 	done
 	$(PYTHON) scripts/strip_netlist.py $(SLICE_FINAL)/route.v $(SIGNOFF_CHECKS)/inputs/wdec_slice.v
@@ -41,20 +44,20 @@ EQUIV_ENV_wdec = FLOW_RTL="$(RTL_wdec)" FLOW_SDC=$(SDC_wdec) FLOW_KEEP="$(KEEP_w
 signoff-equiv: signoff-equiv-slice signoff-equiv-top
 
 signoff-equiv-slice:
-	$(EQUIV_ENV_wdec_slice) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec_slice $(SLICE_FINAL)/route.v \
+	$(EQUIV_ENV_$(CHECK_SLICE_LEVEL)) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh $(CHECK_SLICE_LEVEL) $(SLICE_FINAL)/route.v \
 	  $(SIGNOFF_CHECKS)/equiv/wdec_slice
 
 signoff-equiv-top:
-	$(EQUIV_ENV_wdec) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec $(TOP_FINAL)/$(TOP_STAGE).v \
+	$(EQUIV_ENV_$(CHECK_TOP_LEVEL)) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh $(CHECK_TOP_LEVEL) $(TOP_FINAL)/$(TOP_STAGE).v \
 	  $(SIGNOFF_CHECKS)/equiv/wdec
 
 # The slice netlist with one gate changed must fail
 signoff-equiv-bad:
 	@mkdir -p $(SIGNOFF_CHECKS)/equiv_bad
 	sed -f tests/cases/equiv_gate_swap.sed $(SLICE_FINAL)/route.v > $(SIGNOFF_CHECKS)/equiv_bad/route.v
-	@$(EQUIV_ENV_wdec_slice) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh wdec_slice $(SIGNOFF_CHECKS)/equiv_bad/route.v \
+	@$(EQUIV_ENV_$(CHECK_SLICE_LEVEL)) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh $(CHECK_SLICE_LEVEL) $(SIGNOFF_CHECKS)/equiv_bad/route.v \
 	  $(SIGNOFF_CHECKS)/equiv_bad/check | tee $(SIGNOFF_CHECKS)/equiv_bad/check.log; \
-	if grep -q "^FAIL equiv_wdec_slice: eqcheck exit 1 " $(SIGNOFF_CHECKS)/equiv_bad/check.log; then \
+	if grep -q "^FAIL equiv_$(CHECK_SLICE_LEVEL): eqcheck exit 1 " $(SIGNOFF_CHECKS)/equiv_bad/check.log; then \
 	  echo "PASS equiv_bad: the changed netlist was found not equivalent, as it must"; \
 	else echo "FAIL equiv_bad: the changed netlist was not found not equivalent"; exit 1; fi
 
@@ -191,8 +194,8 @@ flat-docs:
 	  > runs/flat_timing.txt
 
 # Standard cells of each level's GDS against the kit's cell layouts, with each structure defined once
-SLICE_GDS := $(BUILD)/wdec_slice/final/wdec_slice.gds
-TOP_GDS := $(BUILD)/wdec/final/wdec.gds
+SLICE_GDS := $(BUILD)/$(CHECK_SLICE_LEVEL)/final/$(CHECK_SLICE_LEVEL).gds
+TOP_GDS := $(BUILD)/$(CHECK_TOP_LEVEL)/final/$(CHECK_TOP_LEVEL).gds
 GDS_CELLS = $(PYTHON) scripts/check_gds_cells.py --platform $(PLATFORM) \
   $$(echo 'source flow/lib/kit.tcl; foreach macro $$::kit_macros { puts "--black-box $$macro" }' | PLATFORM=$(PLATFORM) tclsh)
 
