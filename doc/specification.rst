@@ -996,3 +996,29 @@ ps. The trial puts the derivative at about 635 ps, within the 650 ps limit
 but above the plan's 550 to 570 ps, so the flat clock check on the routed
 layouts decides, and the trunk and the slice tree are the first places to
 look for time.
+
+RTL freeze of the derivative
+----------------------------
+
+The derivative's RTL is frozen at the commit that moved the tile buffer claim
+into the gather at two lanes and set its window to 20 groups. The first full
+pass at both levels (slice and top of commit 6d7018c) called for no further
+change to the logic: its misses lie in the layout. A change to the RTL after
+the freeze needs a reason from a report, a review or a failing test, and a
+row in the design review, and must leave the one-lane netlists unchanged.
+
+=====================  ======================  ==========
+Level                  Outline                 Area um2
+=====================  ======================  ==========
+Slice                  229.176 x 230.040 um    52,720
+Top die                536.382 x 497.880 um    267,053
+=====================  ======================  ==========
+
+=====================  ========  ==========
+Level                  Cells     Area um2
+=====================  ========  ==========
+Slice, each            91,711    30,042
+Slices, four           366,844   120,168
+Top, without slices    26,659    4,861
+Block                  393,503   125,029
+=====================  ========  ==========

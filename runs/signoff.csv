@@ -1,5 +1,6 @@
 name,figure,value
 wdec,bench_cycles,6221
+wdec,bench_peak_weights_per_cycle,32
 wdec,bench_set_load_cycles,3360
 wdec,bench_tile_latency_cycles,21
 wdec,bench_weights_per_cycle,30
@@ -17,6 +18,7 @@ wdec,synth_cells,26524
 wdec,timed_endpoints,50984
 wdec,wire_length_um,522086
 wdec_slice,bench_cycles,6221
+wdec_slice,bench_peak_weights_per_cycle,32
 wdec_slice,bench_set_load_cycles,3360
 wdec_slice,bench_tile_latency_cycles,21
 wdec_slice,bench_weights_per_cycle,30
@@ -32,3 +34,20 @@ wdec_slice,setup_slack_ns,0.014873
 wdec_slice,synth_cells,49521
 wdec_slice,timed_endpoints,70594
 wdec_slice,wire_length_um,665083
+wdec_slice_two_lane,bench_cycles,6529
+wdec_slice_two_lane,bench_peak_weights_per_cycle,64
+wdec_slice_two_lane,bench_set_load_cycles,3874
+wdec_slice_two_lane,bench_tile_latency_cycles,20
+wdec_slice_two_lane,bench_weights_per_cycle,49.34
+wdec_slice_two_lane,cell_area_um2,20096.5
+wdec_slice_two_lane,core_area_um2,52224.9
+wdec_slice_two_lane,die_area_um2,52719.6
+wdec_slice_two_lane,excepted_endpoints,0
+wdec_slice_two_lane,exceptions,4
+wdec_slice_two_lane,hold_slack_ns,0.002237
+wdec_slice_two_lane,period_ns,0.709
+wdec_slice_two_lane,power_mw,139.815
+wdec_slice_two_lane,setup_slack_ns,0.000422
+wdec_slice_two_lane,synth_cells,91701
+wdec_slice_two_lane,timed_endpoints,133444
+wdec_slice_two_lane,wire_length_um,1.39052e+06
