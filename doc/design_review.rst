@@ -490,9 +490,9 @@ its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
      - The derivative's section derives the die from the synthesis at 20
        groups (536.382 x 497.880 um) and the trunk from the pin places (about
        49 um longer to the south slices and 81 um to the north ones).
-     - runs: two-lane placement and clock trials; the flat clock check on
-       routed layouts
-     - trial estimate about 635 ps
+     - runs: two-lane placement and clock trials, two-lane first full pass
+       (flat clock check)
+     - flat 613.7 ps SS
    * - D5
      - Older sections of the plan contradict the specification (scale words,
        drain read budget), so a bench written from the plan would be wrong.

@@ -781,6 +781,24 @@ slice, so their figures are estimates.
      - 0
      - 217,855
      - `Two-lane placement and clock trials <two_lane_place_clock.rst>`_
+   * - two-lane slice sign-off on the route of 6d7018c
+     - whole run, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +2.2
+     -
+     - 0
+     -
+     - `Two-lane first full pass <two_lane_first_pass.rst>`_, `excerpt <signoff/wdec_slice_two_lane.txt>`__
+   * - two-lane top sign-off on the ECO of 6d7018c
+     - whole run, SIGNOFF PASS
+     - +6.0
+     - 0
+     - +9.6
+     -
+     - 0
+     -
+     - `Two-lane first full pass <two_lane_first_pass.rst>`_, `excerpt <signoff/wdec_two_lane.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

@@ -1,0 +1,115 @@
+=============================
+Two-lane first full pass
+=============================
+
+Both derivative levels were built from synthesis to GDS at commit 6d7018c
+(``make wdec_two_lane.gds THREADS=8``, 12 minutes) and judged by the sign-off
+command and the project's own checks. CI in a fresh clone of a6dae84 (the
+same flow) rebuilt both levels to the same stage figures.
+
+Sign-off
+--------
+
+``signoff run signoff/wdec_slice_two_lane.toml -j 8 --record`` ended in
+SIGNOFF PASS with 27 checks passed in 41 minutes (excerpt
+runs/signoff/wdec_slice_two_lane.txt).
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.000422 ns (at least 0), book_data[122] to book_input_word[122]$_DFF_P_/D
+   pass hold/func/FF: 0.002237 ns (at least 0), drain_row[5] to u_tile_buffer.g_ram[0].u_ram.u_macro/addr_in[5]
+   pass drop/VDD: 0.36243 % (at most 0.8), 2.54 mV at clkbuf_leaf_151_clk (18.954, 0.81)
+   pass drop/VSS: 0.451 % (at most 0.8), 3.16 mV at clkbuf_0_clk (227.934, 106.92)
+   pass lines: 99.37 % (at least 90), 631 of 635 covered
+   pass branches: 98.788 % (at least 90), 163 of 165 covered
+   pass all: 93.333 % (at least 85), 28 of 30 caught
+
+The slice's static drop is 0.36% on VDD and 0.45% on VSS, back to release
+1.0's level (release 1.1: 0.72% and 0.69%), since every pin channel now has
+a strap pair inside its rows at each edge. The slice draws 139.8 mW on the
+workload at TT (release 1.1: 115.9 mW), of which 87.6 mW is the SRAMs'
+estimate. Its utilization after routing is 66.4%.
+
+``signoff run signoff/wdec_two_lane.toml -j 10 --record``, with the four
+slices by their routed views and GDS and the slice's run above, ended in
+SIGNOFF PASS with 29 checks passed in 41 minutes, the goals included (49.34
+weights per cycle against 48, 20 cycles against 21; excerpt
+runs/signoff/wdec_two_lane.txt).
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.006028 ns (at least 0), code_data[38] to u_code_in.input_data[38]$_DFFE_PP_/D
+   pass hold/func/FF: 0.009646 ns (at least 0), u_code_in.u_fifo.g_entry[2].held[185]$_DFF_P_/QN to u_code_in.u_fifo.g_entry[1].held[185]$_DFF_P_/SI
+   pass drop/VDD: 1.7779 % (at most 2.2), 12.4 mV at clkbuf_leaf_29_clk (333.234, 495.45)
+   pass drop/VSS: 1.7127 % (at most 2.2), 12 mV at output7461 (330.237, 495.72)
+
+The block draws 585.8 mW on the workload at TT (release 1.1: 485 mW), and the
+top's drop rises to 1.78% and 1.71% (release 1.1: 1.13% and 1.39%), worst in
+the north band at the output registers. The block holds 391,835 cells by the
+command's count.
+
+An earlier slice layout, with the tile SRAMs facing a gap above the clock
+pin (two-lane floorplan record), also signed off except for its figures'
+record (setup +5.3 ps, hold +2.2 ps, drop 0.42%), but its clock spread of
+63.6 ps after routing failed the project's 60 ps slice skew, and its global
+route overflowed by 1,502 tracks, so it was not kept.
+
+Project checks
+--------------
+
+``make signoff-checks-two-lane`` and ``make signoff-checks-two-lane-bad``
+(4 threads) ran on the same layouts, and every check passes and every bad
+case fails as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Equivalence, slice and top, with ``WDEC_LANES=2``
+     - proved at both levels (exit 0)
+   * - SLVT share, top and four slices
+     - 23.74% (110,176 of 464,038 cells) against 32%
+   * - Scan shift
+     - 8 of 8 chains on the slice alone (4,022 to 4,038 flops each), 36 of 36
+       on the top with four slices
+   * - Flat clock insertion
+     - 613.7 ps SS (in ``u_slice_nw``), 412.9 ps FF, against 650 ps
+   * - Flat clock skew in each slice
+     - 47.4 ps SS, 43.1 ps FF, against 60 ps
+   * - Flat clock skew across the block
+     - 56.1 ps SS, 59.9 ps FF, against 120 ps
+   * - Boundary groups, func, four placed slices
+     - 72 of 72 within both sides' budgets at SS and at FF; the tightest is
+       ``u_slice_sw/row_data``, slice side 259.4 ps against 260 ps
+   * - Boundary groups, shift
+     - 80 of 80 with positive slack at each corner (least 2,595 ps)
+   * - Hold through a slice pin, flat
+     - 23.4 ps FF (drain read into ``u_slice_nw``'s tile SRAM)
+   * - GDS cells, slice and top
+     - each cell defined once, with the kit's layout
+
+The flat insertion delay is 613.7 ps, 113 ps more than release 1.1's and 37
+ps under the limit: the trunk to the north slices is 81 um longer and the
+slice's own tree, with 32,254 sinks, reaches 318.2 ps at SS where release
+1.1's reached about 240 ps. The plan's estimate was 550 to 570 ps.
+
+Open
+----
+
+* The slice's route stage reads -1.7 ps of setup on the drain read pins with
+  its own extraction (signoff/pending), where the sign-off command reads
+  +0.4 ps at another path. The drain read is within 2 ps of setup and hold
+  in both.
+* The slice's global route overflows the adjusted capacity by 59 tracks after
+  repair (release 1.1: 14), none of the raw capacity.
+* The row output's slice side has 0.6 ps left of its 260 ps budget in
+  ``u_slice_sw``.
+* Only a fifth of each die's DRC windows is drawn by a sign-off run (111 of
+  the slice's 552 in the earlier run, 540 of the top's 2,700); no further
+  draws were made on the derivative.
+* ``make signoff-two-lane`` has not yet been run from a clean checkout; the
+  runs above were made in the working tree, stage by stage.
+* SRAM views are typical-only, so SRAM paths, power and drop are estimates.
+
+Not run: the release-style hand-off views of the derivative.

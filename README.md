@@ -144,13 +144,89 @@ Known and written down (`signoff/pending` is empty):
   slice's 400 (49%), so about half of each die is not checked by the deck
   ([runs/release_1_1.rst](runs/release_1_1.rst)).
 
+## Two-lane derivative
+
+![Two-lane top, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec_two_lane.png)
+
+The two-lane derivative builds the same RTL with two decode lanes in each
+slice, as the levels `wdec_slice_two_lane` and `wdec_two_lane` (design files
+`designs/*_two_lane.json`, which define `WDEC_LANES=2`; sign-off
+configurations `signoff/*_two_lane.toml` on their own locked limits; build
+folders of their own). Its derivation is the specification's last section,
+Two-lane derivative. Both levels are routed, the top with its ECO, from
+commit `6d7018c` (`make wdec_two_lane.gds`), and this first full pass gives
+SIGNOFF PASS at both derivative levels with every project check passing. It
+is not yet signed off as a release: those runs were made stage by stage in
+the working tree, and `make signoff-two-lane` has not run from a clean
+checkout. Its RTL and outline are frozen (specification, RTL freeze of the
+derivative).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained rate, uniformly random codes, set loading | 48 weights per cycle | 49.34 (48.50 to 49.34 over eight seeds) | bench, workload run at two lanes |
+| Peak rate, no bank conflicts | 64 weights per cycle | 64.00 (59.4 across back-to-back tiles, the code port's framing) | bench, collisions run |
+| Latency, last code word to first row | 21 cycles | 20 cycles | bench, latency run at two lanes |
+| Bench runs at two lanes | every run | 12 of 12 pass | bench |
+| Mutants caught, all and control | 85% and 70% | slice 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | sign-off command, mutants |
+| Cells, slice, synthesis | about 110,000 a level | 91,711 (16 slots: 85,319) | two-lane synthesis |
+| Slice outline at 63% | near square | 229.176 x 230.040 um, 63.1% at the floorplan | two-lane slice floorplan |
+| Die | about 1.1 to 1 | 536.382 x 497.880 um, 1.077 to 1 | two-lane top floorplan |
+| Placed setup at SS, slice and top | within about 35 ps | -4.9 ps and +26.4 ps | two-lane placement |
+| Return crossbar, bank read to lookup register, placed | 0 ps | +120.8 ps (estimate: typical-only SRAM view) | two-lane slice placement |
+| Slice global route overflow after repair | none | 59 tracks over the adjusted capacity, none over the raw capacity | two-lane slice route |
+| Setup and hold after routing, router's extraction | 0 ps | slice -1.7 ps and +1.4 ps (drain read pins); top ECO +5.1 ps and +9.7 ps | two-lane slice route, top ECO |
+| Clock insertion, trial trees | 650 ps | about 635 ps (top tree 338 ps, slice tree 296 ps at SS; estimate) | two-lane clock trials |
+| Sign-off command, slice and top | SIGNOFF PASS | PASS at both levels (27 and 29 passed; setup +0.4 and +6.0 ps SS, hold +2.2 and +9.6 ps FF) | sign-off on the layouts of `6d7018c` |
+| Static IR drop, slice and top | 0.8% and 2.2% | 0.36% and 0.45%; 1.78% and 1.71% (estimate) | sign-off on the layouts of `6d7018c` |
+| Clock insertion and skew, flat | 650 ps; 60 and 120 ps | 613.7 ps SS; 47.4 ps in each slice, 56.1 ps across the block | `make signoff-checks-two-lane` |
+| Slice boundary budgets, flat, four placed slices | each group's split | all 72 groups within both sides at SS and FF (tightest 0.6 ps) | `make signoff-checks-two-lane` |
+| Equivalence, SLVT share, scan, GDS cells | proof; 32%; 36 chains | proved at both levels; 23.74%; 36 of 36; pass | `make signoff-checks-two-lane` |
+| Line and branch coverage at two lanes | 90% | 99.4% and 98.8% | sign-off on the slice |
+| Power, block, workload at TT | none | 585.8 mW (estimate) | sign-off on the top |
+
+Closed: the gather window and tile buffer claim that reach the rate (the
+gather holds a tile's first row until its buffer is released, with 20 slots;
+[runs/two_lane_throughput.rst](runs/two_lane_throughput.rst)), the bench at
+both lane counts ([runs/two_lane_bench.rst](runs/two_lane_bench.rst)), the
+synthesis ([runs/two_lane_synthesis.rst](runs/two_lane_synthesis.rst)), the
+outline and floorplans of both levels, with the slice's crossbar channel sized
+in strap pitches, a soft blockage behind the east bank columns and the tile
+SRAMs facing the drain pins ([runs/two_lane_floorplan.rst](runs/two_lane_floorplan.rst)),
+and placement, clock trees, routing and GDS at both levels
+([runs/two_lane_place_clock.rst](runs/two_lane_place_clock.rst)), and the
+first full pass with sign-off and the project's checks
+([runs/two_lane_first_pass.rst](runs/two_lane_first_pass.rst)). CI builds
+both derivative levels through the top's ECO, gates their last stages,
+checks the top's floorplan targets and runs the early sign-off and the bench
+and mutants at both levels.
+
+Open: `make signoff-two-lane` from a clean checkout, with its verdicts and
+time; the slice's route stage reads -1.7 ps of setup on the drain read pins
+with its own extraction (listed in `signoff/pending`; the sign-off command
+reads +0.4 ps), and the drain read has about 2 ps each way; the slice's global
+route overflows the adjusted capacity by 59 tracks after repair (none of the
+raw capacity); the row output's slice side has 0.6 ps left of its budget in
+one slice; the flat insertion leaves 36 ps under its limit; the DRC deck has
+run on a fifth of each die's windows; hand-off views of the derivative are
+not built.
+
+Release 1.1 stays as it was: the derivative's changes to shared RTL and
+scripts leave the one-lane netlists of both levels byte-identical, and
+`make signoff` in a clean checkout of `0e2b22b` rebuilt both release layouts
+to their recorded GDS bytes (top `9c025ca1...`, slice `279318dc...`), gave
+SIGNOFF PASS at both levels (29 and 30 passed) and passed the project's
+checks (exit 0, 89 minutes). Later changes to shared files are the bench's
+new checks, which pass at both release levels with their mutants, and the
+slice floorplan's tile SRAM plans, after which the release slice's floorplan
+DEF is byte-identical to that of the clean checkout.
+
 ## Running
 
 ```
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (15 minutes on 15 cores in a fresh clone of commit `de70e44`, beside a sign-off run, with 13 steps passed and no listed miss). It builds
+`make ci` is what `.ci/run` calls (32 minutes on 15 cores in a fresh clone of commit `a6dae84`, beside a sign-off run, with 18 steps passed). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
@@ -159,8 +235,19 @@ bad case that must fail, `signoff run --early` on each level's placed DEF,
 equivalence of each level's last netlist, the proof of the output FIFO's
 pointer range on which the top's equivalence rests (with its bad case), the
 bench's `long_stall` run, and, beside the flow, the sign-off command's lock,
-design, bench and mutants checks at both levels. A failure
-that `signoff/pending` lists is reported and does not fail CI.
+design, bench and mutants checks at every level. It also builds both levels
+of the two-lane derivative through the top's ECO, gates their last stages,
+checks the two-lane top's floorplan targets and runs `signoff run --early` on
+each placed derivative level. A failure that `signoff/pending` lists is
+reported and does not fail CI.
+
+`make signoff-two-lane` does for the two-lane derivative what `make signoff`
+does for the release, and `make signoff-checks-two-lane` and
+`make signoff-checks-two-lane-bad` run the project's checks alone on its
+layouts (results under `build/signoff_checks_two_lane/`). The derivative's
+levels take the same stage targets (`make wdec_slice_two_lane.route`,
+`make wdec_two_lane.eco`, `make wdec_two_lane.gds`, and
+`make wdec_slice_two_lane.picture wdec_two_lane.picture`).
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command whole on
 the slice and then the top, and runs the project's own checks with their bad
