@@ -226,7 +226,7 @@ DEF is byte-identical to that of the clean checkout.
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (32 minutes on 15 cores in a fresh clone of commit `a6dae84`, beside a sign-off run, with 18 steps passed). It builds
+`make ci` is what `.ci/run` calls (22 minutes on 15 cores in a fresh clone of commit `a033a41`, beside a sign-off run, with 18 steps passed). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
