@@ -56,7 +56,9 @@ changes of release 1.1 in [doc/releases.rst](doc/releases.rst). The figures
 come from layouts built in the working tree at commit `de70e44` and built
 again to the same bytes by `make signoff` in a clean checkout of `6f5d027`;
 the commits between them change only the sign-off record, documents, records
-and one check's label, and those after them only documents and records. The sign-off
+and one check's label. Later commits add the two-lane derivative, and
+`make signoff` in a clean checkout of `0e2b22b` rebuilt the release to the
+same GDS bytes and signed it off again (see Two-lane derivative below). The sign-off
 reports are excerpted in [runs/signoff/](runs/signoff), the flat timing in
 [runs/flat_timing.txt](runs/flat_timing.txt), and the drop map of the top is
 [doc/images/wdec_ir.png](doc/images/wdec_ir.png).
