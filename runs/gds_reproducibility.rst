@@ -177,3 +177,19 @@ in a clean checkout of commit ``6f5d027`` (a fresh clone beside the working
 tree, with an empty home folder) built both levels again from synthesis to
 the same bytes: sha256 ``9c025ca1925da98e…`` for the top and
 ``279318dc8d6cbaa8…`` for the slice.
+
+With the two-lane derivative in the same tree
+=============================================
+
+The derivative changed shared files: the package, the synthesis script, the
+stage driver, the slice's bank, grid and floorplan scripts (behind settings
+that only the derivative sets) and the make rules. ``make signoff`` in a clean
+checkout of commit ``0e2b22b`` rebuilt both release levels to the same GDS
+bytes (top ``9c025ca1…``, slice ``279318dc…``), gave SIGNOFF PASS at
+``wdec_slice`` (29 passed) and ``wdec`` (30 passed) and passed the project's
+checks with their bad cases (exit 0 in 5,349 s). After the later changes to
+shared files the one-lane netlists of both levels are byte-identical, the
+release slice's floorplan DEF is byte-identical to that checkout's
+(``7e0d226b…``), and the release's bench, coverage, gate-level, mutant and
+record checks pass with the new bench. A whole ``make signoff`` after the
+last shared change was not run in this session.
