@@ -799,6 +799,42 @@ slice, so their figures are estimates.
      - 0
      -
      - `Two-lane first full pass <two_lane_first_pass.rst>`_, `excerpt <signoff/wdec_two_lane.txt>`__
+   * - make signoff-two-lane, clean checkout of 50e7f1b, two-lane slice
+     - whole run, SIGNOFF PASS
+     - +0.4
+     - 0
+     - +2.2
+     -
+     - 0
+     -
+     - `Two-lane first full pass <two_lane_first_pass.rst>`_, `excerpt <signoff/clean_wdec_slice_two_lane.txt>`__
+   * - make signoff-two-lane, clean checkout of 50e7f1b, two-lane top
+     - whole run, SIGNOFF PASS
+     - +6.0
+     - 0
+     - +9.6
+     -
+     - 0
+     -
+     - `Two-lane first full pass <two_lane_first_pass.rst>`_, `excerpt <signoff/clean_wdec_two_lane.txt>`__
+   * - make signoff, clean checkout of 50e7f1b, slice
+     - whole run, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +5.0
+     -
+     - 0
+     -
+     - `GDS reproducibility <gds_reproducibility.rst>`_
+   * - make signoff, clean checkout of 50e7f1b, top
+     - whole run, SIGNOFF PASS
+     - +9.4
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - `GDS reproducibility <gds_reproducibility.rst>`_
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

@@ -191,5 +191,25 @@ checks with their bad cases (exit 0 in 5,349 s). After the later changes to
 shared files the one-lane netlists of both levels are byte-identical, the
 release slice's floorplan DEF is byte-identical to that checkout's
 (``7e0d226b…``), and the release's bench, coverage, gate-level, mutant and
-record checks pass with the new bench. A whole ``make signoff`` after the
-last shared change was not run in this session.
+record checks pass with the new bench.
+
+``make signoff THREADS=8`` then ran again in a clean checkout of commit
+``50e7f1b``, after the last change to a file that the release and the
+derivative share (a fresh clone beside the working tree, build/ linked under
+/var/cache, an empty home folder). It rebuilt both release levels to the same
+GDS bytes (top ``9c025ca1925da98e…``, slice ``279318dc8d6cbaa8…``), gave
+SIGNOFF PASS at ``wdec_slice`` (29 passed) and ``wdec`` (30 passed), each
+with its figures' record check passing against runs/signoff.csv (slice setup
++14.9 ps and hold +5.0 ps, top +9.4 ps and +10.1 ps), and passed the layout
+gate and the project's checks with their bad cases (exit 0 in 3,832 s). It
+shared the machine with the derivative's ``make signoff-two-lane`` for its
+first 40 minutes.
+
+The two-lane derivative
+=======================
+
+``make signoff-two-lane THREADS=8`` in a clean checkout of commit ``50e7f1b``
+rebuilt both derivative levels from synthesis to the same GDS bytes as the
+working tree's build of commit ``6d7018c``, which the derivative's recorded
+sign-off runs judged: sha256 ``589d7e90a018c04d…`` for the slice and
+``7579872a0376dfb4…`` for the top (two-lane first full pass).

@@ -94,6 +94,50 @@ ps under the limit: the trunk to the north slices is 81 um longer and the
 slice's own tree, with 32,254 sinks, reaches 318.2 ps at SS where release
 1.1's reached about 240 ps. The plan's estimate was 550 to 570 ps.
 
+One command from a clean checkout
+---------------------------------
+
+``make signoff-two-lane THREADS=8`` ran once in a fresh clone of commit
+50e7f1b beside the working tree, with build/ linked to a folder under
+/var/cache, an empty home folder and nothing built. It rebuilt both
+derivative levels from synthesis to GDS, the top's ECO included (12
+minutes), ran the sign-off command whole on ``wdec_slice_two_lane`` and then
+on ``wdec_two_lane`` (about 30 minutes each by the reports' clocks), then the
+layout gate and the project's checks with their bad cases, and ended with
+exit 0 after 6,732 s (112 minutes). Its last 40 minutes shared the machine
+with the release's ``make signoff`` (Release 1.1 record, GDS
+reproducibility).
+
+.. list-table:: Verdicts of ``make signoff-two-lane`` in the clean checkout
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - GDS, slice and top
+     - byte-identical to the working tree's layouts that the runs above
+       judged: sha256 ``589d7e90a018c04d…`` (slice) and ``7579872a0376dfb4…``
+       (top)
+   * - ``signoff run`` on ``wdec_slice_two_lane``
+     - SIGNOFF PASS, 28 passed (the figures' record check now applies and
+       passes against runs/signoff.csv); not applicable: frozen, antenna,
+       rebuilt, levels, goals, faults
+   * - ``signoff run`` on ``wdec_two_lane``
+     - SIGNOFF PASS, 30 passed, goals and record included; not applicable:
+       frozen, antenna, rebuilt, faults
+   * - Layout gate, both levels
+     - pass, with the slice route stage's -1.7 ps setup at SS listed
+       (signoff/pending) and every other figure within its bound
+   * - Project checks and their bad cases
+     - pass; every figure in the table above repeats (equivalence at both
+       levels, SLVT 23.74%, scan 8 of 8 and 36 of 36, flat insertion
+       613.7 ps, skew 47.4 and 56.1 ps, 72 of 72 boundary groups, flat hold
+       23.4 ps, GDS cells), and every bad case fails as it must
+
+The figures of both sign-off runs are those of the working tree's runs, which
+the record check compares with runs/signoff.csv; the check times differ. The
+excerpts are runs/signoff/clean_wdec_slice_two_lane.txt and
+runs/signoff/clean_wdec_two_lane.txt, written by scripts/signoff_excerpt.py.
+
 Open
 ----
 
@@ -106,10 +150,8 @@ Open
 * The row output's slice side has 0.6 ps left of its 260 ps budget in
   ``u_slice_sw``.
 * Only a fifth of each die's DRC windows is drawn by a sign-off run (111 of
-  the slice's 552 in the earlier run, 540 of the top's 2,700); no further
-  draws were made on the derivative.
-* ``make signoff-two-lane`` has not yet been run from a clean checkout; the
-  runs above were made in the working tree, stage by stage.
+  the slice's 552, 540 of the top's 2,700); the further draws are in DRC
+  draws below.
 * SRAM views are typical-only, so SRAM paths, power and drop are estimates.
 
 Not run: the release-style hand-off views of the derivative.

@@ -157,11 +157,15 @@ configurations `signoff/*_two_lane.toml` on their own locked limits; build
 folders of their own). Its derivation is the specification's last section,
 Two-lane derivative. Both levels are routed, the top with its ECO, from
 commit `6d7018c` (`make wdec_two_lane.gds`), and this first full pass gives
-SIGNOFF PASS at both derivative levels with every project check passing. It
-is not yet signed off as a release: those runs were made stage by stage in
-the working tree, and `make signoff-two-lane` has not run from a clean
-checkout. Its RTL and outline are frozen (specification, RTL freeze of the
-derivative).
+SIGNOFF PASS at both derivative levels with every project check passing.
+`make signoff-two-lane` in a clean checkout of commit `50e7f1b` rebuilt both
+levels to the same GDS bytes, gave SIGNOFF PASS at `wdec_slice_two_lane` (28
+passed) and `wdec_two_lane` (30 passed, goals and figures' record included)
+and passed the layout gate and the project's checks with their bad cases
+(exit 0, 112 minutes). The layout gate passes with one listed miss, the slice
+route stage's own -1.7 ps (`signoff/pending`), so the derivative is not yet
+released: its closure and hand-off follow. Its RTL and outline are frozen
+(specification, RTL freeze of the derivative).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -179,6 +183,7 @@ derivative).
 | Setup and hold after routing, router's extraction | 0 ps | slice -1.7 ps and +1.4 ps (drain read pins); top ECO +5.1 ps and +9.7 ps | two-lane slice route, top ECO |
 | Clock insertion, trial trees | 650 ps | about 635 ps (top tree 338 ps, slice tree 296 ps at SS; estimate) | two-lane clock trials |
 | Sign-off command, slice and top | SIGNOFF PASS | PASS at both levels (27 and 29 passed; setup +0.4 and +6.0 ps SS, hold +2.2 and +9.6 ps FF) | sign-off on the layouts of `6d7018c` |
+| `make signoff-two-lane`, clean checkout | SIGNOFF PASS, checks pass | PASS at both levels (28 and 30 passed, same figures and GDS bytes), checks pass, exit 0 in 112 minutes | clean checkout of `50e7f1b` |
 | Static IR drop, slice and top | 0.8% and 2.2% | 0.36% and 0.45%; 1.78% and 1.71% (estimate) | sign-off on the layouts of `6d7018c` |
 | Clock insertion and skew, flat | 650 ps; 60 and 120 ps | 613.7 ps SS; 47.4 ps in each slice, 56.1 ps across the block | `make signoff-checks-two-lane` |
 | Slice boundary budgets, flat, four placed slices | each group's split | all 72 groups within both sides at SS and FF (tightest 0.6 ps) | `make signoff-checks-two-lane` |
@@ -202,8 +207,7 @@ both derivative levels through the top's ECO, gates their last stages,
 checks the top's floorplan targets and runs the early sign-off and the bench
 and mutants at both levels.
 
-Open: `make signoff-two-lane` from a clean checkout, with its verdicts and
-time; the slice's route stage reads -1.7 ps of setup on the drain read pins
+Open: the slice's route stage reads -1.7 ps of setup on the drain read pins
 with its own extraction (listed in `signoff/pending`; the sign-off command
 reads +0.4 ps), and the drain read has about 2 ps each way; the slice's global
 route overflows the adjusted capacity by 59 tracks after repair (none of the
@@ -217,10 +221,12 @@ scripts leave the one-lane netlists of both levels byte-identical, and
 `make signoff` in a clean checkout of `0e2b22b` rebuilt both release layouts
 to their recorded GDS bytes (top `9c025ca1...`, slice `279318dc...`), gave
 SIGNOFF PASS at both levels (29 and 30 passed) and passed the project's
-checks (exit 0, 89 minutes). Later changes to shared files are the bench's
-new checks, which pass at both release levels with their mutants, and the
-slice floorplan's tile SRAM plans, after which the release slice's floorplan
-DEF is byte-identical to that of the clean checkout.
+checks (exit 0, 89 minutes). After the later changes to shared files (the
+bench's new checks and the slice floorplan's tile SRAM plans), `make signoff`
+in a clean checkout of `50e7f1b` did the same again: the same GDS bytes,
+SIGNOFF PASS at both levels (29 and 30 passed, each with its figures' record
+check) and the project's checks passing (exit 0, 64 minutes, beside the
+derivative's run; [runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)).
 
 ## Running
 
