@@ -835,6 +835,24 @@ slice, so their figures are estimates.
      - 0
      -
      - `GDS reproducibility <gds_reproducibility.rst>`_
+   * - two-lane slice, DRC draws ``--seed 2`` to ``--seed 5``, clean checkout of 50e7f1b
+     - drc only, pass (each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Two-lane first full pass <two_lane_first_pass.rst>`_, `windows <signoff/drc_windows_two_lane_slice.txt>`__
+   * - two-lane top, DRC draws ``--seed 2`` to ``--seed 5``, clean checkout of 50e7f1b
+     - drc only, pass (each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Two-lane first full pass <two_lane_first_pass.rst>`_, `windows <signoff/drc_windows_two_lane_top.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

@@ -138,6 +138,77 @@ the record check compares with runs/signoff.csv; the check times differ. The
 excerpts are runs/signoff/clean_wdec_slice_two_lane.txt and
 runs/signoff/clean_wdec_two_lane.txt, written by scripts/signoff_excerpt.py.
 
+DRC draws
+---------
+
+The kit's deck runs on a fifth of a die's windows in each draw. Four further
+draws at each level ran on the clean checkout's layouts (the same GDS bytes
+as the recorded runs') after its ``make signoff-two-lane``, each in its own
+folder:
+``signoff run signoff/LEVEL.toml --only drc --seed N -j CORES --out build/signoff/LEVEL_drc_seedN``,
+with 4 cores for a slice draw and 6 for a top draw, up to three at a time.
+``scripts/drc_windows.py`` counted the distinct windows that the draws ran on
+from their window clips (runs/signoff/drc_windows_two_lane_slice.txt and
+runs/signoff/drc_windows_two_lane_top.txt; slice 23 x 24 windows, top 54 x
+50).
+
+.. list-table:: DRC draws on the derivative's layouts (clean checkout of 50e7f1b)
+   :header-rows: 1
+
+   * - Level and draw
+     - Verdict
+     - Clips
+     - Distinct windows so far
+   * - slice, default draw (``make signoff-two-lane``)
+     - pass, 826 s
+     - 111
+     - 110 of 552
+   * - slice, ``--seed 2``
+     - pass, 1,024 s
+     - 111
+     - 186
+   * - slice, ``--seed 3``
+     - pass, 1,044 s
+     - 111
+     - 241
+   * - slice, ``--seed 4``
+     - pass, 998 s
+     - 111
+     - 277
+   * - slice, ``--seed 5``
+     - pass, 1,027 s
+     - 111
+     - 307 of 552 (56%)
+   * - top, default draw (``make signoff-two-lane``)
+     - pass, 1,843 s
+     - 540
+     - 537 of 2,700
+   * - top, ``--seed 2``
+     - pass, 2,887 s
+     - 540
+     - 807
+   * - top, ``--seed 3``
+     - pass, 2,873 s
+     - 540
+     - 1,048
+   * - top, ``--seed 4``
+     - pass, 2,763 s
+     - 540
+     - 1,200
+   * - top, ``--seed 5``
+     - pass, 2,850 s
+     - 540
+     - 1,368 of 2,700 (51%)
+
+Every draw found no judged marker. The markers in the rules that stock
+blocks break too (66,571 to 71,587 in a slice draw, 247,436 to 257,432 in a
+top draw) are not judged, as in every sign-off run, and no draw has a marker
+of M7.W.2 or V6.S, the rules that an earlier top grid's via stacks broke. The
+counter places a clip by the middle of its short layers, and it put some
+draws' 540 top clips in 529 to 537 windows, so its counts may be a few
+windows off. The draws leave about 245 of the slice's 552 windows and 1,332
+of the top's 2,700 unchecked by the deck.
+
 Open
 ----
 
@@ -149,9 +220,9 @@ Open
   repair (release 1.1: 14), none of the raw capacity.
 * The row output's slice side has 0.6 ps left of its 260 ps budget in
   ``u_slice_sw``.
-* Only a fifth of each die's DRC windows is drawn by a sign-off run (111 of
-  the slice's 552, 540 of the top's 2,700); the further draws are in DRC
-  draws below.
+* The DRC deck has run on about 307 of the slice's 552 windows and 1,368 of
+  the top's 2,700 in five draws each (DRC draws above); the rest are
+  unchecked.
 * SRAM views are typical-only, so SRAM paths, power and drop are estimates.
 
 Not run: the release-style hand-off views of the derivative.

@@ -213,7 +213,8 @@ reads +0.4 ps), and the drain read has about 2 ps each way; the slice's global
 route overflows the adjusted capacity by 59 tracks after repair (none of the
 raw capacity); the row output's slice side has 0.6 ps left of its budget in
 one slice; the flat insertion leaves 36 ps under its limit; the DRC deck has
-run on a fifth of each die's windows; hand-off views of the derivative are
+run on about 56% of the slice's windows and 51% of the top's in five draws
+each, all passing; hand-off views of the derivative are
 not built.
 
 Release 1.1 stays as it was: the derivative's changes to shared RTL and
@@ -250,7 +251,7 @@ each placed derivative level. A failure that `signoff/pending` lists is
 reported and does not fail CI.
 
 `make signoff-two-lane` does for the two-lane derivative what `make signoff`
-does for the release, and `make signoff-checks-two-lane` and
+does for the release (112 minutes in a clean checkout of `50e7f1b`), and `make signoff-checks-two-lane` and
 `make signoff-checks-two-lane-bad` run the project's checks alone on its
 layouts (results under `build/signoff_checks_two_lane/`). The derivative's
 levels take the same stage targets (`make wdec_slice_two_lane.route`,
