@@ -235,7 +235,7 @@ derivative's run; [runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)).
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (22 minutes on 15 cores in a fresh clone of commit `a033a41`, beside a sign-off run, with 18 steps passed). It builds
+`make ci` is what `.ci/run` calls (21 minutes on 15 cores in a fresh clone of commit `651d780`, with an empty home folder and 18 steps passed). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
