@@ -1,7 +1,8 @@
 # Puckrel-WDEC two-lane derivative, slice partition: limits from the specification
 kind = "block"
 kit = "asap7"
-# Twice the first two-lane synthesis of the slice (92,428 cells, 24-group gather window)
+# About twice the slice's synthesis at two lanes: 92,428 cells with a 24-group
+# gather window when planned, 91,711 with the 20-group window at the RTL freeze
 cells = 185000
 
 [limits]
@@ -26,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Slice outline at the derivative's RTL freeze (specification, RTL freeze of
+# the derivative): 229.176 x 230.040 um, 52,720 um2
+[[goal]]
+figure = "die_area_um2"
+max = 52800

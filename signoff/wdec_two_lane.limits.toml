@@ -62,3 +62,9 @@ min = 48.0
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 21
+
+# Die at the derivative's RTL freeze (specification, RTL freeze of the
+# derivative): 536.382 x 497.880 um, 267,053 um2
+[[goal]]
+figure = "die_area_um2"
+max = 267200
