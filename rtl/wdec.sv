@@ -331,12 +331,17 @@ module wdec
     .enabled (reset_seen)
   );
 
-  // Check the two-cycle stop: ready low at two edges in a row allows no tile SRAM read at the next edge
+  // Check the two-cycle stop at the drain pins of all four slices: ready low at one edge allows no tile SRAM read
+  // at the second edge after it. At two lanes the pins carry the issue itself, and each slice registers it before
+  // its tile SRAMs, so the pins must be low one edge after the low ready; at one lane they are the issue register.
+  // The tile buffer checks that a low read pin allows no read at its SRAMs.
+  localparam int STOP_EDGES = (LANES == 2) ? 1 : 2;
+
   property ready_stops_reads;
-    @(posedge clk) disable iff (!reset_seen || spine_rst_n !== 1'b1) (!$past(weight_ready) && !weight_ready) |=> (drain_read == 4'd0);
+    @(posedge clk) disable iff (!reset_seen || spine_rst_n !== 1'b1) !weight_ready |-> ##STOP_EDGES (drain_read == 4'd0);
   endproperty
   assert property (ready_stops_reads)
-    else $error("wdec: tile SRAM read two cycles after weight_ready fell");
+    else $error("wdec: drain read pin high two edges after weight_ready was low");
 `endif
 
 endmodule

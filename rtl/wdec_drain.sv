@@ -1,6 +1,10 @@
 // Tile drain controller
 
-module wdec_drain #(
+module wdec_drain
+`ifdef WDEC_LANES
+  import wdec_pkg::LANES;
+`endif
+#(
   parameter int OUTPUT_DEPTH = 5
 ) (
   input  logic            clk,
@@ -182,6 +186,48 @@ module wdec_drain #(
     end
   end
 
+`ifdef WDEC_LANES
+  // At two lanes each slice registers the drain read beside its tile SRAMs, so the spine sends the issue unregistered.
+  // The slice register stands in for the issue register of one lane, and the reads keep their edges.
+  if (LANES == 2) begin : g_slice_register
+    assign drain_read = {4{issue}};
+    assign drain_buffer = {4{current_buffer}};
+    assign drain_row = {4{issue_row}};
+  end
+  else begin : g_issue_register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_read <= '0;
+      end
+      else begin
+        drain_read <= {4{issue}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          drain_buffer[slice] <= current_buffer;
+          drain_row[slice] <= issue_row;
+        end
+      end
+    end
+  end
+
+  // Register the release and the output's read marks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_release <= '0;
+      read_valid <= 1'b0;
+      read_last <= 1'b0;
+    end
+    else begin
+      drain_release <= {4{issue & issue_last}};
+      read_valid <= issue;
+      read_last <= issue & issue_last;
+    end
+  end
+`else
   // Drive the tile SRAM pins of every slice from the issue register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,6 +252,7 @@ module wdec_drain #(
       end
     end
   end
+`endif
 
 `ifndef SYNTHESIS
   // Hold the checks off until this unit's reset has been seen

@@ -68,6 +68,11 @@ module wdec_slice
   logic                               result_valid;
   logic                               result_last;
   logic [LANES-1:0][VECTOR_BITS-1:0]  result_weights;
+`ifdef WDEC_LANES
+  logic                               tile_read;
+  logic                               tile_read_buffer;
+  logic [5:0]                         tile_read_row;
+`endif
 
   // Leave the scan chains to stitching
   assign scan_out = '0;
@@ -181,9 +186,40 @@ module wdec_slice
     end
   end
 
+`ifdef WDEC_LANES
+  // Register the drain read beside the tile SRAMs at two lanes, in place of the spine's issue register.
+  // The path from the spine's issue logic to the SRAM pins did not fit between the SRAM's setup at SS and its hold at FF.
+  if (LANES == 2) begin : g_drain_register
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        tile_read <= 1'b0;
+      end
+      else begin
+        tile_read <= drain_read;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drain_read) begin
+        tile_read_buffer <= drain_buffer;
+        tile_read_row <= drain_row;
+      end
+    end
+  end
+  else begin : g_drain_pins
+    assign tile_read = drain_read;
+    assign tile_read_buffer = drain_buffer;
+    assign tile_read_row = drain_row;
+  end
+
+  always_ff @(posedge clk) begin
+    release_buffer <= tile_read_buffer;
+  end
+`else
   always_ff @(posedge clk) begin
     release_buffer <= drain_buffer;
   end
+`endif
 
   // Split code words into index queue entries
   wdec_unpacker u_unpacker (
@@ -275,9 +311,15 @@ module wdec_slice
     .result_valid   (result_valid),
     .result_last    (result_last),
     .result_weights (result_weights),
+`ifdef WDEC_LANES
+    .drain_read     (tile_read),
+    .drain_buffer   (tile_read_buffer),
+    .drain_row      (tile_read_row),
+`else
     .drain_read     (drain_read),
     .drain_buffer   (drain_buffer),
     .drain_row      (drain_row),
+`endif
     .release_valid  (release_valid),
     .release_buffer (release_buffer),
     .tile_full      (tile_full),
@@ -317,6 +359,15 @@ module wdec_slice
   endproperty
   assert property (book_credit_respected)
     else $error("wdec_slice: codebook write beyond the book FIFO credits");
+
+`ifdef WDEC_LANES
+  // Check that the tile SRAMs' read follows the drain read pin by one edge
+  property drain_read_registered;
+    @(posedge clk) disable iff (!reset_seen || local_rst_n !== 1'b1) (LANES == 2) && !drain_read |=> !tile_read;
+  endproperty
+  assert property (drain_read_registered)
+    else $error("wdec_slice: tile SRAM read enabled one edge after a low drain read pin");
+`endif
 `endif
 
 endmodule
