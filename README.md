@@ -214,8 +214,9 @@ route overflows the adjusted capacity by 59 tracks after repair (none of the
 raw capacity); the row output's slice side has 0.6 ps left of its budget in
 one slice; the flat insertion leaves 36 ps under its limit; the DRC deck has
 run on about 56% of the slice's windows and 51% of the top's in five draws
-each, all passing; hand-off views of the derivative are
-not built.
+each, all passing. The hand-off views of the derivative are written and load
+(`make handoff-two-lane`, 28 checks passed), but they come from layouts that
+are not yet released.
 
 Release 1.1 stays as it was: the derivative's changes to shared RTL and
 scripts leave the one-lane netlists of both levels byte-identical, and
@@ -279,6 +280,11 @@ OpenSTA), fails on a view that is missing or does not load, and compares the
 block Liberty's port timing with flat timing, in about 5 minutes on built
 layouts. `make handoff-bad` shows each load check failing on a bad view. The record is
 [runs/handoff_views.rst](runs/handoff_views.rst).
+`make handoff-two-lane` and `make handoff-two-lane-bad` do the same for the
+two-lane derivative from `wdec_slice_two_lane`'s route and abstract and
+`wdec_two_lane`'s ECO, into `build/handoff_two_lane/` with the same file names
+(28 checks passed in 6 minutes on the layouts of `50e7f1b`,
+[runs/handoff_views_two_lane.rst](runs/handoff_views_two_lane.rst)).
 
 | Folder | Views |
 |---|---|
