@@ -338,7 +338,7 @@ module wdec
   localparam int STOP_EDGES = (LANES == 2) ? 1 : 2;
 
   property ready_stops_reads;
-    @(posedge clk) disable iff (!reset_seen || spine_rst_n !== 1'b1) !weight_ready |-> ##STOP_EDGES (drain_read == 4'd0);
+    @(posedge clk) disable iff (!reset_seen || spine_rst_n !== 1'b1) !$past(weight_ready, STOP_EDGES) |-> (drain_read == 4'd0);
   endproperty
   assert property (ready_stops_reads)
     else $error("wdec: drain read pin high two edges after weight_ready was low");
