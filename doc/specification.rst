@@ -471,7 +471,8 @@ In each slice the four lookup registers (one for each codebook) are the
 destinations, and the eight banks are the sources.
 
 * The unpacker moves index queue heads into eight per-bank request queues of
-  16 entries. At most two entries are written into one bank's queue per cycle.
+  16 entries. At most two entries are written into one bank's queue per cycle,
+  from the lowest-numbered lookup registers whose heads want that bank.
 * From the registered queues a request matrix of banks against destinations
   is formed over the first 8 entries of each queue (lookahead 8). Entries
   chosen in the previous cycle are masked.
@@ -517,8 +518,10 @@ bank's request queue is empty or when the write has waited 2 cycles. The bank
 does no read in that cycle. Writes leave the book FIFO in order, and the
 credit returns to the spine when the write is performed.
 
-The order in which lookups are served is free, and the results do not depend
-on it.
+The results do not depend on the order in which lookups are served. The order
+itself follows the rules above, and at two lanes the bench holds the latency
+of short conflict streams to the queue model's (``model/queue_model.py
+--streams``).
 
 Set interlock
 -------------

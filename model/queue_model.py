@@ -30,7 +30,7 @@ IDEAL_TIMING = {
 
 
 def simulate(policy, gather_depth, book_load, cycles, seed, lanes=2, timing=RTL_TIMING,
-             lookahead=8, bank_depth=16, index_depth=4):
+             lookahead=8, bank_depth=16, index_depth=4, words=None, priority=7):
     rng = random.Random(seed)
     dests = lanes * 4
     index_queues = [[] for _ in range(dests)]
@@ -45,7 +45,6 @@ def simulate(policy, gather_depth, book_load, cycles, seed, lanes=2, timing=RTL_
     word_slots = 2 if lanes == 1 and timing["paired_slots"] else 1
     phase = 0
     searches = collections.deque([None] * timing["head_delay"])
-    priority = 7
     book_queue = []
     book_wait = 0
     next_write = 0
@@ -83,6 +82,8 @@ def simulate(policy, gather_depth, book_load, cycles, seed, lanes=2, timing=RTL_
                 del filled[lane, loaded]
             loaded += 1
             free_cycles.append(cycle + timing["free_delay"])
+            if words is not None and loaded == len(words):
+                return cycle
         while free_cycles and free_cycles[0] <= cycle:
             free_cycles.popleft()
             freed += 1
@@ -164,9 +165,12 @@ def simulate(policy, gather_depth, book_load, cycles, seed, lanes=2, timing=RTL_
 
         # issue a row slot, checking the slots of a whole code word at its first
         slots_needed = word_slots if phase == 0 else 0
+        if words is not None and issued == len(words):
+            continue
         if not any(full) and issued - freed + slots_needed <= gather_depth:
             for dest in range(dests):
-                index_queues[dest].append((issued, rng.randrange(8)))
+                bank = rng.randrange(8) if words is None else words[issued][dest]
+                index_queues[dest].append((issued, bank))
             issued += 1
             phase = (phase + 1) % word_slots
 
@@ -176,12 +180,48 @@ def simulate(policy, gather_depth, book_load, cycles, seed, lanes=2, timing=RTL_
     return weights_per_cycle, writes_per_cycle
 
 
+# Conflict streams of the bench's service_order run: the bank of each lookup register of one slice (lane 0
+# codebooks 0 to 3, then lane 1) in each code word. Every slice gets the same stream.
+SERVICE_ORDER_STREAMS = (
+    "74737167 77377157 77337566 74737156",
+    "17777311 77777604 76407203 72773777",
+    "76776767 77667767 66666767",
+    "56556666 66665555 56665555 56656565",
+    "75777575 77575575 57575557",
+    "67756556 64565466 54544575",
+)
+
+# Two conflict-free words lead each stream. Their lookups are all served in their first cycle, whatever the
+# priority diagonal, and the head search then sets the diagonal before the stream's first conflict.
+LEAD_IN = "01234567 01234567"
+
+
+def stream_delay(stream, priority):
+    """Cycles from the last word's issue to the retire of its row slot, at two lanes from an idle slice"""
+    words = [[int(bank) for bank in word] for word in stream.split()]
+    last_retire = simulate("wavefront_head", 20, False, 4000, 1, lanes=2, words=words, priority=priority)
+    return last_retire - (len(words) - 1)
+
+
+def print_streams():
+    conflict_free = stream_delay(LEAD_IN, 7)
+    print("Service order streams, two lanes, 20 groups, RTL loop timing, from each starting priority diagonal")
+    print("stream  extra cycles over a conflict-free tile (diagonals 0 to 7)")
+    for number, stream in enumerate(SERVICE_ORDER_STREAMS):
+        extra = [stream_delay(LEAD_IN + " " + stream, priority) - conflict_free for priority in range(8)]
+        print(f"{number:>6}  {' '.join(f'{cycles:>2}' for cycles in extra)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--ideal", action="store_true")
+    parser.add_argument("--streams", action="store_true", help="extra latency of the bench's service order streams")
     args = parser.parse_args()
+    if args.streams:
+        print_streams()
+        return
     timing = IDEAL_TIMING if args.ideal else RTL_TIMING
     name = "ideal" if args.ideal else "RTL"
     print(f"{name} loop timing, seed {args.seed}, {args.cycles} cycles, one slice scaled to the block")

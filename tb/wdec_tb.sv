@@ -835,6 +835,51 @@ module wdec_tb;
     wait_drained();
     $display("latency: a 64-row tile at the full code port rate took %0d cycles", latency_cycles);
     $display("FIGURE tile_latency_cycles %0d", figure);
+
+    // Take the service order streams here too, because the sign-off command runs twelve runs at most
+    if (wdec_pkg::LANES == 2) begin
+      run_service_order();
+    end
+  endtask
+
+  // Service order: short conflict streams from an idle block, each as one tile at the full code port rate. The
+  // order in which the banks serve the lookups sets the tile latency, which must be the queue model's.
+  task automatic run_service_order();
+    code_word_queue_t code_words;
+    string banks;
+    logic [63:0] part;
+    int expected;
+
+    $display("service_order: loading set 0");
+    load_set(1'b0, 4);
+    wait_drained();
+
+    for (int stream = 0; stream < SERVICE_ORDER_STREAMS; stream++) begin
+      banks = {SERVICE_ORDER_LEAD_IN, " ", SERVICE_ORDER_BANKS[stream]};
+      code_words.delete();
+      for (int word = 0; 9 * word < banks.len(); word++) begin
+        for (int lookup = 0; lookup < 8; lookup++) begin
+          part[8*lookup+:8] = stimulus::entry_index(banks[9*word+lookup] - "0", stimulus::below(4));
+        end
+        code_words.push_back({4{part}});
+      end
+      tick(64);
+      send_code_words(1'b0, code_words);
+      wait_drained();
+
+      expected = LATENCY_EXPECTED + SERVICE_ORDER_EXTRA_CYCLES[stream];
+      if (latency_tile != tile_count - 1) begin
+        fail($sformatf("service_order: latency of stream %0d was not measured", stream));
+      end else if (wdec_pkg::LANES != 2) begin
+        $display("service_order: stream %0d took %0d cycles, not compared, the model's figures are for two lanes",
+                 stream, latency_cycles);
+      end else if (latency_cycles != expected) begin
+        fail($sformatf("service_order: stream %0d took %0d cycles, the queue model gives %0d", stream,
+                       latency_cycles, expected));
+      end else begin
+        $display("service_order: stream %0d took %0d cycles, as in the queue model", stream, latency_cycles);
+      end
+    end
   endtask
 
   // Backpressure: weight_ready random, toggling and mostly low
@@ -1905,6 +1950,7 @@ module wdec_tb;
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
+      "service_order": run_service_order();
       "backpressure": run_backpressure();
       "collisions":   run_collisions();
       "scales":       run_scales();

@@ -61,6 +61,21 @@ package wdec_tb_pkg;
   localparam int ERROR_OVERLONG_BIT = 1;
   localparam int ERROR_ADDRESS_BIT = 2;
 
+  // Service order streams: the bank of each lookup register of a slice (lane 0 codebooks 0 to 3, then lane 1)
+  // in each code word, and the cycles that the queue model adds to the tile latency over a conflict-free tile
+  // (model/queue_model.py --streams). Two conflict-free words lead each stream.
+  localparam int SERVICE_ORDER_STREAMS = 6;
+  localparam string SERVICE_ORDER_LEAD_IN = "01234567 01234567";
+  localparam string SERVICE_ORDER_BANKS[SERVICE_ORDER_STREAMS] = '{
+    "74737167 77377157 77337566 74737156",
+    "17777311 77777604 76407203 72773777",
+    "76776767 77667767 66666767",
+    "56556666 66665555 56665555 56656565",
+    "75777575 77575575 57575557",
+    "67756556 64565466 54544575"
+  };
+  localparam int SERVICE_ORDER_EXTRA_CYCLES[SERVICE_ORDER_STREAMS] = '{12, 14, 9, 12, 11, 6};
+
   // Collision patterns
   localparam int PATTERN_RETURN_CLASH = 0;
   localparam int PATTERN_HOT_BANK = 1;
