@@ -83,6 +83,7 @@ step early_wdec_two_lane signoff run signoff/wdec_two_lane.toml --early build/wd
 step fifo_pointer make fifo-pointer-proof
 step fifo_pointer_bad make fifo-pointer-proof-bad
 step bench_long_stall make bench-long-stall
+step bench_long_stall_two_lane make bench-long-stall-two-lane
 
 # Equivalence of each level's last netlist with its RTL
 step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
