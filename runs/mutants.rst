@@ -269,3 +269,192 @@ The arguments above come from reading the RTL and from the scratch runs. Of
 the five equivalences only that of mutant 103 was proved, by the command and
 in one run of three. Its proofs of mutants 16, 95, 109 and 90 ended without
 showing them equivalent, and no other proof was attempted.
+
+Two-lane derivative
+===================
+
+The mutants check of the derivative's levels, on the RTL of commit
+``7507f39`` with the stop assertion rewritten (below), left the same
+survivors, with the same numbers, as on commit ``d232ef8``: four at the slice
+(``wdec_slice_two_lane``) and three at the top (``wdec_two_lane``).
+Three slice survivors change only the order in which the banks serve the
+lookups. The specification leaves that order free for the results, but it
+defines the scheduling that sets it (Bank scheduling), and the queue model
+implements that scheduling at the RTL's loop timing. A new bench run,
+``service_order``, compares the latency of short conflict streams with the
+queue model's and kills all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 18 26
+
+   * - Level
+     - Mutant
+     - Change
+     - Outcome
+     - Test or reason
+   * - slice
+     - 15
+     - ``wdec_bank_sched.sv`` line 202, an entry of lookup register 0 at
+       position 4 of bank 7's window is left out of the registered request
+       matrix, so bank 7 does not offer lookup register 0 that entry for a cycle
+     - killed
+     - ``service_order`` streams 0 and 1: 31 and 33 cycles, the model 32 and 34
+   * - slice
+     - 29
+     - ``wdec_bank_sched.sv`` line 128, in the admission of lookup register 4
+       to bank 6, register 1 alone counts as two lower heads, so register 4 is
+       not queued beside register 1 and waits a cycle
+     - killed
+     - streams 2 and 3: 30 and 33 cycles, the model 29 and 32
+   * - slice
+     - 97
+     - ``wdec_bank_sched.sv`` line 128, lookup register 5 is never the second
+       head queued into bank 5 in a cycle
+     - killed
+     - streams 4 and 5: 29 and 27 cycles, the model 31 and 26
+   * - slice
+     - 92
+     - ``wdec_unpacker.sv`` line 129, ``row_count[5]`` stuck at 0
+     - equivalent in the block
+     - as slice mutant 90 of the release: the spine marks the 64th code word
+       as last (``tile_ends`` in ``wdec_code_in``) at both lane counts
+   * - top
+     - 2
+     - ``wdec_regs.sv`` line 169, bit 22 of the next value of
+       ``stall_counter`` stuck at 0
+     - killed by ``long_stall``, a survivor of the sign-off check
+     - as top mutant 3 of the release
+   * - top
+     - 99
+     - ``wdec_drain.sv`` line 173, ``start`` stuck at 0 in
+       ``else if (start)``
+     - equivalent
+     - as top mutant 95 of the release. Commit ``7507f39`` changed only the
+       registers behind the drain pins, not ``start``, ``active`` or the
+       tile queue
+   * - top
+     - 109
+     - ``wdec_out.sv`` line 174, ``output_pop`` loses its reset
+     - equivalent
+     - as top mutant 109 of the release; the output stage and the reset
+       sequence are the release's
+
+Service order streams
+---------------------
+
+Each stream is one tile sent at the full code port rate into an idle block,
+with the same banks in every slice: two conflict-free code words, then two to
+four code words whose lookups meet on a few banks. The two lead words are
+served in their first cycle whatever the priority diagonal, and the head
+search then sets the diagonal, so the latency does not depend on where the
+idle block's rotating diagonal stood. The queue model gives the same figure
+from all eight starting diagonals. The bench compares each tile's latency
+(last code word to first row) with the pipeline table's 20 cycles plus the
+cycles that the model adds over a conflict-free tile. You print the model's
+figures with ``python3 model/queue_model.py --streams``.
+
+The queue model now takes a stream of banks in place of random ones and a
+starting diagonal, and its random figures are unchanged. The streams were
+chosen by search in scratch runs on the sign-off command's mutated slice
+netlist (build/signoff/tl_mut_slice), built again with a probe version of the
+bench in build/scratch/slice_mut. In 400 random streams of two to six words
+after the lead words, each run after eight different idle gaps, the netlist
+without a mutant matched the model in all 3,200 tiles. Mutants 15, 29 and 97
+differed from the model at every gap in 3, 2 and 8 of the streams and at no
+gap in the others, and two streams were kept for each. Mutants 15 and 97 make
+some streams faster. Without the lead words, the latency of 900 random
+streams was always one of the model's figures for the eight starting
+diagonals, but for 391 of them those figures differ, so the lead words are
+needed.
+
+The sign-off command takes twelve bench runs at most, and the bench has
+twelve, so the ``latency`` run takes the six streams at two lanes after its
+own checks, and ``+test=service_order`` runs them alone. The ``latency`` run
+grows from 800 to 1,710 cycles. The twelve runs take 4.8 s of the 40 s budget
+(build/signoff/tl_mut_slice_2). At one lane the streams run with every row
+checked, but their latency is not compared, because the model's figures are
+for two lanes.
+
+The bad case ``tests/cases/wdec_bank_sched_one_push.sed`` lets the scheduler
+queue at most one head per bank in a cycle instead of two. Applied to a copy
+of the sources, it fails the ``latency`` run at two lanes on five of the six
+streams (33, 33, 37, 29 and 27 cycles against 32, 34, 32, 31 and 26), with no
+RTL assertion firing.
+
+Top mutant 2
+------------
+
+You run ``long_stall`` at two lanes with ``make bench-long-stall-two-lane``,
+which compiles a one-line file defining ``WDEC_LANES`` ahead of the package,
+as the derivative's design files do. On the RTL it passes in 7.7 s.
+On the sign-off command's mutated top netlist (build/signoff/tl_mut_top),
+built again with the bench for the command's simulator in
+build/scratch/top_mut, mutant 2 fails it: the stall counter reads 64 at each
+of the three reads where the bench saw 4,194,368 (687 s). The same build
+without a mutant passes (681 s). The sign-off check still counts mutant 2 as
+a survivor, within its bars, because its runs stop long before 2\ :sup:`22`
+cycles.
+
+Stop assertion
+--------------
+
+Commit ``7507f39`` wrote the stop assertion in ``wdec.sv`` as
+``!weight_ready |-> ##STOP_EDGES (drain_read == 4'd0)``, which the sign-off
+command's simulator does not build ("Unsupported: Implication with sequence
+expression"). The bench and mutants checks of both derivative levels then
+ended in ERROR. It now reads
+``!$past(weight_ready, STOP_EDGES) |-> (drain_read == 4'd0)``, the same
+check. It still fails on the stop's bad cases, ``wdec_drain_stop_late.sed``
+and ``wdec_out_ready_late.sed`` in tests/cases/, in the ``backpressure`` run
+at both lane counts (24 and 529 failed checks at two lanes, 35 and 528 at
+one). The twelve runs pass at both lane counts in the simulator, and at two
+lanes in the sign-off command's runs below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Bench
+     - All mutants
+     - Control mutants
+     - Survivors
+     - Mutants time
+   * - slice
+     - build/signoff/tl_mut_slice
+     - before ``service_order``
+     - 28 of 30
+     - 18 of 20
+     - 15, 29, 92, 97
+     - 392 s
+   * - top
+     - build/signoff/tl_mut_top
+     - before ``service_order``
+     - 29 of 30
+     - 18 of 20
+     - 2, 99, 109
+     - 558 s
+   * - slice
+     - build/signoff/tl_mut_slice_2
+     - with ``service_order``
+     - 30 of 30
+     - 19 of 20
+     - 92
+     - 389 s
+   * - top
+     - build/signoff/tl_mut_top_2
+     - with ``service_order``
+     - 29 of 30
+     - 18 of 20
+     - 2, 99, 109
+     - 800 s
+
+Each run is ``signoff run`` with ``--only lock,design,bench,mutants`` on 2 or
+3 cores, and every bench check passed 15 of 15 items. The command's proofs
+did not show mutants 92, 99 or 109 equivalent, as in the release, and the
+arguments for them come from reading the RTL. Not run here: coverage and the
+gate-level runs, which only a whole sign-off run makes.

@@ -173,7 +173,7 @@ released: its closure and hand-off follow. Its RTL and outline are frozen
 | Peak rate, no bank conflicts | 64 weights per cycle | 64.00 (59.4 across back-to-back tiles, the code port's framing) | bench, collisions run |
 | Latency, last code word to first row | 21 cycles | 20 cycles | bench, latency run at two lanes |
 | Bench runs at two lanes | every run | 12 of 12 pass | bench |
-| Mutants caught, all and control | 85% and 70% | slice 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | sign-off command, mutants |
+| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | sign-off command, mutants ([runs/mutants.rst](runs/mutants.rst)) |
 | Cells, slice, synthesis | about 110,000 a level | 91,711 (16 slots: 85,319) | two-lane synthesis |
 | Slice outline at 63% | near square | 229.176 x 230.040 um, 63.1% at the floorplan | two-lane slice floorplan |
 | Die | about 1.1 to 1 | 536.382 x 497.880 um, 1.077 to 1 | two-lane top floorplan |
@@ -244,11 +244,11 @@ pins, unrouted nets and router markers) and the floorplan check, each with a
 bad case that must fail, `signoff run --early` on each level's placed DEF,
 equivalence of each level's last netlist, the proof of the output FIFO's
 pointer range on which the top's equivalence rests (with its bad case), the
-bench's `long_stall` run, and, beside the flow, the sign-off command's lock,
-design, bench and mutants checks at every level. It also builds both levels
-of the two-lane derivative through the top's ECO, gates their last stages,
-checks the two-lane top's floorplan targets and runs `signoff run --early` on
-each placed derivative level. A failure that `signoff/pending` lists is
+bench's `long_stall` run at both lane counts, and, beside the flow, the
+sign-off command's lock, design, bench and mutants checks at every level. It
+also builds both levels of the two-lane derivative through the top's ECO,
+gates their last stages, checks the two-lane top's floorplan targets and runs
+`signoff run --early` on each placed derivative level. A failure that `signoff/pending` lists is
 reported and does not fail CI.
 
 `make signoff-two-lane` does for the two-lane derivative what `make signoff`
