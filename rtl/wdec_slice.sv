@@ -199,11 +199,11 @@ module wdec_slice
       end
     end
 
+    // Take the buffer and row at every edge, because they matter only with the read, and an enable on the read pin
+    // would put its multiplexer into the pin's short window between setup at SS and hold at FF
     always_ff @(posedge clk) begin
-      if (drain_read) begin
-        tile_read_buffer <= drain_buffer;
-        tile_read_row <= drain_row;
-      end
+      tile_read_buffer <= drain_buffer;
+      tile_read_row <= drain_row;
     end
   end
   else begin : g_drain_pins
