@@ -87,7 +87,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/wdec_slice_func.sdc",
+      "constraints/wdec_slice_two_lane_func.sdc",
       "constraints/wdec_slice_shift.sdc"
     ]
   },

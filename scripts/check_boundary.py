@@ -62,7 +62,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--table", required=True, help="per-pin table to write")
+    parser.add_argument("--split", action="append", default=[], metavar="GROUP=TOP,SLICE",
+                        help="a level's own split of a group in ps, such as a derivative's")
     args = parser.parse_args()
+    budgets = dict(BUDGETS)
+    for split in args.split:
+        group, sides = split.split("=")
+        top, slice_side = (float(side) for side in sides.split(","))
+        budgets[group] = (top, slice_side)
+        print(f"boundary: {group} split {top:.0f} ps top, {slice_side:.0f} ps slice")
 
     status = 0
     with open(args.table, "w") as table:
@@ -134,7 +142,7 @@ def main():
             table.write("# pin direction top_side_ps slice_side_ps top_budget slice_budget slack_ps verdict path\n")
             for pin, direction in pins.items():
                 port = re.sub(r"\[\d+\]$", "", pin.split("/", 1)[1])
-                budget_top, budget_slice = BUDGETS.get(port, REGISTERED)
+                budget_top, budget_slice = budgets.get(port, REGISTERED)
                 key = (pin.split("/")[0], port)
                 group = ports.setdefault(key, {"count": 0, "top": -1e9, "slice": -1e9, "slack": 1e9,
                                                "bad": 0, "none": 0, "budget": (budget_top, budget_slice)})

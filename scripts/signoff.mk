@@ -152,7 +152,7 @@ signoff-clock-bad: signoff-inputs
 
 signoff-boundary: signoff-inputs
 	$(call flat_sessions,scripts/check_boundary.tcl,wdec,boundary_session,)
-	$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/boundary_table.txt \
+	$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/boundary_table.txt $(BOUNDARY_SPLITS) \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/boundary_session_wdec_$(mode)_$(corner).txt))
 
 # Worst flat paths through each slice boundary and inside each level, for the hand-off reports
@@ -165,7 +165,7 @@ signoff-boundary-bad: signoff-inputs
 	$(call FLAT_SESSION,scripts/check_boundary.tcl,wdec,func,ss,$(SIGNOFF_CHECKS)/flat/bad/boundary_session.log,$(CURDIR)/tests/cases/boundary_slow_net.tcl) \
 	  || { tail -5 $(SIGNOFF_CHECKS)/flat/bad/boundary_session.log; exit 1; }
 	@grep -E "^bad case" $(SIGNOFF_CHECKS)/flat/bad/boundary_session.log
-	@$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/bad/table.txt $(SIGNOFF_CHECKS)/flat/bad/boundary_session.txt \
+	@$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/bad/table.txt $(BOUNDARY_SPLITS) $(SIGNOFF_CHECKS)/flat/bad/boundary_session.txt \
 	  > $(SIGNOFF_CHECKS)/flat/bad/check.log; \
 	grep -E "^FAIL boundary func SS u_slice_ne/code_valid" $(SIGNOFF_CHECKS)/flat/bad/check.log; \
 	if grep -q "^FAIL boundary func SS u_slice_ne/code_valid " $(SIGNOFF_CHECKS)/flat/bad/check.log; then \

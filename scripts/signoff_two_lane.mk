@@ -1,7 +1,12 @@
 # Project checks on the two-lane derivative
 
 TWO_LANE_CHECKS := $(BUILD)/signoff_checks_two_lane
-TWO_LANE_LEVELS := CHECK_SLICE_LEVEL=wdec_slice_two_lane CHECK_TOP_LEVEL=wdec_two_lane SIGNOFF_CHECKS=$(TWO_LANE_CHECKS)
+# The slices register the drain read at two lanes, so its group takes the registered split, and the code and
+# codebook words give the slice 40 ps more
+TWO_LANE_SPLITS := --split drain_read=320,200 --split drain_buffer=320,200 --split drain_row=320,200 \
+  $(foreach group,code_last code_set code_scale code_index book_addr book_data,--split $(group)=280,240)
+TWO_LANE_LEVELS := CHECK_SLICE_LEVEL=wdec_slice_two_lane CHECK_TOP_LEVEL=wdec_two_lane SIGNOFF_CHECKS=$(TWO_LANE_CHECKS) \
+  BOUNDARY_SPLITS="$(TWO_LANE_SPLITS)"
 
 # Equivalence sees the derivative's top module and defines
 EQUIV_ENV_wdec_slice_two_lane = FLOW_RTL="$(RTL_wdec_slice_two_lane)" FLOW_SDC=$(SDC_wdec_slice_two_lane) \

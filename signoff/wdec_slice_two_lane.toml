@@ -23,24 +23,19 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement, and the RTL ties the scan outputs low"
 
 # Boundary budgets that the top gives the slice (specification, Budgets, Slice boundary): after the 21 ps of
-# uncertainty the slice takes 200 ps of a registered path, 290 ps at the two clock-gate enables, 260 ps of the row
-# data and 310 ps of the unregistered drain read pins; the rest lies outside it
+# uncertainty the slice takes 200 ps of a registered path (the drain read pins included, which the slice registers
+# at two lanes), 240 ps of the code and codebook words, 290 ps at the two clock-gate enables and 260 ps of the row
+# data; the rest lies outside it
 [[timing.port]]
-name = "drain_read"
+name = "code_[lsi]*"
 modes = ["func"]
-input_ns = [0.0, 0.378]
+input_ns = [0.0, 0.448]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = "drain_buffer"
+name = "book_[ad]*"
 modes = ["func"]
-input_ns = [0.0, 0.378]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "drain_row*"
-modes = ["func"]
-input_ns = [0.0, 0.378]
+input_ns = [0.0, 0.448]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -79,7 +74,7 @@ load_ff = 4.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wdec_slice_func.sdc"]
+sdc = ["constraints/wdec_slice_two_lane_func.sdc"]
 
 [[mode]]
 name = "shift"

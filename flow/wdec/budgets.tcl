@@ -17,6 +17,10 @@ set budgets_into {
   book_valid 230 book_addr 320 book_data 320 drain_release 320 rst_n 320
   drain_read 210 drain_buffer 210 drain_row 210
 }
+# A derivative's settings may move a group's split
+if {[info exists ::budgets_into_level]} {
+  set budgets_into [dict merge $budgets_into $::budgets_into_level]
+}
 set budgets_out_of {
   code_credit 320 book_credit 320 tile_full 320 stat_conflict 320 row_valid 320 row_data 260
 }

@@ -10,12 +10,15 @@ stitch_scan_chains 8 scan_in scan_out 1
 
 # Read the constraints again, so that the port delays count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $root/constraints/wdec_slice_func.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Repair hold on the drain read pins against an arrival 10 ps earlier than the constraints give. They reach the tile
 # SRAMs without a register, and sign-off's extraction read their hold 2.5 ps worse than the router's after routing.
-set_input_delay {*}[at_mean_arrival clk] -min -10.0 [get_ports {drain_read drain_buffer drain_row[*]}]
+# A derivative that registers them in the slice leaves this out.
+if {![info exists ::slice_drain_registered]} {
+  set_input_delay {*}[at_mean_arrival clk] -min -10.0 [get_ports {drain_read drain_buffer drain_row[*]}]
+}
 
 # Repair setup, then hold at both corners, then the slew of what hold repair added
 # A hold margin of 5 ps covers the few picoseconds that hold inside the slice loses in flat timing

@@ -6,7 +6,11 @@ read_design wdec_slice $::env(FLOW_INPUT)
 
 # Read the functional constraints
 # Scan enable stays free in the layout flow, so that shift paths get hold repair
+# A derivative's settings may name functional constraints of its own
 set constraints $root/constraints/wdec_slice_func.sdc
+if {[info exists ::slice_constraints]} {
+  set constraints $root/$::slice_constraints
+}
 set ::clock_tree_built [expr {$stage ni {floorplan place clock}}]
 if {$stage eq "abstract"} {
   set ::flow_scan_free 0

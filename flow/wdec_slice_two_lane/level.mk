@@ -5,8 +5,8 @@ TOP_wdec_slice_two_lane := wdec_slice
 DEFINES_wdec_slice_two_lane := WDEC_LANES=2
 SCRIPTS_wdec_slice_two_lane := wdec_slice
 RTL_wdec_slice_two_lane = $(RTL_wdec_slice)
-SDC_wdec_slice_two_lane = $(SDC_wdec_slice)
-MODES_wdec_slice_two_lane = $(MODES_wdec_slice)
+SDC_wdec_slice_two_lane := constraints/wdec_slice_two_lane_func.sdc
+MODES_wdec_slice_two_lane := constraints/wdec_slice_two_lane_func.sdc constraints/wdec_slice_shift.sdc
 KEEP_wdec_slice_two_lane = $(KEEP_wdec_slice)
 ABSTRACT_FROM_wdec_slice_two_lane := route
 FINAL_wdec_slice_two_lane := route

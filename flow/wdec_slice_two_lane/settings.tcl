@@ -13,3 +13,18 @@ set ::slice_band_soft both
 # Stand the tile SRAMs in the northeast either side of a gap, address ends facing it, and the drain pins at the gap,
 # so that the unregistered drain read meets both setup and hold
 set ::slice_tile_plan facing_top
+
+# The drain read is registered in the slice at two lanes, so its pins are a registered boundary
+set ::slice_constraints constraints/wdec_slice_two_lane_func.sdc
+set ::slice_drain_registered 1
+
+# Buffer and add hold delay on the fastest threshold voltage only, the tree's own, and in small steps.
+# The registers of the registered boundary pins take their clock about 50 ps before the reference register at SS and
+# 15 to 30 ps after it at FF, so their pins need up to 50 ps of hold delay at FF. Regular and low threshold delay cells
+# slow down about 2.2 times from FF to SS against 1.7 times for the tree, and that hold delay then took the setup
+# slack. The two larger hold cells add up to 63 ps at SS in one step, which overshot the drain read pins' window.
+set ::kit_dont_use [concat $::kit_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+set ::kit_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
+
+# Keep the placer's first pass out of the pin channels between the banks of each column pair
+set ::slice_pin_channel_soft 1

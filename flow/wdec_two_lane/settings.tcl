@@ -2,3 +2,10 @@
 
 # The slices are the two-lane slice level's
 set ::slice_level wdec_slice_two_lane
+
+# The slices register the drain read at two lanes, so the spine's issue logic takes the registered boundary's 320 ps
+# The code and codebook words give the slice 40 ps of their 320 ps, since the top's side measured at most 234 ps
+set ::budgets_into_level {
+  drain_read 320 drain_buffer 320 drain_row 320
+  code_last 280 code_set 280 code_scale 280 code_index 280 book_addr 280 book_data 280
+}
