@@ -12,4 +12,10 @@ GDS_EXTRA_wdec := $(BUILD)/wdec_slice/final/wdec_slice.gds
 LEF_EXTRA_wdec = $(if $(SLICE_VIEWS),$(SLICE_VIEWS),$(BUILD)/wdec_slice/abstract)/wdec_slice.lef
 
 # The top is laid out again whenever the slice's views change
-VIEWS_wdec = $(if $(SLICE_VIEWS),$(wildcard $(SLICE_VIEWS)/wdec_slice*),$(BUILD)/wdec_slice/abstract/wdec_slice.lef $(wildcard $(BUILD)/wdec_slice/abstract/wdec_slice_*.lib))
+# The slice's Liberty is named corner by corner, because a wildcard read before the abstract exists would leave it
+# out of the floorplan's content key in a clean build, and the next make would then lay the top out again
+# Listed in the order of a sorted wildcard, so that the keys of builds made before stay as they were
+SLICE_CORNERS := ff ss tt
+VIEWS_wdec = $(if $(SLICE_VIEWS),$(wildcard $(SLICE_VIEWS)/wdec_slice*),$(BUILD)/wdec_slice/abstract/wdec_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(BUILD)/wdec_slice/abstract/wdec_slice_$(corner).lib))
+$(foreach corner,$(SLICE_CORNERS),$(BUILD)/wdec_slice/abstract/wdec_slice_$(corner).lib): $(BUILD)/wdec_slice/abstract/wdec_slice.lef ;

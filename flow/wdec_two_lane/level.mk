@@ -15,4 +15,5 @@ FLOORPLAN_wdec_two_lane = $(FLOORPLAN_wdec) $(wildcard flow/wdec_two_lane/floorp
 TWO_LANE_SLICE_VIEWS := $(BUILD)/wdec_slice_two_lane/abstract
 GDS_EXTRA_wdec_two_lane := $(BUILD)/wdec_slice_two_lane/final/wdec_slice_two_lane.gds
 LEF_EXTRA_wdec_two_lane = $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef
-VIEWS_wdec_two_lane = $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef $(wildcard $(TWO_LANE_SLICE_VIEWS)/wdec_slice_*.lib)
+VIEWS_wdec_two_lane = $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TWO_LANE_SLICE_VIEWS)/wdec_slice_$(corner).lib)
+$(foreach corner,$(SLICE_CORNERS),$(TWO_LANE_SLICE_VIEWS)/wdec_slice_$(corner).lib): $(TWO_LANE_SLICE_VIEWS)/wdec_slice.lef ;
