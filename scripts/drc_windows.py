@@ -44,22 +44,43 @@ def main():
     union = set()
     status = 0
     print(f"# Written by scripts/drc_windows.py; die {args.die[0]} x {args.die[1]} um in {args.grid[0]} x {args.grid[1]} windows")
+    grid_line = f"# die {args.die[0]} x {args.die[1]} um in {args.grid[0]} x {args.grid[1]} windows"
     for folder in args.folders:
         clips = glob.glob(os.path.join(folder, "window*.gds"))
-        if not clips:
-            print(f"drc_windows: no window clips in {folder}", file=sys.stderr)
-            status = 1
-            continue
+        listing = os.path.join(folder, "windows.txt")
         cells = set()
         unplaced = 0
-        for clip in clips:
-            cell = window_cell(clip, *args.die, *args.grid)
-            if cell is None:
-                unplaced += 1
-            else:
-                cells.add(cell)
+
+        # Read a draw whose clips were deleted to save disk from the list that an earlier count wrote
+        if not clips:
+            if not os.path.exists(listing):
+                print(f"drc_windows: no window clips and no windows.txt in {folder}", file=sys.stderr)
+                status = 1
+                continue
+            with open(listing) as saved:
+                lines = saved.read().splitlines()
+            if not lines or lines[0] != grid_line:
+                print(f"drc_windows: {listing} was counted on another die or grid", file=sys.stderr)
+                status = 1
+                continue
+            for line in lines[2:]:
+                column, row = line.split()
+                cells.add((int(column), int(row)))
+            clips_counted = lines[1].split()[1]
+        else:
+            for clip in clips:
+                cell = window_cell(clip, *args.die, *args.grid)
+                if cell is None:
+                    unplaced += 1
+                else:
+                    cells.add(cell)
+            clips_counted = str(len(clips))
+            with open(listing, "w") as saved:
+                saved.write(grid_line + "\n")
+                saved.write(f"# {clips_counted} clips, {unplaced} without a short layer\n")
+                saved.writelines(f"{column} {row}\n" for column, row in sorted(cells))
         union |= cells
-        print(f"{folder}: {len(clips)} clips, {len(cells)} distinct windows, {unplaced} without a short layer, "
+        print(f"{folder}: {clips_counted} clips, {len(cells)} distinct windows, {unplaced} without a short layer, "
               f"{len(union)} distinct windows so far", flush=True)
         if unplaced:
             status = 1
