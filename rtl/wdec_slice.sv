@@ -360,14 +360,18 @@ module wdec_slice
   assert property (book_credit_respected)
     else $error("wdec_slice: codebook write beyond the book FIFO credits");
 
-`ifdef WDEC_LANES
-  // Check that the tile SRAMs' read follows the drain read pin by one edge
-  property drain_read_registered;
-    @(posedge clk) disable iff (!reset_seen || local_rst_n !== 1'b1) (LANES == 2) && !drain_read |=> !tile_read;
+  // Check the slice's part of the two-cycle stop at both tile SRAMs: a low drain read pin allows no read at the next
+  // edge at two lanes, where the slice registers the read, and none at the same edge at one lane
+  logic tile_ram_read;
+
+  assign tile_ram_read = |(u_tile_buffer.ram_enable & ~u_tile_buffer.ram_write);
+
+  property read_follows_drain_pin;
+    @(posedge clk) disable iff (!reset_seen || local_rst_n !== 1'b1)
+      ((LANES == 2) ? !$past(drain_read) : !drain_read) |-> !tile_ram_read;
   endproperty
-  assert property (drain_read_registered)
-    else $error("wdec_slice: tile SRAM read enabled one edge after a low drain read pin");
-`endif
+  assert property (read_follows_drain_pin)
+    else $error("wdec_slice: tile SRAM read without a drain read pin at the edge before it");
 `endif
 
 endmodule

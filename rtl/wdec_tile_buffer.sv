@@ -167,13 +167,6 @@ module wdec_tile_buffer
   endproperty
   assert property (read_only_full_buffer)
     else $error("wdec_tile_buffer: drain read of a buffer that is not full");
-
-  // Check that a low drain read allows no tile SRAM read, the slice's part of the two-cycle stop
-  property read_only_when_drained;
-    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !drain_read |-> ((ram_enable & ~ram_write) == 2'b00);
-  endproperty
-  assert property (read_only_when_drained)
-    else $error("wdec_tile_buffer: tile SRAM read without a drain read");
 `endif
 
 endmodule
