@@ -10,8 +10,8 @@ set ::slice_strap_pitch 5.28
 # Keep the middle band behind both east columns free of logic at global placement, for the crossbar's eastward wires
 set ::slice_band_soft both
 
-# Stand the tile SRAMs in the northeast either side of a gap, address ends facing it, and the drain pins at the gap,
-# so that the unregistered drain read meets both setup and hold
+# Stand the tile SRAMs in the northeast either side of a gap, address ends facing it, and the drain pins at the gap.
+# The plan was made for the unregistered drain read and is kept now that the slice registers it.
 set ::slice_tile_plan facing_top
 
 # The drain read is registered in the slice at two lanes, so its pins are a registered boundary
