@@ -430,7 +430,10 @@ Two-lane derivative
 
 The plan for the two-lane derivative was reviewed by one reviewer who got
 the requirements, the plan with its two-lane section and the released
-project to read (rows D1 to D5). The results name the derivative's runs of
+project to read (rows D1 to D5). The change that moved the drain read
+register into the slices was reviewed by another reviewer who got the
+requirements, the specification's budget and derivative sections, the
+interface and the RTL (rows D6 to D9). The results name the derivative's runs of
 its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
 
 .. list-table::
@@ -500,3 +503,46 @@ its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
      - The bench and the model follow the specification at both lane counts.
      - the bench's twelve runs at two lanes; runs: two-lane bench runs
      - 12 of 12 pass
+   * - D6
+     - The derivative's first full pass read -1.7 ps of setup and +1.4 ps of
+       hold at the slice route stage on the unregistered drain read into the
+       tile SRAMs, whose slice side had to fit between the SRAM's setup at SS
+       and its hold at FF.
+     - high
+     - At two lanes each slice registers the drain read beside its tile SRAMs
+       in place of the spine's issue register; the reads keep their edges, so
+       latency and stop are unchanged. The drain pins became a registered
+       boundary (320 ps top, 200 ps slice).
+     - runs: two-lane closure; the bench's latency and backpressure runs at
+       two lanes; sign-off of both derivative levels
+     - see runs
+   * - D7
+     - The drain group's top side was set to 320 ps without a derivation.
+       The spine's one issue logic drives all four slices' drain pins, whose
+       groups lie up to 320 um apart, so at least one group is 160 um or more
+       from it and the premise that each spine register stands beside its
+       slice's pins does not hold.
+     - medium
+     - The specification derives the top side from the issue logic and the
+       run (about 300 ps), names it the group with the least margin, and the
+       flat boundary check measures it in all four placed slices at SS and
+       FF.
+     - flat boundary check of the derivative
+     - see runs
+   * - D8
+     - The specification's derivative floorplan, the slice's boundary rule and
+       a settings comment still called the drain read unregistered.
+     - low
+     - Reworded: the tile SRAM plan was made for the unregistered read and is
+       kept.
+     - none needed
+     - fixed
+   * - D9
+     - The tile buffer's new stop check could not fail, since a full
+       buffer's enable is the drain read pin by construction.
+     - low
+     - Replaced by a slice check at both tile SRAMs' read enables against the
+       pin at the edge before (two lanes) or the same edge (one lane), seen
+       to fail on tests/cases/wdec_slice_drain_read_held.sed.
+     - the bench's runs at both lane counts; the bad case
+     - fires 2,123 times on the bad case

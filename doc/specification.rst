@@ -647,9 +647,10 @@ ready, and its 438 ps must cover the fan-out to 1,026 flip-flops.
 Slice boundary
 --------------
 
-Every slice input except the three drain pins is registered inside the slice,
-and every slice output is a flip-flop output, so these boundary paths run
-from a register on one side to a register on the other.
+Every slice input except the three drain pins is registered inside the slice
+(at two lanes the drain pins are registered too, Drain read and boundary
+split), and every slice output is a flip-flop output, so these boundary paths
+run from a register on one side to a register on the other.
 A flat path across the boundary must also carry 21 ps of setup uncertainty,
 33 ps of OCV (5% of up to 650 ps of unshared clock) and up to 120 ps of skew,
 the block's limit. That leaves 535 ps of the 709 ps period. The budgets
@@ -938,10 +939,12 @@ keeps it free of logic at global placement, and the wires then cross there
 and on M6 over the east banks. The trials and their figures are recorded with
 the derivative's runs.
 
-The drain read reaches the tile SRAMs from the spine without a slice
-register, so its slice side must fit between the SRAM's 50 ps setup at SS
-and its 50 ps hold at FF, over a path that is about 2.3 times slower at SS
-than at FF. The tile SRAMs therefore stand in the northeast, 20 um clear of
+The plan below was made when the drain read reached the tile SRAMs from the
+spine without a slice register, so that its slice side had to fit between
+the SRAM's 50 ps setup at SS and its 50 ps hold at FF, over a path that is
+about 2.3 times slower at SS than at FF. The slice now registers the read
+beside the tile SRAMs (Drain read and boundary split), and the plan is kept.
+The tile SRAMs stand in the northeast, 20 um clear of
 the spine edge, 4.32 um apart, with their address and enable ends facing the
 gap between them: the north one flipped (MX), the south one in R0. Status and
 drain control move up the spine edge to that gap (y = 180.5 um in R0), with
@@ -1000,15 +1003,64 @@ but above the plan's 550 to 570 ps, so the flat clock check on the routed
 layouts decides, and the trunk and the slice tree are the first places to
 look for time.
 
+Drain read and boundary split
+-----------------------------
+
+At two lanes each slice registers the drain read before its tile SRAMs.
+The spine sends its issue, buffer and row unregistered, and the slice's
+read, buffer and row registers stand in for the spine's issue register of
+one lane, so every read keeps its edge: the latency stays 20 cycles and the
+stop two edges. The buffer and row registers load at every edge, since they
+matter only with the read. The one-lane RTL keeps the spine's register.
+
+The drain pins are then a registered boundary, but not one whose spine
+register stands beside each slice's pin group: the spine's issue logic
+(about six gate levels from the drain's state registers, the registered
+``weight_ready`` and the output FIFO's room) drives all 32 drain pins of the
+four slices, whose pin groups lie up to 320 um apart (about 229 um by 191 um
+and 307 um by 433 um for the south-west and north-east slices), so at least
+one group is 160 um or more from the logic. Its top side is therefore the
+issue logic's clock to output and gates, a buffered run of 160 um or more and
+the fanout, about 300 ps of the 320 ps, and it has the least margin of any
+group on both sides. The flat boundary check measures it in all four placed
+slices. The code and codebook words
+give the slice 40 ps more than the other registered inputs, because their
+registers take their clock about 50 ps before the mean at SS and 15 to 30 ps
+after it at FF, and the hold delay that this needs at FF costs setup at SS.
+The top's side of these groups measured at most 234 ps of its 320 ps in the
+first full pass's flat timing.
+
+.. list-table:: Slice boundary split at two lanes, where it differs from one lane
+   :header-rows: 1
+
+   * - Group (slice pins)
+     - Top side
+     - Slice side
+   * - Drain read (``drain_read``, ``drain_buffer``, ``drain_row``)
+     - 320 ps
+     - 200 ps
+   * - Code and codebook words (``code_last``, ``code_set``, ``code_scale``,
+       ``code_index``, ``book_addr``, ``book_data``)
+     - 280 ps
+     - 240 ps
+
+Both levels of the derivative buffer and add hold delay only on their clock
+tree's threshold voltage (SLVT in the slice, LVT at the top), and with the
+two smaller hold cells, because R cells slow down about 2.2 times from FF to
+SS against 1.7 times for the tree.
+
 RTL freeze of the derivative
 ----------------------------
 
 The derivative's RTL is frozen at the commit that moved the tile buffer claim
-into the gather at two lanes and set its window to 20 groups. The first full
-pass at both levels (slice and top of commit 6d7018c) called for no further
-change to the logic: its misses lie in the layout. A change to the RTL after
-the freeze needs a reason from a report, a review or a failing test, and a
-row in the design review, and must leave the one-lane netlists unchanged.
+into the gather at two lanes and set its window to 20 groups. A change to the
+RTL after the freeze needs a reason from a report, a review or a failing
+test, and a row in the design review, and must leave the one-lane netlists
+unchanged. One change followed: the drain read register moved into the
+slices at two lanes (Drain read and boundary split), because the first full
+pass's route stage read -1.7 ps of setup and +1.4 ps of hold on the
+unregistered read (runs: two-lane first full pass and two-lane closure;
+review row D6). The outline is unchanged.
 
 =====================  ======================  ==========
 Level                  Outline                 Area um2
@@ -1020,8 +1072,8 @@ Top die                536.382 x 497.880 um    267,053
 =====================  ========  ==========
 Level                  Cells     Area um2
 =====================  ========  ==========
-Slice, each            91,711    30,042
-Slices, four           366,844   120,168
-Top, without slices    26,659    4,861
-Block                  393,503   125,029
+Slice, each            91,751    30,043
+Slices, four           367,004   120,172
+Top, without slices    26,591    4,843
+Block                  393,595   125,015
 =====================  ========  ==========
