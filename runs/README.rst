@@ -853,6 +853,105 @@ slice, so their figures are estimates.
      - 0
      -
      - `Two-lane first full pass <two_lane_first_pass.rst>`_, `windows <signoff/drc_windows_two_lane_top.txt>`__
+   * - two-lane slice trial 1, drain register (7507f39)
+     - route
+     - +6.6
+     - 0
+     - +1.7
+     - 151 / 137
+     - 0
+     - 34,884
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 2, codebook input registers at their pins
+     - route
+     - -2.8
+     - -4.6
+     - -16.7
+     - 49 / 88
+     - 0
+     - 34,613
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 3, SLVT boundary flops
+     - route
+     - -5.5
+     - -51.7
+     - -22.2
+     - 86 / 96
+     - 0
+     - 34,545
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 4, pin channels kept free
+     - route
+     - -0.8
+     - -0.8
+     - +1.3
+     - 33 / 41
+     - 0
+     - 34,475
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 5, SLVT buffers and hold cells
+     - route
+     - +13.4
+     - 0
+     - +1.8
+     - 52 / 90
+     - 0
+     - 34,514
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 6, drain registers without enable (580b92e)
+     - route
+     - -0.4
+     - -0.4
+     - +7.5
+     - 51 / 92
+     - 0
+     - 34,722
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 6 with a strip at the tile SRAMs' pin edge
+     - route
+     - +9.1
+     - 0
+     - +6.2
+     - 105 / 102
+     - 0
+     - 34,495
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 7, words at 240 ps in the slice
+     - route
+     - +1.0
+     - 0
+     - +7.9
+     - 81 / 111
+     - 0
+     - 34,505
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice trial 8, two smaller hold cells, adopted
+     - route
+     - +6.7
+     - 0
+     - +7.6
+     - 84 / 106
+     - 0
+     - 34,535
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane top around the trial 8 slice, R delay cells
+     - ECO
+     - -0.6
+     - -0.6
+     - -0.9
+     -
+     - 0
+     - 218,049
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane top around the trial 8 slice, LVT delay cells, adopted
+     - ECO
+     - +3.1
+     - 0
+     - +6.4
+     -
+     - 0
+     - 217,855
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

@@ -1,0 +1,201 @@
+==========================
+Two-lane derivative closure
+==========================
+
+The first full pass of the derivative (Two-lane first full pass) signed off
+at both levels, but its slice route stage read -1.7 ps of setup on the drain
+read pins, several margins were within a picosecond or two of their limits,
+and the slice's global route overflowed. This record follows each class from
+its cause to the layouts that were then signed off again. Every trial below
+ran the slice's floorplan, place, clock and route stages on the same
+synthesized netlist in a build folder of its own (build/../tl_trials, not
+kept), and was judged at the route stage before any sign-off run.
+
+Drain read
+==========
+
+The read reached the tile SRAMs without a register. Its slice side had to fit
+between the SRAM's 50 ps setup at SS and its 50 ps hold at FF over a path
+that is 2.3 times slower at SS, and the SRAM's clock arrives about 30 ps
+after the reference register's at FF. The first pass's route stage read
+-1.7 ps of setup and +1.4 ps of hold on these pins, so the setup and hold
+slacks of the one path summed to less than zero.
+
+Three ways out were weighed.
+
+* Moving the tile SRAMs' clock arrival against the reference moves setup and
+  hold slack in opposite directions, by 1.6 to 1.8 times more at SS than at
+  FF. With the two slacks summing to -0.3 ps no arrival gives both a
+  positive figure, so this was not run.
+* Moving the split. The top side of the drain group measured at most
+  116.2 ps of its 210 ps in the first pass's flat timing, so the slice could
+  have taken up to about 90 ps more. That would have kept an unregistered
+  path from the spine into an SRAM whose timing rests on a typical-only view
+  with a 10% derate, and its hold would still have needed the SRAM's 50 ps
+  at FF.
+* A register beside the tile SRAMs at two lanes (adopted). The spine's issue
+  register of one lane moves into each slice: at two lanes the spine sends
+  the issue itself, and each slice registers the read, the buffer and the row
+  before its tile SRAMs (commit 7507f39; the buffer and row load at every edge
+  since commit 580b92e). The reads keep their edges, so the
+  latency stays 20 cycles and the stop two edges, and the bench's twelve
+  runs pass at both lane counts with unchanged figures (latency 20 and 21
+  cycles, workload 49.34 and 30.00 weights per cycle). The one-lane netlists
+  of both levels were synthesized again and are byte-identical.
+
+The drain pins are now a registered boundary (320 ps top, 200 ps slice). The
+top's side runs from the drain's state registers through the issue logic to
+the four slices; the top's ECO report read 17.6 ps of slack on it against
+320 ps (build/wdec_two_lane/eco/reports/eco_setup.rpt, first slice with the
+register).
+
+The stop assertion now takes one sample of ``weight_ready`` low (it needed
+two) and checks the drain pins of all four slices, and each slice checks both
+tile SRAMs' read enables against its drain read pin at the edge before (two
+lanes) or at the same edge (one lane). The spine's part failed on the bad
+case tests/cases/wdec_drain_stop_late.sed at both lane counts (35 and 24
+firings in the backpressure run), the slice's part on
+tests/cases/wdec_slice_drain_read_held.sed (2,123 firings; the simulator
+exits with 1), and neither fires in the bench's runs at both lane counts. The
+first form of the spine's part used a sequence after the implication, which
+the sign-off command's simulator does not build, and was rewritten with
+``$past`` (commit 3e08706). A first slice part inside the tile buffer could
+not fail, since a full buffer's enable is the read pin by construction, and
+was replaced (review row D9).
+
+Registered boundary pins
+========================
+
+With the drain registered, the thinnest paths were the slice's registered
+input pins: code and codebook words and the drain pins. Their registers
+take their clock about 50 ps before the reference register at SS and 15 to
+30 ps after it at FF (route stage of the first slice with the drain
+register: reference 292.3 ps and capture 240.7 ps at SS, 162.5 ps and
+179.3 ps at FF, with the 5% derates on each side). The reference register
+sits behind a gather clock gate and three buffer levels, which slow down
+more at SS than the port registers' branches. The pins then need up to
+50 ps of hold delay at FF, and the hold repair took it from R and L cells
+(BUFx2_ASAP7_75t_R, HB2xp67_ASAP7_75t_R), which slow down about 2.2 times
+from FF to SS against 1.7 times for the SLVT tree, so every picosecond of
+hold took more than a picosecond of setup.
+
+.. list-table:: Slice trials at the route stage (setup and hold at the router's extraction, SS and FF)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup ps
+     - Hold ps
+     - Worst pins
+   * - first pass (6d7018c)
+     - unregistered drain read
+     - -1.7
+     - +1.4
+     - drain read into the tile SRAM
+   * - 1
+     - drain register (7507f39)
+     - +6.6
+     - +1.7
+     - ``book_data``
+   * - 2
+     - 1 with the codebook input registers moved beside their pins
+     - -2.8
+     - -16.7
+     - ``drain_row``, ``code_index``
+   * - 3
+     - 1 with SLVT flops for the boundary registers
+     - -5.5
+     - -22.2
+     - ``code_index``, ``drain_read``
+   * - 4
+     - 3 with the banks' pin channels kept free (global route below)
+     - -0.8
+     - +1.3
+     - ``code_index``
+   * - 5
+     - 4 with buffers and hold cells on SLVT only, no flop swap
+     - +13.4
+     - +1.8
+     - ``drain_read`` into the enable of the buffer register
+   * - 6
+     - 5 with the drain buffer and row registers loading at every edge
+     - -0.4
+     - +7.5
+     - ``code_index``, ``drain_row``
+   * - 7
+     - 6 with the code and codebook words at 240 ps in the slice
+     - +1.0
+     - +7.9
+     - ``drain_row[5]``
+   * - 8, adopted
+     - 7 with the two smaller hold cells only
+     - +6.7
+     - +7.6
+     - ``drain_row[5]`` (setup), inner registers (hold)
+
+Trial 2 shortened the wire from the pin to the register, which the repair
+then had to replace with hold cells, so it lost. In trial 3 the repair sized
+the swapped flops back to R cells and the swap had no effect; it was dropped.
+Trial 5 kept R and L buffers and hold cells out of the slice (they are in
+the slice's don't-use list, and only SLVT hold cells are freed for hold
+repair), which gave the code and codebook pins 13 to 17 ps of setup. The
+drain read pin then fed the enables of seven registers, whose multiplexers
+sat in the pin's window, so the buffer and row registers now load at every
+edge (they matter only with the read). Between trials 6 and 7 the pins that
+set the worst setup moved from run to run by a few picoseconds, so the code
+and codebook words got 40 ps more on the slice side: 240 ps of their 520 ps,
+against a top side that measured at most 234.2 ps (``code_index``) and
+217.1 ps (``book_data``) of its 320 ps in the first pass's flat timing. The
+top's layout budgets, the sign-off ports of the slice and the flat boundary
+check follow the new split. In trial 7 the repair reached the drain pins'
+hold with HB4 cells of 63 ps at SS in one step and overshot, so only HB1 and
+HB2 stay free for hold repair.
+
+The top's first ECO around the trial 8 slice ended at -0.6 ps of setup at
+``code_data[239]`` and -0.9 ps of hold at ``code_valid`` into the code input
+registers, the same kind of window on the top's own input registers, and the
+top took the same SLVT buffering.
+
+Global route overflow
+=====================
+
+Figures are the router's tracks over the adjusted capacity (M2 0.5, M3 0.3,
+M4 to M6 0.15) at its first pass, after the repair, and at the last
+incremental pass. No trial overflowed the raw capacity, and every route
+stage ended with no marker.
+
+.. list-table:: Slice global route overflow in tracks
+   :header-rows: 1
+
+   * - Run
+     - First / after repair / last
+     - Where after the repair
+   * - first pass (6d7018c)
+     - 70 / 59 / 76
+     - tile SRAM pin edge, crossbar channel mouths, east edge
+   * - trial 1, drain register
+     - 151 / 137 / 208
+     - x 90 to 120 um, y 190 to 230 um, in and over the east pair's pin
+       channel at the banks' write data pins
+   * - trial 4, pin channels kept free
+     - 33 / 41 / 57
+     - tile SRAM pin edge (x 160 to 180 um), crossbar channel
+   * - trial 6 with a 3 um strip along the tile SRAMs' pin edge kept free
+     - 105 / 102 / 115
+     - spread
+   * - trial 8, adopted
+     - 84 / 106 / 143
+     - south mouth of the crossbar channel (x 50 to 90 um, y 70 to 80 um)
+
+In trial 1 the gather's cells filled the 6 um pin channels between the banks
+of each column pair, and their nets crossed the banks on M6, the only
+horizontal layer over a bank (congestion report, 395 of the hotspot's edges
+on gather nets). A soft blockage over the four pin channels for the first
+global placement (``::slice_pin_channel_soft``) cleared that hotspot in every
+later trial. A strip along the tile SRAMs' pin edge (``SLICE_TILE_EDGE_SOFT``,
+a trial setting) pushed the cells elsewhere and doubled the overflow. The
+remaining overflow moves with placement by up to about 100 tracks between
+trials that differ only in buffering, so the cause is the floorplan's narrow
+passages (crossbar channel mouths and the tile SRAMs' 512-pin edge), as in
+release 1.1. It stays a listed miss: best 41 after repair (trial 4, whose
+timing was not adopted), 106 in the adopted layout, against release 1.1's 14.
