@@ -202,9 +202,9 @@ wdec.ir-map:
 
 # Pin plan tables from the top's final DEF and the routed slice; name the run with PIN_PLAN_RUN
 PIN_PLAN_RUN ?=
+PIN_PLAN_LEFS = $$(echo 'source flow/lib/kit.tcl; foreach lef [kit_lefs] { puts "--lef $$lef" }' | PLATFORM=$(PLATFORM) tclsh)
 PIN_PLAN = $(PYTHON) scripts/pin_plan.py --slice-def $(BUILD)/wdec_slice/$(FINAL_wdec_slice)/$(FINAL_wdec_slice).def \
-  $$(echo 'source flow/lib/kit.tcl; foreach lef [kit_lefs] { puts "--lef $$lef" }' | PLATFORM=$(PLATFORM) tclsh) \
-  --lef $(BUILD)/wdec_slice/abstract/wdec_slice.lef
+  $(PIN_PLAN_LEFS) --lef $(BUILD)/wdec_slice/abstract/wdec_slice.lef
 .PHONY: pin-plan pin-plan-bad
 pin-plan: $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).def $(BUILD)/wdec_slice/$(FINAL_wdec_slice)/$(FINAL_wdec_slice).def
 	$(PIN_PLAN) --top-def $(BUILD)/wdec/$(FINAL_wdec)/$(FINAL_wdec).def --output doc/pin_plan.rst --run "$(PIN_PLAN_RUN)"
@@ -217,6 +217,32 @@ pin-plan-bad:
 	if grep -q "^FAIL pin_plan: u_slice_se: the pin order" $(DOC_BUILD)/pin_plan_bad.log; then \
 	  echo "PASS pin_plan_bad: the turned slice failed, as it must"; \
 	else echo "FAIL pin_plan_bad: the turned slice was not found"; exit 1; fi
+
+# Two-lane tables after the release's, from the derivative's layouts; name the run with PIN_PLAN_TWO_LANE_RUN
+PIN_PLAN_TWO_LANE_RUN ?=
+PIN_PLAN_TWO_LANE_SLICE = --slice-def $(BUILD)/wdec_slice_two_lane/$(FINAL_wdec_slice_two_lane)/$(FINAL_wdec_slice_two_lane).def \
+  $(PIN_PLAN_LEFS) --lef $(BUILD)/wdec_slice_two_lane/abstract/wdec_slice.lef
+.PHONY: pin-plan-two-lane pin-plan-two-lane-bad
+pin-plan-two-lane: $(BUILD)/wdec_two_lane/$(FINAL_wdec_two_lane)/$(FINAL_wdec_two_lane).def \
+  $(BUILD)/wdec_slice_two_lane/$(FINAL_wdec_slice_two_lane)/$(FINAL_wdec_slice_two_lane).def
+	$(PYTHON) scripts/pin_plan.py --configuration two-lane $(PIN_PLAN_TWO_LANE_SLICE) \
+	  --top-def $(BUILD)/wdec_two_lane/$(FINAL_wdec_two_lane)/$(FINAL_wdec_two_lane).def --output doc/pin_plan.rst \
+	  --run "$(PIN_PLAN_TWO_LANE_RUN)"
+
+# The two-lane plan must fail a top whose north-east slice is turned by 180 degrees, and the release's plan must fail
+# the two-lane slice, whose row output stands on both sides of status and drain control
+pin-plan-two-lane-bad:
+	@mkdir -p $(DOC_BUILD)
+	@$(PYTHON) scripts/pin_plan.py --configuration two-lane $(PIN_PLAN_TWO_LANE_SLICE) \
+	  --top-def tests/cases/pin_plan_two_lane_slice_turned.def --template doc/pin_plan.rst \
+	  --output $(DOC_BUILD)/pin_plan_two_lane_bad.rst | tee $(DOC_BUILD)/pin_plan_two_lane_bad.log; \
+	$(PYTHON) scripts/pin_plan.py $(PIN_PLAN_TWO_LANE_SLICE) \
+	  --top-def tests/cases/pin_plan_two_lane_slice_turned.def --template doc/pin_plan.rst \
+	  --output $(DOC_BUILD)/pin_plan_two_lane_split.rst | tee -a $(DOC_BUILD)/pin_plan_two_lane_bad.log; \
+	if grep -q "^FAIL pin_plan: u_slice_ne: the pin order" $(DOC_BUILD)/pin_plan_two_lane_bad.log \
+	  && grep -q "^FAIL pin_plan: the slice pin group 'row output' is split" $(DOC_BUILD)/pin_plan_two_lane_bad.log; then \
+	  echo "PASS pin_plan_two_lane_bad: the turned slice and the split row output under the release's plan failed, as they must"; \
+	else echo "FAIL pin_plan_two_lane_bad: the turned slice or the split row output was not found"; exit 1; fi
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -33,6 +33,14 @@ order from south to north is the same in all four instances, and you can read
 one slice pin table for every instance. A turn by 180 degrees (R180) or a
 mirror about the horizontal axis (MX) would reverse the order.
 
+The two-lane derivative (``wdec_slice_two_lane`` and ``wdec_two_lane``) keeps
+this plan on its larger slice and die, with one change in the slice. Its tile
+SRAMs stand in the northeast either side of a gap, with their address ends
+facing it, and status and drain control move up the spine edge to that gap,
+so the row output stands on both sides of them. The other groups keep their
+order, with the clock at mid-edge. The mirror still keeps every pin at its
+height, so one slice plan again serves all four places.
+
 The tables below are written from the routed layouts by ``make pin-plan``.
 Run it again whenever the top or the slice is laid out anew, and set
 ``PIN_PLAN_RUN`` to the run's name in the run table, so that the heading
@@ -41,9 +49,21 @@ kit's LEFs and the slice abstract. It fails when a pin of the abstract differs
 from the routed slice, when a slice pin group is split along the edge, or when
 a placed slice does not have its pins on the spine edge in the slice's order.
 ``make pin-plan-bad`` shows it failing on a top whose south-east slice is
-turned by 180 degrees (``tests/cases/pin_plan_slice_turned.def``). Positions
-are the centres of the pins in um from the lower-left corner of the die, or
-of the slice outline in the slice tables.
+turned by 180 degrees (``tests/cases/pin_plan_slice_turned.def``).
+
+``make pin-plan-two-lane`` writes the derivative's tables under Two-lane
+derivative, after the release's, from the final DEF of ``wdec_two_lane`` and
+the routed DEF and abstract of ``wdec_slice_two_lane``. Set
+``PIN_PLAN_TWO_LANE_RUN`` to name its run. Each of the two targets rewrites
+only its own tables. The derivative's checks are the release's, except that
+the row output may stand on both sides of status and drain control.
+``make pin-plan-two-lane-bad`` shows the script failing on a two-lane top
+whose north-east slice is turned by 180 degrees
+(``tests/cases/pin_plan_two_lane_slice_turned.def``), and the release's checks
+failing on the two-lane slice.
+
+Positions are the centres of the pins in um from the lower-left corner of the
+die, or of the slice outline in the slice tables.
 
 .. The sections below are written by scripts/pin_plan.py. Edit the text above this line only.
 
@@ -208,6 +228,180 @@ Instance        Orientation  Origin um         Spine edge  Edge x um  Pins y um 
 ``u_slice_nw``  R0           0.000, 220.320    east        196.344    222.060 to 416.220  ``rst_n``  ``row_data[255]``  same   514 of 514
 ``u_slice_se``  MY           274.374, 10.800   west        274.374    12.540 to 206.700   ``rst_n``  ``row_data[255]``  same   514 of 514
 ``u_slice_sw``  R0           0.000, 10.800     east        196.344    12.540 to 206.700   ``rst_n``  ``row_data[255]``  same   514 of 514
+==============  ===========  ================  ==========  =========  ==================  =========  =================  =====  ===================
+
+In every instance the 514 pins stand on the spine edge in the slice's own order from south to north.
+
+.. The sections below are written by scripts/pin_plan.py --configuration two-lane.
+
+Two-lane derivative
+===================
+
+These tables were written by ``scripts/pin_plan.py`` (``make pin-plan-two-lane``) from two-lane
+slice trial 8 and the two-lane top around it, the adopted layouts at commit a2f69aa (GDS sha256
+b99a6278 for the slice and 0beba63a for the top). It read:
+
+* the top, ``build/wdec_two_lane/eco/eco.def`` of 2026-12-26 01:25 UTC (sha256 914c4a056a02), which
+  sign-off last read in ``build/signoff/tl_bench_check``,
+* the slice, ``build/wdec_slice_two_lane/route/route.def`` of 2026-12-26 01:23 UTC (sha256
+  91f20f0c3977), which sign-off last read in ``build/signoff/tl_slice_drc_seed2``,
+* the LEFs ``/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef``,
+  ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef``,
+  ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef``,
+  ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef``,
+  ``/opt/orfs/flow/platforms/asap7/lef/fakeram_256x128.lef``,
+  ``/opt/orfs/flow/platforms/asap7/lef/fakeram7_64x256.lef``,
+  ``build/wdec_slice_two_lane/abstract/wdec_slice.lef``.
+
+Top ports
+---------
+
+The die is 536.382 x 497.880 um. The spine runs from x = 229.176 to 307.206 um between the slices,
+so its centre line is at x = 268.191 um. The table counts the signal ports on each edge.
+
+=====  =====  =======  =======  ========  ======================
+Edge   Ports  From um  To um    Width um  Layers
+=====  =====  =======  =======  ========  ======================
+south  551    2.512    318.160  315.648   M5 and M7, alternating
+north  1027   190.188  346.188  156.000   M5 and M7, alternating
+west   0
+east   0
+=====  =====  =======  =======  ========  ======================
+
+Windows
+~~~~~~~
+
+The table gives the span of each interface's pins along its edge. Positions are the centres of the
+pins, along the edge (x on the south and north edges).
+
+=========  =====  =====  =======  =======  ====================
+Interface  Edge   Ports  From um  To um    Centre from spine um
+=========  =====  =====  =======  =======  ====================
+clock      south  1      2.512    2.512    -265.679
+scan       south  74     218.172  318.160  -0.025
+code       south  259    224.028  312.336  -0.009
+codebook   south  141    247.888  273.360  -7.567
+register   south  75     273.564  287.052  +12.117
+reset      south  1      287.248  287.248  +19.057
+weight     north  1027   190.188  346.188  -0.003
+=========  =====  =====  =======  =======  ====================
+
+Port rows
+~~~~~~~~~
+
+The rows follow each edge from west to east. A bus row gives the position of its first and last bit
+and the step between neighbouring bits. Where two layers alternate, the pins of one layer stand two
+steps apart.
+
+==================================  =========  ======  =====  ======================  ====  ========  =======  ==============
+Ports                               Interface  Dir     Edge   Layer                   Bits  First um  Last um  Step um
+==================================  =========  ======  =====  ======================  ====  ========  =======  ==============
+``clk``                             clock      input   south  M7                      1     2.512
+``scan_in[0]`` to ``[15]``          scan       input   south  M5 and M7, alternating  16    218.172   220.944  0.140 to 0.212
+``scan_out[0]`` to ``[15]``         scan       output  south  M5 and M7, alternating  16    221.100   223.824  0.140 to 0.220
+``code_data[0]`` to ``[127]``       code       input   south  M5 and M7, alternating  128   224.028   247.184  0.132 to 0.228
+``code_valid``                      code       input   south  M5                      1     247.356
+``code_last``                       code       input   south  M7                      1     247.504
+``code_ready``                      code       output  south  M5                      1     247.692
+``book_data[0]`` to ``[63]``        codebook   input   south  M5 and M7, alternating  64    247.888   259.356  0.132 to 0.228
+``book_valid``                      codebook   input   south  M7                      1     259.536
+``book_addr[0]`` to ``[10]``        codebook   input   south  M5 and M7, alternating  11    259.740   261.564  0.156 to 0.220
+``book_ready``                      codebook   output  south  M7                      1     261.712
+``book_data[64]`` to ``[127]``      codebook   input   south  M5 and M7, alternating  64    261.900   273.360  0.132 to 0.228
+``reg_req``                         register   input   south  M5                      1     273.564
+``reg_write``                       register   input   south  M7                      1     273.744
+``reg_addr[0]`` to ``[7]``          register   input   south  M5 and M7, alternating  8     273.948   275.216  0.156 to 0.220
+``reg_wdata[0]`` to ``[31]``        register   input   south  M5 and M7, alternating  32    275.388   281.040  0.140 to 0.220
+``reg_ack``                         register   output  south  M5                      1     281.196
+``reg_rdata[0]`` to ``[31]``        register   output  south  M5 and M7, alternating  32    281.424   287.052  0.132 to 0.228
+``rst_n``                           reset      input   south  M7                      1     287.248
+``scan_en``                         scan       input   south  M5                      1     287.388
+``test_mode``                       scan       input   south  M7                      1     287.568
+``scan_in[32]`` to ``[35]``         scan       input   south  M5 and M7, alternating  4     287.772   288.336  0.180 to 0.204
+``scan_out[32]`` to ``[35]``        scan       output  south  M5 and M7, alternating  4     288.492   289.040  0.164 to 0.220
+``code_data[128]`` to ``[255]``     code       input   south  M5 and M7, alternating  128   289.212   312.336  0.132 to 0.236
+``scan_in[16]`` to ``[31]``         scan       input   south  M5 and M7, alternating  16    312.540   315.280  0.148 to 0.220
+``scan_out[16]`` to ``[31]``        scan       output  south  M5 and M7, alternating  16    315.468   318.160  0.140 to 0.220
+``weight_data[0]`` to ``[511]``     weight     output  north  M5 and M7, alternating  512   190.188   267.856  0.100 to 0.204
+``weight_valid``                    weight     output  north  M5                      1     268.044
+``weight_last``                     weight     output  north  M7                      1     268.176
+``weight_ready``                    weight     input   north  M5                      1     268.332
+``weight_data[512]`` to ``[1023]``  weight     output  north  M5 and M7, alternating  512   268.496   346.188  0.100 to 0.204
+==================================  =========  ======  =====  ======================  ====  ========  =======  ==============
+
+The pin layers are vertical, with track pitches of M5 0.048 um, M7 0.064 um.
+The supply port ``VDD`` has pin shapes on M9 (255), M8 (90), M2 (84), M1 (84) and M6 (6).
+The supply port ``VSS`` has pin shapes on M9 (255), M8 (88), M2 (88), M1 (88) and M6 (6).
+
+Slice pins
+----------
+
+The slice outline is 229.176 x 230.040 um. All 514 signal pins are on its east edge in R0. The
+groups follow each other from south to north. The status and drain group stands inside the row
+output group, with 147 of its 257 pins below and 110 above.
+
+=====  ================  ====  =====  =========  =======  ==============
+Order  Group             Pins  Layer  From y um  To y um  Step um
+=====  ================  ====  =====  =========  =======  ==============
+1      scan and reset    19    M4     1.788      9.996    0.432 to 0.480
+2      codebook writes   141   M4     10.428     74.412   0.432 to 0.480
+3      codes             84    M4     74.892     112.812  0.432 to 0.480
+4      clock             1     M4     115.020    115.020
+5      row output        147   M4     117.228    177.756  0.384 to 0.432
+6      status and drain  12    M4     178.140    182.700  0.384 to 0.432
+7      row output        110   M4     183.132    228.300  0.384 to 0.432
+=====  ================  ====  =====  =========  =======  ==============
+
+The rows of each group, from south to north:
+
+==============================  ================  ======  =====  ====  ==========  =========  ==============
+Pins                            Group             Dir     Layer  Bits  First y um  Last y um  Step um
+==============================  ================  ======  =====  ====  ==========  =========  ==============
+``rst_n``                       scan and reset    input   M4     1     1.788
+``scan_en``                     scan and reset    input   M4     1     2.220
+``test_mode``                   scan and reset    input   M4     1     2.700
+``scan_in[0]`` to ``[7]``       scan and reset    input   M4     8     3.132       6.348      0.432 to 0.480
+``scan_out[0]`` to ``[7]``      scan and reset    output  M4     8     6.780       9.996      0.432 to 0.480
+``book_valid``                  codebook writes   input   M4     1     10.428
+``book_addr[0]`` to ``[10]``    codebook writes   input   M4     11    10.908      15.468     0.432 to 0.480
+``book_data[0]`` to ``[127]``   codebook writes   input   M4     128   15.948      73.980     0.432 to 0.480
+``book_credit``                 codebook writes   output  M4     1     74.412
+``code_valid``                  codes             input   M4     1     74.892
+``code_last``                   codes             input   M4     1     75.324
+``code_set``                    codes             input   M4     1     75.804
+``code_scale[0]`` to ``[15]``   codes             input   M4     16    76.236      83.100     0.432 to 0.480
+``code_index[0]`` to ``[63]``   codes             input   M4     64    83.532      112.332    0.432 to 0.480
+``code_credit``                 codes             output  M4     1     112.812
+``clk``                         clock             input   M4     1     115.020
+``row_valid``                   row output        output  M4     1     117.228
+``row_data[0]`` to ``[145]``    row output        output  M4     146   117.660     177.756    0.384 to 0.432
+``tile_full[0]`` to ``[1]``     status and drain  output  M4     2     178.140     178.572    0.432
+``stat_conflict``               status and drain  output  M4     1     178.956
+``drain_release``               status and drain  input   M4     1     179.388
+``drain_read``                  status and drain  input   M4     1     179.820
+``drain_buffer``                status and drain  input   M4     1     180.204
+``drain_row[0]`` to ``[5]``     status and drain  input   M4     6     180.636     182.700    0.384 to 0.432
+``row_data[146]`` to ``[255]``  row output        output  M4     110   183.132     228.300    0.384 to 0.432
+==============================  ================  ======  =====  ====  ==========  =========  ==============
+
+The abstract has 344 pin shapes of ``VDD`` on M6 and 344 pin shapes of ``VSS`` on M6, and it
+obstructs M1, M2, M3, M4, M5 and M6 over the whole outline. Every signal pin of the abstract matches
+the routed slice in layer and shape.
+
+Both orientations
+-----------------
+
+Each slice instance is placed with its pins on the edge that faces the spine. The mirror about the
+vertical axis (MY) moves the pins from the east edge to the west edge and keeps their heights, so
+the order from south to north is the same in every instance.
+
+==============  ===========  ================  ==========  =========  ==================  =========  =================  =====  ===================
+Instance        Orientation  Origin um         Spine edge  Edge x um  Pins y um           Southmost  Northmost          Order  On the top's tracks
+==============  ===========  ================  ==========  =========  ==================  =========  =================  =====  ===================
+``u_slice_ne``  MY           307.206, 252.720  west        307.206    254.508 to 481.020  ``rst_n``  ``row_data[255]``  same   514 of 514
+``u_slice_nw``  R0           0.000, 252.720    east        229.176    254.508 to 481.020  ``rst_n``  ``row_data[255]``  same   514 of 514
+``u_slice_se``  MY           307.206, 10.800   west        307.206    12.588 to 239.100   ``rst_n``  ``row_data[255]``  same   514 of 514
+``u_slice_sw``  R0           0.000, 10.800     east        229.176    12.588 to 239.100   ``rst_n``  ``row_data[255]``  same   514 of 514
 ==============  ===========  ================  ==========  =========  ==================  =========  =================  =====  ===================
 
 In every instance the 514 pins stand on the spine edge in the slice's own order from south to north.

@@ -13,6 +13,15 @@ import sys
 import textwrap
 
 MARKER = ".. The sections below are written by scripts/pin_plan.py. Edit the text above this line only."
+TWO_LANE_MARKER = ".. The sections below are written by scripts/pin_plan.py --configuration two-lane."
+
+# Each configuration's make target, heading, section underlines, and the group that may stand inside another.
+# The two-lane slice moves status and drain control up into the row output, to its tile SRAMs' gap.
+CONFIGURATIONS = {
+    "release": {"target": "pin-plan", "title": None, "underlines": "=-", "split": {}},
+    "two-lane": {"target": "pin-plan-two-lane", "title": "Two-lane derivative", "underlines": "-~",
+                 "split": {"row output": "status and drain"}},
+}
 
 INTERFACES = {
     "code": "code", "book": "codebook", "reg": "register", "weight": "weight",
@@ -244,6 +253,10 @@ def step_text(positions):
     return f"{low:.3f}" if high - low < 0.0015 else f"{low:.3f} to {high:.3f}"
 
 
+def heading(title, underline):
+    return [title, underline * len(title), ""]
+
+
 def paragraph(text):
     return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False)
 
@@ -286,7 +299,7 @@ def describe_input(path, signoff_dir):
     return text
 
 
-def top_section(top, units, layers):
+def top_section(top, units, layers, underlines):
     die = top["die"]
     by_edge = collections.defaultdict(list)
     for pin in top["pins"].values():
@@ -300,7 +313,7 @@ def top_section(top, units, layers):
     spine_centre = sum(spine) / 2
     edges = [edge for edge in ("south", "north", "west", "east") if edge in by_edge]
 
-    out = ["Top ports", "=========", ""]
+    out = heading("Top ports", underlines[0])
     out.append(f"The die is {(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um. The spine runs from "
                f"x = {spine[0]:.3f} to {spine[1]:.3f} um between the slices, so its centre line is at "
                f"x = {spine_centre:.3f} um. The table counts the signal ports on each edge.")
@@ -317,7 +330,7 @@ def top_section(top, units, layers):
         rows.append([edge, str(len(pins)), f"{low:.3f}", f"{high:.3f}", f"{high - low:.3f}", layer_text(in_order)])
     out += [table(["Edge", "Ports", "From um", "To um", "Width um", "Layers"], rows), ""]
 
-    out += ["Windows", "-------", ""]
+    out += heading("Windows", underlines[1])
     out.append("The table gives the span of each interface's pins along its edge. Positions are the centres of the "
                "pins, along the edge (x on the south and north edges).")
     out.append("")
@@ -332,7 +345,7 @@ def top_section(top, units, layers):
                          f"{(min(positions) + max(positions)) / 2 - spine_centre:+.3f}"])
     out += [table(["Interface", "Edge", "Ports", "From um", "To um", "Centre from spine um"], rows), ""]
 
-    out += ["Port rows", "---------", ""]
+    out += heading("Port rows", underlines[1])
     out.append("The rows follow each edge from west to east. A bus row gives the position of its first and last bit "
                "and the step between neighbouring bits. Where two layers alternate, the pins of one layer stand two "
                "steps apart.")
@@ -358,7 +371,7 @@ def top_section(top, units, layers):
     return out, spine_centre
 
 
-def slice_section(slice_design, macro, units, layers):
+def slice_section(slice_design, macro, units, layers, underlines, split):
     die = slice_design["die"]
     pins = list(slice_design["pins"].values())
     edges = {edge_of(pin.box, die) for pin in pins}
@@ -386,16 +399,23 @@ def slice_section(slice_design, macro, units, layers):
         if group is None:
             raise PlanError(f"slice pin {pin.name} belongs to no pin group")
         if not groups or groups[-1]["name"] != group:
-            if any(entry["name"] == group for entry in groups):
+            earlier = [entry["name"] for entry in groups]
+            if group in earlier and not (split.get(group) == earlier[-1] and earlier[-2:-1] == [group]
+                                         and earlier.count(group) == 1):
                 raise PlanError(f"the slice pin group '{group}' is split along the edge at {pin.name}")
             groups.append({"name": group, "positions": [], "layers": set()})
         groups[-1]["positions"].append(position)
         groups[-1]["layers"].add(pin.layer)
 
     width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
-    out = ["Slice pins", "==========", ""]
+    out = heading("Slice pins", underlines[0])
     out.append(f"The slice outline is {width:.3f} x {height:.3f} um. All {len(pins)} signal pins are on its "
                f"{edge} edge in R0. The groups follow each other from south to north.")
+    for outer, inner in split.items():
+        parts = [len(group["positions"]) for group in groups if group["name"] == outer]
+        if len(parts) == 2:
+            out[-1] += (f" The {inner} group stands inside the {outer} group, with {parts[0]} of its "
+                        f"{sum(parts)} pins below and {parts[1]} above.")
     out.append("")
     rows = []
     for index, group in enumerate(groups, 1):
@@ -426,9 +446,9 @@ def slice_section(slice_design, macro, units, layers):
     return out, [pin.name for _, pin in ordered], groups
 
 
-def orientation_section(top, macro, slice_order, units, spine_centre, layers):
+def orientation_section(top, macro, slice_order, units, spine_centre, layers, underlines):
     width, height = (round(value * units) for value in macro["size"])
-    out = ["Both orientations", "=================", ""]
+    out = heading("Both orientations", underlines[0])
     out.append("Each slice instance is placed with its pins on the edge that faces the spine. The mirror about the "
                "vertical axis (MY) moves the pins from the east edge to the west edge and keeps their heights, so "
                "the order from south to north is the same in every instance.")
@@ -497,7 +517,11 @@ def main():
     parser.add_argument("--template", help="file whose text above the marker opens the output (default: the output)")
     parser.add_argument("--run", default="", help="name of the run, as the run table gives it")
     parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--configuration", choices=list(CONFIGURATIONS), default="release",
+                        help="the block configuration whose sections are written")
     args = parser.parse_args()
+    configuration = CONFIGURATIONS[args.configuration]
+    underlines = configuration["underlines"]
 
     try:
         print(f"pin_plan: reading {args.slice_def}")
@@ -517,10 +541,11 @@ def main():
         print(f"pin_plan: {len(top['pins'])} top ports, {len(top['blocks'])} instances of {block}, "
               f"{len(slice_design['pins'])} slice pins")
 
-        top_lines, spine_centre = top_section(top, units, layers)
-        slice_lines, slice_order, groups = slice_section(slice_design, macro, units, layers)
+        top_lines, spine_centre = top_section(top, units, layers, underlines)
+        slice_lines, slice_order, groups = slice_section(slice_design, macro, units, layers, underlines,
+                                                         configuration["split"])
         print(f"pin_plan: slice groups south to north: {', '.join(group['name'] for group in groups)}")
-        orientation_lines = orientation_section(top, macro, slice_order, units, spine_centre, layers)
+        orientation_lines = orientation_section(top, macro, slice_order, units, spine_centre, layers, underlines)
     except (PlanError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL pin_plan: {error}")
         return 1
@@ -537,7 +562,14 @@ def main():
         return 1
     opening = text.split(MARKER)[0]
 
-    source = [f"These tables were written by ``scripts/pin_plan.py`` (``make pin-plan``)"
+    # Keep the two-lane sections when writing the release's, and the release's when writing the two-lane ones
+    if args.configuration == "release":
+        closing = "\n" + TWO_LANE_MARKER + text.split(TWO_LANE_MARKER)[1] if TWO_LANE_MARKER in text else ""
+    else:
+        opening = (text.split(TWO_LANE_MARKER)[0] if TWO_LANE_MARKER in text else text + "\n") + TWO_LANE_MARKER
+        closing = ""
+
+    source = [f"These tables were written by ``scripts/pin_plan.py`` (``make {configuration['target']}``)"
               + (f" from {args.run}" if args.run else "") + ". It read:", ""]
     source.append(f"* the top, {describe_input(args.top_def, args.signoff_dir)},")
     source.append(f"* the slice, {describe_input(args.slice_def, args.signoff_dir)},")
@@ -552,9 +584,11 @@ def main():
             lines.append(paragraph(line))
         else:
             lines.append(line)
+    if configuration["title"]:
+        lines = heading(configuration["title"], "=") + lines
     body = "\n".join(lines)
     with open(args.output, "w") as output:
-        output.write(opening + MARKER + "\n\n" + body)
+        output.write(opening + ("" if configuration["title"] else MARKER) + "\n\n" + body + closing)
     print(f"PASS pin_plan: wrote {args.output}")
     return 0
 

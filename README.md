@@ -268,8 +268,10 @@ flat paths, and each level's GDS against the kit's cell layouts). `make flat-doc
 `make wdec.ir-map` the drop map, from those runs. Other
 targets: `make wdec_slice.route`, `make wdec_slice.abstract`, `make wdec.eco`,
 `make wdec.gds`, `make wdec.picture` and `make wdec_slice.picture` (which draw
-the pictures in `doc/images/` from each level's GDS), `make pin-plan` (the
-tables of `doc/pin_plan.rst`, with `make pin-plan-bad` as its bad case),
+the pictures in `doc/images/` from each level's GDS), `make pin-plan` and
+`make pin-plan-two-lane` (the release's and the derivative's tables of
+`doc/pin_plan.rst`, with `make pin-plan-bad` and `make pin-plan-two-lane-bad`
+as their bad cases),
 `make wdec.check-floorplan`.
 
 `make handoff` writes the views for chip integration into `build/handoff/`
