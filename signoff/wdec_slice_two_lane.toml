@@ -27,13 +27,37 @@ reason = "scan chains are stitched by location after placement, and the RTL ties
 # at two lanes), 240 ps of the code and codebook words, 290 ps at the two clock-gate enables and 260 ps of the row
 # data; the rest lies outside it
 [[timing.port]]
-name = "code_[lsi]*"
+name = "code_last"
 modes = ["func"]
 input_ns = [0.0, 0.448]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = "book_[ad]*"
+name = "code_set"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "code_scale*"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "code_index*"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "book_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "book_data*"
 modes = ["func"]
 input_ns = [0.0, 0.448]
 driver = "BUFx4_ASAP7_75t_R"
