@@ -952,6 +952,42 @@ slice, so their figures are estimates.
      - 0
      - 217,855
      - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice sign-off on trial 8 (build/signoff/tl_slice_run4)
+     - whole run, SIGNOFF FAIL on sdc alone
+     - +9.9
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane slice sign-off on trial 8, ports corrected
+     - whole run, SIGNOFF PASS
+     - +9.9
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - `Two-lane derivative closure <two_lane_closure.rst>`_, `excerpt <signoff/wdec_slice_two_lane.txt>`__
+   * - two-lane top sign-off around trial 8 (build/signoff/tl_top_run4)
+     - whole run, SIGNOFF FAIL on levels alone
+     - +5.7
+     - 0
+     - +7.6
+     -
+     - 0
+     -
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane top with the slice row outputs buffered at their pins
+     - ECO
+     - +2.9
+     - 0
+     - +9.3
+     -
+     - 0
+     - 217,874
+     - `Two-lane derivative closure <two_lane_closure.rst>`_
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

@@ -173,6 +173,46 @@ stacks once broke. The draws leave 203 of the slice's 400 windows and 1,109
 of the top's 2,112 unchecked by the deck. More draws can follow as cores
 allow; each top draw took about 33 to 36 minutes beside another one.
 
+Further draws on the release slice
+----------------------------------
+
+Later, in the working tree on the same slice layout (GDS ``279318dc…``), the
+draws ``--seed 2`` to ``--seed 8``, ``10`` and ``11`` ran at 4 cores each,
+one or two at a time (650 to 739 s each), all passing with no judged marker.
+Draw 9 was stopped by mistake after about 4 minutes and has no verdict. The
+draws 2 to 5 ran on the same windows as in the clean checkout (130, 160, 182
+and 197 distinct windows so far, as before), so a draw's windows follow from
+its seed and the layout.
+
+.. list-table:: Distinct release slice windows after each draw (runs/signoff/drc_windows_1_1_slice.txt)
+   :header-rows: 1
+
+   * - Draws
+     - default to 5
+     - 6
+     - 7
+     - 8
+     - 10
+     - 11
+   * - Distinct windows of 400
+     - 197
+     - 203
+     - 215
+     - 224
+     - 228
+     - 230 (58%)
+
+Each draw adds fewer new windows: 6, 12, 9, 4 and 2 for the last five. The
+draws go to windows that hold standard cells. Counted from the routed
+layout's placement, the 230 windows that the deck has run on hold a median
+of 203 logic cells each, and the 170 that no draw reached a median of none,
+151 of them fewer than 20: bank and tile SRAM interiors with their halos,
+and the core's edge. Further draws will not bring the count near 90% of the
+die, and the windows they leave out are those over the black-box SRAMs,
+whose own layout the deck does not see (M5 and M6 wires and the supply
+straps over them are the only drawn shapes there). No further draw ran on
+the release top in this work.
+
 What was not run
 ----------------
 

@@ -39,33 +39,33 @@ wdec_slice_two_lane,bench_peak_weights_per_cycle,64
 wdec_slice_two_lane,bench_set_load_cycles,3874
 wdec_slice_two_lane,bench_tile_latency_cycles,20
 wdec_slice_two_lane,bench_weights_per_cycle,49.34
-wdec_slice_two_lane,cell_area_um2,20096.5
+wdec_slice_two_lane,cell_area_um2,19951.2
 wdec_slice_two_lane,core_area_um2,52224.9
 wdec_slice_two_lane,die_area_um2,52719.6
 wdec_slice_two_lane,excepted_endpoints,0
 wdec_slice_two_lane,exceptions,4
-wdec_slice_two_lane,hold_slack_ns,0.002237
+wdec_slice_two_lane,hold_slack_ns,0.007441
 wdec_slice_two_lane,period_ns,0.709
-wdec_slice_two_lane,power_mw,139.815
-wdec_slice_two_lane,setup_slack_ns,0.000422
-wdec_slice_two_lane,synth_cells,91701
-wdec_slice_two_lane,timed_endpoints,133444
-wdec_slice_two_lane,wire_length_um,1.39052e+06
+wdec_slice_two_lane,power_mw,139.461
+wdec_slice_two_lane,setup_slack_ns,0.009899
+wdec_slice_two_lane,synth_cells,91741
+wdec_slice_two_lane,timed_endpoints,133476
+wdec_slice_two_lane,wire_length_um,1.38469e+06
 wdec_two_lane,bench_cycles,6529
 wdec_two_lane,bench_peak_weights_per_cycle,64
 wdec_two_lane,bench_set_load_cycles,3874
 wdec_two_lane,bench_tile_latency_cycles,20
 wdec_two_lane,bench_weights_per_cycle,49.34
-wdec_two_lane,cell_area_um2,6764.83
+wdec_two_lane,cell_area_um2,6783.99
 wdec_two_lane,core_area_um2,266475
 wdec_two_lane,die_area_um2,267054
 wdec_two_lane,excepted_endpoints,4
 wdec_two_lane,exceptions,8
-wdec_two_lane,hold_slack_ns,0.009646
+wdec_two_lane,hold_slack_ns,0.008875
 wdec_two_lane,max_delays_ns,0.709
 wdec_two_lane,period_ns,0.709
-wdec_two_lane,power_mw,585.77
-wdec_two_lane,setup_slack_ns,0.006028
-wdec_two_lane,synth_cells,26655
-wdec_two_lane,timed_endpoints,50984
-wdec_two_lane,wire_length_um,571101
+wdec_two_lane,power_mw,584.079
+wdec_two_lane,setup_slack_ns,0.001555
+wdec_two_lane,synth_cells,26587
+wdec_two_lane,timed_endpoints,50856
+wdec_two_lane,wire_length_um,561762

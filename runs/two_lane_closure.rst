@@ -199,3 +199,76 @@ trials that differ only in buffering, so the cause is the floorplan's narrow
 passages (crossbar channel mouths and the tile SRAMs' 512-pin edge), as in
 release 1.1. It stays a listed miss: best 41 after repair (trial 4, whose
 timing was not adopted), 106 in the adopted layout, against release 1.1's 14.
+
+Flat timing, clock and the row output
+=====================================
+
+``make signoff-checks-two-lane`` (3 threads) ran on the adopted layouts: the
+slice route of trial 8 and the top's ECO around it (slice GDS
+``b99a62789d857e0d…``, top GDS ``0beba63a9bd3691a…``, rebuilt to the same
+bytes after the last RTL and settings edits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First full pass
+     - Closure layouts
+   * - Flat clock insertion at SS, limit 650 ps
+     - 613.7 ps
+     - 614.7 ps (``u_slice_sw``), 411.9 ps at FF
+   * - Slice skew, limit 60 ps
+     - 47.4 ps SS, 43.1 ps FF
+     - 50.2 ps SS, 43.4 ps FF
+   * - Block skew, limit 120 ps
+     - 56.1 ps SS, 59.9 ps FF
+     - 52.5 ps SS, 54.3 ps FF
+   * - Equivalence, slice and top
+     - proved
+     - proved (exit 0 at both levels)
+   * - SLVT share, limit 32%
+     - 23.74%
+     - 20.34% (95,654 of 470,316 cells)
+   * - Scan shift
+     - 8 of 8 and 36 of 36 chains
+     - 8 of 8 on the slice alone, 36 of 36 on the top with four slices
+   * - Boundary groups, four placed slices, SS and FF
+     - 72 of 72 within both sides
+     - all but one: ``u_slice_sw/row_data`` slice side 274.2 ps against
+       260 ps at SS (one pin, ``row_data[112]``)
+   * - Drain read group, top side at SS, budget 320 ps
+     - (unregistered, 210 ps budget)
+     - 213.6 to 246.1 ps over the four slices
+
+The clock cost nothing measurable: the drain registers moved the tile SRAMs'
+clock only as the tree builder placed them, the flat insertion grew by 1 ps,
+and the slice's spread after routing went from 47.4 to 50.2 ps, inside its
+60 ps.
+
+The row output missed. Pin ``row_data[112]`` of ``u_slice_sw`` leaves the
+slice through a BUFx2 output buffer, which drives the top's crossing net of
+28.7 fF to ``u_out.row_data[112]`` with a 251 ps slew at the register: 56 ps
+in the buffer and 69 ps on the net. The slice's constraints load every output
+with 4 fF, so the slice sized the buffer for a short net, and the top's
+layout holds this group by a path delay from the slice's clock pin, which the
+path meets. In the first pass the same group came to 259.4 ps. The fix is a
+load on the row output pins that matches the top's nets (about 30 fF) in the
+slice's constraints, or a buffer beside each slice row pin in the top's
+layout; both change a layout that has been signed off, and neither was run.
+The miss stands in ``signoff/pending``.
+
+Tests
+=====
+
+The order-of-service survivors of the two-lane slice (15, 29 and 97 in the
+bank scheduler) change only when a waiting lookup is served, and with it a
+stream's cycle count. The bench's ``latency`` run now plays six short
+conflict streams at two lanes and compares each tile's latency with the
+pipeline's 20 cycles plus the queue model's extra cycles
+(``model/queue_model.py --streams``); it kills all three (runs/mutants.rst,
+two-lane section). Slice mutant 92 (the unpacker's 64-word guard) and top
+mutants 99 and 109 are argued equivalent there, as the release's are, and top
+mutant 2 is killed by ``make bench-long-stall-two-lane``, which CI now runs
+beside the one-lane long stall. In the closure's slice sign-off the slice
+caught 30 of 30 and 19 of 20 (survivor 92). The stop assertion is described
+under Drain read above.

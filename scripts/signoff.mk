@@ -186,12 +186,14 @@ signoff-parasitics-bad: signoff-inputs
 # Measured budget tables and the flat timing excerpt, from the last flat runs; name the layouts with FLAT_DOC_RUN
 FLAT_DOC_RUN ?= $(shell cat $(SIGNOFF_CHECKS)/inputs/run.txt)
 .PHONY: flat-docs
+BUDGETS_MEASURED ?= doc/budgets_measured.rst
+FLAT_TIMING_EXCERPT ?= runs/flat_timing.txt
 flat-docs:
 	$(MAKE) --no-print-directory signoff-boundary > $(SIGNOFF_CHECKS)/flat/boundary_make.log 2>&1 || true
-	$(PYTHON) scripts/budget_table.py $(SIGNOFF_CHECKS)/flat/boundary_make.log --run "$(FLAT_DOC_RUN)" > doc/budgets_measured.rst
+	$(PYTHON) scripts/budget_table.py $(SIGNOFF_CHECKS)/flat/boundary_make.log --run "$(FLAT_DOC_RUN)" > $(BUDGETS_MEASURED)
 	$(PYTHON) scripts/flat_excerpt.py --boundary-log $(SIGNOFF_CHECKS)/flat/boundary_make.log --run "$(FLAT_DOC_RUN)" \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/paths_session_wdec_$(mode)_$(corner).txt)) \
-	  > runs/flat_timing.txt
+	  > $(FLAT_TIMING_EXCERPT)
 
 # Standard cells of each level's GDS against the kit's cell layouts, with each structure defined once
 SLICE_GDS := $(BUILD)/$(CHECK_SLICE_LEVEL)/final/$(CHECK_SLICE_LEVEL).gds

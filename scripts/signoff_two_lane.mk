@@ -24,6 +24,12 @@ signoff-checks-two-lane:
 signoff-checks-two-lane-bad:
 	$(MAKE) -k signoff-checks-bad $(TWO_LANE_LEVELS)
 
+# Measured boundary tables and flat timing excerpt of the derivative, after its checks
+.PHONY: flat-docs-two-lane
+flat-docs-two-lane:
+	$(MAKE) flat-docs $(TWO_LANE_LEVELS) BUDGETS_MEASURED=doc/budgets_measured_two_lane.rst \
+	  FLAT_TIMING_EXCERPT=runs/flat_timing_two_lane.txt
+
 # Rebuild both derivative levels to GDS and judge them as the release's signoff target does.
 # Keep the sign-off runs on lines of their own, without $(MAKE), because make -n runs every line that holds it.
 TWO_LANE_FAILED := $(BUILD)/signoff/two_lane_failed.txt

@@ -115,7 +115,7 @@ Closed:
   integration notes ([doc/integration.rst](doc/integration.rst)) and release
   notes ([doc/releases.rst](doc/releases.rst)).
 
-Known and written down (`signoff/pending` is empty):
+Known and written down for release 1.1 (`signoff/pending` holds no row of its levels):
 
 - The SRAM macros have typical-only views, so SRAM paths, power, current and
   IR drop are estimates.
@@ -155,68 +155,64 @@ slice, as the levels `wdec_slice_two_lane` and `wdec_two_lane` (design files
 `designs/*_two_lane.json`, which define `WDEC_LANES=2`; sign-off
 configurations `signoff/*_two_lane.toml` on their own locked limits; build
 folders of their own). Its derivation is the specification's last section,
-Two-lane derivative. Both levels are routed, the top with its ECO, from
-commit `6d7018c` (`make wdec_two_lane.gds`), and this first full pass gives
-SIGNOFF PASS at both derivative levels with every project check passing.
-`make signoff-two-lane` in a clean checkout of commit `50e7f1b` rebuilt both
-levels to the same GDS bytes, gave SIGNOFF PASS at `wdec_slice_two_lane` (28
-passed) and `wdec_two_lane` (30 passed, goals and figures' record included)
-and passed the layout gate and the project's checks with their bad cases
-(exit 0, 112 minutes). The layout gate passes with one listed miss, the slice
-route stage's own -1.7 ps (`signoff/pending`), so the derivative is not yet
-released: its closure and hand-off follow. Its RTL and outline are frozen
-(specification, RTL freeze of the derivative).
+Two-lane derivative. Its figures below come from the layouts built at commit
+`e03ff4b` and later commits that change no layout input (slice GDS
+`b99a6278...`, top GDS `0beba63a...`; runs/two_lane_closure.rst). At two
+lanes each slice registers the drain read beside its tile SRAMs, the one
+change to the RTL after its freeze. The derivative is not yet released:
+one pin of the row output misses its slice budget in the flat check
+(`signoff/pending`), the DRC deck has not run on most of each die, and no
+`make signoff-two-lane` from a clean checkout has run on these layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, uniformly random codes, set loading | 48 weights per cycle | 49.34 (48.50 to 49.34 over eight seeds) | bench, workload run at two lanes |
 | Peak rate, no bank conflicts | 64 weights per cycle | 64.00 (59.4 across back-to-back tiles, the code port's framing) | bench, collisions run |
 | Latency, last code word to first row | 21 cycles | 20 cycles | bench, latency run at two lanes |
-| Bench runs at two lanes | every run | 12 of 12 pass | bench |
-| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | sign-off command, mutants ([runs/mutants.rst](runs/mutants.rst)) |
-| Cells, slice, synthesis | about 110,000 a level | 91,711 (16 slots: 85,319) | two-lane synthesis |
-| Slice outline at 63% | near square | 229.176 x 230.040 um, 63.1% at the floorplan | two-lane slice floorplan |
-| Die | about 1.1 to 1 | 536.382 x 497.880 um, 1.077 to 1 | two-lane top floorplan |
-| Placed setup at SS, slice and top | within about 35 ps | -4.9 ps and +26.4 ps | two-lane placement |
-| Return crossbar, bank read to lookup register, placed | 0 ps | +120.8 ps (estimate: typical-only SRAM view) | two-lane slice placement |
-| Slice global route overflow after repair | none | 59 tracks over the adjusted capacity, none over the raw capacity | two-lane slice route |
-| Setup and hold after routing, router's extraction | 0 ps | slice -1.7 ps and +1.4 ps (drain read pins); top ECO +5.1 ps and +9.7 ps | two-lane slice route, top ECO |
-| Clock insertion, trial trees | 650 ps | about 635 ps (top tree 338 ps, slice tree 296 ps at SS; estimate) | two-lane clock trials |
-| Sign-off command, slice and top | SIGNOFF PASS | PASS at both levels (27 and 29 passed; setup +0.4 and +6.0 ps SS, hold +2.2 and +9.6 ps FF) | sign-off on the layouts of `6d7018c` |
-| `make signoff-two-lane`, clean checkout | SIGNOFF PASS, checks pass | PASS at both levels (28 and 30 passed, same figures and GDS bytes), checks pass, exit 0 in 112 minutes | clean checkout of `50e7f1b` |
-| Static IR drop, slice and top | 0.8% and 2.2% | 0.36% and 0.45%; 1.78% and 1.71% (estimate) | sign-off on the layouts of `6d7018c` |
-| Clock insertion and skew, flat | 650 ps; 60 and 120 ps | 613.7 ps SS; 47.4 ps in each slice, 56.1 ps across the block | `make signoff-checks-two-lane` |
-| Slice boundary budgets, flat, four placed slices | each group's split | all 72 groups within both sides at SS and FF (tightest 0.6 ps) | `make signoff-checks-two-lane` |
-| Equivalence, SLVT share, scan, GDS cells | proof; 32%; 36 chains | proved at both levels; 23.74%; 36 of 36; pass | `make signoff-checks-two-lane` |
-| Line and branch coverage at two lanes | 90% | 99.4% and 98.8% | sign-off on the slice |
-| Power, block, workload at TT | none | 585.8 mW (estimate) | sign-off on the top |
+| Stop after `weight_ready` falls | two edges | two edges, checked at every slice's tile SRAMs | bench, backpressure run; RTL checks |
+| Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | sign-off command ([runs/mutants.rst](runs/mutants.rst)) |
+| Cells, slice, synthesis | about 110,000 a level | 91,751 | two-lane closure |
+| Die area, slice and top | 52,800 and 267,200 um2 | 52,720 and 267,053 um2 | sign-off command, goals |
+| Setup and hold after routing, router's extraction | 0 ps | slice +6.7 ps and +7.6 ps; top ECO +3.1 ps and +6.4 ps | two-lane closure, trial 8 |
+| Setup at SS and hold at FF, sign-off | 0 ps | slice +9.9 ps and +7.4 ps; top +5.7 ps and +7.6 ps | SLICE_VERDICT |
+| Drain read, sign-off | 0 ps | setup +9.9 ps, hold +13.0 ps | slice sign-off |
+| Slice global route overflow after repair | none | 106 tracks over the adjusted capacity (best trial 41), none over the raw capacity | two-lane closure |
+| Static IR drop, slice and top | 0.8% and 2.2% | 0.46% and 1.68% (estimate) | sign-off command |
+| Clock insertion and skew, flat | 650 ps; 60 and 120 ps | 614.7 ps SS; 50.2 ps in each slice, 54.3 ps across the block | `make signoff-checks-two-lane` |
+| Slice boundary budgets, flat, four placed slices | each group's split | every group within both sides at SS and FF but `u_slice_sw/row_data` (274.2 ps slice side against 260 ps, one pin) | `make signoff-checks-two-lane` |
+| Equivalence, SLVT share, scan, GDS cells | proof; 32%; 36 chains | proved at both levels; 20.34%; 8 of 8 and 36 of 36; pass | `make signoff-checks-two-lane` |
+| Power, block, workload at TT | none | 583.5 mW (estimate) | sign-off on the top |
 
-Closed: the gather window and tile buffer claim that reach the rate (the
-gather holds a tile's first row until its buffer is released, with 20 slots;
-[runs/two_lane_throughput.rst](runs/two_lane_throughput.rst)), the bench at
+Closed: the gather window and tile buffer claim that reach the rate
+([runs/two_lane_throughput.rst](runs/two_lane_throughput.rst)), the bench at
 both lane counts ([runs/two_lane_bench.rst](runs/two_lane_bench.rst)), the
-synthesis ([runs/two_lane_synthesis.rst](runs/two_lane_synthesis.rst)), the
-outline and floorplans of both levels, with the slice's crossbar channel sized
-in strap pitches, a soft blockage behind the east bank columns and the tile
-SRAMs facing the drain pins ([runs/two_lane_floorplan.rst](runs/two_lane_floorplan.rst)),
-and placement, clock trees, routing and GDS at both levels
-([runs/two_lane_place_clock.rst](runs/two_lane_place_clock.rst)), and the
-first full pass with sign-off and the project's checks
-([runs/two_lane_first_pass.rst](runs/two_lane_first_pass.rst)). CI builds
-both derivative levels through the top's ECO, gates their last stages,
-checks the top's floorplan targets and runs the early sign-off and the bench
-and mutants at both levels.
+synthesis, floorplans, placement, clock trees and routing
+([runs/two_lane_floorplan.rst](runs/two_lane_floorplan.rst),
+[runs/two_lane_place_clock.rst](runs/two_lane_place_clock.rst),
+[runs/two_lane_first_pass.rst](runs/two_lane_first_pass.rst)), and the
+closure ([runs/two_lane_closure.rst](runs/two_lane_closure.rst)): the drain
+read registered in the slice, which leaves setup and hold of 6.7 ps or more at
+the route stage and 9.9 ps or more at sign-off; the registered boundary pins'
+window widened by delay cells on the tree's own threshold voltage and by
+40 ps more for the code and codebook words in the slice; at least 5 ps of
+setup and hold at sign-off at both levels; the stop assertion checked with
+one low sample at every slice's tile SRAMs; the order-of-service survivors
+killed by a directed conflict test against the queue model. CI builds both
+derivative levels through the top's ECO, gates their last stages, checks the
+top's floorplan targets and runs the early sign-off, the bench and mutants at
+both levels and the long stall bench at both lane counts.
 
-Open: the slice's route stage reads -1.7 ps of setup on the drain read pins
-with its own extraction (listed in `signoff/pending`; the sign-off command
-reads +0.4 ps), and the drain read has about 2 ps each way; the slice's global
-route overflows the adjusted capacity by 59 tracks after repair (none of the
-raw capacity); the row output's slice side has 0.6 ps left of its budget in
-one slice; the flat insertion leaves 36 ps under its limit; the DRC deck has
-run on about 56% of the slice's windows and 51% of the top's in five draws
-each, all passing. The hand-off views of the derivative are written and load
-(`make handoff-two-lane`, 28 checks passed), but they come from layouts that
-are not yet released.
+Open: the row output pin `row_data[112]` of `u_slice_sw` misses its 260 ps
+slice side by 14 ps in the flat check, because the slice's output buffer was
+sized for a 4 fF load and drives a 28.7 fF net in the top (`signoff/pending`;
+not yet fixed); the slice's global route overflows the adjusted capacity by
+106 tracks after repair (none of the raw capacity; three different attempts
+recorded, the best 41, against release 1.1's 14); the DRC deck has run on
+DRC_FIGURES of the final layouts' windows, and its draws concentrate on
+windows with many standard cells, so that more draws add fewer new windows
+each; `make signoff-two-lane` has not yet run from a clean checkout on these
+layouts, and the release bars (`--release`) have not run. The hand-off
+views of the derivative load (`make handoff-two-lane`, HANDOFF_FIGURES).
 
 Release 1.1 stays as it was: the derivative's changes to shared RTL and
 scripts leave the one-lane netlists of both levels byte-identical, and
