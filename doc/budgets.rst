@@ -95,3 +95,42 @@ side of the group in that slice, in ps. The worst paths behind them are
 excerpted in the runs folder (flat timing excerpt).
 
 .. include:: budgets_measured.rst
+
+Two-lane derivative
+===================
+
+The two-lane block keeps these budgets except for two groups. Its slices
+register the drain read beside their tile SRAMs, so the drain pins are a
+registered boundary whose top side is the spine's issue logic and its run to
+all four slices. The code and codebook words give the slice 40 ps more,
+because their registers take their clock about 50 ps before the mean at SS
+(specification, Drain read and boundary split).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (slice pins)
+     - Top side
+     - Slice side
+     - What the slice side holds
+   * - Drain read (``drain_read``, ``drain_buffer``, ``drain_row``)
+     - 320 ps
+     - 200 ps
+     - input buffer, wire to the drain registers beside the tile SRAMs, setup
+   * - Code and codebook words (``code_last``, ``code_set``, ``code_scale``,
+       ``code_index``, ``book_addr``, ``book_data``)
+     - 280 ps
+     - 240 ps
+     - input buffer, wire and hold delay to the input register, setup
+
+The two-lane slice's constraints (``constraints/wdec_slice_two_lane_func.sdc``)
+hold its sides, the two-lane top's settings move its layout budgets, and the
+flat check takes the same splits. The two-lane top buffers each slice row
+output beside its pin, so that the crossing net stays short.
+
+The tables below come from ``make flat-docs-two-lane`` on the derivative's
+closure layouts (runs/flat_timing_two_lane.txt has the worst paths). The
+tightest group is ``row_data`` of ``u_slice_sw``, whose slice side is
+256.5 ps of 260 ps at SS.
+
+.. include:: budgets_measured_two_lane.rst

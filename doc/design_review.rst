@@ -546,3 +546,43 @@ its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
        to fail on tests/cases/wdec_slice_drain_read_held.sed.
      - the bench's runs at both lane counts; the bad case
      - fires 2,123 times on the bad case
+   * - D10
+     - The slice's registered boundary pins had a window of a few
+       picoseconds between setup at SS and hold at FF (first pass: slice
+       setup +0.4 ps at ``book_data[122]``), because their registers take
+       their clock about 50 ps before the mean at SS and after it at FF, and
+       R-Vt hold cells slow down more from FF to SS than the SLVT tree.
+     - medium
+     - Buffers and hold cells on the tree's threshold voltage only, the two
+       smaller hold cells, and 240 ps of 520 for the code and codebook words
+       in the slice, whose top side measured at most 234 ps.
+     - runs: two-lane closure, trials 1 to 8; slice sign-off
+     - slice +9.9 ps setup, +7.4 ps hold
+   * - D11
+     - The slice's row output pins drove the top's crossing nets of up to
+       28.7 fF through a BUFx2 sized for 4 fF, and the flat check put
+       ``u_slice_sw/row_data`` 14 ps over its slice side.
+     - medium
+     - The two-lane top buffers each slice row output beside its pin.
+     - flat boundary check of the derivative
+     - 256.5 ps of 260 ps
+   * - D12
+     - The slice's global route overflows the adjusted capacity at the bank
+       pin channels, the crossbar channel's mouths and the tile SRAMs' pin
+       edge (first pass: 59 tracks after repair).
+     - low
+     - A soft blockage over the pin channels for the first placement; a strip
+       at the tile SRAMs' edge made it worse. The rest moves with placement
+       by up to about 100 tracks; detailed routing clears it with no marker.
+     - runs: two-lane closure, global route
+     - 106 tracks after repair (best trial 41); listed miss
+   * - D13
+     - The DRC deck's draws can not reach 90% of a die: after eleven draws
+       on the release slice and seven on the two-lane slice each draw adds
+       few windows, and the windows never drawn hold almost no standard
+       cells.
+     - low
+     - None in the layout; the coverage and the cell counts behind it are
+       recorded, and the windows left out lie over the black-box SRAMs.
+     - runs: release 1.1 and two-lane closure, DRC draws
+     - 58% and 62% of the slices' windows

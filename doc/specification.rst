@@ -1044,6 +1044,10 @@ first full pass's flat timing.
      - 280 ps
      - 240 ps
 
+The two-lane top buffers each slice row output beside its pin in its
+placement, so that the crossing net, which the row output group's slice side
+holds, stays short against the up to 29 fF runs to the output registers.
+
 Both levels of the derivative buffer and add hold delay only on their clock
 tree's threshold voltage (SLVT in the slice, LVT at the top), and with the
 two smaller hold cells, because R cells slow down about 2.2 times from FF to

@@ -195,12 +195,29 @@ slice GDS named as the block (top cell ``wdec_slice``), the constraints of
 SPEF cut to its first net (40,457 drivers reported without parasitics), and
 the Liberty paths with one port's path removed.
 
+Closure layouts
+===============
+
+``make handoff-two-lane`` ran again on the closure's layouts (top ECO of
+03:08 on 26 December, GDS ``8fd1129c…``; slice route of 01:23, GDS
+``b99a6278…``; runs/two_lane_closure.rst) in 389 s for the checks with two
+threads, after the first attempt had copied the earlier top's GDS and was
+deleted. All 26 views were written and 28 checks passed, none failed: the
+block and slice LEF and Liberty link with 1,578 and 514 pins, the netlists
+link with 469,940 (block), 107,639 (slice) and 39,384 (top) instances, every
+SDC reads with one clock and no warning, and the SPEF leave 12 slice and 7
+top drivers without parasitics. The handed-off GDS are the signed-off bytes,
+and the slice LEF and its three Liberty views are byte for byte the
+abstract's files that the top was laid out on. The block Liberty agrees with
+flat timing to 0.49 ps (``code_ready``, clock to output, late, at SS).
+``make handoff-two-lane-bad`` failed each of its five bad views, as it must.
+
 What this does not show
 =======================
 
-- The derivative is not released. The slice's route stage reads -1.7 ps of
-  setup at SS on the drain read pins with its own extraction, which
-  ``signoff/pending`` lists, though both levels gave SIGNOFF PASS.
+- The derivative is not released (runs/two_lane_closure.rst says what is
+  open). The first part of this record describes the layouts of 50e7f1b,
+  whose slice route stage read -1.7 ps on the drain read pins.
 - Every compared port is registered in the spine, so no compared path
   crosses a slice, and the slice Liberty inside the block model is not
   tested by the comparison.

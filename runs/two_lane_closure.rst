@@ -203,12 +203,21 @@ timing was not adopted), 106 in the adopted layout, against release 1.1's 14.
 Flat timing, clock and the row output
 =====================================
 
-``make signoff-checks-two-lane`` (3 threads) ran on the adopted layouts: the
-slice route of trial 8 and the top's ECO around it (slice GDS
-``b99a62789d857e0d…``, top GDS ``0beba63a9bd3691a…``, rebuilt to the same
-bytes after the last RTL and settings edits).
+``make signoff-checks-two-lane`` (3 threads) first ran on the trial 8 slice
+and the top's ECO around it (top GDS ``0beba63a…``). Every check passed but
+one boundary group: pin ``row_data[112]`` of ``u_slice_sw`` took 274.2 ps of
+its 260 ps slice side at SS (first pass: 259.4 ps). The pin leaves the slice
+through a BUFx2 output buffer, sized for the 4 fF load of the slice's
+constraints, which drove the top's crossing net of 28.7 fF to
+``u_out.row_data[112]`` with a 251 ps slew at the register (56 ps in the
+buffer, 69 ps on the net). The top's layout held the group by a path delay
+from the slice's clock pin, which the path met, although the flat check
+counts the crossing net to the slice's side. The two-lane top now buffers
+each slice row output beside its pin in its placement (1,024 buffers,
+``flow/wdec_two_lane/place.tcl``), so the crossing net is a few microns long
+and the rest of the run counts to the top's side.
 
-.. list-table::
+.. list-table:: Project checks on the final layouts (slice GDS ``b99a6278…``, top GDS ``8fd1129c…``)
    :header-rows: 1
 
    * - Check
@@ -216,47 +225,51 @@ bytes after the last RTL and settings edits).
      - Closure layouts
    * - Flat clock insertion at SS, limit 650 ps
      - 613.7 ps
-     - 614.7 ps (``u_slice_sw``), 411.9 ps at FF
+     - 614.4 ps, 411.7 ps at FF
    * - Slice skew, limit 60 ps
      - 47.4 ps SS, 43.1 ps FF
      - 50.2 ps SS, 43.4 ps FF
    * - Block skew, limit 120 ps
      - 56.1 ps SS, 59.9 ps FF
-     - 52.5 ps SS, 54.3 ps FF
+     - 64.1 ps SS, 56.9 ps FF
    * - Equivalence, slice and top
      - proved
      - proved (exit 0 at both levels)
    * - SLVT share, limit 32%
      - 23.74%
-     - 20.34% (95,654 of 470,316 cells)
+     - 20.36% (95,666 of 469,896 cells)
    * - Scan shift
      - 8 of 8 and 36 of 36 chains
      - 8 of 8 on the slice alone, 36 of 36 on the top with four slices
    * - Boundary groups, four placed slices, SS and FF
-     - 72 of 72 within both sides
-     - all but one: ``u_slice_sw/row_data`` slice side 274.2 ps against
-       260 ps at SS (one pin, ``row_data[112]``)
+     - 72 of 72 within both sides (tightest 0.6 ps)
+     - 72 of 72 within both sides (tightest ``u_slice_sw/row_data``, 256.5 ps
+       of 260 ps slice side)
    * - Drain read group, top side at SS, budget 320 ps
      - (unregistered, 210 ps budget)
-     - 213.6 to 246.1 ps over the four slices
+     - at most 246 ps over the four slices
+   * - Hold through a slice pin, flat
+     - 23.4 ps FF
+     - 28.8 ps FF, 30.8 ps SS
+   * - GDS cells, slice and top
+     - pass
+     - pass
 
-The clock cost nothing measurable: the drain registers moved the tile SRAMs'
-clock only as the tree builder placed them, the flat insertion grew by 1 ps,
-and the slice's spread after routing went from 47.4 to 50.2 ps, inside its
-60 ps.
+``make signoff-checks-two-lane-bad`` failed every bad case as it must on both
+tops (equivalence, SLVT, scan, clock, boundary, parasitics and the three GDS
+cases; 15 minutes on the final layouts).
 
-The row output missed. Pin ``row_data[112]`` of ``u_slice_sw`` leaves the
-slice through a BUFx2 output buffer, which drives the top's crossing net of
-28.7 fF to ``u_out.row_data[112]`` with a 251 ps slew at the register: 56 ps
-in the buffer and 69 ps on the net. The slice's constraints load every output
-with 4 fF, so the slice sized the buffer for a short net, and the top's
-layout holds this group by a path delay from the slice's clock pin, which the
-path meets. In the first pass the same group came to 259.4 ps. The fix is a
-load on the row output pins that matches the top's nets (about 30 fF) in the
-slice's constraints, or a buffer beside each slice row pin in the top's
-layout; both change a layout that has been signed off, and neither was run.
-The miss stands in ``signoff/pending``.
+The drain register cost the clock nothing measurable: the flat insertion
+stays at 614 ps, 36 ps under the limit, and the slice's spread after routing
+went from 47.4 to 50.2 ps. The block's skew grew from 56.1 to 64.1 ps at SS,
+of its 120 ps, with the row output buffers in the top.
 
+The row output group is 3.5 ps inside its slice side, under the 5 ps that
+the closure aimed at, and the top's setup at sign-off came down from +5.7 ps
+on the unbuffered top to +1.6 ps, at the code and codebook input registers.
+These registers of the top take their clock about 60 ps before the block's
+mean arrival, so the input ports need hold delay at FF, and their setup
+moves by a few picoseconds with every placement of the top.
 Tests
 =====
 
@@ -272,3 +285,58 @@ mutant 2 is killed by ``make bench-long-stall-two-lane``, which CI now runs
 beside the one-lane long stall. In the closure's slice sign-off the slice
 caught 30 of 30 and 19 of 20 (survivor 92). The stop assertion is described
 under Drain read above.
+
+DRC draws
+=========
+
+The whole sign-off runs drew the deck on 110 of the slice's 552 windows and
+536 of the top's 2,700. Further slice draws (``--seed 2`` to ``7``, 3 cores
+each, 1,313 to 1,414 s) ran on the same slice layout and all passed with no
+judged marker. The slice has now been checked on 341 of its 552 windows (62%;
+runs/signoff/drc_windows_two_lane_slice.txt), the top on 536 of 2,700 (20%;
+runs/signoff/drc_windows_two_lane_top.txt); no further top draw ran. As on
+the release slice, each draw adds fewer new windows (77, 50, 39, 25, 19 and
+21), and the draws go to windows that hold standard cells: counted from the
+routed placement, the 341 slice windows checked hold a median of 221 logic
+cells, and 177 of the 211 never drawn hold fewer than 20, over the bank and
+tile SRAMs and at the core's edge. The 90% of each die that this closure
+aimed at is out of reach of further draws.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup SS / hold FF
+     - Other figures
+   * - slice, first run on trial 8 (build/signoff/tl_slice_run4)
+     - SIGNOFF FAIL on ``sdc`` alone: the port entries used a bracket set,
+       which binds no port, so the words fell to the registered 0.488 ns
+     - +9.9 / +7.4 ps
+     - 27 passed
+   * - slice, ports named one by one (build/signoff/tl_slice_run5)
+     - SIGNOFF PASS, 28 passed, ``--record``
+     - +9.9 / +7.4 ps (drain read +9.9 / +13.0 ps)
+     - drop 0.46%, 139.5 mW, mutants 30 of 30 and 19 of 20, coverage 99.4%
+       and 98.8%, die 52,720 um2
+   * - top on the unbuffered row outputs (build/signoff/tl_top_run4)
+     - SIGNOFF FAIL on ``levels`` alone, since the slice's first run had
+       failed
+     - +5.7 / +7.6 ps
+     - 28 passed, drop 1.68%
+   * - top with the row outputs buffered (build/signoff/tl_top_run5)
+     - SIGNOFF PASS, 29 passed, ``--record``, goals met
+     - +1.6 / +8.9 ps
+     - drop 2.04% VDD and 1.88% VSS of 2.2%, 584.1 mW, die 267,054 um2
+
+Excerpts: runs/signoff/wdec_slice_two_lane.txt and
+runs/signoff/wdec_two_lane.txt. ``signoff/pending`` is empty, and the layout
+gate passes at both levels with no listed row.
+
+Not run in this closure: ``make signoff-two-lane`` from a clean checkout on
+these layouts, the release's ``make signoff`` after the shared files changed
+(the one-lane netlists of both levels were synthesized again and are
+byte-identical), and further top DRC draws.

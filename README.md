@@ -156,13 +156,14 @@ slice, as the levels `wdec_slice_two_lane` and `wdec_two_lane` (design files
 configurations `signoff/*_two_lane.toml` on their own locked limits; build
 folders of their own). Its derivation is the specification's last section,
 Two-lane derivative. Its figures below come from the layouts built at commit
-`e03ff4b` and later commits that change no layout input (slice GDS
-`b99a6278...`, top GDS `0beba63a...`; runs/two_lane_closure.rst). At two
-lanes each slice registers the drain read beside its tile SRAMs, the one
-change to the RTL after its freeze. The derivative is not yet released:
-one pin of the row output misses its slice budget in the flat check
-(`signoff/pending`), the DRC deck has not run on most of each die, and no
-`make signoff-two-lane` from a clean checkout has run on these layouts.
+`fbd88fc` (slice GDS `b99a6278...`, top GDS `8fd1129c...`;
+[runs/two_lane_closure.rst](runs/two_lane_closure.rst)). At two lanes each
+slice registers the drain read beside its tile SRAMs, the one change to the
+RTL after its freeze. Both derivative levels give SIGNOFF PASS on these
+layouts and the project's checks pass, with nothing in `signoff/pending`;
+the derivative is still not released, because the DRC deck has not run on a
+large part of each die, no `make signoff-two-lane` from a clean checkout has
+run on these layouts, and the release bars (`--release`) have not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -173,15 +174,15 @@ one pin of the row output misses its slice budget in the flat check
 | Mutants caught, all and control | 85% and 70% | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | sign-off command ([runs/mutants.rst](runs/mutants.rst)) |
 | Cells, slice, synthesis | about 110,000 a level | 91,751 | two-lane closure |
 | Die area, slice and top | 52,800 and 267,200 um2 | 52,720 and 267,053 um2 | sign-off command, goals |
-| Setup and hold after routing, router's extraction | 0 ps | slice +6.7 ps and +7.6 ps; top ECO +3.1 ps and +6.4 ps | two-lane closure, trial 8 |
-| Setup at SS and hold at FF, sign-off | 0 ps | slice +9.9 ps and +7.4 ps; top +5.7 ps and +7.6 ps | SLICE_VERDICT |
+| Setup and hold after routing, router's extraction | 0 ps | slice +6.7 ps and +7.6 ps; top ECO +2.9 ps and +9.3 ps | two-lane closure |
+| Sign-off command, slice and top | SIGNOFF PASS | PASS at both levels (28 and 29 passed); setup +9.9 and +1.6 ps SS, hold +7.4 and +8.9 ps FF | two-lane closure, whole runs with `--record` |
 | Drain read, sign-off | 0 ps | setup +9.9 ps, hold +13.0 ps | slice sign-off |
 | Slice global route overflow after repair | none | 106 tracks over the adjusted capacity (best trial 41), none over the raw capacity | two-lane closure |
-| Static IR drop, slice and top | 0.8% and 2.2% | 0.46% and 1.68% (estimate) | sign-off command |
-| Clock insertion and skew, flat | 650 ps; 60 and 120 ps | 614.7 ps SS; 50.2 ps in each slice, 54.3 ps across the block | `make signoff-checks-two-lane` |
-| Slice boundary budgets, flat, four placed slices | each group's split | every group within both sides at SS and FF but `u_slice_sw/row_data` (274.2 ps slice side against 260 ps, one pin) | `make signoff-checks-two-lane` |
-| Equivalence, SLVT share, scan, GDS cells | proof; 32%; 36 chains | proved at both levels; 20.34%; 8 of 8 and 36 of 36; pass | `make signoff-checks-two-lane` |
-| Power, block, workload at TT | none | 583.5 mW (estimate) | sign-off on the top |
+| Static IR drop, slice and top | 0.8% and 2.2% | 0.46% and 2.04% (estimate) | sign-off command |
+| Clock insertion and skew, flat | 650 ps; 60 and 120 ps | 614.4 ps SS; 50.2 ps in each slice, 64.1 ps across the block | `make signoff-checks-two-lane` |
+| Slice boundary budgets, flat, four placed slices | each group's split | all 72 groups within both sides at SS and FF (tightest `u_slice_sw/row_data`, 256.5 ps of 260 ps) | `make signoff-checks-two-lane` |
+| Equivalence, SLVT share, scan, GDS cells | proof; 32%; 36 chains | proved at both levels; 20.36%; 8 of 8 and 36 of 36; pass | `make signoff-checks-two-lane` |
+| Power, block, workload at TT | none | 584.1 mW (estimate) | sign-off on the top |
 
 Closed: the gather window and tile buffer claim that reach the rate
 ([runs/two_lane_throughput.rst](runs/two_lane_throughput.rst)), the bench at
@@ -194,25 +195,25 @@ closure ([runs/two_lane_closure.rst](runs/two_lane_closure.rst)): the drain
 read registered in the slice, which leaves setup and hold of 6.7 ps or more at
 the route stage and 9.9 ps or more at sign-off; the registered boundary pins'
 window widened by delay cells on the tree's own threshold voltage and by
-40 ps more for the code and codebook words in the slice; at least 5 ps of
-setup and hold at sign-off at both levels; the stop assertion checked with
+40 ps more for the code and codebook words in the slice; the slice's row
+outputs buffered beside their pins in the top; the stop assertion checked with
 one low sample at every slice's tile SRAMs; the order-of-service survivors
 killed by a directed conflict test against the queue model. CI builds both
 derivative levels through the top's ECO, gates their last stages, checks the
 top's floorplan targets and runs the early sign-off, the bench and mutants at
 both levels and the long stall bench at both lane counts.
 
-Open: the row output pin `row_data[112]` of `u_slice_sw` misses its 260 ps
-slice side by 14 ps in the flat check, because the slice's output buffer was
-sized for a 4 fF load and drives a 28.7 fF net in the top (`signoff/pending`;
-not yet fixed); the slice's global route overflows the adjusted capacity by
-106 tracks after repair (none of the raw capacity; three different attempts
-recorded, the best 41, against release 1.1's 14); the DRC deck has run on
-DRC_FIGURES of the final layouts' windows, and its draws concentrate on
-windows with many standard cells, so that more draws add fewer new windows
-each; `make signoff-two-lane` has not yet run from a clean checkout on these
-layouts, and the release bars (`--release`) have not run. The hand-off
-views of the derivative load (`make handoff-two-lane`, HANDOFF_FIGURES).
+Open: the top's setup at sign-off is +1.6 ps, at the code and codebook input
+registers, under the 5 ps that the closure aimed at, and the row output of
+`u_slice_sw` is 3.5 ps inside its slice side; the slice's global route
+overflows the adjusted capacity by 106 tracks after repair (none of the raw
+capacity; three different attempts recorded, the best 41, against release
+1.1's 14); the DRC deck has run on 341 of the slice's 552 windows and 536 of
+the top's 2,700 on these layouts, all passing, and the draws go only to
+windows with standard cells, so that further draws will not reach 90% of
+either die; `make signoff-two-lane` from a clean checkout and the release
+bars have not run on these layouts. The hand-off views of the derivative
+are written from these layouts and load (`make handoff-two-lane`, 28 of 28 checks; [runs/handoff_views_two_lane.rst](runs/handoff_views_two_lane.rst)).
 
 Release 1.1 stays as it was: the derivative's changes to shared RTL and
 scripts leave the one-lane netlists of both levels byte-identical, and
@@ -225,6 +226,12 @@ in a clean checkout of `50e7f1b` did the same again: the same GDS bytes,
 SIGNOFF PASS at both levels (29 and 30 passed, each with its figures' record
 check) and the project's checks passing (exit 0, 64 minutes, beside the
 derivative's run; [runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)).
+The derivative's closure then changed shared RTL checks and layout scripts
+(the slice's setup and clock stages, the top's budgets and the views in its
+content key) only behind settings that the derivative sets. The one-lane
+netlists of both levels were synthesized again and are byte-identical, but
+the release's layouts were not rebuilt after these changes, so its recorded
+GDS bytes have not been shown again since.
 
 ## Running
 
