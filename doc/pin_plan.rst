@@ -238,13 +238,12 @@ Two-lane derivative
 ===================
 
 These tables were written by ``scripts/pin_plan.py`` (``make pin-plan-two-lane``) from two-lane
-slice trial 8 and the two-lane top around it, the adopted layouts at commit a2f69aa (GDS sha256
-b99a6278 for the slice and 0beba63a for the top). It read:
+closure layouts at commit fbd88fc (slice GDS b99a6278, top GDS 8fd1129c). It read:
 
-* the top, ``build/wdec_two_lane/eco/eco.def`` of 2026-12-26 01:25 UTC (sha256 914c4a056a02), which
-  sign-off last read in ``build/signoff/tl_bench_check``,
+* the top, ``build/wdec_two_lane/eco/eco.def`` of 2026-12-26 03:08 UTC (sha256 1244fb5bdf11), which
+  sign-off last read in ``build/signoff/wdec_two_lane``,
 * the slice, ``build/wdec_slice_two_lane/route/route.def`` of 2026-12-26 01:23 UTC (sha256
-  91f20f0c3977), which sign-off last read in ``build/signoff/tl_slice_drc_seed2``,
+  91f20f0c3977), which sign-off last read in ``build/signoff/tl_slice_drc_seed8``,
 * the LEFs ``/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef``,
   ``/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef``,
