@@ -52,12 +52,6 @@ echo "ci: bench and mutants start beside the flow"
 function_checks > build/ci/function_checks.log 2>&1 &
 function_pid=$!
 
-# The two long stall runs take about eleven minutes each, so they run beside the flow, each with a step of its own
-( step bench_long_stall make bench-long-stall ) > build/ci/bench_long_stall.out 2>&1 &
-long_stall_pid=$!
-( step bench_long_stall_two_lane make bench-long-stall-two-lane ) > build/ci/bench_long_stall_two_lane.out 2>&1 &
-long_stall_two_lane_pid=$!
-
 # Both levels at full size, from synthesis through the top's routed ECO, and the gate on each level's last stage
 step flow make wdec.final THREADS=8
 step layout_gate make layout-gate
@@ -88,6 +82,8 @@ step early_wdec_two_lane signoff run signoff/wdec_two_lane.toml --early build/wd
 # Range of the output FIFO's pointers, on which the top's equivalence rests, and the proof's bad case
 step fifo_pointer make fifo-pointer-proof
 step fifo_pointer_bad make fifo-pointer-proof-bad
+step bench_long_stall make bench-long-stall
+step bench_long_stall_two_lane make bench-long-stall-two-lane
 
 # Equivalence of each level's last netlist with its RTL
 step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
@@ -101,20 +97,6 @@ elif grep -q "^LISTED equiv_wdec " build/ci/equiv_wdec.out; then
 else
   failed=$((failed + 1))
 fi
-
-# Long stall runs: count each as its step said
-for key in bench_long_stall bench_long_stall_two_lane; do
-  if [ $key = bench_long_stall ]; then wait $long_stall_pid; else wait $long_stall_two_lane_pid; fi
-  cat build/ci/$key.out
-  if grep -q "^PASS $key " build/ci/$key.out; then
-    passed=$((passed + 1))
-  elif grep -q "^LISTED $key " build/ci/$key.out; then
-    passed=$((passed + 1))
-    listed_misses=$((listed_misses + 1))
-  else
-    failed=$((failed + 1))
-  fi
-done
 
 # Bench and mutants: every level's run must end without a failure that signoff/pending does not list
 wait $function_pid
