@@ -213,3 +213,38 @@ rebuilt both derivative levels from synthesis to the same GDS bytes as the
 working tree's build of commit ``6d7018c``, which the derivative's recorded
 sign-off runs judged: sha256 ``589d7e90a018c04d…`` for the slice and
 ``7579872a0376dfb4…`` for the top (two-lane first full pass).
+
+After the derivative's closure
+==============================
+
+The closure changed shared RTL checks and layout scripts behind settings
+that only the derivative sets. The CI run of commit ``0b22aad`` in a fresh
+clone (``.ci/run`` with an empty home folder, 19 passed, 0 failed, 22
+minutes) built both configurations from synthesis through the top's ECO at
+8 threads, and ``make wdec.gds`` and ``make wdec_two_lane.gds`` then streamed
+them in the same clone without laying anything out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - sha256 of the GDS
+     - Against
+   * - ``wdec_slice``
+     - ``279318dc8d6cbaa8…``
+     - release 1.1, the same bytes
+   * - ``wdec``
+     - ``9c025ca1925da98e…``
+     - release 1.1, the same bytes
+   * - ``wdec_slice_two_lane``
+     - ``b99a62789d857e0d…``
+     - the closure's signed-off slice, the same bytes
+   * - ``wdec_two_lane``
+     - ``8fd1129c62d41006…``
+     - the closure's signed-off top, the same bytes
+
+So the shared changes leave the release's layouts byte for byte as they were,
+and the derivative's closure layouts rebuild from committed files. The
+sign-off command and the project's checks were not run in that clone, and a
+whole ``make signoff`` or ``make signoff-two-lane`` from a clean checkout has
+not run since the closure.

@@ -229,9 +229,11 @@ derivative's run; [runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)).
 The derivative's closure then changed shared RTL checks and layout scripts
 (the slice's setup and clock stages, the top's budgets and the views in its
 content key) only behind settings that the derivative sets. The one-lane
-netlists of both levels were synthesized again and are byte-identical, but
-the release's layouts were not rebuilt after these changes, so its recorded
-GDS bytes have not been shown again since.
+netlists of both levels were synthesized again and are byte-identical, and
+the CI run of commit `0b22aad` in a fresh clone rebuilt both release levels to
+their recorded GDS bytes (and both derivative levels to the closure's signed-off
+bytes); `make signoff` itself has not run again since
+([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)).
 
 ## Running
 
