@@ -988,6 +988,33 @@ slice, so their figures are estimates.
      - 0
      - 217,874
      - `Two-lane derivative closure <two_lane_closure.rst>`_
+   * - two-lane top sign-off with the row outputs buffered (build/signoff/tl_top_run5)
+     - whole run, SIGNOFF PASS
+     - +1.6
+     - 0
+     - +8.9
+     -
+     - 0
+     -
+     - `Two-lane derivative closure <two_lane_closure.rst>`_, `excerpt <signoff/wdec_two_lane.txt>`__
+   * - two-lane slice, DRC draws ``--seed 2`` to ``--seed 7`` on the closure's slice
+     - drc only, pass (each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Two-lane derivative closure <two_lane_closure.rst>`_, `windows <signoff/drc_windows_two_lane_slice.txt>`__
+   * - release slice, DRC draws ``--seed 2`` to ``--seed 8``, ``10`` and ``11``
+     - drc only, pass (each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.1 <release_1_1.rst>`_, `windows <signoff/drc_windows_1_1_slice.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not
