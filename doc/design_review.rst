@@ -578,11 +578,11 @@ its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
      - 106 tracks after repair (best trial 41); listed miss
    * - D13
      - The DRC deck's draws can not reach 90% of a die: after eleven draws
-       on the release slice and seven on the two-lane slice each draw adds
+       on the release slice and nine on the two-lane slice each draw adds
        few windows, and the windows never drawn hold almost no standard
        cells.
      - low
      - None in the layout; the coverage and the cell counts behind it are
        recorded, and the windows left out lie over the black-box SRAMs.
      - runs: release 1.1 and two-lane closure, DRC draws
-     - 58% and 62% of the slices' windows
+     - 58% and 67% of the slices' windows

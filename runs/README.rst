@@ -997,7 +997,7 @@ slice, so their figures are estimates.
      - 0
      -
      - `Two-lane derivative closure <two_lane_closure.rst>`_, `excerpt <signoff/wdec_two_lane.txt>`__
-   * - two-lane slice, DRC draws ``--seed 2`` to ``--seed 7`` on the closure's slice
+   * - two-lane slice, DRC draws ``--seed 2`` to ``--seed 9`` on the closure's slice
      - drc only, pass (each)
      -
      -

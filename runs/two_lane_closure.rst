@@ -290,17 +290,18 @@ DRC draws
 =========
 
 The whole sign-off runs drew the deck on 110 of the slice's 552 windows and
-536 of the top's 2,700. Further slice draws (``--seed 2`` to ``7``, 3 cores
-each, 1,313 to 1,414 s) ran on the same slice layout and all passed with no
-judged marker. The slice has now been checked on 341 of its 552 windows (62%;
+536 of the top's 2,700. Further slice draws (``--seed 2`` to ``9``, 3 cores
+each, 1,313 to 1,512 s) ran on the same slice layout and all passed with no
+judged marker; draw 10 was stopped unfinished at the end of this work. The
+slice has now been checked on 371 of its 552 windows (67%;
 runs/signoff/drc_windows_two_lane_slice.txt), the top on 536 of 2,700 (20%;
 runs/signoff/drc_windows_two_lane_top.txt); no further top draw ran. As on
-the release slice, each draw adds fewer new windows (77, 50, 39, 25, 19 and
-21), and the draws go to windows that hold standard cells: counted from the
-routed placement, the 341 slice windows checked hold a median of 221 logic
-cells, and 177 of the 211 never drawn hold fewer than 20, over the bank and
-tile SRAMs and at the core's edge. The 90% of each die that this closure
-aimed at is out of reach of further draws.
+the release slice, each draw adds fewer new windows (77, 50, 39, 25, 19, 21,
+17 and 13), and the draws go to windows that hold standard cells: counted
+from the routed placement, the 371 slice windows checked hold a median of
+217 logic cells, and 167 of the 181 never drawn hold fewer than 20, over the
+bank and tile SRAMs and at the core's edge. The 90% of each die that this
+closure aimed at is out of reach of further draws.
 
 Sign-off
 ========

@@ -208,7 +208,7 @@ registers, under the 5 ps that the closure aimed at, and the row output of
 `u_slice_sw` is 3.5 ps inside its slice side; the slice's global route
 overflows the adjusted capacity by 106 tracks after repair (none of the raw
 capacity; three different attempts recorded, the best 41, against release
-1.1's 14); the DRC deck has run on 341 of the slice's 552 windows and 536 of
+1.1's 14); the DRC deck has run on 371 of the slice's 552 windows and 536 of
 the top's 2,700 on these layouts, all passing, and the draws go only to
 windows with standard cells, so that further draws will not reach 90% of
 either die; `make signoff-two-lane` from a clean checkout and the release
