@@ -358,6 +358,43 @@ Note that the SRAMs' power in the analysis comes from their Liberty (about
 86 mW of macro power in each slice), while the specification assumes 5 mW for
 each codebook bank and 3 mW for each tile SRAM (46 mW in each slice).
 
+Two-lane configuration
+======================
+
+The two-lane block (``wdec_two_lane`` with four ``wdec_slice_two_lane``)
+has the same ports, pin order, clock pin, modes and port budgets, and
+differs where this section says. Its figures come from the derivative's
+closure layouts (slice GDS ``b99a6278…``, top GDS ``8fd1129c…``; sign-off runs
+build/signoff/tl_slice_run5 and tl_top_run5, and ``make
+signoff-checks-two-lane``).
+
+* The die is 536.382 x 497.880 um (release: 470.718 x 433.080 um) and each
+  slice 229.176 x 230.040 um. The ports keep their order along the south and
+  north edges, spread over the wider die (doc/pin_plan.rst, Two-lane
+  derivative).
+* The bumps stay on the 50 um grid of each rail: 110 VDD and 100 VSS sites
+  on this die, 660 and 600 source points (``signoff/wdec_two_lane.toml``,
+  written by ``make wdec_two_lane.bumps``).
+* Balance the matrix engine against a longer clock: the insertion delay is
+  614.4 ps at SS and 411.7 ps at FF (release: 500.6 ps and 334.4 ps), 36 ps
+  under the 650 ps limit. Skew is 50.2 ps inside a slice and 64.1 ps across
+  the block at SS.
+* Port slacks at sign-off are +1.6 ps of setup at SS, at the code and
+  codebook input registers, and +8.9 ps of hold at FF (release: +9.4 ps and
+  +10.1 ps). The input ports' 355 ps is met with little to spare.
+* The block draws 584.1 mW at TT on the workload (release: 484.9 mW), of
+  which each slice draws 139.5 mW and 87.5 mW of that is the SRAMs' Liberty
+  figure, about 834 mA on each rail at 0.7 V. The static drop is 2.04% on
+  VDD and 1.88% on VSS at the top and 0.45% and 0.46% inside a slice, 2.49%
+  and 2.34% together against 3%.
+* Scan keeps 36 chains, 8 in each slice (4,020 to 4,042 flip-flops) and 4 at
+  the top (2,919 or 2,920), all shifted in the project's scan check.
+* The SRAM paths, the SRAM power and both drops rest on the SRAMs'
+  typical-only views and are estimates, as in the release.
+* The two-lane block is not released: the DRC deck has run on part of each
+  die, and the clean-checkout sign-off and the release bars have not run on
+  these layouts (README).
+
 Open items
 ==========
 
