@@ -226,3 +226,5 @@ Open
 * SRAM views are typical-only, so SRAM paths, power and drop are estimates.
 
 Not run: the release-style hand-off views of the derivative.
+
+The closure of these items is recorded in runs/two_lane_closure.rst.
