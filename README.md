@@ -241,7 +241,7 @@ bytes); `make signoff` itself has not run again since
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (21 minutes on 15 cores in a fresh clone of commit `651d780`, with an empty home folder and 18 steps passed). It builds
+`make ci` is what `.ci/run` calls (21 minutes on 15 cores in a fresh clone of commit `ef3574e`, with an empty home folder and 19 steps passed). It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
