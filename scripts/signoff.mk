@@ -21,7 +21,7 @@ RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
 signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary signoff-flat-paths \
   signoff-gds-cells
 signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad signoff-parasitics-bad \
-  signoff-gds-cells-bad
+  signoff-gds-cells-bad drc-undrawn-bad
 
 # Copy the final netlists without physical-only cells, and their parasitics
 signoff-inputs:
@@ -227,3 +227,34 @@ signoff-gds-cells-bad:
 	$(call GDS_CELLS_BAD,drop,$(GDS_BAD)/wdec_slice_drop.gds --top wdec_slice,^FAIL gds_cells wdec_slice missing); \
 	rm -f $(GDS_BAD)/*.gds; \
 	exit $$status
+
+# DRC deck on the windows that no sign-off draw reached, since the draws go only to windows with standard cells.
+# DRC_DRAWN_<level> names the passing draws (default: the level's whole sign-off run).
+.PHONY: drc-undrawn-bad
+DRC_UNDRAWN := $(BUILD)/drc_undrawn
+DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
+DRC_BLOCK_wdec := wdec_slice
+DRC_BLOCK_wdec_two_lane := wdec_slice
+drc-undrawn-%:
+	@mkdir -p $(DRC_UNDRAWN)
+	@{ $(PYTHON) scripts/drc_undrawn.py --gds $(BUILD)/$*/final/$*.gds --def $(BUILD)/$*/$(FINAL_$*)/$(FINAL_$*).def \
+	  --deck $(DRC_DECK) --work $(DRC_UNDRAWN)/$* --jobs $(CHECK_THREADS) $(if $(DRC_BLOCK_$*),--block $(DRC_BLOCK_$*)) \
+	  --drawn $(or $(DRC_DRAWN_$*),$(BUILD)/signoff/$*); echo $$? > $(DRC_UNDRAWN)/$*.rc; } | tee $(DRC_UNDRAWN)/$*.txt; \
+	exit $$(cat $(DRC_UNDRAWN)/$*.rc)
+
+# The check must fail a slice with a 10 nm M3 sliver near its middle
+DRC_UNDRAWN_BAD := $(SIGNOFF_CHECKS)/drc_undrawn_bad
+DRC_BAD_DRAWN ?= $(BUILD)/signoff/$(CHECK_SLICE_LEVEL)
+drc-undrawn-bad:
+	@mkdir -p $(DRC_UNDRAWN_BAD)
+	$(PYTHON) tests/cases/drc_sliver.py --gds $(SLICE_GDS) --output $(DRC_UNDRAWN_BAD)/sliver.gds --at 100 100 \
+	  | tee $(DRC_UNDRAWN_BAD)/sliver_point.txt
+	@if $(PYTHON) scripts/drc_undrawn.py --gds $(DRC_UNDRAWN_BAD)/sliver.gds --drawn-gds $(SLICE_GDS) \
+	    --def $(SLICE_FINAL)/$(FINAL_$(CHECK_SLICE_LEVEL)).def --deck $(DRC_DECK) --work $(DRC_UNDRAWN_BAD)/work \
+	    --points $$(sed -n 's/^point //p' $(DRC_UNDRAWN_BAD)/sliver_point.txt) --drawn $(DRC_BAD_DRAWN) \
+	    > $(DRC_UNDRAWN_BAD)/sliver.log 2>&1; then \
+	  echo "FAIL drc_undrawn_bad: the sliver passed, see $(DRC_UNDRAWN_BAD)/sliver.log"; exit 1; \
+	elif grep -q "M3.W.1 .*NOT left unjudged" $(DRC_UNDRAWN_BAD)/sliver.log; then \
+	  echo "PASS drc_undrawn_bad: the sliver failed on M3.W.1, as it must"; \
+	else echo "FAIL drc_undrawn_bad: the sliver failed for another reason, see $(DRC_UNDRAWN_BAD)/sliver.log"; exit 1; fi
+	@rm -f $(DRC_UNDRAWN_BAD)/sliver.gds
