@@ -248,3 +248,16 @@ and the derivative's closure layouts rebuild from committed files. The
 sign-off command and the project's checks were not run in that clone, and a
 whole ``make signoff`` or ``make signoff-two-lane`` from a clean checkout has
 not run since the closure.
+
+Release 2.0
+===========
+
+``make signoff`` and then ``make signoff-two-lane`` ran in one clean
+checkout of commit ``1ae17c8`` (a fresh clone beside the working tree, build/
+linked to an empty folder under /var/cache, an empty home folder,
+``THREADS=8``). Both ended with exit 0 and rebuilt all four levels from
+synthesis to the recorded bytes: ``wdec`` ``9c025ca1…`` and ``wdec_slice``
+``279318dc…`` (release 1.1), ``wdec_two_lane`` ``8fd1129c…`` and
+``wdec_slice_two_lane`` ``b99a6278…`` (the closure). Each of the four
+sign-off runs gave SIGNOFF PASS with its record check; the release 2.0 runs
+record has the times and verdicts.
