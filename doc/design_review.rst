@@ -577,12 +577,16 @@ its own levels, ``wdec_slice_two_lane`` and ``wdec_two_lane``.
      - runs: two-lane closure, global route
      - 106 tracks after repair (best trial 41); listed miss
    * - D13
-     - The DRC deck's draws can not reach 90% of a die: after eleven draws
+     - The DRC deck's draws can not reach 90% of a die: after ten draws
        on the release slice and nine on the two-lane slice each draw adds
        few windows, and the windows never drawn hold almost no standard
        cells.
      - low
-     - None in the layout; the coverage and the cell counts behind it are
-       recorded, and the windows left out lie over the black-box SRAMs.
-     - runs: release 1.1 and two-lane closure, DRC draws
-     - 58% and 67% of the slices' windows
+     - None in the layout. Each level keeps a ``tool:`` row in
+       ``signoff/pending``, and ``make drc-undrawn-LEVEL`` runs the kit's
+       deck on every window that no draw reached, judged by the rules that
+       the passing draws leave unjudged; its latch-up rule is left to the
+       command's tap check.
+     - runs: release 2.0, DRC on the undrawn windows
+     - every window of all four levels checked (draws and this check); no
+       marker of a judged rule

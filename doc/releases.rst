@@ -2,6 +2,226 @@
 Releases
 ========
 
+Release 2.0
+===========
+
+Release 2.0 ships the block in two configurations of one RTL. The two-lane
+configuration (``wdec_two_lane`` with four ``wdec_slice_two_lane``) meets the
+planned rates, 64 weights per cycle at its peak and 49.34 sustained on
+uniformly random codes. The one-lane configuration (``wdec`` with four
+``wdec_slice``) is release 1.1, rebuilt to its recorded GDS bytes, at half the
+rates in 76% of the die area. The define ``WDEC_LANES`` chooses between them
+(design files ``designs/*_two_lane.json``), and the one-lane netlists of both
+levels are byte-identical to release 1.1's.
+
+The two-lane layouts were built at commit ``fbd88fc`` (top GDS
+``8fd1129c…``, slice ``b99a6278…``); the one-lane layouts at ``de70e44``
+(top ``9c025ca1…``, slice ``279318dc…``). ``make signoff`` and
+``make signoff-two-lane`` in one clean checkout of commit ``1ae17c8``
+rebuilt all four levels from synthesis to these bytes and signed them off
+with no error, and ``make handoff`` and ``make handoff-two-lane`` in the
+same checkout wrote and loaded both configurations' views (28 checks each).
+The later commits add a DRC check of the windows that the sign-off draws do
+not reach, its pending rows, run records and documents; none changes an
+input of a layout stage.
+
+What changed
+------------
+
+* Two decode lanes a slice at ``WDEC_LANES=2``. The gather holds a tile's
+  first row until its buffer is released, with a window of 20, which lifts
+  the workload from 45.84 to 49.34 weights per cycle (two-lane throughput
+  record).
+* At two lanes each slice registers the drain read (read, buffer and row)
+  beside its tile SRAMs, in place of the spine's issue register. Latency stays
+  at 20 cycles and the stop at two edges. This is the one change to the RTL
+  after its freeze, and its reason is the closure record's first class.
+* New outlines: slice 229.176 x 230.040 um at 63.1%, die 536.382 x
+  497.880 um. The tile SRAMs face a gap that holds the drain pins and
+  status, with 147 of the 257 row output pins below them (pin plan).
+* The boundary split gives the slice 240 ps of the code and codebook words'
+  520 ps and 200 ps of the registered drain read (budgets). The slice's delay
+  and hold cells are SLVT and the top's LVT, on each tree's own threshold
+  voltage, and the two-lane top buffers each slice row output beside its pin.
+* ``make signoff-two-lane``, ``make signoff-checks-two-lane``,
+  ``make handoff-two-lane`` and ``make pin-plan-two-lane`` serve the
+  derivative as the plain targets serve the release.
+* A directed conflict test against the queue model kills the two-lane
+  mutants in the bank scheduler's order of service, and the stop assertion
+  now takes one low sample of ``weight_ready`` at every slice's tile SRAMs.
+* ``make drc-undrawn-LEVEL`` runs the kit's DRC deck on the windows of one
+  level that the sign-off command's draws did not reach, since the draws go
+  only to windows with standard cells (Listed and known).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 31 31
+
+   * - Target
+     - Limit
+     - Two lanes
+     - One lane
+   * - Peak rate, no bank conflicts
+     - 64 weights per cycle at two lanes
+     - 64.00 (bench, collisions run, in the slice sign-off ``tl_slice_run5``)
+     - 32.00 (the same run at one lane, ``slice_run15``)
+   * - Sustained rate, uniformly random codes, set loading
+     - 48 weights per cycle (24 at one lane)
+     - 49.34, 48.50 to 49.34 over eight seeds (bench, workload run)
+     - 30.00 (bench, workload run)
+   * - Latency, last code word to first row
+     - 21 cycles
+     - 20 cycles (bench, latency run)
+     - 21 cycles (bench, latency run)
+   * - Stop of all four tile reads after ``weight_ready`` falls
+     - two cycles
+     - two edges (bench, backpressure run; RTL assertion at each slice's tile SRAMs)
+     - two edges (bench, backpressure run)
+   * - Setup at SS, slice and top, sign-off command
+     - 0 ps
+     - +9.9 ps and +1.6 ps (``tl_slice_run5``, ``tl_top_run5``)
+     - +14.9 ps and +9.4 ps (``slice_run15``, ``wdec_run7``)
+   * - Hold at FF, slice and top, sign-off command
+     - 0 ps
+     - +7.4 ps and +8.9 ps (same runs)
+     - +5.0 ps and +10.1 ps (same runs)
+   * - Clock insertion, pin to any register, flat, SS
+     - 650 ps
+     - 614.4 ps (``make signoff-checks-two-lane``)
+     - 500.6 ps (``make signoff-checks``)
+   * - Clock skew inside a slice and across the block, flat, SS
+     - 60 ps and 120 ps
+     - 50.2 ps and 64.1 ps (same)
+     - 44.3 ps and 45.6 ps (same)
+   * - Slice boundary budgets, flat, four placed slices, SS and FF
+     - each group's split
+     - all 72 groups within both sides, tightest ``u_slice_sw/row_data`` at 256.5 ps of 260 ps (same)
+     - every group within both sides (same)
+   * - Static IR drop, slice and top, worse rail (estimate)
+     - 0.8% and 2.2% (3% shared)
+     - 0.46% and 2.04% (``tl_slice_run5``, ``tl_top_run5``)
+     - 0.72% and 1.39% (``slice_run15``, ``wdec_run7``)
+   * - SLVT share of cells
+     - 32%
+     - 20.36% (``make signoff-checks-two-lane``)
+     - 16.44% (``make signoff-checks``)
+   * - Outline, slices mirrored east of the spine
+     - about 1.1 to 1; channels at most 12 um
+     - 1.077 to 1, 267,053 um2 (goal at most 267,200); channels 11.88 um (``tl_top_run5``)
+     - 1.087 to 1, 203,859 um2; channels 11.88 um (``wdec_run7``)
+   * - Slice area and utilization
+     - near-square, 63%
+     - 52,720 um2 (goal at most 52,800), 63.1% at the floorplan (``tl_slice_run5``)
+     - 38,805 um2, 63.0% at the floorplan (``slice_run15``)
+   * - Clock pin at the southwest corner
+     - southwest
+     - southwest (pin plan)
+     - southwest (pin plan)
+   * - Power, block, workload at TT (estimate)
+     - none
+     - 584.1 mW (``tl_top_run5``)
+     - 485 mW (``wdec_run7``)
+   * - Standard cells routed, decaps, fillers and taps aside
+     - about 290,000
+     - 469,896, of them 107,629 in each slice (counted from the routed netlists)
+     - 263,244, of them 56,012 in each slice (same count)
+   * - Coverage, mutants, equivalence, scan
+     - 90%; 85% and 70%; proof; every chain
+     - 99.4% and 98.8%; slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20; proved at both levels; 36 of 36 chains
+     - 99.4% and 98.8%; slice 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20; proved at both levels; 36 of 36 chains
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - pass at both levels; the draws and ``make drc-undrawn`` together ran the deck on every window of both levels, with no marker of a judged rule
+     - pass at both levels; the draws and ``make drc-undrawn`` together ran the deck on every window of both levels, with no marker of a judged rule
+
+The two-lane block holds 1.8 times the one-lane block's standard cells and
+lies above the plan's estimate of about 290,000 for two lanes. Each slice
+gains about 16,000 cells after synthesis (91,741 synthesized against 107,629
+routed) from scan, the clock tree, repair and hold buffers.
+
+Signed off
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``wdec_slice_two_lane``
+     - closure, build/signoff/tl_slice_run5, with ``--record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``wdec_two_lane``
+     - closure, build/signoff/tl_top_run5, with ``--record``
+     - SIGNOFF PASS, 29 checks passed, area goals met
+   * - ``wdec_slice``
+     - slice route 13, build/signoff/slice_run15, with ``--record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``wdec``
+     - top run 7, build/signoff/wdec_run7, with ``--record``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``wdec_slice_two_lane``, ``wdec_two_lane``
+     - ``make signoff-two-lane`` in a clean checkout of ``1ae17c8``
+     - SIGNOFF PASS, 29 and 30 checks passed
+   * - ``wdec_slice``, ``wdec``
+     - ``make signoff`` in a clean checkout of ``1ae17c8``
+     - SIGNOFF PASS, 29 and 30 checks passed
+   * - ``wdec_slice_two_lane``, ``wdec_two_lane``
+     - ``signoff run --release`` (release bars), build/signoff/bar_LEVEL
+     - SIGNOFF PASS, 29 and 30 checks passed
+   * - ``wdec_slice``, ``wdec``
+     - ``signoff run --release`` (release bars), build/signoff/bar_LEVEL
+     - SIGNOFF PASS, 29 and 30 checks passed
+
+The project's own checks pass on the same layouts of each configuration
+with their bad cases: equivalence of every level's last netlist with the
+RTL, the SLVT share, scan shift through all 36 chains, the flat clock, every
+slice boundary group within both sides of its split in all four placed
+slices at SS and FF, and each level's GDS against the kit's cell layouts.
+``make handoff`` and ``make handoff-two-lane`` write and load each
+configuration's views.
+The release bars had not run on this project before; the release 2.0 runs
+record has their times and excerpts. CI passed in a fresh clone of
+``ef3574e`` with 19 steps, and runs on every landing.
+
+Listed and known
+----------------
+
+``signoff/pending`` holds four rows, one a level, each a fault of the
+sign-off command's DRC sampling (reason ``tool:``). These weaknesses are
+known and written down:
+
+* The command's DRC draws go only to windows that hold standard cells. They
+  reached 371 of the two-lane slice's 552 windows, 536 of the two-lane top's
+  2,700, 230 of the release slice's 400 and 1,003 of the release top's 2,112,
+  and further draws would not reach 90%. ``make drc-undrawn-LEVEL`` ran the
+  kit's deck on every window that the draws it read had not reached (181,
+  2,164, 170 and 1,693), found no marker of a rule that the draws judge, and
+  so the deck has now run on every window of every level. It leaves the
+  latch-up rule (a 30 um look-around) to the command's tap check, and checks
+  only M6 and up at a top where a window lies inside a slice.
+* At two lanes the top's setup at sign-off is +1.6 ps, at the code and
+  codebook input registers, and ``u_slice_sw/row_data`` is 3.5 ps inside its
+  slice side, under the 5 ps that the closure aimed at. The limits are met.
+* Each slice's global route overflows the adjusted capacity after repair
+  (106 tracks at two lanes, best trial 41; 14 at one lane) and the raw
+  capacity by none. Detailed routing clears it with no marker, and three
+  different attempts at each level missed zero.
+* The SRAM macros have typical-only timing and power views, so every figure
+  that rests on them is an estimate.
+* The one-lane slice's static drop is 0.72% against its 0.8%; the cause was
+  read from the grid's geometry and not tried.
+* The tops' equivalence takes an x value of the RTL as any value, and the
+  surviving mutants are argued in the mutants record.
+* Decaps are placed by a fixed rule, with no dynamic drop analysis. The drop
+  analysis draws a hardened block's current at the middle of each supply pin
+  shape, so the slices' M6 supply pins are cut into eight pieces.
+* The three SPEF files of a level come from the one set of RC rules that the
+  kit has.
+
 Release 1.1
 ===========
 

@@ -1015,6 +1015,114 @@ slice, so their figures are estimates.
      - 0
      -
      - `Release 1.1 <release_1_1.rst>`_, `windows <signoff/drc_windows_1_1_slice.txt>`__
+   * - make signoff, clean checkout of 1ae17c8, slice
+     - whole run, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +5.0
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_clean_wdec_slice.txt>`__
+   * - make signoff, clean checkout of 1ae17c8, top
+     - whole run, SIGNOFF PASS
+     - +9.4
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_clean_wdec.txt>`__
+   * - make signoff-two-lane, clean checkout of 1ae17c8, two-lane slice
+     - whole run, SIGNOFF PASS
+     - +9.9
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_clean_wdec_slice_two_lane.txt>`__
+   * - make signoff-two-lane, clean checkout of 1ae17c8, two-lane top
+     - whole run, SIGNOFF PASS
+     - +1.6
+     - 0
+     - +8.9
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_clean_wdec_two_lane.txt>`__
+   * - release bars, two-lane slice (build/signoff/bar_wdec_slice_two_lane)
+     - whole run, ``--release``, SIGNOFF PASS
+     - +9.9
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_bar_wdec_slice_two_lane.txt>`__
+   * - release bars, two-lane top (build/signoff/bar_wdec_two_lane)
+     - whole run, ``--release``, SIGNOFF PASS
+     - +1.6
+     - 0
+     - +8.9
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_bar_wdec_two_lane.txt>`__
+   * - release bars, slice (build/signoff/bar_wdec_slice)
+     - whole run, ``--release``, SIGNOFF PASS
+     - +14.9
+     - 0
+     - +5.0
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_bar_wdec_slice.txt>`__
+   * - release bars, top (build/signoff/bar_wdec)
+     - whole run, ``--release``, SIGNOFF PASS
+     - +9.4
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `excerpt <signoff/release_2_0_bar_wdec.txt>`__
+   * - undrawn-window DRC, wdec_slice_two_lane, 181 windows
+     - ``make drc-undrawn-wdec_slice_two_lane``, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `output <signoff/drc_undrawn_wdec_slice_two_lane.txt>`__
+   * - undrawn-window DRC, wdec_two_lane, 2,164 windows
+     - ``make drc-undrawn-wdec_two_lane``, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `output <signoff/drc_undrawn_wdec_two_lane.txt>`__
+   * - undrawn-window DRC, wdec_slice, 170 windows
+     - ``make drc-undrawn-wdec_slice``, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `output <signoff/drc_undrawn_wdec_slice.txt>`__
+   * - undrawn-window DRC, wdec, 1,693 windows
+     - ``make drc-undrawn-wdec``, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `output <signoff/drc_undrawn_wdec.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

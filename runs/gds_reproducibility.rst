@@ -255,7 +255,9 @@ Release 2.0
 ``make signoff`` and then ``make signoff-two-lane`` ran in one clean
 checkout of commit ``1ae17c8`` (a fresh clone beside the working tree, build/
 linked to an empty folder under /var/cache, an empty home folder,
-``THREADS=8``). Both ended with exit 0 and rebuilt all four levels from
+``THREADS=8``). Both ended with no error (``make signoff-two-lane`` with
+exit 0; the exit status of ``make signoff`` was not captured, and its log
+holds no make error) and rebuilt all four levels from
 synthesis to the recorded bytes: ``wdec`` ``9c025ca1…`` and ``wdec_slice``
 ``279318dc…`` (release 1.1), ``wdec_two_lane`` ``8fd1129c…`` and
 ``wdec_slice_two_lane`` ``b99a6278…`` (the closure). Each of the four
