@@ -5,6 +5,10 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 EQUIV_TOP_WALL_S=${EQUIV_TOP_WALL_S:-900}
 mkdir -p build/ci
+
+# Print the free disk and memory, since a full disk fails the flow's writes (one run needs about 6 GB)
+df -h . | tail -1 | awk '{print "ci: disk free " $4 " of " $2}'
+awk '/^MemTotal:/ {t = $2} /^MemAvailable:/ {a = $2} END {printf "ci: memory available %d GB of %d\n", a / 1048576, t / 1048576}' /proc/meminfo
 passed=0
 failed=0
 listed_misses=0
