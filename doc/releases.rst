@@ -185,7 +185,9 @@ slices at SS and FF, and each level's GDS against the kit's cell layouts.
 configuration's views.
 The release bars had not run on this project before; the release 2.0 runs
 record has their times and excerpts. CI passed in a fresh clone of
-``ef3574e`` with 19 steps, and runs on every landing.
+``ef3574e`` with 19 steps, and runs on every landing; its run at the
+landing of ``86e0689`` failed on a full disk of the machine, and passed once
+old runs were cleared (release 2.0 runs, CI at landing).
 
 Listed and known
 ----------------
@@ -194,10 +196,14 @@ Listed and known
 sign-off command's DRC sampling (reason ``tool:``). These weaknesses are
 known and written down:
 
-* The command's DRC draws go only to windows that hold standard cells. They
-  reached 371 of the two-lane slice's 552 windows, 536 of the two-lane top's
-  2,700, 230 of the release slice's 400 and 1,003 of the release top's 2,112,
-  and further draws would not reach 90%. ``make drc-undrawn-LEVEL`` ran the
+* The command's DRC draws go mostly to windows that hold standard cells,
+  which are 74% to 82% of each die. They reached 371 of the two-lane slice's
+  552 windows, 536 of the two-lane top's 2,700, 230 of the release slice's
+  400 and 1,003 of the release top's 2,112; run again with further seeds
+  after the release (release 2.0 runs, Draws again), they reached 377,
+  1,381 and 234 at the first three, and 10, 112 and none of the windows
+  without a standard cell, where 90% would need 87, 294 and 48 of them.
+  ``make drc-undrawn-LEVEL`` ran the
   kit's deck on every window that the draws it read had not reached (181,
   2,164, 170 and 1,693), found no marker of a rule that the draws judge, and
   so the deck has now run on every window of every level. It leaves the

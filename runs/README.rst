@@ -1123,6 +1123,42 @@ slice, so their figures are estimates.
      - 0
      -
      - `Release 2.0 runs <release_2_0.rst>`_, `output <signoff/drc_undrawn_wdec.txt>`__
+   * - DRC draws again, wdec_slice_two_lane, ``--seed 11``
+     - ``signoff run --only drc``, pass; 377 of 552 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `windows <signoff/drc_windows_two_lane_slice_retry.txt>`__, `reach <signoff/drc_reach.txt>`__
+   * - DRC draws again, wdec_two_lane, ``--seed 2`` to ``5``
+     - ``signoff run --only drc``, each pass; 1,381 of 2,700 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `windows <signoff/drc_windows_two_lane_top_retry.txt>`__, `reach <signoff/drc_reach.txt>`__
+   * - DRC draws again, wdec_slice, ``--seed 12``
+     - ``signoff run --only drc``, pass; 234 of 400 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `windows <signoff/drc_windows_1_1_slice_retry.txt>`__, `reach <signoff/drc_reach.txt>`__
+   * - DRC draws again, wdec, ``--seed 6``
+     - ``signoff run --only drc``, pass; 623 of 2,112 windows with top run 7's draw
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.0 runs <release_2_0.rst>`_, `windows <signoff/drc_windows_1_1_top_retry.txt>`__, `reach <signoff/drc_reach.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

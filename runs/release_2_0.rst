@@ -185,3 +185,95 @@ The draws' rules that stand unjudged are those that stock blocks break too
 tops ``M8.W.2`` and the V6 and V7 rules of the grid's via arrays). No window
 showed a marker of any other rule besides the latch-up rule. The top runs
 took long because they ran at a lower priority beside the sign-off runs; their outputs are excerpted in runs/signoff/drc_undrawn_*.txt.
+
+Draws again, and where the draws can reach
+==========================================
+
+The DRC draws of the sign-off command (1.6d, the version of every run
+above) were run again on the same GDS bytes, to see whether further seeds
+reach 90% of a die, each as ``signoff run --only drc --seed N`` with its own
+``--out`` and at a lower priority beside the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - New draws (time, threads)
+     - Windows reached before
+     - Windows reached after
+     - drc
+   * - ``wdec_slice_two_lane``
+     - ``--seed 11`` (1,573 s, 3)
+     - 371 of 552
+     - 377 (68.3%)
+     - PASS
+   * - ``wdec_two_lane``
+     - ``--seed 2`` to ``5`` (4,870, 3,242, 3,771 and 3,214 s; 4, 6, 5 and 6)
+     - 536 of 2,700
+     - 817, 1,058, 1,211, 1,381 (51.1%)
+     - PASS each
+   * - ``wdec_slice``
+     - ``--seed 12`` (1,031 s, 3)
+     - 230 of 400
+     - 234 (58.5%)
+     - PASS
+   * - ``wdec``
+     - ``--seed 6`` (3,257 s, 4)
+     - 419 of 2,112 (``wdec_run7`` alone)
+     - 623 (29.5%)
+     - PASS
+
+The counts come from ``scripts/drc_windows.py`` (runs/signoff/drc_windows_*_retry.txt).
+At the release top only ``wdec_run7``'s default draw could be read: the five
+draws of release 1.1's clean checkout, which reached 1,003 windows, were not
+kept. At the two-lane top the four new draws added 281, 241, 153 and 170 windows.
+
+``scripts/drc_reach.py`` then counted, on each level's DEF (at a top with
+the slices' cells moved into the top's frame), the windows that hold at
+least one standard cell, fill, taps and decap included, and how many of the
+windows that the draws reached lie among them (runs/signoff/drc_reach.txt).
+A cell's origin stands for the cell, so that a cell at a window's edge may
+count for its neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows holding standard cells
+     - Drawn windows holding none
+   * - ``wdec_slice_two_lane``
+     - 410 of 552 (74.3%)
+     - 10 of 377
+   * - ``wdec_two_lane``
+     - 2,136 of 2,700 (79.1%)
+     - 112 of 1,381
+   * - ``wdec_slice``
+     - 312 of 400 (78.0%)
+     - 0 of 234
+   * - ``wdec``
+     - 1,738 of 2,112 (82.3%)
+     - 3 of 623
+
+The windows that hold no standard cell are 18% to 26% of each die. Reaching
+90% would need 44% to 61% of them drawn: at least 87 of the two-lane slice's
+142, 294 of the two-lane top's 564, 48 of the release slice's 88 and 163 of
+the release top's 374. The draws so far reached 10, 112, 0 and 3 of them. At
+the two-lane top 77 of the 112 lie in window columns 1 and 2 and 51 and 52,
+and 33 in columns 9 to 11 and 41 to 43, inside the slices; why the command
+draws windows that this count finds empty was not looked into (its draw rule
+was not read). The rows in ``signoff/pending`` therefore stay, with these
+figures, and ``make drc-undrawn-LEVEL`` keeps standing in: its runs above
+already cover every window that the new draws reached, so they were not run
+again. The new draws found no marker of a judged rule.
+
+CI at landing
+=============
+
+The CI run on commit ``86e0689`` failed after 244 s: the machine's disk was
+full, so that the top's ECO stage could not write its DEF ("No space left on
+device"), and every later step failed for want of that stage's outputs.
+Nothing in the commit caused it. Old run folders and clean checkouts were
+cleared (from 1.7 GB free to 60 GB), and the same commit then passed in a
+fresh clone with an empty home folder: 19 passed, 0 failed, in 23.5 minutes
+beside one DRC draw. ``scripts/ci.sh`` now prints the free disk and memory
+as its first lines.

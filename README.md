@@ -28,8 +28,9 @@ in one clean checkout of commit `1ae17c8` rebuilt all four levels from
 synthesis to the recorded GDS bytes and passed, and `make handoff` and
 `make handoff-two-lane` in the same checkout wrote and loaded both
 configurations' views. `signoff/pending` holds one `tool:` row a level,
-because the command's DRC draws cannot reach 90% of any die; the project's
-check of the remaining windows stands in (see Closed and open).
+because the command's DRC draws do not reach 90% of any die (18% to 26%
+of each die holds no standard cell, and the draws seldom go there); the
+project's check of the remaining windows stands in (see Closed and open).
 
 ## Targets and results
 
@@ -131,10 +132,13 @@ Closed in both configurations:
 Listed and open:
 
 - `signoff/pending` holds one row a level, each starting with `tool:`. The
-  sign-off command's DRC draws go only to windows that hold standard cells,
-  so they reached 67% of the two-lane slice's windows, 20% of the two-lane
-  top's, 58% of the release slice's and 47% of the release top's, and
-  further draws would not reach 90%. `make drc-undrawn-LEVEL` runs the kit's
+  sign-off command's DRC draws go mostly to windows that hold standard
+  cells, which are 74% of the two-lane slice's windows, 79% of the two-lane
+  top's, 78% of the release slice's and 82% of the release top's. Run again
+  with further seeds on signoff 1.6d, the draws reached 68%, 51%, 58% and
+  (of the draws kept) 30%, and of the windows without a standard cell they
+  reached 10 of 142, 112 of 564, none of 88 and 3 of 374, where 90% would
+  need more than 40% of them. `make drc-undrawn-LEVEL` runs the kit's
   deck on every window that the draws it reads did not reach, and stands in:
   it ran on 181, 2,164, 170 and 1,693 windows and found no marker of a rule
   that the draws judge, so the deck has run on every window of every level.
@@ -175,7 +179,7 @@ Listed and open:
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (21 minutes on 15 cores in a fresh clone of commit `ef3574e`, with an empty home folder and 19 steps passed). It builds
+`make ci` is what `.ci/run` calls (23.5 minutes on 15 cores in a fresh clone of commit `86e0689`, with an empty home folder and 19 steps passed, beside one DRC draw). It needs about 6 GB of free disk: the CI run on that commit at landing failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
@@ -220,6 +224,9 @@ level that no sign-off draw reached, judged by the rules that the passing
 draws leave unjudged (`DRC_DRAWN_LEVEL` names the draws; by default the
 level's whole sign-off run), and `make drc-undrawn-bad` shows it failing on
 an M3 sliver.
+`scripts/drc_windows.py` counts the windows that a level's draws reached, and
+`scripts/drc_reach.py` counts the windows that hold standard cells against
+them (outputs in `runs/signoff/drc_windows_*.txt` and `runs/signoff/drc_reach.txt`).
 
 `make handoff` writes the views for chip integration into `build/handoff/`
 from the slice's route and the top's ECO, and builds those stages first where
