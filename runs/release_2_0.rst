@@ -266,6 +266,45 @@ figures, and ``make drc-undrawn-LEVEL`` keeps standing in: its runs above
 already cover every window that the new draws reached, so they were not run
 again. The new draws found no marker of a judged rule.
 
+Timing views, one corner a session
+==================================
+
+A partition's timing view written with several corners loaded gets the
+slow corner's delays in its fast view, which hides hold misses at the top.
+The views here are written one corner a session: the slice abstract stage
+runs once for each of SS, TT and FF with only that corner loaded
+(``FLOW_CORNERS`` in the Makefile's abstract rule, and
+``flow/wdec_slice/abstract.tcl`` writes the corner loaded), from constraints
+without ``set_driving_cell``, and ``make handoff`` and ``make
+handoff-two-lane`` run one session for each corner of each view. Read from
+the views in the working tree (the first output arc of each, clock to
+``book_credit`` for the slices and to ``book_ready`` for the blocks, at the
+smallest slew and load), the corners differ as they must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SS ps
+     - TT ps
+     - FF ps
+   * - ``wdec_slice`` abstract
+     - 301.62
+     - 225.67
+     - 184.49
+   * - ``wdec_slice_two_lane`` abstract (and its hand-off copy, the same bytes)
+     - 351.33
+     - 266.91
+     - 221.16
+   * - ``wdec`` hand-off, one lane
+     - 596.27
+     -
+     - 349.77
+   * - ``wdec`` hand-off, two lanes
+     - 718.70
+     -
+     - 421.24
+
 CI at landing
 =============
 
