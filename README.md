@@ -179,7 +179,7 @@ Listed and open:
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (23.5 minutes on 15 cores in a fresh clone of commit `86e0689`, with an empty home folder and 19 steps passed, beside one DRC draw). It needs about 6 GB of free disk: the CI run on that commit at landing failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
+`make ci` is what `.ci/run` calls (26 minutes on 15 cores in a fresh clone of commit `677314a`, with an empty home folder and 19 steps passed). It needs about 6 GB of free disk: the CI run at the landing of commit `86e0689` failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
