@@ -93,7 +93,8 @@ Edge        At the ports
 *a* + 2     ``code_ready``, ``book_ready``, ``reg_ack`` and ``weight_valid``
             are low after this edge. A transfer taken at this edge or
             earlier may be lost.
-*b* + 4     ``code_ready`` and ``book_ready`` of an idle block rise
+*b* + 4     ``code_ready`` and ``book_ready`` of an idle block rise, and
+            stay high while it is idle
 *b* + 5     first edge at which a transfer can complete
 ==========  ==================================================================
 

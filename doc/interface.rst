@@ -54,7 +54,8 @@ A transfer on the code, codebook or weight port completes at a rising edge of
 such an edge, so a source may change or withdraw its word before it is taken.
 The block's ready outputs (``code_ready`` and ``book_ready``) are flip-flop
 outputs that never depend on valid in the same cycle, and they may fall
-without a transfer.
+without a transfer. Outside reset, an idle block holds ``code_ready`` and
+``book_ready`` high.
 
 Once ``weight_valid`` is high, ``weight_data`` and ``weight_last`` stay
 unchanged and ``weight_valid`` stays high until the row is taken. Only a reset
@@ -93,8 +94,9 @@ The register port uses a four-phase handshake.
 
 The block performs each access once, when it first sees ``reg_req`` high with
 ``reg_ack`` low. ``reg_ack`` rises after the second edge at which ``reg_req``
-is sampled high, and falls after the second edge at which it is sampled low. A read returns the register's value at one edge between the
-rise of ``reg_req`` and the rise of ``reg_ack``.
+is sampled high, and falls after the second edge at which it is sampled low.
+A read returns the value that the register holds in the cycle before
+``reg_ack`` rises.
 
 Register map
 ============
@@ -117,14 +119,20 @@ Address  Register          Access  Contents
                                    each row
 0x18     stall cycles      RWC     cycles with ``weight_valid`` high and
                                    ``weight_ready`` low
-0x1C     conflict cycles   RWC     for each cycle, the number of slices in
-                                   which a bank with a waiting request did not
-                                   read
+0x1C     conflict cycles   RWC     for each cycle, the number of slices that
+                                   count in it (see below)
 =======  ================  ======  ==============================================
 
+Bits that the map does not list read 0.
+
+A slice counts in a cycle when one of its banks holds a request in its queue
+and is granted no read in that cycle (a bank that performs a codebook write
+reads nothing). A request granted in its first cycle in the queue does not
+count, so a stream without bank conflicts or codebook writes counts 0.
+
 The four counters are cleared by reset and by any write to them, whatever
-the data written, and wrap at 2\ :sup:`32`. They count events seen at the port's registered copies, so a
-counter can trail its port by two cycles.
+the data written, and wrap at 2\ :sup:`32`. A read of a counter includes
+every port event up to two edges before the edge at which ``reg_ack`` rises.
 
 =====  ==============================================================
 Bits   In-flight field
@@ -138,6 +146,9 @@ Bits   In-flight field
        every slice
 =====  ==============================================================
 
+A tile of set *s* and a write to set *s* taken before the tile's header can
+be counted at once, while the tile waits in the spine for the write.
+
 =====  ==============================================================
 Bit    Error field
 =====  ==============================================================
@@ -147,8 +158,10 @@ Bit    Error field
 2      address: a register access to an address that is not listed
 =====  ==============================================================
 
-Writing 1 to an error bit clears it. An error detected at the edge of that
-write sets the bit again.
+An error is detected at the edge after the one that takes its word, and an
+address error at the edge after which ``reg_ack`` is high. Writing 1 to an
+error bit clears it. An error detected at the edge of that write sets the bit
+again.
 
 Requests that meet
 ==================
@@ -166,8 +179,12 @@ A codebook write and lookups of the same set       The write takes effect after 
 A header and a write of the same set accepted      The header is first. The tile uses the old
 at the same edge                                   contents, and the write waits until the tile
                                                    is no longer in flight.
-A header of set *s* while writes to set *s* are    ``code_ready`` is low at the header until
-pending                                            those writes are performed in every slice.
+A header of set *s* while writes to set *s* are    The block takes the header and holds the
+pending                                            tile in the spine until those writes are
+                                                   performed in every slice. The words behind
+                                                   the header fill the spine's code queue, so
+                                                   ``code_ready`` is low from the tile's fourth
+                                                   scale word at the latest until then.
 A write to set *s* while tiles of set *s* are in   The write waits in the spine, and
 flight                                             ``book_ready`` can fall behind it, because
                                                    writes are performed in order.
@@ -186,10 +203,15 @@ Lookups that meet on one bank                      The order in which they are s
                                                    or repeated.
 ``weight_ready`` low                               The row stays offered. Every row is sent
                                                    exactly once and in order, whatever the
-                                                   pattern of ``weight_ready``.
+                                                   pattern of ``weight_ready``. The number of
+                                                   tiles that the block takes while
+                                                   ``weight_ready`` stays low is free. It
+                                                   takes a few and then holds ``code_ready``
+                                                   low.
 ``reg_ack`` not yet high                           The host keeps ``reg_req`` high. The port
                                                    has no other back-pressure.
-A register read of a counter that is counting      The value at one edge during the access.
+A register read of a counter that is counting      The value in the cycle before ``reg_ack``
+                                                   rises.
 =================================================  ==============================================
 
 A code source must complete a tile without waiting on the codebook port. A
@@ -217,7 +239,8 @@ weight    ``weight_valid`` is low after edge *a* + 2, even if the row was not
           the matrix engine must drop a partial tile.
 register  ``reg_ack`` is low after edge *a* + 2. A write in progress may or may
           not have taken effect, and read data is lost. A request that is still
-          high after the reset is served as a new request.
+          high after the reset is served as a new request, with ``reg_ack``
+          high after edge *b* + 5.
 ========  =====================================================================
 
 No transfer completes from edge *a* + 3 until edge *b* + 5. An idle block

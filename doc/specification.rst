@@ -433,14 +433,20 @@ Throughput and set load time
 A lane retires at most one group per cycle, so the block peaks at 32 weights
 per cycle (four slices, one lane, eight weights). A 64-row tile occupies the
 code port for 69 cycles (header, four scale words and 64 code words), which
-would allow 64 x 64 / 69 = 59.4 weights per cycle at the port, so the port
-does not limit the block.
+allows 64 x 64 / 69 = 59.4 weights per cycle at the port, so the port does not
+limit the block at one lane. At two lanes these five framing words cap the
+rate across back-to-back 64-row tiles at 59.4 weights per cycle, and the peak
+of 64 holds within a tile.
 
 The target is at least 24 weights per cycle on uniformly random codes while
 the other set loads in the background. The bench's workload run sends 64-row
 tiles of uniformly random codes on one set while it loads the other at the
 full port rate, and prints ``FIGURE weights_per_cycle`` and
-``FIGURE set_load_cycles``.
+``FIGURE set_load_cycles``. The rate counts the rows taken, with
+``weight_ready`` high, in the 2,048 cycles that begin 128 cycles after the
+first row, and the other set's single load of 1,024 writes lasts through that
+window. A load's cycles run from the offer of its first write to the edge that
+takes its last, at the full port rate.
 
 =====================================  =====================  ===============
 Figure                                 Workload run           Queue model
@@ -448,7 +454,7 @@ Figure                                 Workload run           Queue model
 Weights per cycle, other set loading   30.00                  30.5
 Weights per cycle, no load             not measured           30.7
 Set load while decoding                3,360 cycles           about 2,550
-Set load alone                         2,032 cycles           not modelled
+Set load alone, on an idle block       2,032 cycles           not modelled
 =====================================  =====================  ===============
 
 The queue model figures come from ``model/queue_model.py --ideal`` at one
@@ -532,12 +538,15 @@ The spine orders codebook writes against lookups of the same set.
   accepted before it is still in flight. A tile is in flight from the
   acceptance of its header until all four slices have set ``tile_full`` for
   it, which bounds its lookups.
-* A header of set *s* is not accepted (``code_ready`` is low at the header)
-  while a write to set *s* accepted before it is not yet performed in every
-  slice.
+* A header of set *s* is accepted while a write to set *s* accepted before it
+  is not yet performed in every slice, and the tile is held at the head of the
+  spine's code queue until that write is performed in every slice. The words
+  behind the header fill the queue, so ``code_ready`` is low from the tile's
+  fourth scale word at the latest until then.
 * A header and a write of the same set accepted in the same cycle are ordered
   header first.
-* Inside a tile the code port never waits on the codebook port.
+* Inside a tile the code port waits only for writes taken before the tile's
+  header.
 
 Reset
 =====
@@ -830,8 +839,9 @@ files that define ``WDEC_LANES=2``, which the package reads as ``LANES``. No
 instance overrides a parameter. Modules, instances, the clock, the modes, the
 ports, the boundary budgets and the bench's figures keep the release's names,
 and every target of this specification holds as it does for the release. Only
-the rates double: the block peaks at 64 weights per cycle and must sustain 48
-on uniformly random codes while the other set loads. The derivative is built
+the rates double: the block peaks at 64 weights per cycle within a tile, 59.4
+across back-to-back 64-row tiles (Throughput and set load time), and must
+sustain 48 on uniformly random codes while the other set loads. The derivative is built
 in folders of its own, and its changes to the RTL leave the release's
 netlists byte-identical.
 

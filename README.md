@@ -36,8 +36,8 @@ project's check of the remaining windows stands in (see Closed and open).
 
 | Target | Limit | Two lanes | One lane |
 |---|---|---|---|
-| Peak rate, no bank conflicts | 64 weights per cycle (two lanes) | 64.00 | 32.00 |
-| Sustained rate, uniformly random codes, set loading | 48 weights per cycle (24 at one lane) | 49.34 (48.50 to 49.34 over eight seeds) | 30.00 |
+| Peak rate within a tile, no bank conflicts | 64 weights per cycle (two lanes) | 64.00; across back-to-back 64-row tiles the code port's five framing words cap it at 59.4 | 32.00 |
+| Sustained rate, uniformly random codes, rows taken in the 2,048 cycles from 128 after the first row, while one load of the other set runs through them | 48 weights per cycle (24 at one lane) | 49.34 (48.50 to 49.34 over eight seeds) | 30.00 |
 | Latency, last code word to first row | 21 cycles | 20 cycles | 21 cycles |
 | Stop after `weight_ready` falls | two cycles | two edges, checked at every slice's tile SRAMs | two edges |
 | Setup, sign-off at SS, slice and top | 0 ps | +9.9 ps and +1.6 ps | +14.9 ps and +9.4 ps |
