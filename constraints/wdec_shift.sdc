@@ -23,6 +23,9 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
   if {[llength $sram_cells]} {
     set_timing_derate -early 0.90 -cell_delay $sram_cells
     set_timing_derate -late 1.10 -cell_delay $sram_cells
+    # Setup and hold checks grow by 10% too; a hold check is an early check, so its factor is the early one
+    set_timing_derate -late 1.10 -cell_check $sram_cells
+    set_timing_derate -early 1.10 -cell_check $sram_cells
   }
 }
 

@@ -14,11 +14,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Take 10% on the SRAMs, because their Liberty has a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+# Take 10% on the SRAMs, because their Liberty has a typical view only: their delays shrink early and grow late, and
+# their setup and hold checks both grow (a hold check is an early check, so its factor is the early one)
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+  set sram_cells [get_lib_cells */$macro]
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late 1.10 -cell_delay $sram_cells
+  set_timing_derate -late 1.10 -cell_check $sram_cells
+  set_timing_derate -early 1.10 -cell_check $sram_cells
+}
 
 # Test controls
 # Shift holds scan enable and test mode high, so every flop takes its scan input and every clock gate is open

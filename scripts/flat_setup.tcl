@@ -60,7 +60,15 @@ if {$level eq "wdec"} {
 
 # Read the mode's constraints after the parasitics, with the tree built
 set ::clock_tree_built 1
-set sdc [expr {$level eq "wdec" ? "$root/constraints/wdec_$mode.sdc" : "$root/constraints/wdec_slice_$mode.sdc"}]
+# The two-lane slice has functional constraints of its own and shares the release's shift constraints
+set slice_level [expr {[info exists env(FLAT_SLICE_LEVEL)] ? $env(FLAT_SLICE_LEVEL) : "wdec_slice"}]
+set sdc $root/constraints/${slice_level}_$mode.sdc
+if {![file exists $sdc]} {
+  set sdc $root/constraints/wdec_slice_$mode.sdc
+}
+if {$level eq "wdec"} {
+  set sdc $root/constraints/wdec_$mode.sdc
+}
 if {[info exists env(FLAT_SDC)] && $env(FLAT_SDC) ne ""} {
   set sdc $env(FLAT_SDC)
 }

@@ -16,12 +16,13 @@ RUN_NAME = $(shell date -r $(1) '+$(1) %H:%M')
 
 .PHONY: signoff-checks signoff-checks-bad signoff-equiv signoff-equiv-slice signoff-equiv-top signoff-equiv-bad signoff-vt signoff-vt-bad \
   signoff-scan signoff-scan-slice signoff-scan-top signoff-scan-bad signoff-clock signoff-clock-slice \
-  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs signoff-gds-cells signoff-gds-cells-bad
+  signoff-clock-bad signoff-boundary signoff-boundary-bad signoff-parasitics-bad signoff-inputs signoff-gds-cells signoff-gds-cells-bad \
+  signoff-sram-pins signoff-sram-pins-bad
 
 signoff-checks: signoff-equiv signoff-vt signoff-scan signoff-clock signoff-clock-slice signoff-boundary signoff-flat-paths \
-  signoff-gds-cells
+  signoff-sram-pins signoff-gds-cells
 signoff-checks-bad: signoff-equiv-bad signoff-vt-bad signoff-scan-bad signoff-clock-bad signoff-boundary-bad signoff-parasitics-bad \
-  signoff-gds-cells-bad drc-undrawn-bad
+  signoff-sram-pins-bad signoff-gds-cells-bad drc-undrawn-bad
 
 # Copy the final netlists without physical-only cells, and their parasitics
 signoff-inputs:
@@ -108,7 +109,7 @@ signoff-scan-bad: $(SCAN_CELLS)
 
 # Flat timing sessions, one for each mode and corner
 # $(1): script, $(2): level, $(3): mode, $(4): corner, $(5): log, $(6): bad case, $(7): other slice parasitics
-FLAT_RUN_ENV = PLATFORM=$(PLATFORM) FLAT_REPORT_DIR=$(dir $(5)) FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNERS=$(4) FLAT_BAD_CASE=$(6) \
+FLAT_RUN_ENV = PLATFORM=$(PLATFORM) FLAT_REPORT_DIR=$(dir $(5)) FLAT_LEVEL=$(2) FLAT_SLICE_LEVEL=$(CHECK_SLICE_LEVEL) FLAT_MODE=$(3) FLAT_CORNERS=$(4) FLAT_BAD_CASE=$(6) \
   FLAT_RUN="$$(cat $(SIGNOFF_CHECKS)/inputs/run.txt)" \
   FLAT_SLICE_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec_slice.v FLAT_SLICE_SPEF=$(or $(7),$(SIGNOFF_CHECKS)/inputs/wdec_slice.spef) \
   FLAT_TOP_NETLIST=$(SIGNOFF_CHECKS)/inputs/wdec.v \
@@ -154,6 +155,22 @@ signoff-boundary: signoff-inputs
 	$(call flat_sessions,scripts/check_boundary.tcl,wdec,boundary_session,)
 	$(PYTHON) scripts/check_boundary.py --table $(SIGNOFF_CHECKS)/flat/boundary_table.txt $(BOUNDARY_SPLITS) \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/boundary_session_wdec_$(mode)_$(corner).txt))
+
+# Worst setup and hold paths at the SRAM pins, in the slice alone and in the flat top, each with its check's 10% guard
+signoff-sram-pins: signoff-inputs
+	$(call flat_sessions,scripts/check_sram_pins.tcl,wdec_slice,sram_alone,)
+	$(call flat_sessions,scripts/check_sram_pins.tcl,wdec,sram_flat,)
+	@! grep -l "^FAIL" $(SIGNOFF_CHECKS)/flat/sram_*.log
+
+# The slice with the SRAMs' checks at their library figures, as a derate of delays alone leaves them, must fail
+signoff-sram-pins-bad: signoff-inputs
+	@mkdir -p $(SIGNOFF_CHECKS)/flat/bad
+	@$(call FLAT_SESSION,scripts/check_sram_pins.tcl,wdec_slice,func,ss,$(SIGNOFF_CHECKS)/flat/bad/sram_pins.log,$(CURDIR)/tests/cases/sram_checks_typical.tcl); \
+	grep -E "^(PASS|FAIL) sram_pins" $(SIGNOFF_CHECKS)/flat/bad/sram_pins.log; \
+	if [ $$(grep -c "^FAIL sram_pins wdec_slice func SS .*(ratio 1.000," $(SIGNOFF_CHECKS)/flat/bad/sram_pins.log) -eq 4 ] \
+	  && grep -q "^flat: session complete" $(SIGNOFF_CHECKS)/flat/bad/sram_pins.log; then \
+	  echo "PASS sram_pins_bad: the setup and hold checks of both SRAMs without their guard failed, as they must"; \
+	else echo "FAIL sram_pins_bad: the checks without their guard were not all caught"; exit 1; fi
 
 # Worst flat paths through each slice boundary and inside each level, for the hand-off reports
 .PHONY: signoff-flat-paths
