@@ -270,7 +270,7 @@ signoff: wdec.gds
 	@status=0; \
 	$(SIGNOFF_TOOL) run signoff/wdec_slice.toml --out $(BUILD)/signoff/wdec_slice || status=1; \
 	$(SIGNOFF_TOOL) run signoff/wdec.toml --out $(BUILD)/signoff/wdec || status=1; \
-	$(MAKE) -k layout-gate layout-gate-bad signoff-checks signoff-checks-bad CHECK_THREADS=4 || status=1; \
+	$(MAKE) -k layout-gate layout-gate-bad signoff-checks signoff-checks-bad xcheck CHECK_THREADS=4 || status=1; \
 	exit $$status
 
 # Top-only targets and the project's own checks
@@ -280,6 +280,7 @@ include scripts/signoff_two_lane.mk
 include scripts/handoff.mk
 include tests/bench/bench.mk
 include tests/formal/formal.mk
+include tests/xcheck/xcheck.mk
 
 # Continuous integration
 .PHONY: ci

@@ -17,6 +17,14 @@ EQUIV_ENV_wdec_two_lane = FLOW_RTL="$(RTL_wdec_two_lane)" FLOW_SDC=$(SDC_wdec_tw
 
 .PHONY: signoff-checks-two-lane signoff-checks-two-lane-bad signoff-two-lane
 
+# Equivalence of each derivative level's last netlist with its RTL
+.PHONY: signoff-equiv-slice-two-lane signoff-equiv-top-two-lane
+signoff-equiv-slice-two-lane:
+	$(MAKE) signoff-equiv-slice $(TWO_LANE_LEVELS)
+
+signoff-equiv-top-two-lane:
+	$(MAKE) signoff-equiv-top $(TWO_LANE_LEVELS)
+
 # Run the release's checks and their bad cases on the derivative's layouts, each check to its end
 signoff-checks-two-lane:
 	$(MAKE) -k signoff-checks $(TWO_LANE_LEVELS)
@@ -40,7 +48,7 @@ signoff-two-lane: wdec_two_lane.gds
 	  || echo "sign-off of wdec_slice_two_lane" >> $(TWO_LANE_FAILED)
 	$(SIGNOFF_TOOL) run signoff/wdec_two_lane.toml --out $(BUILD)/signoff/wdec_two_lane \
 	  || echo "sign-off of wdec_two_lane" >> $(TWO_LANE_FAILED)
-	$(MAKE) -k layout-gate-two-lane signoff-checks-two-lane signoff-checks-two-lane-bad CHECK_THREADS=4 \
+	$(MAKE) -k layout-gate-two-lane signoff-checks-two-lane signoff-checks-two-lane-bad xcheck-two-lane CHECK_THREADS=4 \
 	  || echo "layout gate or project checks" >> $(TWO_LANE_FAILED)
 	@if [ -s $(TWO_LANE_FAILED) ]; then sed "s/^/FAIL signoff-two-lane: /" $(TWO_LANE_FAILED); exit 1; fi
 	@echo "PASS signoff-two-lane: both sign-off runs, the layout gate and the project checks"

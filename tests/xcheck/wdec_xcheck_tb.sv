@@ -149,6 +149,7 @@ module wdec_xcheck_tb;
   end
 
   initial begin
+    $display("xcheck: %0d lanes per slice", wdec_pkg::LANES);
     $display("xcheck: rst_n unknown for %0d cycles, then low for %0d", UNKNOWN_CYCLES, RESET_CYCLES);
     repeat (UNKNOWN_CYCLES) @(negedge clk);
     rst_n = 1'b0;
