@@ -42,17 +42,17 @@ step() {
   return 1
 }
 
-# Bench and mutants at every level, beside the flow; each run of the sign-off command has its own folder
+# Bench, mutants and coverage at every level, beside the flow; each run of the sign-off command has its own folder
 function_checks() {
   local status=0
   for level in wdec_slice wdec wdec_slice_two_lane wdec_two_lane; do
-    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci_${level}_function \
+    signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_${level}_function \
       > build/ci/function_$level.out 2>&1 || status=1
     tail -4 build/ci/function_$level.out
   done
   return $status
 }
-echo "ci: bench and mutants start beside the flow"
+echo "ci: bench, mutants and coverage start beside the flow"
 function_checks > build/ci/function_checks.log 2>&1 &
 function_pid=$!
 
@@ -83,6 +83,11 @@ step early_wdec_slice_two_lane signoff run signoff/wdec_slice_two_lane.toml --ea
 step early_wdec_two_lane signoff run signoff/wdec_two_lane.toml --early build/wdec_two_lane/place/place.def \
   --out build/signoff/ci_wdec_two_lane_early
 
+# The two-lane top's equivalence runs beside the rest, with the same budget as the release's
+( step equiv_wdec_two_lane env EQUIV_WALL_S=$EQUIV_TOP_WALL_S make signoff-equiv-top-two-lane CHECK_THREADS=4 ) \
+  > build/ci/equiv_wdec_two_lane.out 2>&1 &
+equiv_two_lane_pid=$!
+
 # Range of the output FIFO's pointers, on which the top's equivalence rests, and the proof's bad case
 step fifo_pointer make fifo-pointer-proof
 step fifo_pointer_bad make fifo-pointer-proof-bad
@@ -91,18 +96,26 @@ step bench_long_stall_two_lane make bench-long-stall-two-lane
 
 # Equivalence of each level's last netlist with its RTL
 step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
-wait $equiv_pid
-cat build/ci/equiv_wdec.out
-if grep -q "^PASS equiv_wdec " build/ci/equiv_wdec.out; then
-  passed=$((passed + 1))
-elif grep -q "^LISTED equiv_wdec " build/ci/equiv_wdec.out; then
-  passed=$((passed + 1))
-  listed_misses=$((listed_misses + 1))
-else
-  failed=$((failed + 1))
-fi
+step equiv_wdec_slice_two_lane make signoff-equiv-slice-two-lane CHECK_THREADS=4
 
-# Bench and mutants: every level's run must end without a failure that signoff/pending does not list
+# Count a step that ran in the background from its output
+background_step() {
+  local key=$1 pid=$2
+  wait "$pid"
+  cat build/ci/$key.out
+  if grep -q "^PASS $key " build/ci/$key.out; then
+    passed=$((passed + 1))
+  elif grep -q "^LISTED $key " build/ci/$key.out; then
+    passed=$((passed + 1))
+    listed_misses=$((listed_misses + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+background_step equiv_wdec $equiv_pid
+background_step equiv_wdec_two_lane $equiv_two_lane_pid
+
+# Bench, mutants and coverage: every level's run must end without a failure that signoff/pending does not list
 wait $function_pid
 function_status=$?
 cat build/ci/function_checks.log
