@@ -55,6 +55,15 @@ report_stage global_route
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# Repair hold first where the settings ask for it, because a setup repair that leaves hold missed is taken back whole.
+# At two lanes the tile SRAMs' write data comes straight from registers clocked before the SRAMs, and the 55 ps hold
+# check left such a repair -2 ps short at these pins, which kept 70 ps of setup missed on the global routes.
+if {[info exists ::slice_hold_before_setup] && $::slice_hold_before_setup} {
+  unset_dont_use $::kit_hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::kit_hold_cells
+}
 repair_timing -setup
 unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin

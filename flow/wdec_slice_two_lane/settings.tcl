@@ -28,3 +28,6 @@ set ::kit_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
 
 # Keep the placer's first pass out of the pin channels between the banks of each column pair
 set ::slice_pin_channel_soft 1
+
+# Repair hold before setup on the global routes (route stage)
+set ::slice_hold_before_setup 1
