@@ -15,7 +15,7 @@ import netlist  # noqa: E402
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
 
