@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 EQUIV_TOP_WALL_S=${EQUIV_TOP_WALL_S:-900}
 mkdir -p build/ci
+rm -f build/ci/results.txt
 
 # Print the free disk and memory, since a full disk fails the flow's writes (one run needs about 6 GB)
 df -h . | tail -1 | awk '{print "ci: disk free " $4 " of " $2}'
@@ -27,16 +28,19 @@ step() {
   if "$@" > "build/ci/$key.log" 2>&1; then
     tail -3 "build/ci/$key.log"
     echo "PASS $key ($((SECONDS - start)) s)"
+    echo "PASS $key" >> build/ci/results.txt
     passed=$((passed + 1))
     return 0
   fi
   tail -25 "build/ci/$key.log"
   if listed "$key"; then
     echo "LISTED $key ($((SECONDS - start)) s): failed, and signoff/pending lists it"
+    echo "LISTED $key" >> build/ci/results.txt
     listed_misses=$((listed_misses + 1))
     passed=$((passed + 1))
   else
     echo "FAIL $key ($((SECONDS - start)) s), log in build/ci/$key.log"
+    echo "FAIL $key" >> build/ci/results.txt
     failed=$((failed + 1))
   fi
   return 1
@@ -94,6 +98,10 @@ step fifo_pointer_bad make fifo-pointer-proof-bad
 step bench_long_stall make bench-long-stall
 step bench_long_stall_two_lane make bench-long-stall-two-lane
 
+# Four-state check at both lane counts, each with its bad case
+step xcheck make xcheck
+step xcheck_two_lane make xcheck-two-lane
+
 # Equivalence of each level's last netlist with its RTL
 step equiv_wdec_slice make signoff-equiv-slice CHECK_THREADS=4
 step equiv_wdec_slice_two_lane make signoff-equiv-slice-two-lane CHECK_THREADS=4
@@ -126,6 +134,26 @@ else
   echo "FAIL function_checks, logs in build/ci/function_*.out"
   failed=$((failed + 1))
 fi
+
+# Every level that the flow builds must have run coverage and had its last netlist proved equal to the RTL here
+CI_LEVELS=${CI_LEVELS:-wdec_slice wdec wdec_slice_two_lane wdec_two_lane}
+level_checks() {
+  local status=0 level
+  for level in $CI_LEVELS; do
+    if ! python3 -c "import json, sys; sys.exit('coverage' not in json.load(open(sys.argv[1]))['checks'])" \
+        "build/signoff/ci_${level}_function/report.json" 2> /dev/null; then
+      echo "FAIL ci_levels: coverage did not run at $level"
+      status=1
+    fi
+    if ! grep -qE "^(PASS|LISTED) equiv_$level$" build/ci/results.txt; then
+      echo "FAIL ci_levels: no equivalence of $level's last netlist passed"
+      status=1
+    fi
+  done
+  [ $status -eq 0 ] && echo "PASS ci_levels: coverage and equivalence at $CI_LEVELS"
+  return $status
+}
+step ci_levels level_checks
 
 echo "ci: $listed_misses of the passes are misses that signoff/pending lists"
 echo "ci: $passed passed, $failed failed"
