@@ -212,6 +212,12 @@ flat-docs:
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_CHECKS)/flat/paths_session_wdec_$(mode)_$(corner).txt)) \
 	  > $(FLAT_TIMING_EXCERPT)
 
+# Excerpt of the SRAM pin checks, after signoff-sram-pins; name the layouts with FLAT_DOC_RUN
+.PHONY: sram-pins-docs
+SRAM_PINS_EXCERPT ?= runs/signoff/sram_pins.txt
+sram-pins-docs:
+	$(PYTHON) scripts/sram_pins_excerpt.py $(SIGNOFF_CHECKS)/flat --run "$(FLAT_DOC_RUN)" > $(SRAM_PINS_EXCERPT)
+
 # Standard cells of each level's GDS against the kit's cell layouts, with each structure defined once
 SLICE_GDS := $(BUILD)/$(CHECK_SLICE_LEVEL)/final/$(CHECK_SLICE_LEVEL).gds
 TOP_GDS := $(BUILD)/$(CHECK_TOP_LEVEL)/final/$(CHECK_TOP_LEVEL).gds

@@ -38,6 +38,10 @@ flat-docs-two-lane:
 	$(MAKE) flat-docs $(TWO_LANE_LEVELS) BUDGETS_MEASURED=doc/budgets_measured_two_lane.rst \
 	  FLAT_TIMING_EXCERPT=runs/flat_timing_two_lane.txt
 
+.PHONY: sram-pins-docs-two-lane
+sram-pins-docs-two-lane:
+	$(MAKE) sram-pins-docs $(TWO_LANE_LEVELS) SRAM_PINS_EXCERPT=runs/signoff/sram_pins_two_lane.txt
+
 # Rebuild both derivative levels to GDS and judge them as the release's signoff target does.
 # Keep the sign-off runs on lines of their own, without $(MAKE), because make -n runs every line that holds it.
 TWO_LANE_FAILED := $(BUILD)/signoff/two_lane_failed.txt
