@@ -1,4 +1,4 @@
-.. Written by scripts/budget_table.py from the flat boundary check of top run 7 with slice route 13.
+.. Written by scripts/budget_table.py from the flat boundary check of one-lane layouts built at commit 687f258 (top GDS d1dd2bce..., slice GDS b09b1f1c...).
 
 .. list-table:: Top side / slice side in ps, func SS (PASS)
    :header-rows: 1
@@ -9,85 +9,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 162.1 / 160.5
-     - 160.3 / 167.5
-     - 168.9 / 164.4
-     - 159.4 / 169.4
+     - 177.5 / 164.2
+     - 160.8 / 166.2
+     - 168.5 / 165.1
+     - 151.6 / 166.7
    * - ``book_credit``
-     - 144.6 / 115.6
-     - 168.2 / 122.9
-     - 124.9 / 116.4
-     - 170.2 / 117.7
+     - 77.0 / 146.3
+     - 138.1 / 139.3
+     - 71.7 / 136.4
+     - 149.1 / 139.3
    * - ``book_data``
-     - 176.0 / 174.6
-     - 192.2 / 176.5
-     - 186.7 / 173.2
-     - 195.2 / 172.7
+     - 189.2 / 167.4
+     - 194.2 / 165.2
+     - 184.8 / 180.9
+     - 200.5 / 164.3
    * - ``book_valid``
-     - 124.8 / 127.4
-     - 107.1 / 130.6
-     - 123.0 / 128.0
-     - 115.7 / 129.0
+     - 117.5 / 149.8
+     - 115.5 / 155.9
+     - 110.2 / 150.4
+     - 112.5 / 153.4
    * - ``code_credit``
-     - 63.7 / 115.7
-     - 107.5 / 130.2
-     - 61.4 / 112.4
-     - 107.3 / 142.4
+     - 134.4 / 106.9
+     - 165.8 / 107.2
+     - 122.4 / 108.2
+     - 164.8 / 103.7
    * - ``code_index``
-     - 161.0 / 148.9
-     - 223.5 / 155.6
-     - 154.8 / 146.0
-     - 218.0 / 152.0
+     - 162.1 / 156.9
+     - 229.9 / 163.4
+     - 158.5 / 156.0
+     - 229.2 / 161.2
    * - ``code_last``
-     - 128.5 / 125.7
-     - 159.7 / 128.5
-     - 140.9 / 126.7
-     - 166.5 / 129.5
+     - 128.1 / 138.8
+     - 160.5 / 141.0
+     - 132.7 / 139.7
+     - 183.3 / 140.7
    * - ``code_scale``
-     - 182.8 / 154.2
-     - 218.1 / 146.8
-     - 193.7 / 155.2
-     - 215.0 / 147.4
+     - 182.0 / 157.1
+     - 196.1 / 152.5
+     - 193.3 / 158.9
+     - 194.3 / 155.2
    * - ``code_set``
-     - 135.0 / 139.7
-     - 165.9 / 140.4
-     - 161.5 / 145.5
-     - 171.5 / 144.1
+     - 131.7 / 145.0
+     - 164.7 / 146.0
+     - 127.3 / 143.8
+     - 163.8 / 149.4
    * - ``code_valid``
-     - 119.3 / 197.9
-     - 115.1 / 200.6
-     - 123.9 / 197.8
-     - 100.2 / 200.1
+     - 123.3 / 151.6
+     - 94.3 / 153.2
+     - 113.2 / 150.6
+     - 102.1 / 154.2
    * - ``drain_buffer``
-     - 106.3 / 254.2
-     - 120.1 / 248.9
-     - 97.9 / 250.9
-     - 89.9 / 255.3
+     - 105.5 / 240.2
+     - 101.7 / 241.7
+     - 105.6 / 244.3
+     - 104.2 / 244.2
    * - ``drain_read``
-     - 99.5 / 232.1
-     - 93.8 / 234.4
-     - 84.7 / 234.4
-     - 84.0 / 231.3
+     - 95.3 / 228.5
+     - 102.0 / 229.9
+     - 102.0 / 230.1
+     - 91.1 / 226.7
    * - ``drain_release``
-     - 142.1 / 141.4
-     - 127.0 / 140.7
-     - 132.5 / 141.0
-     - 128.5 / 134.8
+     - 134.0 / 134.7
+     - 127.9 / 132.8
+     - 151.2 / 135.6
+     - 130.8 / 127.6
    * - ``drain_row``
-     - 123.0 / 241.1
-     - 131.6 / 247.1
-     - 112.1 / 247.5
-     - 128.2 / 243.4
+     - 126.6 / 239.8
+     - 129.2 / 240.6
+     - 119.4 / 244.4
+     - 133.6 / 239.5
    * - ``row_data``
-     - 157.3 / 222.7
-     - 147.3 / 230.6
-     - 153.1 / 226.5
-     - 137.5 / 217.1
+     - 154.3 / 222.5
+     - 167.5 / 228.2
+     - 146.5 / 223.1
+     - 168.0 / 203.9
    * - ``rst_n``
-     - 129.1 / 116.2
-     - 151.4 / 119.3
-     - 135.4 / 117.7
-     - 134.2 / 118.6
+     - 153.9 / 131.9
+     - 150.6 / 132.0
+     - 158.8 / 137.6
+     - 155.7 / 131.8
    * - ``scan_in``
      - no path
      - no path
@@ -99,15 +99,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 84.4 / 118.3
-     - 123.4 / 112.5
-     - 49.2 / 96.1
-     - 93.1 / 115.5
+     - 125.4 / 122.6
+     - 176.0 / 109.2
+     - 127.7 / 110.0
+     - 148.5 / 109.7
    * - ``tile_full``
-     - 70.1 / 148.2
-     - 104.0 / 156.6
-     - 99.9 / 137.3
-     - 114.9 / 154.4
+     - 79.2 / 195.9
+     - 113.5 / 170.5
+     - 92.0 / 167.4
+     - 112.6 / 175.7
 
 .. list-table:: Top side / slice side in ps, func FF (PASS)
    :header-rows: 1
@@ -118,85 +118,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 75.1 / 76.4
-     - 75.6 / 77.9
-     - 77.8 / 78.9
-     - 75.9 / 79.2
+     - 78.8 / 75.5
+     - 75.1 / 76.3
+     - 78.1 / 75.9
+     - 73.0 / 77.1
    * - ``book_credit``
-     - 66.2 / 58.1
-     - 103.3 / 62.1
-     - 59.4 / 58.5
-     - 100.1 / 59.7
+     - 36.4 / 74.9
+     - 86.3 / 71.7
+     - 34.2 / 69.8
+     - 95.9 / 71.4
    * - ``book_data``
-     - 81.5 / 82.6
-     - 118.4 / 82.7
-     - 88.0 / 83.7
-     - 117.2 / 81.0
+     - 89.9 / 81.7
+     - 113.2 / 81.3
+     - 86.7 / 86.5
+     - 103.6 / 88.0
    * - ``book_valid``
-     - 57.3 / 64.6
-     - 53.3 / 67.0
-     - 56.3 / 64.9
-     - 57.8 / 65.6
+     - 54.2 / 75.2
+     - 57.8 / 77.8
+     - 54.8 / 75.5
+     - 56.4 / 76.9
    * - ``code_credit``
-     - 31.6 / 63.4
-     - 61.3 / 73.3
-     - 30.3 / 61.5
-     - 62.3 / 81.1
+     - 64.3 / 54.7
+     - 99.0 / 55.5
+     - 58.2 / 55.2
+     - 91.1 / 55.3
    * - ``code_index``
-     - 71.9 / 72.9
-     - 121.6 / 79.9
-     - 69.6 / 70.6
-     - 132.7 / 75.9
+     - 72.3 / 74.7
+     - 126.0 / 80.6
+     - 70.5 / 73.4
+     - 135.5 / 83.4
    * - ``code_last``
-     - 57.9 / 63.1
-     - 75.9 / 66.0
-     - 62.9 / 63.7
-     - 79.2 / 66.8
+     - 58.3 / 68.2
+     - 76.4 / 70.6
+     - 59.9 / 68.6
+     - 86.0 / 70.4
    * - ``code_scale``
-     - 84.2 / 73.6
-     - 107.0 / 71.3
-     - 90.1 / 74.0
-     - 109.1 / 71.6
+     - 83.4 / 73.5
+     - 104.6 / 76.0
+     - 87.3 / 75.1
+     - 105.2 / 76.1
    * - ``code_set``
-     - 61.3 / 67.3
-     - 79.8 / 69.1
-     - 76.2 / 67.4
-     - 82.3 / 69.9
+     - 59.5 / 70.3
+     - 79.1 / 72.8
+     - 57.5 / 69.8
+     - 79.2 / 74.6
    * - ``code_valid``
-     - 54.6 / 96.7
-     - 58.0 / 97.9
-     - 56.6 / 96.6
-     - 54.5 / 97.8
+     - 56.6 / 78.0
+     - 51.4 / 78.9
+     - 52.2 / 77.6
+     - 51.8 / 79.2
    * - ``drain_buffer``
-     - 53.7 / 156.7
-     - 56.4 / 154.7
-     - 50.4 / 155.7
-     - 46.3 / 157.2
+     - 54.4 / 158.1
+     - 51.7 / 158.5
+     - 53.8 / 159.4
+     - 53.2 / 159.3
    * - ``drain_read``
-     - 49.8 / 147.7
-     - 46.7 / 148.8
-     - 45.0 / 148.9
-     - 42.3 / 147.3
+     - 48.7 / 152.4
+     - 51.1 / 153.0
+     - 51.9 / 153.2
+     - 46.0 / 151.4
    * - ``drain_release``
-     - 63.6 / 66.4
-     - 57.2 / 66.2
-     - 60.1 / 66.3
-     - 57.9 / 63.9
+     - 61.2 / 67.0
+     - 57.9 / 66.3
+     - 70.0 / 67.8
+     - 59.5 / 64.4
    * - ``drain_row``
-     - 58.0 / 154.4
-     - 60.3 / 155.2
-     - 55.3 / 155.8
-     - 61.0 / 157.3
+     - 59.2 / 160.6
+     - 59.4 / 159.4
+     - 57.2 / 161.6
+     - 62.3 / 159.2
    * - ``row_data``
-     - 90.4 / 123.4
-     - 79.7 / 113.8
-     - 85.4 / 118.8
-     - 70.6 / 111.6
+     - 91.7 / 119.7
+     - 81.7 / 115.6
+     - 86.8 / 114.3
+     - 79.9 / 104.0
    * - ``rst_n``
-     - 58.8 / 62.9
-     - 68.4 / 64.2
-     - 61.4 / 63.5
-     - 61.1 / 63.9
+     - 71.3 / 62.9
+     - 70.5 / 62.9
+     - 74.6 / 65.1
+     - 72.2 / 62.9
    * - ``scan_in``
      - no path
      - no path
@@ -208,15 +208,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 43.5 / 68.3
-     - 68.7 / 62.7
-     - 26.7 / 53.1
-     - 55.5 / 65.6
+     - 67.0 / 61.6
+     - 101.2 / 56.0
+     - 60.5 / 56.0
+     - 87.7 / 56.4
    * - ``tile_full``
-     - 37.5 / 81.1
-     - 59.9 / 86.6
-     - 50.3 / 74.4
-     - 65.4 / 90.5
+     - 42.3 / 105.2
+     - 67.2 / 90.8
+     - 46.3 / 89.1
+     - 65.5 / 97.3
 
 .. list-table:: Top side / slice side in ps, shift SS (PASS)
    :header-rows: 1
@@ -227,105 +227,105 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 162.1 / 160.5
-     - 160.3 / 167.5
-     - 168.9 / 164.4
-     - 159.4 / 169.4
+     - 177.5 / 164.2
+     - 160.8 / 166.2
+     - 168.5 / 165.1
+     - 151.6 / 166.7
    * - ``book_credit``
-     - 144.6 / 115.6
-     - 168.2 / 122.9
-     - 124.9 / 116.4
-     - 170.2 / 117.7
+     - 77.0 / 146.3
+     - 138.1 / 139.3
+     - 71.7 / 136.4
+     - 149.1 / 139.3
    * - ``book_data``
-     - 176.0 / 174.6
-     - 192.2 / 176.5
-     - 186.7 / 173.2
-     - 195.2 / 172.7
+     - 189.2 / 167.4
+     - 194.2 / 165.2
+     - 184.8 / 180.9
+     - 200.5 / 164.3
    * - ``book_valid``
-     - 124.8 / 127.4
-     - 107.1 / 130.6
-     - 123.0 / 128.0
-     - 115.7 / 129.0
+     - 117.5 / 149.8
+     - 115.5 / 155.9
+     - 110.2 / 150.4
+     - 112.5 / 153.4
    * - ``code_credit``
-     - 63.7 / 115.7
-     - 107.5 / 130.2
-     - 61.4 / 112.4
-     - 107.3 / 142.4
+     - 134.4 / 106.9
+     - 165.8 / 107.2
+     - 122.4 / 108.2
+     - 164.8 / 103.7
    * - ``code_index``
-     - 161.0 / 148.9
-     - 223.5 / 155.6
-     - 154.8 / 146.0
-     - 218.0 / 152.0
+     - 162.1 / 156.9
+     - 229.9 / 163.4
+     - 158.5 / 156.0
+     - 229.2 / 161.2
    * - ``code_last``
-     - 128.5 / 125.7
-     - 159.7 / 128.5
-     - 140.9 / 126.7
-     - 166.5 / 129.5
+     - 128.1 / 138.8
+     - 160.5 / 141.0
+     - 132.7 / 139.7
+     - 183.3 / 140.7
    * - ``code_scale``
-     - 182.8 / 154.2
-     - 218.1 / 146.8
-     - 193.7 / 155.2
-     - 215.0 / 147.4
+     - 182.0 / 157.1
+     - 196.1 / 152.5
+     - 193.3 / 158.9
+     - 194.3 / 155.2
    * - ``code_set``
-     - 135.0 / 139.7
-     - 165.9 / 140.4
-     - 161.5 / 145.5
-     - 171.5 / 144.1
+     - 131.7 / 145.0
+     - 164.7 / 146.0
+     - 127.3 / 143.8
+     - 163.8 / 149.4
    * - ``code_valid``
-     - 119.3 / 197.9
-     - 115.1 / 200.6
-     - 123.9 / 197.8
-     - 100.2 / 200.1
+     - 123.3 / 151.6
+     - 94.3 / 153.2
+     - 113.2 / 150.6
+     - 102.1 / 154.2
    * - ``drain_buffer``
-     - 106.3 / 254.2
-     - 120.1 / 248.9
-     - 97.9 / 250.9
-     - 89.9 / 255.3
+     - 105.5 / 240.2
+     - 101.7 / 241.7
+     - 105.6 / 244.3
+     - 104.2 / 244.2
    * - ``drain_read``
-     - 99.5 / 232.1
-     - 93.8 / 234.4
-     - 84.7 / 234.4
-     - 84.0 / 231.3
+     - 95.3 / 228.5
+     - 102.0 / 229.9
+     - 102.0 / 230.1
+     - 91.1 / 226.7
    * - ``drain_release``
-     - 142.1 / 141.4
-     - 127.0 / 140.7
-     - 132.5 / 141.0
-     - 128.5 / 134.8
+     - 134.0 / 134.7
+     - 127.9 / 132.8
+     - 151.2 / 135.6
+     - 130.8 / 127.6
    * - ``drain_row``
-     - 123.0 / 241.1
-     - 131.6 / 247.1
-     - 112.1 / 247.5
-     - 128.2 / 243.4
+     - 126.6 / 239.8
+     - 129.2 / 240.6
+     - 119.4 / 244.4
+     - 133.6 / 239.5
    * - ``row_data``
-     - 157.3 / 222.7
-     - 147.3 / 230.6
-     - 153.1 / 226.5
-     - 137.5 / 217.1
+     - 154.3 / 222.5
+     - 167.5 / 228.2
+     - 146.5 / 223.1
+     - 168.0 / 203.9
    * - ``rst_n``
-     - 129.1 / 116.2
-     - 151.4 / 119.3
-     - 135.4 / 117.7
-     - 134.2 / 118.6
+     - 153.9 / 131.9
+     - 150.6 / 132.0
+     - 158.8 / 137.6
+     - 155.7 / 131.8
    * - ``scan_in``
-     - 138.0 / 163.8
-     - 163.0 / 154.4
-     - 134.0 / 147.4
-     - 172.0 / 155.3
+     - 99.0 / 159.2
+     - 144.0 / 157.2
+     - 99.0 / 157.2
+     - 139.0 / 158.2
    * - ``scan_out``
-     - 2052.1 / 150.2
-     - 2162.5 / 173.9
-     - 2049.4 / 150.2
-     - 2167.3 / 186.2
+     - 2068.0 / 153.4
+     - 2187.5 / 181.2
+     - 2071.8 / 150.9
+     - 2217.3 / 178.9
    * - ``stat_conflict``
-     - 84.4 / 118.3
-     - 123.4 / 112.5
-     - 49.2 / 96.1
-     - 93.1 / 115.5
+     - 125.4 / 122.6
+     - 176.0 / 109.2
+     - 127.7 / 110.0
+     - 148.5 / 109.7
    * - ``tile_full``
-     - 70.1 / 148.2
-     - 104.0 / 156.6
-     - 99.9 / 137.3
-     - 114.9 / 154.4
+     - 79.2 / 195.9
+     - 113.5 / 170.5
+     - 92.0 / 167.4
+     - 112.6 / 175.7
 
 .. list-table:: Top side / slice side in ps, shift FF (PASS)
    :header-rows: 1
@@ -336,103 +336,103 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 75.1 / 76.4
-     - 75.6 / 77.9
-     - 77.8 / 78.9
-     - 75.9 / 79.2
+     - 78.8 / 75.5
+     - 75.1 / 76.3
+     - 78.1 / 75.9
+     - 73.0 / 77.1
    * - ``book_credit``
-     - 66.2 / 58.1
-     - 103.3 / 62.1
-     - 59.4 / 58.5
-     - 100.1 / 59.7
+     - 36.4 / 74.9
+     - 86.3 / 71.7
+     - 34.2 / 69.8
+     - 95.9 / 71.4
    * - ``book_data``
-     - 81.5 / 82.6
-     - 118.4 / 82.7
-     - 88.0 / 83.7
-     - 117.2 / 81.0
+     - 89.9 / 81.7
+     - 113.2 / 81.3
+     - 86.7 / 86.5
+     - 103.6 / 88.0
    * - ``book_valid``
-     - 57.3 / 64.6
-     - 53.3 / 67.0
-     - 56.3 / 64.9
-     - 57.8 / 65.6
+     - 54.2 / 75.2
+     - 57.8 / 77.8
+     - 54.8 / 75.5
+     - 56.4 / 76.9
    * - ``code_credit``
-     - 31.6 / 63.4
-     - 61.3 / 73.3
-     - 30.3 / 61.5
-     - 62.3 / 81.1
+     - 64.3 / 54.7
+     - 99.0 / 55.5
+     - 58.2 / 55.2
+     - 91.1 / 55.3
    * - ``code_index``
-     - 71.9 / 72.9
-     - 121.6 / 79.9
-     - 69.6 / 70.6
-     - 132.7 / 75.9
+     - 72.3 / 74.7
+     - 126.0 / 80.6
+     - 70.5 / 73.4
+     - 135.5 / 83.4
    * - ``code_last``
-     - 57.9 / 63.1
-     - 75.9 / 66.0
-     - 62.9 / 63.7
-     - 79.2 / 66.8
+     - 58.3 / 68.2
+     - 76.4 / 70.6
+     - 59.9 / 68.6
+     - 86.0 / 70.4
    * - ``code_scale``
-     - 84.2 / 73.6
-     - 107.0 / 71.3
-     - 90.1 / 74.0
-     - 109.1 / 71.6
+     - 83.4 / 73.5
+     - 104.6 / 76.0
+     - 87.3 / 75.1
+     - 105.2 / 76.1
    * - ``code_set``
-     - 61.3 / 67.3
-     - 79.8 / 69.1
-     - 76.2 / 67.4
-     - 82.3 / 69.9
+     - 59.5 / 70.3
+     - 79.1 / 72.8
+     - 57.5 / 69.8
+     - 79.2 / 74.6
    * - ``code_valid``
-     - 54.6 / 96.7
-     - 58.0 / 97.9
-     - 56.6 / 96.6
-     - 54.5 / 97.8
+     - 56.6 / 78.0
+     - 51.4 / 78.9
+     - 52.2 / 77.6
+     - 51.8 / 79.2
    * - ``drain_buffer``
-     - 53.7 / 156.7
-     - 56.4 / 154.7
-     - 50.4 / 155.7
-     - 46.3 / 157.2
+     - 54.4 / 158.1
+     - 51.7 / 158.5
+     - 53.8 / 159.4
+     - 53.2 / 159.3
    * - ``drain_read``
-     - 49.8 / 147.7
-     - 46.7 / 148.8
-     - 45.0 / 148.9
-     - 42.3 / 147.3
+     - 48.7 / 152.4
+     - 51.1 / 153.0
+     - 51.9 / 153.2
+     - 46.0 / 151.4
    * - ``drain_release``
-     - 63.6 / 66.4
-     - 57.2 / 66.2
-     - 60.1 / 66.3
-     - 57.9 / 63.9
+     - 61.2 / 67.0
+     - 57.9 / 66.3
+     - 70.0 / 67.8
+     - 59.5 / 64.4
    * - ``drain_row``
-     - 58.0 / 154.4
-     - 60.3 / 155.2
-     - 55.3 / 155.8
-     - 61.0 / 157.3
+     - 59.2 / 160.6
+     - 59.4 / 159.4
+     - 57.2 / 161.6
+     - 62.3 / 159.2
    * - ``row_data``
-     - 90.4 / 123.4
-     - 79.7 / 113.8
-     - 85.4 / 118.8
-     - 70.6 / 111.6
+     - 91.7 / 119.7
+     - 81.7 / 115.6
+     - 86.8 / 114.3
+     - 79.9 / 104.0
    * - ``rst_n``
-     - 58.8 / 62.9
-     - 68.4 / 64.2
-     - 61.4 / 63.5
-     - 61.1 / 63.9
+     - 71.3 / 62.9
+     - 70.5 / 62.9
+     - 74.6 / 65.1
+     - 72.2 / 62.9
    * - ``scan_in``
-     - 71.0 / 82.9
-     - 110.0 / 79.4
-     - 68.0 / 73.9
-     - 113.0 / 85.9
+     - 48.0 / 75.1
+     - 107.0 / 78.4
+     - 48.0 / 73.6
+     - 90.0 / 77.4
    * - ``scan_out``
-     - 2023.9 / 92.9
-     - 2101.5 / 109.5
-     - 2023.9 / 92.8
-     - 2104.9 / 120.7
+     - 2028.7 / 87.8
+     - 2113.4 / 113.1
+     - 2029.7 / 88.0
+     - 2129.6 / 102.1
    * - ``stat_conflict``
-     - 43.5 / 68.3
-     - 68.7 / 62.7
-     - 26.7 / 53.1
-     - 55.5 / 65.6
+     - 67.0 / 61.6
+     - 101.2 / 56.0
+     - 60.5 / 56.0
+     - 87.7 / 56.4
    * - ``tile_full``
-     - 37.5 / 81.1
-     - 59.9 / 86.6
-     - 50.3 / 74.4
-     - 65.4 / 90.5
+     - 42.3 / 105.2
+     - 67.2 / 90.8
+     - 46.3 / 89.1
+     - 65.5 / 97.3
 
