@@ -1,4 +1,4 @@
-.. Written by scripts/budget_table.py from the flat boundary check of two-lane closure layouts: slice trial 8 route and the top ECO with buffered row outputs.
+.. Written by scripts/budget_table.py from the flat boundary check of two-lane layouts built at commit 3eda362 (top GDS bc5b4b6f..., slice GDS 5a5910c8...).
 
 .. list-table:: Top side / slice side in ps, func SS (PASS)
    :header-rows: 1
@@ -9,85 +9,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 172.8 / 165.6
-     - 185.3 / 165.9
-     - 165.7 / 164.5
-     - 175.3 / 162.6
+     - 160.9 / 171.4
+     - 179.5 / 168.8
+     - 171.0 / 166.9
+     - 184.1 / 170.6
    * - ``book_credit``
-     - 81.0 / 159.9
-     - 176.8 / 126.9
-     - 74.5 / 146.8
-     - 155.2 / 145.3
+     - 78.7 / 145.4
+     - 171.3 / 123.5
+     - 78.1 / 136.5
+     - 152.6 / 128.9
    * - ``book_data``
-     - 180.2 / 175.5
-     - 189.2 / 173.8
-     - 173.5 / 176.6
-     - 190.1 / 174.3
+     - 175.1 / 175.7
+     - 172.9 / 174.0
+     - 179.9 / 174.4
+     - 190.4 / 174.4
    * - ``book_valid``
-     - 136.6 / 173.3
-     - 141.1 / 174.9
-     - 135.1 / 172.4
-     - 128.6 / 176.3
+     - 130.8 / 178.6
+     - 128.1 / 179.0
+     - 119.6 / 179.2
+     - 129.1 / 179.9
    * - ``code_credit``
-     - 68.3 / 143.8
-     - 128.6 / 147.2
-     - 64.7 / 136.0
-     - 133.2 / 159.0
+     - 72.0 / 132.6
+     - 168.4 / 131.3
+     - 68.7 / 125.7
+     - 135.9 / 140.4
    * - ``code_index``
-     - 202.4 / 172.9
-     - 215.7 / 175.5
-     - 155.2 / 169.5
-     - 202.0 / 175.8
+     - 153.4 / 177.6
+     - 211.8 / 183.5
+     - 153.6 / 177.1
+     - 205.4 / 183.7
    * - ``code_last``
-     - 125.4 / 159.8
-     - 179.3 / 160.8
-     - 133.2 / 160.6
-     - 176.1 / 162.6
+     - 129.6 / 163.7
+     - 157.7 / 168.5
+     - 135.1 / 165.2
+     - 178.9 / 165.6
    * - ``code_scale``
-     - 184.6 / 171.8
-     - 183.4 / 169.2
-     - 169.6 / 172.8
-     - 178.3 / 171.5
+     - 176.1 / 180.0
+     - 180.1 / 179.9
+     - 174.7 / 181.7
+     - 197.5 / 182.5
    * - ``code_set``
-     - 124.6 / 156.8
-     - 170.1 / 158.3
-     - 128.5 / 161.0
-     - 163.9 / 159.1
+     - 133.3 / 166.0
+     - 153.4 / 168.2
+     - 135.7 / 164.3
+     - 177.4 / 164.5
    * - ``code_valid``
-     - 132.7 / 179.5
-     - 153.4 / 175.8
-     - 130.2 / 176.2
-     - 140.8 / 181.3
+     - 92.0 / 176.2
+     - 124.8 / 181.4
+     - 121.8 / 170.8
+     - 107.1 / 169.3
    * - ``drain_buffer``
-     - 143.9 / 146.0
-     - 185.4 / 150.1
-     - 143.5 / 146.1
-     - 185.2 / 150.1
+     - 131.8 / 133.4
+     - 179.5 / 134.4
+     - 130.9 / 133.2
+     - 179.0 / 134.3
    * - ``drain_read``
-     - 237.9 / 138.9
-     - 272.3 / 139.6
-     - 237.6 / 138.9
-     - 271.5 / 139.3
+     - 242.3 / 131.0
+     - 276.7 / 129.5
+     - 239.5 / 130.2
+     - 275.5 / 129.0
    * - ``drain_release``
-     - 184.1 / 143.8
-     - 141.5 / 143.1
-     - 180.4 / 144.5
-     - 153.1 / 143.1
+     - 180.1 / 131.8
+     - 147.4 / 132.9
+     - 155.7 / 131.9
+     - 130.2 / 132.0
    * - ``drain_row``
-     - 210.5 / 154.0
-     - 217.2 / 151.1
-     - 210.5 / 154.0
-     - 216.7 / 151.0
+     - 162.7 / 140.7
+     - 221.7 / 135.2
+     - 162.1 / 140.5
+     - 221.0 / 135.1
    * - ``row_data``
-     - 155.0 / 256.5
-     - 80.6 / 192.0
-     - 146.0 / 234.4
-     - 77.6 / 201.5
+     - 144.9 / 253.4
+     - 41.7 / 187.4
+     - 127.3 / 247.7
+     - 44.7 / 187.0
    * - ``rst_n``
-     - 124.2 / 122.4
-     - 159.2 / 126.2
-     - 144.0 / 127.6
-     - 128.8 / 122.7
+     - 155.3 / 126.1
+     - 163.8 / 127.0
+     - 186.1 / 126.5
+     - 152.7 / 126.6
    * - ``scan_in``
      - no path
      - no path
@@ -99,15 +99,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 156.2 / 146.4
-     - 120.2 / 144.4
-     - 55.6 / 136.6
-     - 170.0 / 147.6
+     - 141.8 / 137.5
+     - 153.2 / 125.0
+     - 58.3 / 125.3
+     - 140.8 / 131.3
    * - ``tile_full``
-     - 85.0 / 147.5
-     - 142.4 / 150.4
-     - 86.5 / 148.9
-     - 173.6 / 157.3
+     - 72.4 / 145.0
+     - 134.5 / 150.2
+     - 78.5 / 142.9
+     - 130.6 / 158.8
 
 .. list-table:: Top side / slice side in ps, func FF (PASS)
    :header-rows: 1
@@ -118,85 +118,85 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 78.1 / 87.9
-     - 91.7 / 87.9
-     - 75.0 / 87.7
-     - 85.2 / 87.6
+     - 73.0 / 87.5
+     - 89.6 / 86.5
+     - 77.9 / 87.5
+     - 94.3 / 87.8
    * - ``book_credit``
-     - 39.9 / 83.7
-     - 113.6 / 66.6
-     - 37.4 / 77.0
-     - 98.2 / 76.2
+     - 37.7 / 77.6
+     - 110.6 / 65.4
+     - 37.6 / 72.2
+     - 94.9 / 68.6
    * - ``book_data``
-     - 81.8 / 96.3
-     - 91.3 / 96.2
-     - 79.6 / 96.6
-     - 89.9 / 96.3
+     - 78.4 / 94.2
+     - 99.2 / 94.4
+     - 82.8 / 94.4
+     - 103.9 / 94.5
    * - ``book_valid``
-     - 63.7 / 92.6
-     - 66.7 / 93.3
-     - 62.5 / 92.0
-     - 64.8 / 93.9
+     - 61.5 / 95.1
+     - 61.0 / 95.5
+     - 55.2 / 95.3
+     - 61.4 / 95.8
    * - ``code_credit``
-     - 34.9 / 79.5
-     - 69.0 / 81.6
-     - 33.0 / 75.0
-     - 69.0 / 88.8
+     - 35.6 / 69.0
+     - 89.2 / 68.3
+     - 34.2 / 65.0
+     - 75.0 / 73.7
    * - ``code_index``
-     - 93.8 / 94.2
-     - 128.9 / 98.6
-     - 70.4 / 93.0
-     - 121.1 / 96.9
+     - 70.1 / 96.7
+     - 125.9 / 100.7
+     - 70.3 / 96.6
+     - 121.9 / 102.5
    * - ``code_last``
-     - 56.9 / 89.1
-     - 96.9 / 91.0
-     - 60.1 / 89.5
-     - 93.7 / 92.3
+     - 58.7 / 90.6
+     - 90.2 / 93.6
+     - 61.0 / 91.5
+     - 96.8 / 93.4
    * - ``code_scale``
-     - 86.5 / 93.7
-     - 100.9 / 93.5
-     - 76.6 / 94.6
-     - 96.3 / 94.3
+     - 83.5 / 97.2
+     - 98.4 / 97.9
+     - 78.9 / 98.3
+     - 105.7 / 100.0
    * - ``code_set``
-     - 57.1 / 87.4
-     - 93.9 / 88.4
-     - 62.8 / 88.0
-     - 87.4 / 89.9
+     - 64.3 / 90.7
+     - 89.0 / 91.6
+     - 62.0 / 90.5
+     - 95.8 / 90.9
    * - ``code_valid``
-     - 66.1 / 98.7
-     - 70.9 / 96.9
-     - 59.2 / 97.0
-     - 65.8 / 99.2
+     - 47.8 / 95.5
+     - 62.9 / 98.2
+     - 56.5 / 94.9
+     - 55.5 / 94.3
    * - ``drain_buffer``
-     - 83.8 / 84.6
-     - 115.9 / 85.0
-     - 83.5 / 84.5
-     - 115.8 / 85.0
+     - 80.2 / 75.2
+     - 116.7 / 76.5
+     - 79.3 / 74.9
+     - 116.2 / 76.3
    * - ``drain_read``
-     - 140.0 / 82.8
-     - 164.2 / 80.3
-     - 139.7 / 82.7
-     - 163.7 / 80.2
+     - 137.6 / 72.5
+     - 167.7 / 71.9
+     - 136.1 / 72.2
+     - 166.9 / 71.8
    * - ``drain_release``
-     - 84.3 / 77.8
-     - 64.1 / 77.4
-     - 82.0 / 78.0
-     - 69.4 / 77.5
+     - 82.2 / 72.2
+     - 67.1 / 72.5
+     - 72.6 / 72.4
+     - 59.3 / 72.2
    * - ``drain_row``
-     - 114.0 / 86.9
-     - 136.8 / 83.8
-     - 113.9 / 86.9
-     - 136.2 / 83.7
+     - 93.1 / 80.3
+     - 140.2 / 76.5
+     - 92.5 / 80.1
+     - 139.8 / 76.3
    * - ``row_data``
-     - 83.8 / 145.8
-     - 40.6 / 100.1
-     - 69.8 / 124.6
-     - 37.9 / 99.6
+     - 87.5 / 146.6
+     - 20.0 / 94.6
+     - 62.6 / 133.9
+     - 21.7 / 94.4
    * - ``rst_n``
-     - 56.7 / 71.6
-     - 71.5 / 74.1
-     - 65.7 / 72.2
-     - 58.3 / 71.8
+     - 68.8 / 71.6
+     - 72.6 / 72.6
+     - 82.5 / 72.2
+     - 68.0 / 72.1
    * - ``scan_in``
      - no path
      - no path
@@ -208,15 +208,15 @@
      - no path
      - no path
    * - ``stat_conflict``
-     - 80.8 / 77.0
-     - 74.4 / 75.5
-     - 29.3 / 71.2
-     - 101.3 / 76.1
+     - 75.2 / 72.3
+     - 94.1 / 64.8
+     - 30.7 / 65.2
+     - 86.5 / 68.3
    * - ``tile_full``
-     - 42.9 / 80.6
-     - 86.4 / 82.2
-     - 43.5 / 81.3
-     - 102.4 / 85.4
+     - 37.9 / 77.2
+     - 80.0 / 80.2
+     - 40.6 / 76.5
+     - 77.3 / 85.2
 
 .. list-table:: Top side / slice side in ps, shift SS (PASS)
    :header-rows: 1
@@ -227,105 +227,105 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 172.8 / 165.6
-     - 185.3 / 165.9
-     - 165.7 / 164.5
-     - 175.3 / 162.6
+     - 160.9 / 171.4
+     - 179.5 / 168.8
+     - 171.0 / 166.9
+     - 184.1 / 170.6
    * - ``book_credit``
-     - 81.0 / 159.9
-     - 176.8 / 126.9
-     - 74.5 / 146.8
-     - 155.2 / 145.3
+     - 78.7 / 145.4
+     - 171.3 / 123.5
+     - 78.1 / 136.5
+     - 152.6 / 128.9
    * - ``book_data``
-     - 180.2 / 175.5
-     - 189.2 / 173.8
-     - 173.5 / 176.6
-     - 190.1 / 174.3
+     - 175.1 / 175.7
+     - 172.9 / 174.0
+     - 179.9 / 174.4
+     - 190.4 / 174.4
    * - ``book_valid``
-     - 136.6 / 173.3
-     - 141.1 / 174.9
-     - 135.1 / 172.4
-     - 128.6 / 176.3
+     - 130.8 / 178.6
+     - 128.1 / 179.0
+     - 119.6 / 179.2
+     - 129.1 / 179.9
    * - ``code_credit``
-     - 68.3 / 143.8
-     - 128.6 / 147.2
-     - 64.7 / 136.0
-     - 133.2 / 159.0
+     - 72.0 / 132.6
+     - 168.4 / 131.3
+     - 68.7 / 125.7
+     - 135.9 / 140.4
    * - ``code_index``
-     - 202.4 / 172.9
-     - 215.7 / 175.5
-     - 155.2 / 169.5
-     - 202.0 / 175.8
+     - 153.4 / 177.6
+     - 211.8 / 183.5
+     - 153.6 / 177.1
+     - 205.4 / 183.7
    * - ``code_last``
-     - 125.4 / 159.8
-     - 179.3 / 160.8
-     - 133.2 / 160.6
-     - 176.1 / 162.6
+     - 129.6 / 163.7
+     - 157.7 / 168.5
+     - 135.1 / 165.2
+     - 178.9 / 165.6
    * - ``code_scale``
-     - 184.6 / 171.8
-     - 183.4 / 169.2
-     - 169.6 / 172.8
-     - 178.3 / 171.5
+     - 176.1 / 180.0
+     - 180.1 / 179.9
+     - 174.7 / 181.7
+     - 197.5 / 182.5
    * - ``code_set``
-     - 124.6 / 156.8
-     - 170.1 / 158.3
-     - 128.5 / 161.0
-     - 163.9 / 159.1
+     - 133.3 / 166.0
+     - 153.4 / 168.2
+     - 135.7 / 164.3
+     - 177.4 / 164.5
    * - ``code_valid``
-     - 132.7 / 179.5
-     - 153.4 / 175.8
-     - 130.2 / 176.2
-     - 140.8 / 181.3
+     - 92.0 / 176.2
+     - 124.8 / 181.4
+     - 121.8 / 170.8
+     - 107.1 / 169.3
    * - ``drain_buffer``
-     - 143.9 / 146.0
-     - 185.4 / 150.1
-     - 143.5 / 146.1
-     - 185.2 / 150.1
+     - 131.8 / 133.4
+     - 179.5 / 134.4
+     - 130.9 / 133.2
+     - 179.0 / 134.3
    * - ``drain_read``
-     - 237.9 / 138.9
-     - 272.3 / 139.6
-     - 237.6 / 138.9
-     - 271.5 / 139.3
+     - 242.3 / 131.0
+     - 276.7 / 129.5
+     - 239.5 / 130.2
+     - 275.5 / 129.0
    * - ``drain_release``
-     - 184.1 / 143.8
-     - 141.5 / 143.1
-     - 180.4 / 144.5
-     - 153.1 / 143.1
+     - 180.1 / 131.8
+     - 147.4 / 132.9
+     - 155.7 / 131.9
+     - 130.2 / 132.0
    * - ``drain_row``
-     - 210.5 / 154.0
-     - 217.2 / 151.1
-     - 210.5 / 154.0
-     - 216.7 / 151.0
+     - 162.7 / 140.7
+     - 221.7 / 135.2
+     - 162.1 / 140.5
+     - 221.0 / 135.1
    * - ``row_data``
-     - 155.0 / 256.5
-     - 80.6 / 192.0
-     - 146.0 / 234.4
-     - 77.6 / 201.5
+     - 144.9 / 253.4
+     - 41.7 / 187.4
+     - 127.3 / 247.7
+     - 44.7 / 187.0
    * - ``rst_n``
-     - 124.2 / 122.4
-     - 159.2 / 126.2
-     - 144.0 / 127.6
-     - 128.8 / 122.7
+     - 155.3 / 126.1
+     - 163.8 / 127.0
+     - 186.1 / 126.5
+     - 152.7 / 126.6
    * - ``scan_in``
-     - 121.0 / 142.5
-     - 150.0 / 142.0
-     - 125.0 / 136.7
-     - 163.0 / 140.0
+     - 128.0 / 134.5
+     - 167.0 / 140.9
+     - 115.0 / 134.5
+     - 155.0 / 143.2
    * - ``scan_out``
-     - 2038.3 / 157.3
-     - 2190.7 / 194.2
-     - 2040.2 / 157.2
-     - 2177.9 / 193.2
+     - 2048.0 / 146.7
+     - 2219.2 / 169.0
+     - 2047.7 / 150.4
+     - 2195.3 / 170.4
    * - ``stat_conflict``
-     - 156.2 / 146.4
-     - 120.2 / 144.4
-     - 55.6 / 136.6
-     - 170.0 / 147.6
+     - 141.8 / 137.5
+     - 153.2 / 125.0
+     - 58.3 / 125.3
+     - 140.8 / 131.3
    * - ``tile_full``
-     - 85.0 / 147.5
-     - 142.4 / 150.4
-     - 86.5 / 148.9
-     - 173.6 / 157.3
+     - 72.4 / 145.0
+     - 134.5 / 150.2
+     - 78.5 / 142.9
+     - 130.6 / 158.8
 
 .. list-table:: Top side / slice side in ps, shift FF (PASS)
    :header-rows: 1
@@ -336,103 +336,103 @@
      - ``u_slice_se``
      - ``u_slice_ne``
    * - ``book_addr``
-     - 78.1 / 87.9
-     - 91.7 / 87.9
-     - 75.0 / 87.7
-     - 85.2 / 87.6
+     - 73.0 / 87.5
+     - 89.6 / 86.5
+     - 77.9 / 87.5
+     - 94.3 / 87.8
    * - ``book_credit``
-     - 39.9 / 83.7
-     - 113.6 / 66.6
-     - 37.4 / 77.0
-     - 98.2 / 76.2
+     - 37.7 / 77.6
+     - 110.6 / 65.4
+     - 37.6 / 72.2
+     - 94.9 / 68.6
    * - ``book_data``
-     - 81.8 / 96.3
-     - 91.3 / 96.2
-     - 79.6 / 96.6
-     - 89.9 / 96.3
+     - 78.4 / 94.2
+     - 99.2 / 94.4
+     - 82.8 / 94.4
+     - 103.9 / 94.5
    * - ``book_valid``
-     - 63.7 / 92.6
-     - 66.7 / 93.3
-     - 62.5 / 92.0
-     - 64.8 / 93.9
+     - 61.5 / 95.1
+     - 61.0 / 95.5
+     - 55.2 / 95.3
+     - 61.4 / 95.8
    * - ``code_credit``
-     - 34.9 / 79.5
-     - 69.0 / 81.6
-     - 33.0 / 75.0
-     - 69.0 / 88.8
+     - 35.6 / 69.0
+     - 89.2 / 68.3
+     - 34.2 / 65.0
+     - 75.0 / 73.7
    * - ``code_index``
-     - 93.8 / 94.2
-     - 128.9 / 98.6
-     - 70.4 / 93.0
-     - 121.1 / 96.9
+     - 70.1 / 96.7
+     - 125.9 / 100.7
+     - 70.3 / 96.6
+     - 121.9 / 102.5
    * - ``code_last``
-     - 56.9 / 89.1
-     - 96.9 / 91.0
-     - 60.1 / 89.5
-     - 93.7 / 92.3
+     - 58.7 / 90.6
+     - 90.2 / 93.6
+     - 61.0 / 91.5
+     - 96.8 / 93.4
    * - ``code_scale``
-     - 86.5 / 93.7
-     - 100.9 / 93.5
-     - 76.6 / 94.6
-     - 96.3 / 94.3
+     - 83.5 / 97.2
+     - 98.4 / 97.9
+     - 78.9 / 98.3
+     - 105.7 / 100.0
    * - ``code_set``
-     - 57.1 / 87.4
-     - 93.9 / 88.4
-     - 62.8 / 88.0
-     - 87.4 / 89.9
+     - 64.3 / 90.7
+     - 89.0 / 91.6
+     - 62.0 / 90.5
+     - 95.8 / 90.9
    * - ``code_valid``
-     - 66.1 / 98.7
-     - 70.9 / 96.9
-     - 59.2 / 97.0
-     - 65.8 / 99.2
+     - 47.8 / 95.5
+     - 62.9 / 98.2
+     - 56.5 / 94.9
+     - 55.5 / 94.3
    * - ``drain_buffer``
-     - 83.8 / 84.6
-     - 115.9 / 85.0
-     - 83.5 / 84.5
-     - 115.8 / 85.0
+     - 80.2 / 75.2
+     - 116.7 / 76.5
+     - 79.3 / 74.9
+     - 116.2 / 76.3
    * - ``drain_read``
-     - 140.0 / 82.8
-     - 164.2 / 80.3
-     - 139.7 / 82.7
-     - 163.7 / 80.2
+     - 137.6 / 72.5
+     - 167.7 / 71.9
+     - 136.1 / 72.2
+     - 166.9 / 71.8
    * - ``drain_release``
-     - 84.3 / 77.8
-     - 64.1 / 77.4
-     - 82.0 / 78.0
-     - 69.4 / 77.5
+     - 82.2 / 72.2
+     - 67.1 / 72.5
+     - 72.6 / 72.4
+     - 59.3 / 72.2
    * - ``drain_row``
-     - 114.0 / 86.9
-     - 136.8 / 83.8
-     - 113.9 / 86.9
-     - 136.2 / 83.7
+     - 93.1 / 80.3
+     - 140.2 / 76.5
+     - 92.5 / 80.1
+     - 139.8 / 76.3
    * - ``row_data``
-     - 83.8 / 145.8
-     - 40.6 / 100.1
-     - 69.8 / 124.6
-     - 37.9 / 99.6
+     - 87.5 / 146.6
+     - 20.0 / 94.6
+     - 62.6 / 133.9
+     - 21.7 / 94.4
    * - ``rst_n``
-     - 56.7 / 71.6
-     - 71.5 / 74.1
-     - 65.7 / 72.2
-     - 58.3 / 71.8
+     - 68.8 / 71.6
+     - 72.6 / 72.6
+     - 82.5 / 72.2
+     - 68.0 / 72.1
    * - ``scan_in``
-     - 64.0 / 84.0
-     - 105.0 / 82.0
-     - 66.0 / 79.0
-     - 113.0 / 83.4
+     - 65.0 / 77.4
+     - 122.0 / 85.3
+     - 60.0 / 76.4
+     - 111.0 / 86.5
    * - ``scan_out``
-     - 2020.0 / 98.7
-     - 2115.9 / 125.0
-     - 2020.9 / 98.6
-     - 2112.9 / 108.9
+     - 2025.0 / 97.7
+     - 2147.6 / 114.7
+     - 2024.9 / 96.9
+     - 2128.7 / 116.2
    * - ``stat_conflict``
-     - 80.8 / 77.0
-     - 74.4 / 75.5
-     - 29.3 / 71.2
-     - 101.3 / 76.1
+     - 75.2 / 72.3
+     - 94.1 / 64.8
+     - 30.7 / 65.2
+     - 86.5 / 68.3
    * - ``tile_full``
-     - 42.9 / 80.6
-     - 86.4 / 82.2
-     - 43.5 / 81.3
-     - 102.4 / 85.4
+     - 37.9 / 77.2
+     - 80.0 / 80.2
+     - 40.6 / 76.5
+     - 77.3 / 85.2
 

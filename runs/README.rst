@@ -1159,6 +1159,96 @@ slice, so their figures are estimates.
      - 0
      -
      - `Release 2.0 runs <release_2_0.rst>`_, `windows <signoff/drc_windows_1_1_top_retry.txt>`__, `reach <signoff/drc_reach.txt>`__
+   * - two-lane slice built again from commit ``ba890f6``, timed with the mended constraints
+     - route; SRAM pin check passes
+     - +6.7
+     - 0
+     - +7.6
+     - 84 / 106
+     - 0
+     - 34,535
+     - `SRAM check guard <sram_guard.rst>`_
+   * - one-lane slice, release 2.1 (inputs of ``687f258``)
+     - route
+     - +14.2
+     - 0
+     - +4.2
+     - 24 / 21
+     - 0
+     - 25,022
+     - `SRAM check guard <sram_guard.rst>`_
+   * - one-lane top, release 2.1
+     - ECO
+     - +8.5
+     - 0
+     - +10.3
+     -
+     - 0
+     - 162,122
+     - `SRAM check guard <sram_guard.rst>`_
+   * - two-lane slice, first build with the mended constraints
+     - route, stopped after the global route repair
+     - -67.1
+     - -3,542.9
+     - +5.0
+     - 103 / 118
+     -
+     - 34,583
+     - `SRAM check guard <sram_guard.rst>`_
+   * - two-lane slice, release 2.1, hold repaired first (inputs of ``3eda362``)
+     - route
+     - +19.7
+     - 0
+     - +5.1
+     - 103 / 107
+     - 0
+     - 34,637
+     - `SRAM check guard <sram_guard.rst>`_
+   * - two-lane top, release 2.1
+     - ECO
+     - +0.6
+     - 0
+     - +1.1
+     -
+     - 0
+     - 217,890
+     - `SRAM check guard <sram_guard.rst>`_
+   * - one-lane slice sign-off, release 2.1 (build/signoff/wdec_slice, ``make signoff``)
+     - whole run, SIGNOFF PASS, 29 passed
+     - +11.8
+     - 0
+     - +2.5
+     -
+     - 0
+     -
+     - `SRAM check guard <sram_guard.rst>`_, `excerpt <signoff/wdec_slice.txt>`__
+   * - one-lane top sign-off, release 2.1 (build/signoff/wdec, ``make signoff``)
+     - whole run, SIGNOFF PASS, 30 passed
+     - +10.4
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - `SRAM check guard <sram_guard.rst>`_, `excerpt <signoff/wdec.txt>`__
+   * - two-lane slice sign-off, release 2.1 (build/signoff/wdec_slice_two_lane, the commands of ``make signoff-two-lane``)
+     - whole run, SIGNOFF PASS, 29 passed
+     - +12.1
+     - 0
+     - +6.3
+     -
+     - 0
+     -
+     - `SRAM check guard <sram_guard.rst>`_, `excerpt <signoff/wdec_slice_two_lane.txt>`__
+   * - two-lane top sign-off, release 2.1 (build/signoff/wdec_two_lane, the commands of ``make signoff-two-lane``)
+     - SIGNOFF PASS, 30 passed, area goals met
+     - +5.6
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - `SRAM check guard <sram_guard.rst>`_, `excerpt <signoff/wdec_two_lane.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not
