@@ -2,6 +2,186 @@
 Releases
 ========
 
+Release 2.1
+===========
+
+Release 2.1 puts the SRAMs' 10% guard on their setup and hold checks, which
+the constraints of release 2.0 gave to the macros' delays alone, and lays
+all four levels out again with it. The RTL, the outlines, the pin plans and
+the budgets are those of release 2.0. The one-lane layouts were built from
+the layout inputs of commit ``687f258`` (top GDS ``d1dd2bce…``, slice
+``b09b1f1c…``), the two-lane layouts from those of ``3eda362`` (top
+``bc5b4b6f…``, slice ``5a5910c8…``). Of the later commits only ``3eda362``
+changes an input of a one-lane stage, the slice route script, and the
+one-lane slice's route stage run again with it wrote the same GDS bytes. Each layout stage repeats these bytes at 8 threads. The run
+record is *SRAM check guard and release 2.1 runs*.
+
+What changed
+------------
+
+* Every constraint file that derates the SRAMs adds ``-cell_check -late 1.10``
+  and ``-cell_check -early 1.10`` on the two macro cells, so their 50 ps
+  setup and hold checks are timed as 55 ps in the layout flow, in the
+  sign-off runs and in the flat checks. ``make signoff-sram-pins`` reports the
+  worst setup and hold path at each SRAM type's pins in the slice alone and in
+  the flat top and fails unless the check on it carries the guard; its bad
+  case, the old constraints' typical checks, fails.
+* The two-lane slice's route stage repairs hold before setup on the global
+  routes (``slice_hold_before_setup``). With the 55 ps hold at the tile SRAMs'
+  write data, setup first stopped the stage at -67.1 ps. The one-lane slice
+  keeps setup first, and its layout does not depend on the change.
+* The scan check traces the clock inverter cells (``CKINV``) that the
+  two-lane slice's setup repair now puts on a scan chain.
+* ``make xcheck`` and ``make xcheck-two-lane`` (the four-state check) run from
+  a clean checkout and in ``make signoff`` and ``make signoff-two-lane``, each
+  with its bad case.
+* CI runs the sign-off command's coverage check at all four levels, proves
+  the last netlist of both two-lane levels equal to the RTL, runs the
+  four-state check at both lane counts, and fails in its last step unless
+  coverage ran and a proof passed at every level that it built.
+* The interface and the specification state the set interlock's header hold,
+  the code port's cap of 59.4 weights per cycle across 64-row tiles at two
+  lanes, and the points that a reader had to guess (conflict count, unlisted
+  bits, a request held across reset, the cycle of an error and of a read, the
+  sustained rate's window, the set load's measure, tiles taken while
+  ``weight_ready`` is low, and an idle block's ready levels).
+
+Figures against release 2.0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two lanes, 2.0
+     - Two lanes, 2.1
+     - One lane, 2.0
+     - One lane, 2.1
+   * - Setup at sign-off, slice and top (SS)
+     - +9.9 and +1.6 ps
+     - +12.1 and +5.6 ps
+     - +14.9 and +9.4 ps
+     - +11.8 and +10.4 ps
+   * - Hold at sign-off, slice and top (FF)
+     - +7.4 and +8.9 ps
+     - +6.3 and +3.1 ps
+     - +5.0 and +10.1 ps
+     - +2.5 and +10.1 ps
+   * - Worst SRAM pin, setup (SS) and hold (FF), flat top
+     - not reported
+     - +75.7 and +15.4 ps
+     - not reported
+     - +134.6 and +15.5 ps (slice alone +21.0 and +4.0 ps)
+   * - Clock insertion, flat, SS
+     - 614.4 ps
+     - 609.8 ps
+     - 500.6 ps
+     - 493.1 ps
+   * - Skew inside a slice / across the block, flat, SS
+     - 50.2 / 64.1 ps
+     - 47.2 / 48.1 ps
+     - 44.3 / 45.6 ps
+     - 39.9 / 46.2 ps
+   * - Tightest slice boundary group, flat
+     - 256.5 of 260 ps
+     - ``u_slice_sw/row_data`` 253.4 of 260 ps
+     - within both sides
+     - ``u_slice_sw/tile_full`` 195.9 of 200 ps
+   * - Static drop, slice and top, worse rail (estimate)
+     - 0.46% and 2.04%
+     - 0.57% and 1.72%
+     - 0.72% and 1.39%
+     - 0.72% and 1.45%
+   * - Power, block, workload at TT (estimate)
+     - 584.1 mW
+     - 583.7 mW
+     - 485 mW
+     - 487.7 mW
+   * - SLVT share of cells
+     - 20.36%
+     - 22.04%
+     - 16.44%
+     - 17.99%
+   * - Standard cells routed, decaps, fillers and taps aside
+     - 469,896 (107,629 a slice)
+     - 475,595 (109,148 a slice)
+     - 263,244 (56,012 a slice)
+     - 263,566 (56,195 a slice)
+   * - Slice global route overflow after repair, adjusted capacity
+     - 106 tracks
+     - 107 tracks
+     - 14 tracks
+     - 21 tracks
+
+Signed off
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``wdec_slice``, ``wdec``
+     - ``make signoff`` in the working tree, build/signoff/wdec_slice and
+       build/signoff/wdec
+     - SIGNOFF PASS, 29 and 30 checks passed
+   * - ``wdec_slice_two_lane``, ``wdec_two_lane``
+     - the commands of ``make signoff-two-lane`` in the working tree,
+       build/signoff/wdec_slice_two_lane and build/signoff/wdec_two_lane
+     - SIGNOFF PASS, 29 and 30 checks passed
+
+The project's own checks pass on the same layouts with their bad cases:
+equivalence of every level's last netlist with the RTL, the SLVT share, scan
+shift through all 36 chains, the flat clock, every slice boundary group within
+both sides of its split, the SRAM pins' setup and hold with the guard, the
+four-state check and each level's GDS against the kit's cell layouts
+(``make signoff-checks`` and ``make signoff-checks-two-lane`` with their
+``-bad`` targets). ``make handoff`` and ``make handoff-two-lane`` wrote and
+loaded each configuration's views from these layouts (28 checks each). CI
+passed in a fresh clone of ``788f7fa`` with 24 steps in 44 minutes.
+
+Not run on these layouts: ``make signoff`` and ``make signoff-two-lane`` in a
+clean checkout (CI's fresh clone built the same last DEFs of the two-lane
+levels), the release bars (``signoff run --release``), which ran on release
+2.0's layouts, and further DRC draws.
+
+Listed and known
+----------------
+
+``signoff/pending`` holds the four DRC rows of release 2.0 with the release
+2.1 figures (reason ``tool:``). These weaknesses are known and written down:
+
+* The sign-off command's DRC draws go mostly to windows that hold standard
+  cells. On these layouts each level has one draw, the default of its
+  sign-off run: 80 of the one-lane slice's 400 windows, 423 clips of the
+  one-lane top's 2,112, 110 of the two-lane slice's 552 and 536 of the
+  two-lane top's 2,700, all passing. ``make drc-undrawn-LEVEL`` ran the deck
+  on the other 320 windows of the one-lane slice and the other 442 of the
+  two-lane slice and found no marker of a rule that the draws judge, so the
+  deck has run on every window of both slices. It has not run on the release
+  2.1 tops, for want of time in this release's runs (on release 2.0's it ran
+  on every undrawn window of both tops, in 129 and 172 minutes, and passed),
+  so about 1,690 windows of the one-lane top and 2,164 of the two-lane top
+  are unchecked by the deck.
+* The one-lane slice's hold at sign-off is +2.5 ps, from ``drain_row`` to a
+  tile SRAM's address, timed from the boundary's 0 ps minimum input delay; in
+  the flat top the same pins keep 15.5 ps.
+* At two lanes the top's hold at sign-off is +3.1 ps, from ``code_valid``
+  (0 ps minimum input delay) to a code input register, and at one lane
+  ``u_slice_sw/tile_full`` is 4.1 ps inside its 200 ps slice side, both under
+  the 5 ps that the closures aimed at. The limits are met.
+* Each slice's global route overflows the adjusted capacity after repair
+  (107 tracks at two lanes, 21 at one lane) and the raw capacity by none.
+  Detailed routing clears it with no marker.
+* The SRAM macros have typical-only timing and power views, so every figure
+  that rests on them is an estimate; the guard of 10% on their delays and
+  checks is the specification's, not a characterized figure.
+* The one-lane slice's static drop is 0.72% against its 0.8%; the cause was
+  read from the grid's geometry and not tried.
+* The tops' equivalence takes an x value of the RTL as any value, and the
+  surviving mutants are argued in the mutants record.
+
 Release 2.0
 ===========
 

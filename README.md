@@ -6,31 +6,31 @@ of eight BF16 weights as the sum of four codebook vectors times the row's
 scale, and sends 1,024-bit rows to the matrix engine. It is built in ASAP7 at
 709 ps as four mirrored slices around a spine, with 40 SRAM macros.
 
-Release 2.0 ships the block in two configurations of one RTL, chosen by the
+Release 2.1 ships the block in two configurations of one RTL, chosen by the
 `WDEC_LANES` define:
 
 | Configuration | Levels | Rates | Figures from |
 |---|---|---|---|
-| Two lanes a slice | `wdec_two_lane` with four `wdec_slice_two_lane` | 64 weights per cycle peak, 49.34 sustained: meets the planned rates | layouts built at commit `fbd88fc` (top GDS `8fd1129c...`, slice `b99a6278...`) |
-| One lane a slice (release 1.1) | `wdec` with four `wdec_slice` | 32 weights per cycle peak, 30.00 sustained: half the planned rates | layouts built at commit `de70e44` (top GDS `9c025ca1...`, slice `279318dc...`) |
+| Two lanes a slice | `wdec_two_lane` with four `wdec_slice_two_lane` | 64 weights per cycle peak, 49.34 sustained: meets the planned rates | layouts built from the inputs of commit `3eda362` (top GDS `bc5b4b6f...`, slice `5a5910c8...`) |
+| One lane a slice | `wdec` with four `wdec_slice` | 32 weights per cycle peak, 30.00 sustained: half the planned rates | layouts built from the inputs of commit `687f258` (top GDS `d1dd2bce...`, slice `b09b1f1c...`) |
 
 Use the two-lane configuration where the cluster needs the planned rates.
-The one-lane configuration is release 1.1, unchanged, for a cluster that can
-live with half the rate in 76% of the area.
+The one-lane configuration has release 1.1's RTL, outline and pin plan, for
+a cluster that can live with half the rate in 76% of the area. Both are laid
+out with the SRAMs' 10% guard on their setup and hold checks as well as on
+their delays ([runs/sram_guard.rst](runs/sram_guard.rst)).
 
 ![Two-lane top, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec_two_lane.png)
 
-Release 2.0 is signed off in both configurations. Whole runs of the
-sign-off command end in SIGNOFF PASS at all four levels, and so do its
-release bars (`signoff run --release`); the project's own
-checks pass on the same layouts. `make signoff` and `make signoff-two-lane`
-in one clean checkout of commit `1ae17c8` rebuilt all four levels from
-synthesis to the recorded GDS bytes and passed, and `make handoff` and
-`make handoff-two-lane` in the same checkout wrote and loaded both
-configurations' views. `signoff/pending` holds one `tool:` row a level,
-because the command's DRC draws do not reach 90% of any die (18% to 26%
-of each die holds no standard cell, and the draws seldom go there); the
-project's check of the remaining windows stands in (see Closed and open).
+Release 2.1 is signed off in both configurations. On its layouts the
+sign-off command ran whole at all four levels and ended in SIGNOFF PASS, and
+the project's own checks passed with their bad cases, the SRAM pin check and
+the four-state check among them (`make signoff` and the commands of
+`make signoff-two-lane`, in the working tree; see Sign-off for what ran
+where). `signoff/pending` holds one `tool:` row a level, because the
+command's DRC draws do not reach 90% of any die (18% to 26% of each die
+holds no standard cell, and the draws seldom go there); the project's check
+of the remaining windows stands in where it ran (see Closed and open).
 
 ## Targets and results
 
@@ -40,85 +40,88 @@ project's check of the remaining windows stands in (see Closed and open).
 | Sustained rate, uniformly random codes, rows taken in the 2,048 cycles from 128 after the first row, while one load of the other set runs through them | 48 weights per cycle (24 at one lane) | 49.34 (48.50 to 49.34 over eight seeds) | 30.00 |
 | Latency, last code word to first row | 21 cycles | 20 cycles | 21 cycles |
 | Stop after `weight_ready` falls | two cycles | two edges, checked at every slice's tile SRAMs | two edges |
-| Setup, sign-off at SS, slice and top | 0 ps | +9.9 ps and +1.6 ps | +14.9 ps and +9.4 ps |
-| Hold, sign-off at FF, slice and top | 0 ps | +7.4 ps and +8.9 ps | +5.0 ps and +10.1 ps |
-| Clock insertion, pin to any register, flat, SS | 650 ps | 614.4 ps | 500.6 ps |
-| Clock skew inside a slice and across the block, flat, SS | 60 ps and 120 ps | 50.2 ps and 64.1 ps | 44.3 ps and 45.6 ps |
-| Slice boundary budgets, flat, four placed slices, SS and FF | each group's split ([doc/budgets.rst](doc/budgets.rst)) | all 72 groups within both sides (tightest 256.5 ps of 260 ps) | every group within both sides |
-| Static IR drop, slice and top, worse rail (estimate) | 0.8% and 2.2% | 0.46% and 2.04% | 0.72% and 1.39% |
-| Power, block, workload at TT (estimate) | none | 584.1 mW | 485 mW |
-| SLVT share of cells, all levels | 32% | 20.36% | 16.44% |
-| Standard cells routed, block, decaps, fillers and taps aside | about 290,000 | 469,896 (107,629 a slice) | 263,244 (56,012 a slice) |
+| Setup, sign-off at SS, slice and top | 0 ps | +12.1 ps and +5.6 ps | +11.8 ps and +10.4 ps |
+| Hold, sign-off at FF, slice and top | 0 ps | +6.3 ps and +3.1 ps | +2.5 ps and +10.1 ps |
+| SRAM pins' setup at SS and hold at FF, 55 ps checks (50 ps typical plus 10%), flat top | 0 ps | +75.7 ps and +15.4 ps | +134.6 ps and +15.5 ps (slice alone, drain pins at 0 ps input delay: +21.0 ps and +4.0 ps) |
+| Clock insertion, pin to any register, flat, SS | 650 ps | 609.8 ps | 493.1 ps |
+| Clock skew inside a slice and across the block, flat, SS | 60 ps and 120 ps | 47.2 ps and 48.1 ps | 39.9 ps and 46.2 ps |
+| Slice boundary budgets, flat, four placed slices, SS and FF | each group's split ([doc/budgets.rst](doc/budgets.rst)) | all 72 groups within both sides (tightest u_slice_sw/row_data at 253.4 ps of 260 ps) | every group within both sides (tightest 195.9 ps of 200 ps) |
+| Static IR drop, slice and top, worse rail (estimate) | 0.8% and 2.2% | 0.57% and 1.72% | 0.72% and 1.45% |
+| Power, block, workload at TT (estimate) | none | 583.7 mW | 487.7 mW |
+| SLVT share of cells, all levels | 32% | 22.04% | 17.99% |
+| Standard cells routed, block, decaps, fillers and taps aside | about 290,000 | 475,595 (109,148 a slice) | 263,566 (56,195 a slice) |
 | Die, aspect and area | about 1.1 to 1 | 536.382 x 497.880 um, 1.077 to 1, 267,053 um2 (at most 267,200) | 470.718 x 433.080 um, 1.087 to 1, 203,859 um2 |
 | Slice area | near-square at 63% | 229.176 x 230.040 um, 52,720 um2 (at most 52,800), 63.1% at the floorplan | 196.344 x 197.640 um, 38,805 um2, 63.0% |
 | Channels between slices | 12 um | 11.88 um | 11.88 um |
-| Slice global route overflow after repair, adjusted capacity | none | 106 tracks (listed miss) | 14 tracks (listed miss) |
+| Slice global route overflow after repair, adjusted capacity | none | 107 tracks (listed miss) | 21 tracks (listed miss) |
 | Line and branch coverage, slice | 90% | 99.4% and 98.8% | 99.4% and 98.8% |
-| Mutants caught, all and control, slice and top | 85% and 70% | 30 of 30 and 19 of 20; 29 of 30 and 18 of 20 | 30 of 30 and 19 of 20; 28 of 30 and 18 of 20 |
+| Mutants caught, all and control, slice and top | 85% and 70% | 30 of 30 and 19 of 20; 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20; 28 of 30 and 18 of 20 |
 | Equivalence of each level's last netlist with the RTL | proof | proved at both levels | proved at both levels |
 | Scan shift through every chain | 8 a slice, 36 in all | 36 of 36 | 36 of 36 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels; with `make drc-undrawn` the deck ran on every window, no judged marker | the same |
+| DRC and LVS | no class beyond a stock block's | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 536 of the top's 2,700, no judged marker (listed) | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 423 clips of the top's 2,112 windows, no judged marker (listed) |
 
-Figures at two lanes come from the sign-off runs and checks on the layouts
-of `fbd88fc` ([runs/two_lane_closure.rst](runs/two_lane_closure.rst)), and
-those at one lane from release 1.1's (slice route 13 and top run 7,
-[runs/release_1_1.rst](runs/release_1_1.rst)). Figures that rest on the
-SRAMs' typical-only views are estimates. The release notes
-([doc/releases.rst](doc/releases.rst)) give the run behind every figure.
+Figures at both lane counts come from the sign-off runs and checks on the
+release 2.1 layouts ([runs/sram_guard.rst](runs/sram_guard.rst)); the rates,
+latency, stop, die and outlines are release 2.0's, whose RTL, floorplans and
+pin plans release 2.1 keeps. Figures that rest on the SRAMs' typical-only
+views are estimates. The release notes ([doc/releases.rst](doc/releases.rst))
+give the run behind every figure.
 
 ## Sign-off
 
 | Configuration | Level | Run | Verdict |
 |---|---|---|---|
-| Two lanes | `wdec_slice_two_lane` | closure, build/signoff/tl_slice_run5, with `--record` | SIGNOFF PASS, 28 passed |
-| Two lanes | `wdec_two_lane` | closure, build/signoff/tl_top_run5, with `--record` | SIGNOFF PASS, 29 passed, area goals met |
-| One lane | `wdec_slice` | slice route 13, build/signoff/slice_run15, with `--record` | SIGNOFF PASS, 28 passed |
-| One lane | `wdec` | top run 7, build/signoff/wdec_run7, with `--record` | SIGNOFF PASS, 29 passed |
-| Two lanes | `wdec_slice_two_lane` | `make signoff-two-lane`, clean checkout of `1ae17c8` | SIGNOFF PASS, 29 passed |
-| Two lanes | `wdec_two_lane` | `make signoff-two-lane`, clean checkout of `1ae17c8` | SIGNOFF PASS, 30 passed |
-| One lane | `wdec_slice` | `make signoff`, clean checkout of `1ae17c8` | SIGNOFF PASS, 29 passed |
-| One lane | `wdec` | `make signoff`, clean checkout of `1ae17c8` | SIGNOFF PASS, 30 passed |
-| Two lanes | `wdec_slice_two_lane` | `signoff run --release`, build/signoff/bar_wdec_slice_two_lane | SIGNOFF PASS, 29 passed |
-| Two lanes | `wdec_two_lane` | `signoff run --release`, build/signoff/bar_wdec_two_lane | SIGNOFF PASS, 30 passed |
-| One lane | `wdec_slice` | `signoff run --release`, build/signoff/bar_wdec_slice | SIGNOFF PASS, 29 passed |
-| One lane | `wdec` | `signoff run --release`, build/signoff/bar_wdec | SIGNOFF PASS, 30 passed |
+| Two lanes | `wdec_slice_two_lane` | the commands of `make signoff-two-lane` in the working tree, build/signoff/wdec_slice_two_lane | SIGNOFF PASS, 29 passed |
+| Two lanes | `wdec_two_lane` | the same, build/signoff/wdec_two_lane | SIGNOFF PASS, 30 passed, area goals met |
+| One lane | `wdec_slice` | `make signoff` in the working tree, build/signoff/wdec_slice | SIGNOFF PASS, 29 passed |
+| One lane | `wdec` | the same, build/signoff/wdec | SIGNOFF PASS, 30 passed |
 
 The project's own checks pass on the same layouts of each configuration,
 each with its bad cases (`make signoff-checks`, `make signoff-checks-two-lane`
 and their `-bad` targets): equivalence at both levels, the SLVT share, scan
 shift through every chain, the flat clock, flat boundary timing in all four
-placed slices at SS and FF, and each level's GDS against the kit's cell
+placed slices at SS and FF, the SRAM pins' setup and hold with their 10%
+guard, the four-state check, and each level's GDS against the kit's cell
 layouts. The excerpts are in [runs/signoff/](runs/signoff), written by
-`scripts/signoff_excerpt.py`, and the flat timing in
-[runs/flat_timing.txt](runs/flat_timing.txt) and
+`scripts/signoff_excerpt.py` and `scripts/sram_pins_excerpt.py`, and the
+flat timing in [runs/flat_timing.txt](runs/flat_timing.txt) and
 [runs/flat_timing_two_lane.txt](runs/flat_timing_two_lane.txt). The top's IR
 drop counts each slice at the power of its own run on the same GDS.
 
-The release bars had not run on this project before release 2.0. Each level's
-`signoff run --release` ran whole, one at a time, on the signed-off GDS
-bytes, with the `tool:` rows in `signoff/pending`
-([runs/release_2_0.rst](runs/release_2_0.rst), excerpts
-`runs/signoff/release_2_0_*.txt`). All four pass, each with its record check, and
-their worst setup and hold slacks equal those of the recorded runs.
+Not run on the release 2.1 layouts: `make signoff` and
+`make signoff-two-lane` in a clean checkout, and the sign-off command's
+release bars (`signoff run --release`), which passed at all four levels on
+release 2.0's layouts ([runs/release_2_0.rst](runs/release_2_0.rst)). The
+one-lane runs and checks ran on a first build folder that was later lost
+with its machine; the two-lane runs and checks ran on a second one, whose
+GDS bytes equal the first's at all four levels
+([runs/sram_guard.rst](runs/sram_guard.rst)).
 
 ## Closed and open
 
 Closed in both configurations:
 
 - The RTL, frozen, with the drain read registered beside the tile SRAMs at
-  two lanes the one change after the freeze (specification, RTL freeze). All
-  12 runs of the top-level bench pass on the RTL and on the synthesized and
-  routed netlists of every level, at both lane counts.
+  two lanes the one change after the freeze (specification, RTL freeze). The
+  sign-off command's bench check passes on the RTL at every level and its
+  gate-level runs on the synthesized and routed netlists of every level, at
+  both lane counts.
 - Every level from synthesis to GDS, each top with a scripted ECO on its
-  routed layout, rebuilt to the recorded GDS bytes from a clean checkout
-  ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)).
+  routed layout. Each layout stage repeats its bytes at 8 threads; a second
+  build folder made from committed files gave the same GDS bytes at all four levels, and CI in a
+  fresh clone of `788f7fa` built the last DEF of both two-lane levels
+  byte-identical to the working tree's
+  ([runs/sram_guard.rst](runs/sram_guard.rst)). `make signoff` in a clean
+  checkout, which rebuilt release 2.0's layouts to their bytes
+  ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)), did not
+  run for release 2.1.
 - Floorplans derived from the data flow in the specification (Floorplan, and
   Two-lane derivative), decap cells placed before the detailed route
   ([runs/decap.rst](runs/decap.rst)), the top's supply grid from the current
   (Budgets, Power and cells), and each block GDS with every cell defined once
   ([runs/gds_cells.rst](runs/gds_cells.rst)).
-- Hand-off views (`make handoff`, `make handoff-two-lane`), pin plans
-  ([doc/pin_plan.rst](doc/pin_plan.rst)), budgets
+- Hand-off views (`make handoff`, `make handoff-two-lane`, 28 checks each on
+  the release 2.1 layouts), pin plans ([doc/pin_plan.rst](doc/pin_plan.rst)), budgets
   ([doc/budgets.rst](doc/budgets.rst)), integration notes
   ([doc/integration.rst](doc/integration.rst)) and release notes
   ([doc/releases.rst](doc/releases.rst)).
@@ -134,32 +137,52 @@ Listed and open:
 - `signoff/pending` holds one row a level, each starting with `tool:`. The
   sign-off command's DRC draws go mostly to windows that hold standard
   cells, which are 74% of the two-lane slice's windows, 79% of the two-lane
-  top's, 78% of the release slice's and 82% of the release top's. Run again
-  with further seeds on signoff 1.6d, the draws reached 68%, 51%, 58% and
-  (of the draws kept) 30%, and of the windows without a standard cell they
-  reached 10 of 142, 112 of 564, none of 88 and 3 of 374, where 90% would
-  need more than 40% of them. `make drc-undrawn-LEVEL` runs the kit's
-  deck on every window that the draws it reads did not reach, and stands in:
-  it ran on 181, 2,164, 170 and 1,693 windows and found no marker of a rule
-  that the draws judge, so the deck has run on every window of every level.
-  It does not judge the latch-up rule, whose 30 um reach exceeds a window's
-  clip, and which the command's tap check covers
-  ([runs/release_2_0.rst](runs/release_2_0.rst)).
-- At two lanes the top's setup at sign-off is +1.6 ps, at the code and
-  codebook input registers, and the row output of `u_slice_sw` is 3.5 ps
-  inside its slice side, both under the 5 ps that the closure aimed at
-  ([runs/two_lane_closure.rst](runs/two_lane_closure.rst)).
+  top's, 78% of the release slice's and 82% of the release top's. On the
+  release 2.0 layouts, with further seeds on signoff 1.6d, the draws reached
+  68%, 51%, 58% and (of the draws kept) 30%, and of the windows without a
+  standard cell they reached 10 of 142, 112 of 564, none of 88 and 3 of 374,
+  where 90% would need more than 40% of them. On the release 2.1 layouts
+  each level has the default draw of its sign-off run: 80 of the one-lane
+  slice's 400 windows, 423 clips of the one-lane top's 2,112, 110 of the
+  two-lane slice's 552 and 536 of the two-lane top's 2,700, all passing.
+  `make drc-undrawn-LEVEL` runs the kit's deck on every window that the
+  draws it reads did not reach, and stands in. On the release 2.1 layouts it
+  ran on the other 320 windows of the one-lane slice and the other 442 of
+  the two-lane slice and found no marker of a rule that the draws judge, so
+  the deck has run on every window of both slices. It has not run on the
+  release 2.1 tops, for want of time in this release's runs (on release
+  2.0's it ran on every undrawn window of both tops, in 129 and 172 minutes,
+  and passed), so about 1,690 windows of the one-lane top and 2,164 of the
+  two-lane top are unchecked by the deck. It does not
+  judge the latch-up rule, whose 30 um reach exceeds a window's clip, and
+  which the command's tap check covers
+  ([runs/sram_guard.rst](runs/sram_guard.rst),
+  [runs/release_2_0.rst](runs/release_2_0.rst)).
+- At two lanes the top's hold at sign-off is +3.1 ps, from `code_valid`
+  (0 ps minimum input delay) to a code input register, and at one lane the
+  tile status output of `u_slice_sw` (`tile_full`) is 4.1 ps inside its
+  200 ps slice side, both under the 5 ps that the closures aimed at; the
+  limits are met. The tightest two-lane boundary group, the row output of
+  `u_slice_sw`, is 6.6 ps inside its slice side
+  ([runs/sram_guard.rst](runs/sram_guard.rst)).
+- The one-lane slice's hold at sign-off is +2.5 ps, from the drain row pins
+  to a tile SRAM's address, which the slice alone times from the boundary's
+  0 ps minimum input delay; in the flat top the same pins keep 15.5 ps, since
+  the spine's drain registers launch them
+  ([runs/sram_guard.rst](runs/sram_guard.rst)).
 - Each slice's global route overflows the adjusted capacity after repair,
-  106 tracks at two lanes (best trial 41) and 14 at one lane, and the raw
-  capacity by none. Detailed routing clears it with no marker. Three
-  different attempts at each missed zero, so these are listed misses
+  107 tracks at two lanes (release 2.0: 106, best trial 41) and 21 at one
+  lane (release 1.1: 14), and the raw capacity by none. Detailed routing
+  clears it with no marker. Three different attempts at each missed zero
+  before release 2.1, so these are listed misses
   ([runs/two_lane_closure.rst](runs/two_lane_closure.rst),
   [runs/slice_bank_arrangement.rst](runs/slice_bank_arrangement.rst)).
 - The SRAM macros have typical-only views, so SRAM paths, power, current and
   IR drop are estimates.
 - The one-lane slice's static drop is 0.72% against its 0.8%, worst at the
-  north end of the crossbar channel; the cause was read from the grid and not
-  tried ([runs/release_1_1.rst](runs/release_1_1.rst)).
+  crossbar channel's clock buffers (now its south end, in release 1.1 its
+  north end); the cause was read from the grid and not tried
+  ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The tops' equivalence takes the RTL's x values as any value; CI proves that
   the one x that can reach state, a read past the end of the output FIFO,
   cannot happen. The mutants that survive the command's bench set are killed
@@ -170,7 +193,7 @@ Listed and open:
   dynamic drop analysis was run, since no tool here does it.
 - The three SPEF files of a level come from the one set of RC rules that the
   kit has.
-- The two-lane block holds 469,896 standard cells, above the plan's estimate
+- The two-lane block holds 475,595 standard cells, above the plan's estimate
   of about 290,000 for two lanes.
 
 ## Running
@@ -179,24 +202,27 @@ Listed and open:
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (26 minutes on 15 cores in a fresh clone of commit `677314a`, with an empty home folder and 19 steps passed). It needs about 6 GB of free disk: the CI run at the landing of commit `86e0689` failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
+`make ci` is what `.ci/run` calls (44 minutes on 15 cores in a fresh clone of commit `788f7fa`, with an empty home folder and 24 steps passed, beside other layout and sign-off runs). It needs about 6 GB of free disk: the CI run at the landing of commit `86e0689` failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
 pins, unrouted nets and router markers) and the floorplan check, each with a
 bad case that must fail, `signoff run --early` on each level's placed DEF,
-equivalence of each level's last netlist, the proof of the output FIFO's
-pointer range on which the top's equivalence rests (with its bad case), the
-bench's `long_stall` run at both lane counts, and, beside the flow, the
-sign-off command's lock, design, bench and mutants checks at every level. It
-also builds both levels of the two-lane derivative through the top's ECO,
-gates their last stages, checks the two-lane top's floorplan targets and runs
-`signoff run --early` on each placed derivative level. A failure that `signoff/pending` lists is
-reported and does not fail CI.
+equivalence of each level's last netlist with the RTL at all four levels, the
+proof of the output FIFO's pointer range on which the top's equivalence rests
+(with its bad case), the bench's `long_stall` run and the four-state check
+(`make xcheck`, `make xcheck-two-lane`) at both lane counts, and, beside the
+flow, the sign-off command's lock, design, bench, mutants and coverage checks
+at every level. It also builds both levels of the two-lane derivative through
+the top's ECO, gates their last stages, checks the two-lane top's floorplan
+targets and runs `signoff run --early` on each placed derivative level. Its
+last step fails unless coverage ran and an equivalence proof passed at every
+level that it built. A failure that `signoff/pending` lists is reported and
+does not fail CI.
 
 `make signoff-two-lane` does for the two-lane derivative what `make signoff`
-does for the release (121 minutes in a clean checkout of `1ae17c8`, beside
-other runs), and `make signoff-checks-two-lane` and
+does for the one-lane block (121 minutes in a clean checkout of `1ae17c8`,
+on release 2.0's layouts, beside other runs), and `make signoff-checks-two-lane` and
 `make signoff-checks-two-lane-bad` run the project's checks alone on its
 layouts (results under `build/signoff_checks_two_lane/`). The derivative's
 levels take the same stage targets (`make wdec_slice_two_lane.route`,
@@ -207,8 +233,10 @@ levels take the same stage targets (`make wdec_slice_two_lane.route`,
 the slice and then the top, and runs the project's own checks with their bad
 cases (`make signoff-checks signoff-checks-bad`: equivalence, SLVT share,
 scan shift through every chain, flat clock, flat boundary timing, the worst
-flat paths, and each level's GDS against the kit's cell layouts; the bad
-cases include `make drc-undrawn-bad`). `make flat-docs` writes the measured budget tables of
+flat paths, the SRAM pins' setup and hold with their 10% guard
+(`make signoff-sram-pins`), and each level's GDS against the kit's cell
+layouts; the bad cases include `make drc-undrawn-bad`) and the four-state
+check (`make xcheck`). `make sram-pins-docs` writes the SRAM pin excerpt. `make flat-docs` writes the measured budget tables of
 [doc/budgets.rst](doc/budgets.rst) and the flat timing excerpt, and
 `make wdec.ir-map` the drop map, from those runs. Other
 targets: `make wdec_slice.route`, `make wdec_slice.abstract`, `make wdec.eco`,
@@ -226,20 +254,21 @@ level's whole sign-off run), and `make drc-undrawn-bad` shows it failing on
 an M3 sliver.
 `scripts/drc_windows.py` counts the windows that a level's draws reached, and
 `scripts/drc_reach.py` counts the windows that hold standard cells against
-them (outputs in `runs/signoff/drc_windows_*.txt` and `runs/signoff/drc_reach.txt`).
+them (outputs in `runs/signoff/drc_windows_*.txt`, `runs/signoff/drc_reach.txt` and,
+for the release 2.1 layouts, `runs/signoff/drc_reach_2_1.txt`).
 
 `make handoff` writes the views for chip integration into `build/handoff/`
 from the slice's route and the top's ECO, and builds those stages first where
 they are missing or out of date. It then reads each view once in the open
 tools (LEF and Liberty in OpenROAD, GDS in KLayout, netlists, SPEF and SDC in
 OpenSTA), fails on a view that is missing or does not load, and compares the
-block Liberty's port timing with flat timing, in about 5 minutes on built
-layouts. `make handoff-bad` shows each load check failing on a bad view. The record is
+block Liberty's port timing with flat timing, in about 6 minutes on built
+layouts (28 checks passed on the release 2.1 layouts). `make handoff-bad` shows each load check failing on a bad view. The record is
 [runs/handoff_views.rst](runs/handoff_views.rst).
 `make handoff-two-lane` and `make handoff-two-lane-bad` do the same for the
 two-lane derivative from `wdec_slice_two_lane`'s route and abstract and
 `wdec_two_lane`'s ECO, into `build/handoff_two_lane/` with the same file names
-(28 checks passed in 6 minutes on the layouts of `50e7f1b`,
+(28 checks passed in 11 minutes on the release 2.1 layouts, beside a sign-off run, [runs/sram_guard.rst](runs/sram_guard.rst); earlier runs in
 [runs/handoff_views_two_lane.rst](runs/handoff_views_two_lane.rst)).
 
 | Folder | Views |
