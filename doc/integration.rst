@@ -404,8 +404,10 @@ sign-off runs ``build/signoff/wdec_slice_two_lane`` and
   against the 55 ps checks.
 * The DRC deck ran on the default draw of each sign-off run (110 of the
   slice's 552 windows, 536 of the top's 2,700) and, by the project's check of
-  the undrawn windows, on every other window of the slice; the top's other
-  2,164 windows are not checked on these layouts (README, Closed and open).
+  the undrawn windows, on every other window of the slice and on 1,150 of
+  the top's other 2,164 windows before that run was stopped; about 1,010
+  windows of the top are not checked on these layouts (README, Closed and
+  open).
 
 Open items
 ==========

@@ -139,7 +139,8 @@ four-state check and each level's GDS against the kit's cell layouts
 (``make signoff-checks`` and ``make signoff-checks-two-lane`` with their
 ``-bad`` targets). ``make handoff`` and ``make handoff-two-lane`` wrote and
 loaded each configuration's views from these layouts (28 checks each). CI
-passed in a fresh clone of ``788f7fa`` with 24 steps in 44 minutes.
+passed in fresh clones of ``788f7fa`` and ``7411951`` with 24 steps, in 44
+and 48 minutes.
 
 Not run on these layouts: ``make signoff`` and ``make signoff-two-lane`` in a
 clean checkout (CI's fresh clone built the same last DEFs of the two-lane
@@ -159,11 +160,12 @@ Listed and known
   two-lane top's 2,700, all passing. ``make drc-undrawn-LEVEL`` ran the deck
   on the other 320 windows of the one-lane slice and the other 442 of the
   two-lane slice and found no marker of a rule that the draws judge, so the
-  deck has run on every window of both slices. It has not run on the release
-  2.1 tops, for want of time in this release's runs (on release 2.0's it ran
-  on every undrawn window of both tops, in 129 and 172 minutes, and passed),
-  so about 1,690 windows of the one-lane top and 2,164 of the two-lane top
-  are unchecked by the deck.
+  deck has run on every window of both slices. On the two-lane top it was
+  stopped after 1,150 of its 2,164 windows, with no judged marker so far (79
+  minutes; no pass), and it has not run on the one-lane top (on release
+  2.0's layouts it ran on every undrawn window of both tops and passed), so
+  about 1,010 windows of the two-lane top and 1,690 of the one-lane top are
+  unchecked by the deck on these layouts.
 * The one-lane slice's hold at sign-off is +2.5 ps, from ``drain_row`` to a
   tile SRAM's address, timed from the boundary's 0 ps minimum input delay; in
   the flat top the same pins keep 15.5 ps.

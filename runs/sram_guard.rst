@@ -287,10 +287,19 @@ windows. ``scripts/drc_windows.py`` and ``scripts/drc_reach.py`` count them
      - 2,700
      - 2,142 (79.3%)
      - 536, 31 of them without standard cells
-     - not run on this layout
+     - stopped after 1,150 of 2,164 windows (79 minutes, beside a CI run),
+       no marker of a judged rule so far; no pass
 
 The check on the undrawn windows of a top took 129 and 172 minutes on
-release 2.0's layouts, and was not run on the release 2.1 tops, so about
-1,690 windows of the one-lane top and 2,164 of the two-lane top are
-unchecked by the deck on these layouts. The ``tool:`` rows of
+release 2.0's layouts. On the two-lane top of release 2.1 it ran 1,150
+windows and was stopped before its end, for want of time in this release's
+runs (``runs/signoff/drc_undrawn_2_1_wdec_two_lane_partial.txt``); on the
+one-lane top it did not run, since the sign-off run folder with that top's
+draw was lost with its machine and a new draw of the top did not fit either.
+About 1,010 windows of the two-lane top and 1,690 of the one-lane top are
+therefore unchecked by the deck on these layouts. The ``tool:`` rows of
 ``signoff/pending`` give these figures.
+
+CI ran again in a fresh clone of commit ``7411951`` (these records and the
+documents added to ``788f7fa``), beside the DRC check of the two-lane top,
+and passed 24 steps with none failed in 48 minutes.

@@ -58,7 +58,7 @@ of the remaining windows stands in where it ran (see Closed and open).
 | Mutants caught, all and control, slice and top | 85% and 70% | 30 of 30 and 19 of 20; 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20; 28 of 30 and 18 of 20 |
 | Equivalence of each level's last netlist with the RTL | proof | proved at both levels | proved at both levels |
 | Scan shift through every chain | 8 a slice, 36 in all | 36 of 36 | 36 of 36 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 536 of the top's 2,700, no judged marker (listed) | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 423 clips of the top's 2,112 windows, no judged marker (listed) |
+| DRC and LVS | no class beyond a stock block's | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 1,686 of the top's 2,700 windows (536 drawn, 1,150 undrawn), no judged marker (listed) | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 423 clips of the top's 2,112 windows, no judged marker (listed) |
 
 Figures at both lane counts come from the sign-off runs and checks on the
 release 2.1 layouts ([runs/sram_guard.rst](runs/sram_guard.rst)); the rates,
@@ -149,11 +149,13 @@ Listed and open:
   draws it reads did not reach, and stands in. On the release 2.1 layouts it
   ran on the other 320 windows of the one-lane slice and the other 442 of
   the two-lane slice and found no marker of a rule that the draws judge, so
-  the deck has run on every window of both slices. It has not run on the
-  release 2.1 tops, for want of time in this release's runs (on release
-  2.0's it ran on every undrawn window of both tops, in 129 and 172 minutes,
-  and passed), so about 1,690 windows of the one-lane top and 2,164 of the
-  two-lane top are unchecked by the deck. It does not
+  the deck has run on every window of both slices. On the two-lane top it
+  was stopped after 1,150 of its 2,164 windows, with no judged marker so far
+  (79 minutes; it is no pass), and it has not run on the one-lane top, for
+  want of time in this release's runs and of a sign-off run folder with that
+  top's draw (on release 2.0's layouts it ran on every undrawn window of both
+  tops and passed). So about 1,010 windows of the two-lane top and 1,690 of
+  the one-lane top are unchecked by the deck on these layouts. It does not
   judge the latch-up rule, whose 30 um reach exceeds a window's clip, and
   which the command's tap check covers
   ([runs/sram_guard.rst](runs/sram_guard.rst),
@@ -202,7 +204,7 @@ Listed and open:
 make ci
 ```
 
-`make ci` is what `.ci/run` calls (44 minutes on 15 cores in a fresh clone of commit `788f7fa`, with an empty home folder and 24 steps passed, beside other layout and sign-off runs). It needs about 6 GB of free disk: the CI run at the landing of commit `86e0689` failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
+`make ci` is what `.ci/run` calls (48 minutes on 15 cores in a fresh clone of commit `7411951`, with an empty home folder and 24 steps passed, beside a DRC run). It needs about 6 GB of free disk: the CI run at the landing of commit `86e0689` failed when the machine's disk was full, and passed once old runs were cleared (runs/release_2_0.rst, CI at landing); the log's first lines give the free disk and memory. It builds
 both levels at full size from synthesis through the top's routed ECO, runs the
 layout gate on each level's last stage (slack at each corner, unconstrained
 endpoints, constraints that matched nothing, illegal macros, open supply
