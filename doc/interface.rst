@@ -92,9 +92,9 @@ The register port uses a four-phase handshake.
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again once it
    sees ``reg_ack`` low.
 
-The block performs each access once, when it first sees ``reg_req`` high with
-``reg_ack`` low. ``reg_ack`` rises after the second edge at which ``reg_req``
-is sampled high, and falls after the second edge at which it is sampled low.
+The block performs each access once, at the edge after which ``reg_ack`` is
+high (the second edge at which ``reg_req`` is sampled high). ``reg_ack``
+falls after the second edge at which ``reg_req`` is sampled low.
 A read returns the value that the register holds in the cycle before
 ``reg_ack`` rises.
 
