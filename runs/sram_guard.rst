@@ -135,7 +135,8 @@ sign-off run (56 minutes, beside the top's GDS stream and a CI run), the
 top's, and then ``make -k layout-gate-two-lane signoff-checks-two-lane
 signoff-checks-two-lane-bad xcheck-two-lane CHECK_THREADS=4``. They passed, each bad case failing as it must (exit 0 after
 77 minutes, beside the DRC check of the undrawn windows of both slices).
-Neither ran in a clean checkout for this release.
+Neither ran in a clean checkout here; ``make signoff-two-lane`` did later
+(Release 2.1 sign-off runs).
 
 .. list-table:: Worst slack of each sign-off run, from its report.json
    :header-rows: 1
@@ -296,9 +297,8 @@ windows and was stopped before its end, for want of time in this release's
 runs (``runs/signoff/drc_undrawn_2_1_wdec_two_lane_partial.txt``); on the
 one-lane top it did not run, since the sign-off run folder with that top's
 draw was lost with its machine and a new draw of the top did not fit either.
-About 1,010 windows of the two-lane top and 1,690 of the one-lane top are
-therefore unchecked by the deck on these layouts. The ``tool:`` rows of
-``signoff/pending`` give these figures.
+Both tops' checks ran to their end later, on a new draw of the one-lane
+top, with no marker of a judged rule (Release 2.1 sign-off runs).
 
 CI ran again in a fresh clone of commit ``7411951`` (these records and the
 documents added to ``788f7fa``), beside the DRC check of the two-lane top,
