@@ -378,6 +378,8 @@ differs where this section says. Its figures come from the two-lane
 layouts of release 2.1 (slice GDS ``5a5910c8…``, top GDS ``bc5b4b6f…``;
 sign-off runs ``build/signoff/wdec_slice_two_lane`` and
 ``build/signoff/wdec_two_lane``, and ``make signoff-checks-two-lane``).
+``make signoff-two-lane`` in a clean checkout rebuilt both levels to these
+bytes, and both sign-off runs and the project's checks passed there too.
 
 * The die is 536.382 x 497.880 um (one lane: 470.718 x 433.080 um) and each
   slice 229.176 x 230.040 um. The ports keep their order along the south and
@@ -404,26 +406,29 @@ sign-off runs ``build/signoff/wdec_slice_two_lane`` and
   against the 55 ps checks.
 * The DRC deck ran on the default draw of each sign-off run (110 of the
   slice's 552 windows, 536 of the top's 2,700) and, by the project's check of
-  the undrawn windows, on every other window of the slice and on 1,150 of
-  the top's other 2,164 windows before that run was stopped; about 1,010
-  windows of the top are not checked on these layouts (README, Closed and
-  open).
+  the undrawn windows, on every other window of both levels, with no marker
+  of a rule that the draws judge (README, Closed and open).
 
 Open items
 ==========
 
-* Both levels are signed off on these layouts. The sign-off run on the top
+* Release 2.1 is not signed off. The sign-off run on the top
   (``build/signoff/wdec``) ends in SIGNOFF PASS on 30 checks, among them ir
   with the slices' current and levels, which passes because the slice's own
   run (``build/signoff/wdec_slice``, SIGNOFF PASS on 29 checks) judged the
   slice GDS that the top merges. Its worst slack is +10.4 ps of setup at SS
-  and +10.1 ps of hold at FF.
-* ``make signoff`` ran in the working tree and not in a clean checkout, and
-  the release bars of the sign-off command (``signoff run --release``) have
-  not run on these layouts.
-* The DRC deck ran on a sample of windows, 423 of the die's 2,112 on the top
-  and 80 of 400 on the slice, and does not judge the marker classes that
-  stock blocks break too (157,215 markers on the top, 42,449 on the slice).
+  and +10.1 ps of hold at FF. What is missing: ``make signoff`` ran in the
+  working tree and not in a clean checkout (a clean checkout rebuilt both GDS
+  files to the same bytes and ran no sign-off), the release bars of the
+  sign-off command (``signoff run --release``) have not run on these
+  layouts, and ``signoff/pending`` lists the command's DRC reach (below).
+* The sign-off command's DRC deck runs on a sample of windows, 423 clips of
+  the die's 2,112 on the top and 80 of 400 on the slice, and does not judge
+  the marker classes that stock blocks break too (157,215 markers on the
+  top, 42,449 on the slice). The project's check ran the deck on every other
+  window of both levels (1,693 on the top, 320 on the slice) with no marker
+  of a rule that the draws judge; it stands in for the command's reach,
+  which ``signoff/pending`` lists at each level.
 * The kit has no LVS deck. Both runs traced the GDS's metal and vias to the
   cells' pins and extracted no device, and the top's run traced the slices
   to their pins only.

@@ -113,8 +113,13 @@ Figures against release 2.0
      - 14 tracks
      - 21 tracks
 
-Signed off
-----------
+Sign-off
+--------
+
+Release 2.1 is not signed off: ``signoff/pending`` lists the sign-off
+command's DRC reach at every level (below), the one-lane ``make signoff`` has
+not run in a clean checkout on these layouts, and the release bars
+(``signoff run --release``) have not run on them.
 
 .. list-table::
    :header-rows: 1
@@ -122,30 +127,30 @@ Signed off
    * - Level
      - Sign-off run
      - Verdict
-   * - ``wdec_slice``, ``wdec``
-     - ``make signoff`` in the working tree, build/signoff/wdec_slice and
-       build/signoff/wdec
-     - SIGNOFF PASS, 29 and 30 checks passed
    * - ``wdec_slice_two_lane``, ``wdec_two_lane``
-     - the commands of ``make signoff-two-lane`` in the working tree,
-       build/signoff/wdec_slice_two_lane and build/signoff/wdec_two_lane
+     - ``make signoff-two-lane`` in a clean checkout of ``598a0fb``, which
+       rebuilt both levels from synthesis to the GDS bytes above
+     - SIGNOFF PASS, 28 and 29 checks passed (lock not applicable:
+       no lock folder beside the checkout; ``signoff lock`` passes at the
+       same commit in the working tree)
+   * - ``wdec_slice``, ``wdec``
+     - ``make signoff`` in the working tree; a clean checkout of ``598a0fb``
+       rebuilt both GDS files to the bytes above, and ran no sign-off
      - SIGNOFF PASS, 29 and 30 checks passed
 
-The project's own checks pass on the same layouts with their bad cases:
+The project's own checks passed in the same runs with their bad cases:
 equivalence of every level's last netlist with the RTL, the SLVT share, scan
 shift through all 36 chains, the flat clock, every slice boundary group within
 both sides of its split, the SRAM pins' setup and hold with the guard, the
 four-state check and each level's GDS against the kit's cell layouts
 (``make signoff-checks`` and ``make signoff-checks-two-lane`` with their
 ``-bad`` targets). ``make handoff`` and ``make handoff-two-lane`` wrote and
-loaded each configuration's views from these layouts (28 checks each). CI
-passed in fresh clones of ``788f7fa`` and ``7411951`` with 24 steps, in 44
-and 48 minutes.
-
-Not run on these layouts: ``make signoff`` and ``make signoff-two-lane`` in a
-clean checkout (CI's fresh clone built the same last DEFs of the two-lane
-levels), the release bars (``signoff run --release``), which ran on release
-2.0's layouts, and further DRC draws.
+loaded each configuration's views from these layouts (28 checks each). The
+kit's DRC deck has run on every window of all four levels: the default draw
+of a sign-off run and ``make drc-undrawn-LEVEL`` on the windows that it did
+not reach, with no marker of a rule that the draws judge. CI passed in fresh
+clones of ``788f7fa`` and ``7411951`` with 24 steps, in 44 and 48 minutes.
+The run record is *Release 2.1 sign-off runs*.
 
 Listed and known
 ----------------
@@ -154,18 +159,14 @@ Listed and known
 2.1 figures (reason ``tool:``). These weaknesses are known and written down:
 
 * The sign-off command's DRC draws go mostly to windows that hold standard
-  cells. On these layouts each level has one draw, the default of its
-  sign-off run: 80 of the one-lane slice's 400 windows, 423 clips of the
-  one-lane top's 2,112, 110 of the two-lane slice's 552 and 536 of the
-  two-lane top's 2,700, all passing. ``make drc-undrawn-LEVEL`` ran the deck
-  on the other 320 windows of the one-lane slice and the other 442 of the
-  two-lane slice and found no marker of a rule that the draws judge, so the
-  deck has run on every window of both slices. On the two-lane top it was
-  stopped after 1,150 of its 2,164 windows, with no judged marker so far (79
-  minutes; no pass), and it has not run on the one-lane top (on release
-  2.0's layouts it ran on every undrawn window of both tops and passed), so
-  about 1,010 windows of the two-lane top and 1,690 of the one-lane top are
-  unchecked by the deck on these layouts.
+  cells. On these layouts the draws read are 80 of the one-lane slice's 400
+  windows, 419 of the one-lane top's 2,112 (``signoff run --only drc``), 110
+  of the two-lane slice's 552 and 536 of the two-lane top's 2,700, all
+  passing. ``make drc-undrawn-LEVEL`` ran the deck on the other 320, 1,693,
+  442 and 2,164 windows and found no marker of a rule that the draws judge,
+  so the deck has run on every window of all four levels. It does not judge
+  the latch-up rule, whose reach exceeds a window's clip; the command's tap
+  check covers it.
 * The one-lane slice's hold at sign-off is +2.5 ps, from ``drain_row`` to a
   tile SRAM's address, timed from the boundary's 0 ps minimum input delay; in
   the flat top the same pins keep 15.5 ps.

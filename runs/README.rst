@@ -1249,6 +1249,60 @@ slice, so their figures are estimates.
      - 0
      -
      - `SRAM check guard <sram_guard.rst>`_, `excerpt <signoff/wdec_two_lane.txt>`__
+   * - make signoff-two-lane, clean checkout of ``598a0fb``, two-lane slice (release 2.1 layouts rebuilt to their bytes)
+     - whole run, SIGNOFF PASS, 28 passed, lock not applicable
+     - +12.1
+     - 0
+     - +6.3
+     -
+     - 0
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_, `excerpt <signoff/release_2_1_clean_wdec_slice_two_lane.txt>`__
+   * - make signoff-two-lane, clean checkout of ``598a0fb``, two-lane top
+     - whole run, SIGNOFF PASS, 29 passed, lock not applicable, area goals met
+     - +5.6
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_, `excerpt <signoff/release_2_1_clean_wdec_two_lane.txt>`__
+   * - make wdec.gds, clean checkout of ``598a0fb``, one lane
+     - GDS of both levels, release 2.1's bytes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_
+   * - one-lane top, DRC draw of release 2.1 (build/signoff/wdec_drc)
+     - ``signoff run --only drc``, pass; 419 of 2,112 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_, `windows <signoff/drc_windows_2_1_top.txt>`__
+   * - undrawn-window DRC, wdec_two_lane, release 2.1, 2,164 windows
+     - ``make drc-undrawn-wdec_two_lane``, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_, `output <signoff/drc_undrawn_2_1_wdec_two_lane.txt>`__
+   * - undrawn-window DRC, wdec, release 2.1, 1,693 windows
+     - ``make drc-undrawn-wdec``, pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_, `output <signoff/drc_undrawn_2_1_wdec.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

@@ -22,15 +22,18 @@ their delays ([runs/sram_guard.rst](runs/sram_guard.rst)).
 
 ![Two-lane top, drawn from its GDS with the slices' layout; supply grid and fill cells left out](doc/images/wdec_two_lane.png)
 
-Release 2.1 is signed off in both configurations. On its layouts the
-sign-off command ran whole at all four levels and ended in SIGNOFF PASS, and
-the project's own checks passed with their bad cases, the SRAM pin check and
-the four-state check among them (`make signoff` and the commands of
-`make signoff-two-lane`, in the working tree; see Sign-off for what ran
-where). `signoff/pending` holds one `tool:` row a level, because the
-command's DRC draws do not reach 90% of any die (18% to 26% of each die
-holds no standard cell, and the draws seldom go there); the project's check
-of the remaining windows stands in where it ran (see Closed and open).
+Release 2.1 is not signed off. `signoff/pending` holds one `tool:` row a
+level, because the sign-off command's DRC draws reach about a fifth of each
+die; the project's check of the other windows (`make drc-undrawn-LEVEL`)
+stands in, and on the release 2.1 layouts it ran on every undrawn window of
+all four levels with no marker of a rule that the draws judge. Two lanes:
+`make signoff-two-lane` in a clean checkout rebuilt both levels to their
+release bytes and gave SIGNOFF PASS at both, and the project's checks
+passed with their bad cases. One lane: `make signoff` passed at both levels
+in the working tree only; a clean checkout rebuilt its GDS bytes, but its
+sign-off runs and checks did not run there. The release bars
+(`signoff run --release`) did not run on these layouts. See Sign-off, and
+Closed and open.
 
 ## Targets and results
 
@@ -58,7 +61,7 @@ of the remaining windows stands in where it ran (see Closed and open).
 | Mutants caught, all and control, slice and top | 85% and 70% | 30 of 30 and 19 of 20; 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20; 28 of 30 and 18 of 20 |
 | Equivalence of each level's last netlist with the RTL | proof | proved at both levels | proved at both levels |
 | Scan shift through every chain | 8 a slice, 36 in all | 36 of 36 | 36 of 36 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 1,686 of the top's 2,700 windows (536 drawn, 1,150 undrawn), no judged marker (listed) | pass at both levels; the deck ran on every window of the slice (default draw and `make drc-undrawn`) and on 423 clips of the top's 2,112 windows, no judged marker (listed) |
+| DRC and LVS | no class beyond a stock block's | pass at both levels; the deck ran on every window of the slice and of the top (the default draw, and `make drc-undrawn` on the other 442 and 2,164), no judged marker (listed) | pass at both levels; the deck ran on every window of the slice and of the top (a draw of 80 and of 419 windows, and `make drc-undrawn` on the other 320 and 1,693), no judged marker (listed) |
 
 Figures at both lane counts come from the sign-off runs and checks on the
 release 2.1 layouts ([runs/sram_guard.rst](runs/sram_guard.rst)); the rates,
@@ -71,31 +74,38 @@ give the run behind every figure.
 
 | Configuration | Level | Run | Verdict |
 |---|---|---|---|
-| Two lanes | `wdec_slice_two_lane` | the commands of `make signoff-two-lane` in the working tree, build/signoff/wdec_slice_two_lane | SIGNOFF PASS, 29 passed |
-| Two lanes | `wdec_two_lane` | the same, build/signoff/wdec_two_lane | SIGNOFF PASS, 30 passed, area goals met |
+| Two lanes | `wdec_slice_two_lane` | `make signoff-two-lane` in a clean checkout of `598a0fb` | SIGNOFF PASS, 28 passed (lock not applicable, see below) |
+| Two lanes | `wdec_two_lane` | the same | SIGNOFF PASS, 29 passed (lock not applicable), area goals met |
 | One lane | `wdec_slice` | `make signoff` in the working tree, build/signoff/wdec_slice | SIGNOFF PASS, 29 passed |
 | One lane | `wdec` | the same, build/signoff/wdec | SIGNOFF PASS, 30 passed |
 
 The project's own checks pass on the same layouts of each configuration,
 each with its bad cases (`make signoff-checks`, `make signoff-checks-two-lane`
-and their `-bad` targets): equivalence at both levels, the SLVT share, scan
-shift through every chain, the flat clock, flat boundary timing in all four
-placed slices at SS and FF, the SRAM pins' setup and hold with their 10%
-guard, the four-state check, and each level's GDS against the kit's cell
-layouts. The excerpts are in [runs/signoff/](runs/signoff), written by
-`scripts/signoff_excerpt.py` and `scripts/sram_pins_excerpt.py`, and the
-flat timing in [runs/flat_timing.txt](runs/flat_timing.txt) and
+and their `-bad` targets, in the same runs): equivalence at both levels, the
+SLVT share, scan shift through every chain, the flat clock, flat boundary
+timing in all four placed slices at SS and FF, the SRAM pins' setup and hold
+with their 10% guard, the four-state check, and each level's GDS against the
+kit's cell layouts. The excerpts are in [runs/signoff/](runs/signoff),
+written by `scripts/signoff_excerpt.py` and `scripts/sram_pins_excerpt.py`,
+and the flat timing in [runs/flat_timing.txt](runs/flat_timing.txt) and
 [runs/flat_timing_two_lane.txt](runs/flat_timing_two_lane.txt). The top's IR
 drop counts each slice at the power of its own run on the same GDS.
 
-Not run on the release 2.1 layouts: `make signoff` and
-`make signoff-two-lane` in a clean checkout, and the sign-off command's
-release bars (`signoff run --release`), which passed at all four levels on
-release 2.0's layouts ([runs/release_2_0.rst](runs/release_2_0.rst)). The
-one-lane runs and checks ran on a first build folder that was later lost
-with its machine; the two-lane runs and checks ran on a second one, whose
-GDS bytes equal the first's at all four levels
-([runs/sram_guard.rst](runs/sram_guard.rst)).
+The clean checkout stood where no lock folder was beside it, so its runs'
+`lock` check compared nothing; `signoff lock` at the same commit in the
+working tree passes, as did the lock check of the working tree's sign-off
+runs on the same GDS bytes. At one lane, a clean checkout of `598a0fb` ran
+the layout stages of `make signoff` and rebuilt both GDS files to the bytes
+above, but `make signoff` itself (its sign-off runs and checks) did not run
+in a clean checkout on these layouts, for want of time in this release's
+runs; it passed in one on release 2.0's
+([runs/release_2_0.rst](runs/release_2_0.rst)). The sign-off command's
+release bars (`signoff run --release`) did not run on these layouts; they
+passed at all four levels on release 2.0's. The one-lane runs and checks
+ran on a first build folder that was later lost with its machine, whose GDS
+bytes the clean checkout and a second build folder both rebuilt
+([runs/release_2_1.rst](runs/release_2_1.rst),
+[runs/sram_guard.rst](runs/sram_guard.rst)).
 
 ## Closed and open
 
@@ -107,14 +117,12 @@ Closed in both configurations:
   gate-level runs on the synthesized and routed netlists of every level, at
   both lane counts.
 - Every level from synthesis to GDS, each top with a scripted ECO on its
-  routed layout. Each layout stage repeats its bytes at 8 threads; a second
-  build folder made from committed files gave the same GDS bytes at all four levels, and CI in a
-  fresh clone of `788f7fa` built the last DEF of both two-lane levels
-  byte-identical to the working tree's
-  ([runs/sram_guard.rst](runs/sram_guard.rst)). `make signoff` in a clean
-  checkout, which rebuilt release 2.0's layouts to their bytes
-  ([runs/gds_reproducibility.rst](runs/gds_reproducibility.rst)), did not
-  run for release 2.1.
+  routed layout. Each layout stage repeats its bytes at 8 threads: clean
+  checkouts of `598a0fb` rebuilt all four levels from synthesis to the
+  release 2.1 GDS bytes (`make signoff-two-lane`, and the layout stages of
+  `make signoff`), as a second build folder had before
+  ([runs/release_2_1.rst](runs/release_2_1.rst),
+  [runs/sram_guard.rst](runs/sram_guard.rst)).
 - Floorplans derived from the data flow in the specification (Floorplan, and
   Two-lane derivative), decap cells placed before the detailed route
   ([runs/decap.rst](runs/decap.rst)), the top's supply grid from the current
@@ -142,24 +150,21 @@ Listed and open:
   68%, 51%, 58% and (of the draws kept) 30%, and of the windows without a
   standard cell they reached 10 of 142, 112 of 564, none of 88 and 3 of 374,
   where 90% would need more than 40% of them. On the release 2.1 layouts
-  each level has the default draw of its sign-off run: 80 of the one-lane
-  slice's 400 windows, 423 clips of the one-lane top's 2,112, 110 of the
-  two-lane slice's 552 and 536 of the two-lane top's 2,700, all passing.
-  `make drc-undrawn-LEVEL` runs the kit's deck on every window that the
-  draws it reads did not reach, and stands in. On the release 2.1 layouts it
-  ran on the other 320 windows of the one-lane slice and the other 442 of
-  the two-lane slice and found no marker of a rule that the draws judge, so
-  the deck has run on every window of both slices. On the two-lane top it
-  was stopped after 1,150 of its 2,164 windows, with no judged marker so far
-  (79 minutes; it is no pass), and it has not run on the one-lane top, for
-  want of time in this release's runs and of a sign-off run folder with that
-  top's draw (on release 2.0's layouts it ran on every undrawn window of both
-  tops and passed). So about 1,010 windows of the two-lane top and 1,690 of
-  the one-lane top are unchecked by the deck on these layouts. It does not
-  judge the latch-up rule, whose 30 um reach exceeds a window's clip, and
-  which the command's tap check covers
-  ([runs/sram_guard.rst](runs/sram_guard.rst),
-  [runs/release_2_0.rst](runs/release_2_0.rst)).
+  the draws read are the default draws of sign-off runs: 80 of the one-lane
+  slice's 400 windows, 419 of the one-lane top's 2,112 (a `--only drc` run),
+  110 of the two-lane slice's 552 and 536 of the two-lane top's 2,700, all
+  passing. `make drc-undrawn-LEVEL` runs the kit's deck on every window that
+  the draws it reads did not reach, and stands in. On the release 2.1
+  layouts it ran on the other 320, 1,693, 442 and 2,164 windows and found no
+  marker of a rule that the draws judge, so the deck has run on every window
+  of all four levels. It does not judge the latch-up rule, whose 30 um reach
+  exceeds a window's clip, and which the command's tap check covers
+  ([runs/release_2_1.rst](runs/release_2_1.rst),
+  [runs/sram_guard.rst](runs/sram_guard.rst)). While these rows stay listed,
+  the release is not signed off.
+- At one lane `make signoff` has not run in a clean checkout on the release
+  2.1 layouts, and at neither lane count have the release bars
+  (`signoff run --release`) run on them (see Sign-off).
 - At two lanes the top's hold at sign-off is +3.1 ps, from `code_valid`
   (0 ps minimum input delay) to a code input register, and at one lane the
   tile status output of `u_slice_sw` (`tile_full`) is 4.1 ps inside its
@@ -223,8 +228,9 @@ level that it built. A failure that `signoff/pending` lists is reported and
 does not fail CI.
 
 `make signoff-two-lane` does for the two-lane derivative what `make signoff`
-does for the one-lane block (121 minutes in a clean checkout of `1ae17c8`,
-on release 2.0's layouts, beside other runs), and `make signoff-checks-two-lane` and
+does for the one-lane block (251 minutes in a clean checkout of `598a0fb`
+on release 2.1's layouts, beside DRC runs; a sign-off run needs about 30 GB,
+so run one at a time), and `make signoff-checks-two-lane` and
 `make signoff-checks-two-lane-bad` run the project's checks alone on its
 layouts (results under `build/signoff_checks_two_lane/`). The derivative's
 levels take the same stage targets (`make wdec_slice_two_lane.route`,
