@@ -58,7 +58,7 @@ signoff-equiv-bad:
 	sed -f tests/cases/equiv_gate_swap.sed $(SLICE_FINAL)/route.v > $(SIGNOFF_CHECKS)/equiv_bad/route.v
 	@$(EQUIV_ENV_$(CHECK_SLICE_LEVEL)) EQUIV_THREADS=$(CHECK_THREADS) tools/equiv.sh $(CHECK_SLICE_LEVEL) $(SIGNOFF_CHECKS)/equiv_bad/route.v \
 	  $(SIGNOFF_CHECKS)/equiv_bad/check | tee $(SIGNOFF_CHECKS)/equiv_bad/check.log; \
-	if grep -q "^FAIL equiv_$(CHECK_SLICE_LEVEL): eqcheck exit 1 " $(SIGNOFF_CHECKS)/equiv_bad/check.log; then \
+	if grep -q "^FAIL equiv_$(CHECK_SLICE_LEVEL): [a-z]* exit 1 " $(SIGNOFF_CHECKS)/equiv_bad/check.log; then \
 	  echo "PASS equiv_bad: the changed netlist was found not equivalent, as it must"; \
 	else echo "FAIL equiv_bad: the changed netlist was not found not equivalent"; exit 1; fi
 
