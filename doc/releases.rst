@@ -118,8 +118,9 @@ Sign-off
 
 Release 2.1 is not signed off: ``signoff/pending`` lists the sign-off
 command's DRC reach at every level (below), the one-lane ``make signoff`` has
-not run in a clean checkout on these layouts, and the release bars
-(``signoff run --release``) have not run on them.
+not run in a clean checkout on these layouts, and of the release bars
+(``signoff run --release``) only the two-lane top's have run on them
+(SIGNOFF PASS, 30 checks passed, in the working tree).
 
 .. list-table::
    :header-rows: 1

@@ -1303,6 +1303,15 @@ slice, so their figures are estimates.
      - 0
      -
      - `Release 2.1 sign-off runs <release_2_1.rst>`_, `output <signoff/drc_undrawn_2_1_wdec.txt>`__
+   * - release bars, two-lane top, release 2.1 (build/signoff/bar_wdec_two_lane)
+     - whole run, ``--release``, SIGNOFF PASS, 30 passed
+     - +5.6
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - `Release 2.1 sign-off runs <release_2_1.rst>`_, `excerpt <signoff/release_2_1_bar_wdec_two_lane.txt>`__
 
 The slice area of the early two-lane runs (slice synthesis 1 to the clock
 trials) is that of a larger netlist than the current one, so it is not

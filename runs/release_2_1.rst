@@ -137,13 +137,26 @@ in ``runs/signoff/drc_windows_2_1_top.txt``. The ``tool:`` rows of
 ``signoff/pending`` stay, since the sign-off command's own draws still
 reach about a fifth of each die.
 
+Release bar
+===========
+
+``signoff run signoff/wdec_two_lane.toml --release --out
+build/signoff/bar_wdec_two_lane`` ran whole in the working tree on the
+two-lane top's GDS ``bc5b4b6f…`` from 11:42 to 12:31, with nothing heavy
+beside it but the one-lane slice's equivalence bad case: SIGNOFF PASS with
+30 checks passed (lock included), the same worst slacks as the other runs
+(+5.6 ps of setup at SS, +3.1 ps of hold at FF) and its record check
+passing (excerpt ``runs/signoff/release_2_1_bar_wdec_two_lane.txt``). The
+other three levels' bars did not run, for want of time in this release's
+runs.
+
 Not run
 =======
 
 * ``make signoff`` in a clean checkout at one lane (above).
-* The sign-off command's release bars (``signoff run --release``) at any
-  level of these layouts. They passed at all four levels on release 2.0's
-  layouts (Release 2.0 runs).
+* The sign-off command's release bars (``signoff run --release``) at the
+  two slices and the one-lane top. They passed at all four levels on
+  release 2.0's layouts (Release 2.0 runs).
 * Further DRC draws with other seeds.
 
 With the ``tool:`` rows listed and these runs missing, release 2.1 is not

@@ -31,9 +31,9 @@ all four levels with no marker of a rule that the draws judge. Two lanes:
 release bytes and gave SIGNOFF PASS at both, and the project's checks
 passed with their bad cases. One lane: `make signoff` passed at both levels
 in the working tree only; a clean checkout rebuilt its GDS bytes, but its
-sign-off runs and checks did not run there. The release bars
-(`signoff run --release`) did not run on these layouts. See Sign-off, and
-Closed and open.
+sign-off runs and checks did not run there. Of the release bars
+(`signoff run --release`), only the two-lane top's ran on these layouts
+(SIGNOFF PASS). See Sign-off, and Closed and open.
 
 ## Targets and results
 
@@ -99,9 +99,11 @@ the layout stages of `make signoff` and rebuilt both GDS files to the bytes
 above, but `make signoff` itself (its sign-off runs and checks) did not run
 in a clean checkout on these layouts, for want of time in this release's
 runs; it passed in one on release 2.0's
-([runs/release_2_0.rst](runs/release_2_0.rst)). The sign-off command's
-release bars (`signoff run --release`) did not run on these layouts; they
-passed at all four levels on release 2.0's. The one-lane runs and checks
+([runs/release_2_0.rst](runs/release_2_0.rst)). Of the sign-off command's
+release bars (`signoff run --release`), the two-lane top's ran on these
+layouts and passed (30 passed, build/signoff/bar_wdec_two_lane, in the
+working tree); the other three levels' did not run on them, and passed on
+release 2.0's. The one-lane runs and checks
 ran on a first build folder that was later lost with its machine, whose GDS
 bytes the clean checkout and a second build folder both rebuilt
 ([runs/release_2_1.rst](runs/release_2_1.rst),
@@ -163,8 +165,8 @@ Listed and open:
   [runs/sram_guard.rst](runs/sram_guard.rst)). While these rows stay listed,
   the release is not signed off.
 - At one lane `make signoff` has not run in a clean checkout on the release
-  2.1 layouts, and at neither lane count have the release bars
-  (`signoff run --release`) run on them (see Sign-off).
+  2.1 layouts, and the release bars (`signoff run --release`) have run on
+  the two-lane top alone of these layouts (see Sign-off).
 - At two lanes the top's hold at sign-off is +3.1 ps, from `code_valid`
   (0 ps minimum input delay) to a code input register, and at one lane the
   tile status output of `u_slice_sw` (`tile_full`) is 4.1 ps inside its
