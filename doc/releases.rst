@@ -157,7 +157,10 @@ Listed and known
 ----------------
 
 ``signoff/pending`` holds the four DRC rows of release 2.0 with the release
-2.1 figures (reason ``tool:``). These weaknesses are known and written down:
+2.1 figures (reason ``tool:``), and two rows for what has not run on these
+layouts (``signoff_clean_wdec``: the one-lane ``make signoff`` in a clean
+checkout; ``release_bars``: the bars of three levels). These weaknesses are
+known and written down:
 
 * The sign-off command's DRC draws go mostly to windows that hold standard
   cells. On these layouts the draws read are 80 of the one-lane slice's 400

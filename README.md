@@ -33,7 +33,8 @@ passed with their bad cases. One lane: `make signoff` passed at both levels
 in the working tree only; a clean checkout rebuilt its GDS bytes, but its
 sign-off runs and checks did not run there. Of the release bars
 (`signoff run --release`), only the two-lane top's ran on these layouts
-(SIGNOFF PASS). See Sign-off, and Closed and open.
+(SIGNOFF PASS); `signoff/pending` lists both gaps. See Sign-off, and
+Closed and open.
 
 ## Targets and results
 
@@ -144,7 +145,7 @@ Closed in both configurations:
 
 Listed and open:
 
-- `signoff/pending` holds one row a level, each starting with `tool:`. The
+- `signoff/pending` holds one DRC row a level, each starting with `tool:`. The
   sign-off command's DRC draws go mostly to windows that hold standard
   cells, which are 74% of the two-lane slice's windows, 79% of the two-lane
   top's, 78% of the release slice's and 82% of the release top's. On the
@@ -166,7 +167,8 @@ Listed and open:
   the release is not signed off.
 - At one lane `make signoff` has not run in a clean checkout on the release
   2.1 layouts, and the release bars (`signoff run --release`) have run on
-  the two-lane top alone of these layouts (see Sign-off).
+  the two-lane top alone of these layouts (see Sign-off; `signoff/pending`
+  rows `signoff_clean_wdec` and `release_bars`).
 - At two lanes the top's hold at sign-off is +3.1 ps, from `code_valid`
   (0 ps minimum input delay) to a code input register, and at one lane the
   tile status output of `u_slice_sw` (`tile_full`) is 4.1 ps inside its
